@@ -1,0 +1,327 @@
+==========================================
+Acanthus-CE SRS Channel Estimator
+==========================================
+
+.. sectnum::
+
+Overview
+========
+
+Acanthus-CE estimates the uplink channel of every sounding reference signal
+(SRS) port of a 32-antenna massive-MIMO receiver. For each port it takes 64
+subcarrier-group samples from each of the 32 antennas, finds up to six
+dominant delay taps by matching pursuit on the delay profile pooled over all
+antennas, and refits the complex gain of every antenna on that shared support
+by least squares. It is delivered as one ASAP7 hard macro, ``srs_chest``,
+clocked at 1.10592 GHz (904 ps), nine times the 122.88 MHz sample rate.
+
+Eight copies of one hardened tile, ``srs_tile``, hold the per-antenna
+datapath. Each tile serves four antennas with ``srs_pkg::LANES`` complex
+multiply-accumulate lanes. The top holds sixteen residual SRAMs, the basis
+generator and its feeders, the cross-tile adder tree and argmax, the LDL
+least-squares solver, the sequencer, both streams and the register port.
+
+The main figures are given in the following table.
+
+================================  ======================  =========================
+Item                              Value                   Source
+================================  ======================  =========================
+Core clock ``clk_core``           1.10592 GHz, 904 ps     requirement
+Register clock ``clk_cfg``        250 MHz, 4.0 ns         requirement
+Shift clock (``shift`` mode)      100 MHz, 10 ns          requirement
+Antennas, subcarrier groups       32, 64                  requirement
+Candidate delays                  32 (d = 0 to 31)        plan
+Taps per port                     0 to 6                  requirement
+Port time, six taps, 4 lanes      13,046 cycles max       section 3
+Port time, six taps, 2 lanes      25,718 cycles max       section 3
+Tile residual path                7 cycles                requirement, section 4
+Decision loop                     17 cycles (limit 20)    requirement, section 4
+================================  ======================  =========================
+
+Algorithm and number formats
+============================
+
+This section defines every arithmetic step exactly. The Python reference
+model implements the same integer operations, and the RTL is bit-exact
+against it.
+
+Notation
+--------
+
+All values are two's-complement integers. Complex values are pairs (I, Q),
+and every narrowing applies to each component separately.
+
+=================  ==============================================================
+Symbol             Meaning
+=================  ==============================================================
+rnd(x, s)          round half up: floor((x + 2^(s-1)) / 2^s), for s >= 1
+sat_w(x)           saturate to the signed range [-2^(w-1), 2^(w-1) - 1]
+a * b              complex product (aI bI - aQ bQ, aI bQ + aQ bI)
+conj(a)            (aI, -aQ)
+x << s             x times 2^s
+=================  ==============================================================
+
+Sums inside one step are exact. The RTL holds them in accumulators wide
+enough that no intermediate sum overflows (section 2.7 gives the bounds).
+
+Samples and basis
+-----------------
+
+A port holds r_a(k) for antenna a = 0 to 31 and subcarrier group k = 0 to 63,
+16-bit I and Q. The basis of candidate delay d is
+b_d(k) = 511 exp(-j 2 pi k d / 128), quantised to 10 bits through a
+quarter-wave table of 33 entries:
+
+    QW(i) = floor(511 cos(2 pi i / 128) + 1/2),  i = 0 to 32
+
+With the phase index p = (k d) mod 128, the cosine C(p) is QW(p) for p <= 32,
+-QW(64 - p) for 32 < p <= 64, -QW(p - 64) for 64 < p <= 96 and QW(128 - p)
+for p > 96. The sine is S(p) = C((p - 32) mod 128). The basis sample is
+b_d(k) = (C(p), -S(p)).
+
+Search
+------
+
+For every candidate d that is not yet in the support, every antenna forms
+the correlation with the conjugate basis and narrows it.
+
+==========================  ==========================================  ========
+Quantity                    Definition                                  Width
+==========================  ==========================================  ========
+accumulator acc_a(d)        sum over k of r_a(k) * conj(b_d(k))         33 bits
+correlation c_a(d)          sat_24(rnd(acc_a(d), 9))                    24 bits
+magnitude m_a(d)            sat_16(rnd(c_a(d), 8))                      16 bits
+antenna power p_a(d)        mI^2 + mQ^2 (unsigned)                      32 bits
+tile sum                    sum of p_a(d) over the tile's 4 antennas    34 bits
+port power P(d)             sum of p_a(d) over all 32 antennas          37 bits
+==========================  ==========================================  ========
+
+The argmax d* is the candidate with the largest P(d) among those not in the
+support. Candidates are visited in increasing d and the running best is
+replaced only by a strictly larger value, so a tie keeps the smaller delay.
+
+Stopping rule and gain
+----------------------
+
+The tap count T_cfg = min(TAPS, 6) and the threshold THRESHOLD are sampled
+when a port's first search starts and hold for the whole port. Tap i
+(i = 0, 1, ...) is searched only while i < T_cfg. After the search, the tap
+is taken when floor(P(d*) / 32) >= THRESHOLD. Otherwise the port ends with
+T = i taps. Zero taps is a legal outcome, and TAPS = 0 skips the search.
+
+When tap i is taken, d*_i joins the support, each antenna keeps
+c_a(i) = c_a(d*_i) in its tap register, and forms its gain
+
+    g_a(i) = sat_16(rnd(c_a(i) x 131586, 24))
+
+131,586 is 2^24 x 2 / 255 = 2^17 + 2^9 + 2^1, the reciprocal of
+Gt(0) / 256 = 127.5, so g is the gain with 8 fraction bits (Q8).
+
+Update
+------
+
+Every antenna then removes the tap from its residual, for k = 0 to 63:
+
+    r'_a(k) = sat_16(rnd((r_a(k) << 8) - g_a(i) * b_{d*}(k), 8))
+
+The updated residual is written back in place, and the next tap searches it.
+
+Gram table
+----------
+
+The Gram matrix of the support is read from a table of 32 complex entries
+indexed by the delay difference. The table holds the ideal values at the
+basis amplitude, in correlation units (acc / 512), rounded half up:
+
+    F(D) = 511^2 x sum over k = 0..63 of exp(-j 2 pi k D / 128)
+    Gt(D) = (floor(Re F(D) / 512 + 1/2), floor(Im F(D) / 512 + 1/2)),  D = 0 to 31
+
+Gt(0) = (32640, 0). For taps i and j, G(i, j) = Gt(d_j - d_i) when
+d_j >= d_i, else conj(Gt(d_i - d_j)). The quantised basis has no exact Gram
+matrix of this form, so the table is a definition shared by the model and
+the RTL, not a measurement.
+
+Least-squares refit
+-------------------
+
+The solver works on the record of a finished port: its tap count T, the
+support d_0 to d_(T-1) in the order found, and the correlations c_a(i) in the
+tap registers. It factorises G = L D L^H once per port and then solves each
+antenna by forward substitution, diagonal scaling and back substitution.
+
+The formats are listed in the following table. Q8 and Q16 give the fraction
+bits, in correlation units for V, D, z and w, and as a gain for g, w and x.
+
+=========  ==================================  =========  ==========
+Quantity   Meaning                             Width      Format
+=========  ==================================  =========  ==========
+V(i, j)    L(i, j) D(j), i > j                 24 bits    Q8
+L(i, j)    unit lower factor, i > j            24 bits    Q16
+D(j)       diagonal, positive                  24 bits    Q8
+R(j)       reciprocal 2^39 / D(j)              32 bits    unsigned
+g(i)       lane gain, recomputed               16 bits    Q8
+z(i)       forward result                      32 bits    Q8
+w(i)       scaled result                       24 bits    Q8
+x(i)       back result                         24 bits    Q8
+out(i)     estimate                            16 bits    Q8
+=========  ==================================  =========  ==========
+
+Factorisation, for j = 0 to T - 1 in order:
+
+1. For i = j to T - 1: A = (G(i, j) << 24) - sum over k < j of
+   V(i, k) * conj(L(j, k)).
+2. For i = j: D(j) = rnd(Re A, 16), limited to the range 1 to 2^23 - 1, and
+   R(j) = min((floor(2^40 / D(j)) + 1) >> 1, 2^31 - 1), which is
+   2^39 / D(j) rounded half up.
+3. For i > j: V(i, j) = sat_24(rnd(A, 16)), then
+   L(i, j) = sat_24(rnd(V(i, j) x R(j), 23)).
+
+Solve, for each antenna a = 0 to 31 in order, with c(i) = c_a(i):
+
+1. g(i) = sat_16(rnd(c(i) x 131586, 24)), exactly as the lane forms it.
+2. Forward, i = 0 to T - 1: A = (c(i) << 24) + sum over j < i of
+   G(i, j) * (g(j) << 16) - sum over j < i of L(i, j) * z(j), and
+   z(i) = sat_32(rnd(A, 16)).
+3. Scale: w(i) = sat_24(rnd(sat_24(rnd(z(i), 8)) x R(i), 23)).
+4. Back, i = T - 1 down to 0: A = (w(i) << 16) - sum over j > i of
+   conj(L(j, i)) * x(j), and x(i) = sat_24(rnd(A, 16)).
+5. out(i) = sat_16(x(i)) for i < T, and 0 for i >= T.
+
+The first sum of step 2 rebuilds the correlation of the original samples,
+y(i) = c(i) + sum over j < i of G(i, j) g(j), from the correlations of the
+residuals, so the solver needs no sample memory.
+
+Bounds
+------
+
+The largest intermediate sum is the forward step's, below 2^58 in magnitude
+(|L| < 2^23, |z| < 2^31, five terms). A 60-bit signed accumulator therefore
+holds every step exactly. The multiply-accumulate unit takes a 24-bit and a
+32-bit signed complex operand.
+
+G is badly conditioned for closely spaced delays (condition number near
+2,200 for six adjacent delays). D(j) then falls to about 15 correlation
+units, R(j) stays near 2^28 and inside its 31-bit range, and L reaches
+about 50, inside its Q16 range of 128. D(j) below 1 correlation unit
+(256 in Q8) saturates R(j).
+
+Schedule
+========
+
+Port flow
+---------
+
+A port passes through three stages, each on its own resources.
+
+1. Fill. The spectra stream writes the port into the idle half of every
+   residual SRAM.
+2. Search and update. When the work half is free and the fill half holds a
+   complete port, the halves swap. The sequencer then runs up to six taps,
+   each a search over the 32 candidates, a decision and an update pass.
+3. Solve. The finished port's record passes to the solver, which factorises,
+   solves every antenna and writes 97 estimate beats into the output FIFO.
+
+The solve of port n overlaps the search of port n + 1, and the fill of port
+n + 2 overlaps both.
+
+Cycle budget
+------------
+
+With four lanes a candidate reads the 64 words of the work half in 64
+cycles. The budget of one six-tap port is given in the following table.
+
+=============================================  ==============  ==============
+Item                                           4 lanes         2 lanes
+=============================================  ==============  ==============
+search, 32 candidates                          2,048 per tap   4,096 per tap
+decision tail after the last candidate read    20 per tap      20 per tap
+update pass and write-back drain               73 per tap      137 per tap
+six taps                                       12,846          25,518
+half swap and sequencer overhead               200 at most     200 at most
+total (requirement 14,000 and 27,000)          13,046          25,718
+=============================================  ==============  ==============
+
+With two lanes each lane serves two antennas in turn. Every candidate and
+every update pass is then read twice, once for each antenna slot, and the
+update writes half words through the SRAM's write mask.
+
+Tap timing
+----------
+
+Cycle R is the cycle in which the SRAM read of the last sample of a
+candidate is issued (the read address is registered at the edge that ends
+cycle R - 1 and data leaves the SRAM in cycle R). The decision and the
+update of a tap follow on fixed cycles, listed in the following table.
+
+============  =================================================================
+Cycle         Event
+============  =================================================================
+R             last search read of the tap
+R + 8         tile sums of the last candidate at the tile east pins
+R + 14        best strobe register, argmax final
+R + 17        best-value registers load, ``best_ack`` at the tile east pins
+R + 18        ``tap_write`` at the tile west pins
+R + 20        first update read (U = R + 20)
+U + 63        last update read (U + 127 with two lanes)
+U + 9         first write-back write
+U + 72        last write-back write (U + 136 with two lanes)
+U + 73        first read of the next tap's search
+============  =================================================================
+
+The threshold test uses P(d*) as final at R + 14. When the tap is not
+taken the port ends there, without ``tap_write`` or update.
+
+Fixed latencies
+===============
+
+Tile residual path
+------------------
+
+Data presented on ``rd_data`` in cycle c leaves on ``wr_data`` in cycle
+c + 7 in every lane. The stages are allocated as follows.
+
+=====  ======================================================
+Edge   Stage
+=====  ======================================================
+1      input register (read data, basis, controls), per-lane clones
+2, 3   complex multiply, the same multiplier as the search
+4      subtract from the residual, delayed to match
+5      round half up and saturate to 16 bits
+6      pad stage
+7      output register at the east edge
+=====  ======================================================
+
+At the top one return register at the SRAM follows, so a write lands nine
+cycles after its read.
+
+Decision loop
+-------------
+
+The loop from the last search read of a candidate to the best-value
+register in every tile is 17 cycles, against the limit of 20.
+
+=====  ======================================================
+Edge   Stage
+=====  ======================================================
+0      SRAM read of the last sample
+1      tile input register
+2, 3   complex multiply
+4      accumulate
+5      round and saturate the correlation into the hold register
+6, 7   magnitude squared
+8      sum of the lanes, tile output register
+9      band register, sum of two tiles
+10     row sum of four tiles
+11     crossing register between the bands
+12     sum of eight tiles
+13     compare and mask
+14     best strobe register
+15     feeder clone at each channel mouth
+16     tile input register
+17     best-value register written, ``best_ack`` returned
+=====  ======================================================
+
+The sequencer counts the cycles from the last read of each candidate to the
+eight ``best_ack`` returns. It keeps the last count in STATUS.LOOP_COUNT
+and sets STATUS.LOOP_ERROR when an acknowledge arrives at any other count
+than 17, or when the eight tiles disagree.

@@ -1,0 +1,34 @@
+# ==============================================================================
+# srs_chest.toml    Sign-off configuration of the top
+# ==============================================================================
+
+include  = "signoff/srs_chest.limits.toml"
+design   = "designs/srs_chest.json"
+patience = 4
+
+[files]
+synth = "build/srs_chest/synth.v"
+odb   = "build/srs_chest/final.odb"
+gds   = "build/srs_chest/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["flow/srs_chest/srs_chest.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/srs_chest/srs_chest.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "srs_tile"
+lef  = "build/srs_tile/srs_tile.lef"
+gds  = "build/srs_tile/final.gds"
+lib  = { slow = "build/srs_tile/srs_tile_slow.lib", fast = "build/srs_tile/srs_tile_fast.lib", typical = "build/srs_tile/srs_tile_typical.lib" }

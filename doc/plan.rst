@@ -325,3 +325,157 @@ The sequencer counts the cycles from the last read of each candidate to the
 eight ``best_ack`` returns. It keeps the last count in STATUS.LOOP_COUNT
 and sets STATUS.LOOP_ERROR when an acknowledge arrives at any other count
 than 17, or when the eight tiles disagree.
+
+Memories
+========
+
+Each tile owns two ``fakeregfile_128x64`` register files, each behind the
+wrapper ``srs_resid_ram``. SRAM A holds antennas 0 and 1 of the tile and
+SRAM B antennas 2 and 3, one 64-bit word per subcarrier group with antenna
+2 n + 0 in bits [31:0] and 2 n + 1 in bits [63:32]. The macro's sizes and
+ports are listed in the following table.
+
+=========================  ==============================================
+Item                       Value
+=========================  ==============================================
+Size                       8.36 um x 33.6 um, pins on the west edge on M4
+Read port                  ``rclk``, ``ren_in``, ``raddr_in[6:0]``, ``rdata_out[63:0]``
+Write port                 ``wclk``, ``wen_in``, ``waddr_in[6:0]``, ``wdata_in[63:0]``, ``wmask_in[63:0]``
+Read data                  218 ps after ``rclk`` (typical view only)
+Setup and hold             50 ps on every input
+Timing views               typical only, so 10% derate at every corner
+=========================  ==============================================
+
+The address is {half, k}. One half holds the port in work and the other is
+filled with the next port, and the halves swap at the port boundary. Both
+SRAM clocks are ``clk_core``. The write port has two writers, the fill and
+the write-back of an update pass. The write-back has priority in the mux,
+and the schedule guarantees that the two never meet (interface
+specification, section 6). With two lanes each update pass writes half
+words through ``wmask_in``.
+
+The testbench uses the project's own model of the macro, which follows the
+Liberty view, because the model in the kit has other port names.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+The clocks are listed in the following table.
+
+==========  =========  ======================================================
+Clock       Period     Domain
+==========  =========  ======================================================
+clk_core    904 ps     tiles, SRAMs, sequencer, solver, streams, register bank
+clk_cfg     4.0 ns     register port requester side, asynchronous to clk_core
+==========  =========  ======================================================
+
+Setup closes at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip
+variation, 27 ps setup uncertainty and 8 ps hold uncertainty. Hold closes at
+the slow and the fast corner. The SRAMs take a 10% derate because they have
+a typical view only.
+
+The register port crosses between the clocks by a four-phase level
+handshake. Each level passes through a two-stage synchronizer, and the
+address, write enable and data cross as held buses that are stable while the
+levels are high. The crossings are bounded in the constraints by
+``set_max_delay`` of one ``clk_core`` period without clock latency.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cfg_n`` are asserted asynchronously and released
+through two-stage synchronizers. A third synchronizer brings ``rst_core_n``
+into the ``clk_cfg`` domain for the register port. Every other register has
+a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
+reset. Each tile receives a registered copy of the core reset on ``rst_n``.
+
+The effect of each reset alone, the minimum lengths and the gating of the
+handshake outputs are specified in the interface specification, section 5.
+The minimum lengths are derived in the following table.
+
+==============  =============================================================  ==========
+Reset           What it must clear                                             Minimum
+==============  =============================================================  ==========
+rst_core_n      2 synchronizer stages, the tile's registered reset, the        16 cycles
+                deepest control pipeline (the feeders) and 3 ``clk_cfg``       of clk_core
+                cycles for the register port's synchronizer (12 ns)
+rst_cfg_n       2 synchronizer stages and the handshake registers              3 cycles
+                                                                               of clk_cfg
+==============  =============================================================  ==========
+
+Modes
+-----
+
+The modes are ``func`` and ``shift``. In ``shift`` both clock ports carry
+the 100 MHz scan clock, ``scan_en`` is 1 and ``test_mode`` is 1, which
+bypasses every reset synchronizer from its pin.
+
+Scan
+----
+
+Scan is full scan with mux-D flops (SDFH), swapped in and stitched after
+placement by the project's own database scripts. Only the synchronizer
+flops stay out of the chains, and no chain ends on a synchronizer's first
+stage. The chains are listed in the following table.
+
+=========  ======  =======================================================
+Level      Chains  Content
+=========  ======  =======================================================
+srs_tile   4       all tile flops, balanced by placement
+srs_chest  17      chains 0 to 15 each pass two tile chains and part of the
+                   top's ``clk_core`` flops; chain 16 holds the ``clk_cfg``
+                   flops
+=========  ======  =======================================================
+
+Clock gates are ICG cells behind the wrapper ``srs_clock_gate``, with
+``scan_en`` on their test enable. They gate the hold, best-value, tap and
+gain registers of every antenna.
+
+Floorplan and power
+===================
+
+Tile
+----
+
+The tile is a rectangle 1.6 times taller than wide at 58% starting
+utilization, routed on M1 to M6. Its west edge faces the channel that holds
+its two SRAMs, stacked so that their pin columns face the tile. The lower
+part of the west edge, as tall as the two SRAMs (67.2 um), carries
+``rd_data`` pin for pin opposite the SRAM read pins, so read data crosses
+the 3.6 um of the channel's cell rows without a turn. The upper part of the
+west edge carries basis, controls, clock, reset and scan inputs, and the
+upper part of the east edge carries every output. The rest of the east edge
+has no pins. The tile's grid ends in M6 straps, which are its supply pins.
+
+Top
+---
+
+The top places the eight tiles in two rows of four. Every channel between
+tiles is at most 12 um wide. Each tile's SRAM pair stands in the 12 um
+channel on its west side (8.36 um of macro and 3.6 um of cells on its pin
+side), and the pair of the westmost tiles stands in a band of the same width
+at the west edge. The north row is unmirrored and the south row is mirrored
+about the horizontal axis, so that each tile's outputs face its own outer
+band. The channel between the rows is a routing channel.
+
+The north band holds the spectra input registers (west end), the fill bus,
+the north row's return registers and feeders, the solver and the estimate
+packer (east end). The south band holds the south row's return registers
+and feeders, the basis generator, the sequencer, the adder tree root and
+argmax, the register port (south edge), the reset synchronizers and the
+clock entry. Each tile's residual leaves its east edge into its band, runs
+west over the tile's width and drops into the channel to the SRAM write
+pins, which closes each tile's loop through top-level routing in two
+cycles.
+
+Power
+-----
+
+The top routes signals on M1 to M7 and keeps M8 and M9 for power. Its grid
+is M8 and M9 straps, M7 straps over the tiles to their M6 pins, and M5
+straps over each SRAM to its M4 pins. The static IR-drop limit of 3% per
+rail is shared as 1% for the tile and 2% for the top, with 1.5 mW for each
+SRAM.

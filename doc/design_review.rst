@@ -1,0 +1,204 @@
+==========================================
+Acanthus-CE Design Review Table
+==========================================
+
+.. sectnum::
+
+Findings of the plan review
+===========================
+
+The architecture plan was reviewed before design work by reviewers who had
+only the requirements and the plan. Each finding is listed below with its
+failing case, its severity, the fix taken into the plan and the test or run
+that covers it. A run that is not yet possible is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A pass reads at U to U + 63 and writes back at U + 9 to U + 72. With
+       ``s_axis_tready`` low only for U to U + 63 and a fill latency of 3,
+       beats accepted at U + 64 to U + 69 meet the write-back and are lost,
+       six times a port.
+     - serious
+     - ``s_axis_tready`` is low for exactly the 64 cycles U + 6 to U + 69 whose
+       beats would reach the write port inside the write-back window.
+     - Top bench run ``test=continuous`` (spectra offered every cycle, window
+       lengths counted, next port's estimates bit-exact); assertion in
+       ``srs_wport_mux`` that no fill write is pending during a write-back.
+   * - R2
+     - The decision loop could not be checked: a loop of 21 cycles still gave
+       bit-exact results.
+     - serious
+     - Each tile returns ``best_ack``; the loop monitor counts the loop, flags
+       a late acknowledge and reports the count in STATUS.
+     - Tile bench ``test=datapath`` measures the tile's share at its ports
+       (tile sum 8 cycles, ``best_ack`` 2 cycles) and the 7-cycle residual
+       path; top bench ``test=workload`` reads LOOP_COUNT = 17 and
+       LOOP_ERROR = 0. Netlist runs: open until gate simulation runs.
+   * - R3
+     - ``rst_core_n`` falls 300 ps after edge N, the registered
+       ``s_axis_tready`` stays high until N + 1, and the beat accepted at
+       N + 1 is lost in the reset. ``m_axis_tvalid`` does the same.
+     - serious
+     - ``s_axis_tready``, ``m_axis_tvalid`` and ``cfg_ack`` are gated by the
+       asynchronously asserted reset state.
+     - Top bench runs ``test=reset_core`` and ``test=reset_cfg``: each reset
+       alone in mid-traffic at several phases of its clock, no handshake
+       while in reset, first access in the first cycle after the reset.
+   * - R4
+     - A core reset cuts the register acknowledge to a 0.9 ns pulse that the
+       ``clk_cfg`` synchronizer catches in about 23% of phases; otherwise the
+       access runs twice.
+     - serious
+     - ``rst_core_n`` is synchronized into ``clk_cfg``; an unacknowledged
+       access stays pending and runs once after the reset, an acknowledged
+       one completes (see S4).
+     - Top bench run ``test=reg_reset``: a core reset at every cycle offset
+       of a register read and of a register write, one specified outcome
+       each time.
+   * - R5
+     - With two lanes a lane's single hold register is overwritten by its
+       second antenna before the best strobe, and 12 tap registers cannot
+       serve 24 antenna-taps.
+     - serious
+     - Hold, best-value and tap registers are per antenna for any lane count;
+       the two-lane budget is 25,718 cycles; the half-word write-back uses
+       the write mask.
+     - ``make lanes2``: synthesis and both benches at LANES = 2, estimates
+       bit-exact, port cycles recorded in the sizing run record.
+   * - R6
+     - The ``clk_cfg`` flops had no legal chain: sixteen top chains hold all
+       32 tile chains, and chains may not mix clocks.
+     - serious
+     - A seventeenth chain (``scan_in[16]``, ``scan_out[16]``) holds the
+       ``clk_cfg`` flops.
+     - Scan shift simulation through every chain of both levels: open.
+   * - R7
+     - A per-lane best strobe selected a 48-bit register (48 mux selects),
+       the candidate start cleared 66 accumulator bits, and synthesis merged
+       equal clone registers into one flop with 192 sinks.
+     - serious
+     - Register groups load through clock gates, clones are kept from
+       merging, the flow clones remaining heavy registers from placed
+       timing.
+     - After-route fanout script on both levels, seen to fail once on a bad
+       input: open.
+   * - R8
+     - Four tile rows had three channels, so one channel carried 444 nets
+       against 437 tracks.
+     - serious
+     - Two rows, each row's outputs facing its own outer band.
+     - Top global route with its congestion map read and committed, overflow
+       zero: open.
+   * - R9
+     - The two tile columns stood about 70 um apart, against channels of at
+       most 12 um.
+     - serious
+     - Two rows of four tiles, every channel at most 12 um, SRAM pairs in
+       the channel west of each tile, top logic in two bands.
+     - CI floorplan check measures every gap between tiles in the placed
+       top and fails above 12 um.
+   * - R10
+     - A Gram table indexed by delay difference cannot be exact for the
+       quantized basis: the sum of squares is 16,711,744 at d = 0 but
+       16,707,806 at d = 1.
+     - minor
+     - The table holds ideal values at the basis amplitude, rounded half up,
+       defined once in the model and shared with the RTL.
+     - Model test (``model/test_model.py``) of the table and the two sums;
+       top bench estimates bit-exact against the model.
+   * - R11
+     - The y rebuild needed gains that the lanes did not keep, and
+       recomputing them brought the solver to about 2,060 cycles against
+       2,070 before port n + 1 overwrote a tap register.
+     - minor
+     - The solver recomputes each gain as the lane does; seven tap registers
+       per antenna in a ring give it about 4,280 cycles.
+     - Top bench run ``test=stall``: back-to-back ports with a stalled
+       estimate stream; the interlocks hold and the estimates stay
+       bit-exact.
+   * - R12
+     - SRAM hold cells were not counted: 50 ps of hold on about 80 inputs of
+       16 macros could take thousands of delay cells.
+     - minor
+     - SRAM clock pins hang on the register tree about 50 ps early, and hold
+       cells are counted apart.
+     - Fast-corner hold at sign-off on the top, hold cell count in the run
+       record: open.
+   * - R13
+     - The two-lane cycle figure was low (25,600 against 25,718).
+     - minor
+     - Corrected.
+     - Covered by the run of R5.
+
+Cases of the second review
+==========================
+
+A second reading of the plan and the requirements gave the cases below.
+Nothing was run for them before the fixes, and each case now has a
+directed test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - With the estimate stream stalled, the only interlock held decisions of
+       a six-tap port. Ports with zero taps write no tap register and could
+       end unheld, so a later port's record replaced a waiting one and its 97
+       beats were lost.
+     - serious
+     - A port may not end while the previous port's record has not been
+       taken by the solver. The sequencer keeps a pending record apart from
+       the record being solved.
+     - Top bench run ``test=stall`` with zero-tap and one-tap ports behind a
+       six-tap port and ``m_axis_tready`` low for 10,000 cycles.
+   * - S2
+     - After a core reset in mid-port the source continues with its next
+       beat, and with ``s_axis_tlast`` ignored every later port would be
+       assembled from two ports.
+     - serious
+     - The fill keeps the port boundary from ``s_axis_tlast``: an early
+       tlast discards the port, a missing one discards it and drops beats to
+       the next tlast.
+     - Top bench runs ``test=reset_core`` (source continues in mid-port) and
+       ``test=framing`` (early and missing tlast, FRAME_ERROR).
+   * - S3
+     - A register-port reset alone let the requester change address and data
+       while the core still sampled them, so a mixture could be written to
+       another register.
+     - serious
+     - The bus is captured in ``clk_cfg`` registers without reset before the
+       core request rises, and does not reload until request and
+       acknowledge are both low.
+     - Top bench run ``test=reset_cfg`` with the reset asserted while a
+       write crosses, followed by a read-back of every register.
+   * - S4
+     - A core reset after an acknowledged write replayed the write, and
+       ``cfg_ack`` rose without a request.
+     - serious
+     - Only an unacknowledged access stays pending. Once ``cfg_ack`` is
+       high it stays high until ``cfg_req`` falls, whatever the core reset
+       does.
+     - Top bench run ``test=reg_reset``.
+   * - S5
+     - It was not defined which port a TAPS or THRESHOLD write applies to
+       under continuous traffic.
+     - moderate
+     - Both are sampled together when a port's first search starts and hold
+       for the whole port.
+     - Top bench run ``test=config``: writes during continuous traffic,
+       estimates bit-exact against the model with one configuration per
+       port.

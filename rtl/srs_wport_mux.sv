@@ -1,0 +1,146 @@
+// =============================================================================
+// srs_wport_mux.sv    SRAM pair write port, write-back over fill
+// =============================================================================
+
+module srs_wport_mux
+  import srs_pkg::*;
+#(
+  parameter int TILE = 0
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  // from the feeder, one cycle ahead of the write-back on wr_data
+  input  logic          writeback,
+  input  logic          half,
+
+  // tile east edge
+  input  logic [127:0]  wr_data,
+  input  logic          wr_valid,
+
+  // fill bus
+  input  logic          fill_valid,
+  input  logic [2:0]    fill_tile,
+  input  logic [5:0]    fill_group,
+  input  logic [127:0]  fill_data,
+
+  // SRAM A and B write ports
+  output logic          write_enable,
+  output logic [6:0]    write_address,
+  output logic [63:0]   write_data_a,
+  output logic [63:0]   write_data_b,
+  output logic [63:0]   write_mask_a,
+  output logic [63:0]   write_mask_b
+);
+
+  localparam int COUNT_W = (SLOTS == 2) ? 7 : 6;
+
+  logic [7:0]           data_select;
+  logic                 address_select;
+  logic                 count_select;
+  logic [COUNT_W-1:0]   count;
+  logic                 fill_hit;
+  logic                 write_next;
+  logic                 data_clk;
+  logic [127:0]         data_q;
+
+  assign fill_hit   = fill_valid & (fill_tile == 3'(TILE));
+  assign write_next = count_select | fill_hit;
+
+  // Write-back window
+  // One select register per 16 data bits and one per control group, each in
+  // its own kept process so that synthesis does not merge the copies. Only
+  // the group behind write_enable is reset, because the feeder's copy is
+  // already low throughout a reset.
+  for (genvar i = 0; i < 8; i++) begin : data_clone
+    (* keep *) always_ff @(posedge clk) begin
+      data_select[i] <= writeback;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    address_select <= writeback;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_select <= 1'b0;
+    end else begin
+      count_select <= writeback;
+    end
+  end
+
+  // Write-back group index, restarted by every window
+  always_ff @(posedge clk) begin
+    if (count_select) begin
+      count <= count + 1'b1;
+    end else begin
+      count <= '0;
+    end
+  end
+
+  // Return register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= write_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (address_select) begin
+      write_address <= {half, count[5:0]};
+    end else begin
+      write_address <= {~half, fill_group};
+    end
+  end
+
+  srs_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (write_next),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    for (int i = 0; i < 8; i++) begin
+      data_q[16*i +: 16] <= data_select[i] ? wr_data[16*i +: 16] : fill_data[16*i +: 16];
+    end
+  end
+
+  assign write_data_a = data_q[63:0];
+  assign write_data_b = data_q[127:64];
+
+  // Write mask
+  if (SLOTS == 2) begin : half_words
+    // Slot 0 writes antennas 0 and 2 in the low halves, slot 1 the high halves.
+    // Four copies per half word keep each register at 16 mask pins.
+    logic [3:0]   mask_low;
+    logic [3:0]   mask_high;
+
+    for (genvar i = 0; i < 4; i++) begin : mask_clone
+      (* keep *) always_ff @(posedge clk) begin
+        mask_low[i]  <= ~address_select | ~count[6];
+        mask_high[i] <= ~address_select | count[6];
+      end
+    end
+
+    assign write_mask_a = {{16{mask_high[1]}}, {16{mask_high[0]}}, {16{mask_low[1]}}, {16{mask_low[0]}}};
+    assign write_mask_b = {{16{mask_high[3]}}, {16{mask_high[2]}}, {16{mask_low[3]}}, {16{mask_low[2]}}};
+  end else begin : full_words
+    assign write_mask_a = '1;
+    assign write_mask_b = '1;
+  end
+
+  // The schedule keeps fill beats out of the write-back window, and the
+  // tile's update samples must land exactly in it
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(fill_hit && count_select));
+      assert (wr_valid == count_select);
+    end
+  end
+
+endmodule

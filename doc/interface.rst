@@ -155,7 +155,8 @@ The block captures ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` in registers
 on ``clk_cfg`` in the cycle it accepts the request. Those registers have no
 reset and do not reload until the core's request and acknowledge have both
 returned low, so the core never samples a changing bus. An access takes
-about 12 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``.
+about 5 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``. For a write,
+``cfg_rdata`` carries the register's value before the write.
 
 Register map
 ------------
@@ -171,8 +172,9 @@ Addr     Name        Access  Reset        Content
 0x03     STATUS      RO/W1C  0            see the following table
 =======  ==========  ======  ===========  ===============================================
 
-The STATUS fields are listed below. Writing 1 to a W1C bit clears it.
-Other bits ignore writes.
+The STATUS fields are listed below. Writing 1 to a W1C bit clears it,
+except that an event in the same cycle as the clearing write wins and
+leaves the bit set. Other bits ignore writes.
 
 =========  ============  ======  ==============================================
 Bits       Field         Access  Content

@@ -200,10 +200,11 @@ holds every step exactly. The multiply-accumulate unit takes a 24-bit and a
 32-bit signed complex operand.
 
 G is badly conditioned for closely spaced delays (condition number near
-2,200 for six adjacent delays). D(j) then falls to about 15 correlation
-units, R(j) stays near 2^28 and inside its 31-bit range, and L reaches
-about 50, inside its Q16 range of 128. D(j) below 1 correlation unit
-(256 in Q8) saturates R(j).
+2,200 for six adjacent delays). How small D(j) becomes depends on the order
+in which the taps are found. In the ill-conditioned test case (delays 10 to
+15) the smallest D(j) is 87 correlation units, so R(j) is about 2^25 and L
+stays far inside its Q16 range of 128. R(j) saturates only for D(j) below
+1 correlation unit (256 in Q8).
 
 Schedule
 ========

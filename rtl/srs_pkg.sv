@@ -7,7 +7,7 @@ package srs_pkg;
   // ---------------------------------------------------------------------------
   // Array size
   // ---------------------------------------------------------------------------
-  localparam int LANES          = 4;
+  localparam int LANES          = 2;
   localparam int TILES          = 8;
   localparam int TILE_ANTENNAS  = 4;
   localparam int ANTENNAS       = TILES * TILE_ANTENNAS;

@@ -5,7 +5,7 @@
   "clocks": [{"port": "clk_core", "period_ns": 0.904, "target_ns": 0.904}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "srs_tile_tb", "files": ["tb/srs_tile_tb.sv"], "inc": [], "data": [], "seconds": 10,
-            "plusargs": ["+test=datapath"]},
+            "plusargs": ["+test=datapath", "+test=datapath +seed=2", "+test=gaps", "+test=corner", "+test=reset"]},
   "spec": "doc/plan.rst",
   "model": "model/srs_model.py",
   "macros": [],

@@ -1,0 +1,107 @@
+# =============================================================================
+# Makefile    Build targets of Acanthus-CE
+# =============================================================================
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/common/orfs.mk
+
+# =============================================================================
+# Tile flow
+# =============================================================================
+
+TILE_BUILD     ?= build/srs_tile
+TILE_RESULTS   := $(TILE_BUILD)/orfs/results/asap7/srs_tile/base
+TILE_SOURCES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/srs_tile.json"))["files"]))')
+TILE_SETTINGS  := flow/srs_tile/settings.tcl flow/srs_tile/srs_tile.sdc flow/common/platform.tcl flow/common/scan.tcl
+
+TILE_ORFS      := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/srs_tile/config.mk WORK_HOME=$(abspath $(TILE_BUILD))/orfs
+TILE_STAGE     := BUILD_DIR=$(TILE_BUILD) $(OPENROAD)
+
+.PHONY: tile-synth tile-floorplan tile-place tile-check tile-early
+
+tile-synth:     $(TILE_BUILD)/synth.v
+tile-floorplan: $(TILE_BUILD)/3_pdn.odb
+tile-place:     $(TILE_BUILD)/7_dpl.odb
+
+# Synthesis by ORFS, then the cell mix and the Vt share
+$(TILE_BUILD)/synth.v: $(TILE_SOURCES) flow/srs_tile/config.mk flow/common/asap7.mk flow/srs_tile/srs_tile.sdc \
+                       flow/common/cell_report.tcl
+	mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/reports
+	$(TILE_ORFS) synth 2>&1 | tee $(TILE_BUILD)/logs/1_synth.log
+	cp $(TILE_RESULTS)/1_synth.odb $(TILE_BUILD)/1_synth.odb
+	SETTINGS=flow/srs_tile/settings.tcl $(TILE_STAGE) flow/common/cell_report.tcl 2>&1 | tee $(TILE_BUILD)/logs/1_cell_report.log
+	cp $(TILE_RESULTS)/1_2_yosys.v $@
+
+# Own stages, each from the previous database
+$(TILE_BUILD)/%.odb: flow/srs_tile/%.tcl $(TILE_SETTINGS)
+	$(TILE_STAGE) $< 2>&1 | tee $(TILE_BUILD)/logs/$*.log
+
+$(TILE_BUILD)/2_floorplan.odb:   $(TILE_BUILD)/synth.v
+$(TILE_BUILD)/3_pdn.odb:         $(TILE_BUILD)/2_floorplan.odb
+$(TILE_BUILD)/4_scan_swap.odb:   $(TILE_BUILD)/3_pdn.odb
+$(TILE_BUILD)/5_gpl.odb:         $(TILE_BUILD)/4_scan_swap.odb
+$(TILE_BUILD)/6_scan_stitch.odb: $(TILE_BUILD)/5_gpl.odb
+$(TILE_BUILD)/7_dpl.odb:         $(TILE_BUILD)/6_scan_stitch.odb flow/common/reports.tcl
+
+tile-check: $(TILE_BUILD)/7_dpl.odb
+	BUILD_DIR=$(TILE_BUILD) SETTINGS=flow/srs_tile/settings.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TILE_BUILD)/reports/check_floorplan.txt
+
+tile-early: $(TILE_BUILD)/7_dpl.odb
+	signoff run signoff/srs_tile.toml --early $(TILE_BUILD)/7_dpl.odb --out $(TILE_BUILD)/early
+
+# =============================================================================
+# Top flow
+# =============================================================================
+
+TOP_BUILD      ?= build/srs_chest
+TOP_RESULTS    := $(TOP_BUILD)/orfs/results/asap7/srs_chest/base
+TOP_SOURCES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/srs_chest.json"))["files"]))')
+TOP_SETTINGS   := flow/srs_chest/settings.tcl flow/srs_chest/stage.tcl flow/srs_chest/pins.tcl \
+                  flow/srs_chest/srs_chest.sdc $(wildcard flow/common/*.tcl)
+TOP_VIEWS      ?= $(TOP_BUILD)/tile
+TILE_LEF       := $(TOP_VIEWS)/srs_tile.lef
+TILE_LIBS      := $(TOP_VIEWS)/srs_tile_slow.lib $(TOP_VIEWS)/srs_tile_typical.lib $(TOP_VIEWS)/srs_tile_fast.lib
+
+TOP_ORFS       := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/srs_chest/config.mk WORK_HOME=$(abspath $(TOP_BUILD))/orfs
+TOP_STAGE      := BUILD_DIR=$(TOP_BUILD) TILE_VIEWS=$(TOP_VIEWS) $(OPENROAD)
+
+.PHONY: top-synth top-views top-floorplan top-place top-early
+
+top-synth:     $(TOP_BUILD)/synth.v
+top-views:     $(TILE_LEF) $(TILE_LIBS)
+top-floorplan: $(TOP_BUILD)/3_pdn.odb
+top-place:     $(TOP_BUILD)/7_dpl.odb
+
+# Synthesis by ORFS with the tile as a black box. Slang gives the black box
+# the package's parameters, which OpenSTA cannot read, so they are dropped.
+$(TOP_BUILD)/synth.v: $(TOP_SOURCES) flow/srs_chest/config.mk flow/common/asap7.mk flow/srs_chest/srs_chest.sdc
+	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/1_2_yosys.v 2>&1 | tee $(TOP_BUILD)/logs/1_synth.log
+	perl -0pe 's/\bsrs_tile #\((?:[^()]|\([^()]*\))*\)\s*/srs_tile /g' $(TOP_RESULTS)/1_2_yosys.v > $@
+
+# Tile abstract and timing models from the placed tile, one corner a session
+$(TILE_LEF) $(TOP_VIEWS)/srs_tile_slow.lib: $(TILE_BUILD)/7_dpl.odb flow/srs_chest/tile_views.tcl
+	mkdir -p $(TOP_BUILD)/logs
+	TILE_DB=$< VIEW_CORNER=SS $(TOP_STAGE) flow/srs_chest/tile_views.tcl 2>&1 | tee $(TOP_BUILD)/logs/tile_views_SS.log
+$(TOP_VIEWS)/srs_tile_typical.lib: $(TILE_BUILD)/7_dpl.odb flow/srs_chest/tile_views.tcl
+	TILE_DB=$< VIEW_CORNER=TT $(TOP_STAGE) flow/srs_chest/tile_views.tcl 2>&1 | tee $(TOP_BUILD)/logs/tile_views_TT.log
+$(TOP_VIEWS)/srs_tile_fast.lib: $(TILE_BUILD)/7_dpl.odb flow/srs_chest/tile_views.tcl
+	TILE_DB=$< VIEW_CORNER=FF $(TOP_STAGE) flow/srs_chest/tile_views.tcl 2>&1 | tee $(TOP_BUILD)/logs/tile_views_FF.log
+
+# Own stages, each from the previous database
+$(TOP_BUILD)/%.odb: flow/srs_chest/%.tcl $(TOP_SETTINGS)
+	$(TOP_STAGE) $< 2>&1 | tee $(TOP_BUILD)/logs/$*.log
+
+$(TOP_BUILD)/2_floorplan.odb:   $(TOP_BUILD)/synth.v $(TILE_LEF) $(TILE_LIBS)
+$(TOP_BUILD)/3_pdn.odb:         $(TOP_BUILD)/2_floorplan.odb
+$(TOP_BUILD)/4_scan_swap.odb:   $(TOP_BUILD)/3_pdn.odb
+$(TOP_BUILD)/5_gpl.odb:         $(TOP_BUILD)/4_scan_swap.odb
+$(TOP_BUILD)/6_scan_stitch.odb: $(TOP_BUILD)/5_gpl.odb
+$(TOP_BUILD)/7_dpl.odb:         $(TOP_BUILD)/6_scan_stitch.odb
+
+top-early: $(TOP_BUILD)/7_dpl.odb
+	signoff run signoff/srs_chest.toml --early $(TOP_BUILD)/7_dpl.odb --out $(TOP_BUILD)/early

@@ -1,0 +1,79 @@
+# =============================================================================
+# reports.tcl    Placed timing, depth of the worst paths and area
+# =============================================================================
+
+# Cells on a path between its start and end registers or ports
+proc path_depth {path_end} {
+  set depth 0
+  set last ""
+  foreach point [get_property $path_end points] {
+    set name [get_full_name [get_property $point pin]]
+    set slash [string last / $name]
+    if {$slash < 0} continue
+    set inst [string range $name 0 [expr {$slash - 1}]]
+    if {$inst ne $last} {
+      incr depth
+      set last $inst
+    }
+  }
+  # The launching and capturing cells are no logic levels
+  return [expr {max(0, $depth - 2)}]
+}
+
+# Worst setup paths, one per endpoint, as slack, depth, start and end
+proc worst_paths_table {count} {
+  set lines [list [format "%9s %6s  %-50s %s" "Slack ps" "Depth" "Start" "End"]]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $count \
+                      -endpoint_path_count 1 -sort_by_slack] {
+    lappend lines [format "%9.1f %6d  %-50s %s" \
+      [get_property $path_end slack] [path_depth $path_end] \
+      [get_full_name [get_property $path_end startpoint]] \
+      [get_full_name [get_property $path_end endpoint]]]
+  }
+  return [join $lines "\n"]
+}
+
+# Summary, worst paths and full worst path into PREFIX_timing.txt
+proc report_placed {prefix} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set electrical [string trim [sta::redirect_string_end]]
+  if {$electrical eq ""} {
+    set electrical "No slew, capacitance or fanout violations."
+  }
+
+  file mkdir [file dirname $prefix]
+  set report [open ${prefix}_timing.txt w]
+  puts $report "Setup WNS (ps)  [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+  puts $report "Setup TNS (ps)  [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+  puts $report "Hold WNS (ps)   [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+  puts $report "Cells           $cells"
+  puts $report "SLVT share      [format %.1f%% [expr {100.0 * $slvt / $cells}]]"
+  puts $report "Utilization     [format %.1f%% [expr {100 * $area / $core_area}]] of [format %.1f $core_area] um2"
+  puts $report ""
+  puts $report [worst_paths_table 30]
+  puts $report ""
+  puts $report $electrical
+  puts $report ""
+  close $report
+
+  report_checks -path_delay max -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 >> ${prefix}_timing.txt
+  puts [exec head -40 ${prefix}_timing.txt]
+}

@@ -1,0 +1,187 @@
+# =============================================================================
+# 2_floorplan.tcl    Top die, tiles, register files, bands and pins
+# =============================================================================
+
+source flow/common/platform.tcl
+source flow/srs_chest/settings.tcl
+set build $::env(BUILD_DIR)
+
+# -----------------------------------------------------------------------------
+# Libraries and netlist
+# -----------------------------------------------------------------------------
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeregfile_128x64.lef
+read_lef $tile_lef
+
+foreach file [kit_liberty SS] {
+  read_liberty $file
+}
+read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+if {[file exists $tile_liberty_slow]} {
+  read_liberty $tile_liberty_slow
+}
+source $platform_dir/liberty_suppressions.tcl
+
+read_verilog $build/synth.v
+link_design $design_name
+read_sdc $sdc_file
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+proc dbu {value} {
+  global dbu
+  return [expr {round($value * $dbu)}]
+}
+
+# -----------------------------------------------------------------------------
+# Die
+# -----------------------------------------------------------------------------
+
+set site_width [um [[[$db findMaster $tap_master] getSite] getWidth]]
+set row_height [um [[[$db findMaster $tap_master] getSite] getHeight]]
+
+set tile_master   [$db findMaster srs_tile]
+set tile_width    [um [$tile_master getWidth]]
+set tile_height   [um [$tile_master getHeight]]
+set sram_master   [$db findMaster fakeregfile_128x64]
+set sram_width    [um [$sram_master getWidth]]
+
+set channel_width [expr {$channel_sites * $site_width}]
+set column_pitch  [expr {$channel_width + $tile_width}]
+set row_gap       [expr {$row_gap_rows * $row_height}]
+set south_band    [expr {$south_band_rows * $row_height}]
+set north_band    [expr {$north_band_rows * $row_height}]
+
+set core_width  [expr {4 * $column_pitch + $east_strip_sites * $site_width}]
+set core_height [expr {$south_band + 2 * $tile_height + $row_gap + $north_band}]
+set die_width   [expr {$core_width + 2 * $core_margin_x}]
+set die_height  [expr {$core_height + 2 * $core_margin_y}]
+
+initialize_floorplan -site $site_name \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y \
+                   [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+puts [format "floorplan: tile %.3f x %.3f um, channel %.3f um, row gap %.3f um" \
+        $tile_width $tile_height $channel_width $row_gap]
+puts [format "floorplan: die %.3f x %.3f um, bands north %.3f um south %.3f um" \
+        $die_width $die_height $north_band $south_band]
+
+# -----------------------------------------------------------------------------
+# Tiles and register files
+# -----------------------------------------------------------------------------
+
+# Pin centre on the die, in um
+proc pin_centre {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "floorplan: [$inst getName] has no pin $pin"
+  }
+  set box [$iterm getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Lower left corner at (x, y) in um, with the orientation applied first
+proc place_fixed {inst x y orient} {
+  $inst setPlacementStatus PLACED
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+# Distance that lifts a point onto the next M4 track
+lassign [[$block findTrackGrid [[$db getTech] findLayer M4]] getGridPatternY 0] m4_origin m4_count m4_step
+proc track_lift {y} {
+  global m4_origin m4_step
+  set offset [expr {([dbu $y] - $m4_origin) % $m4_step}]
+  if {$offset == 0} {
+    return 0.0
+  }
+  return [um [expr {$m4_step - $offset}]]
+}
+
+set south_row_y [expr {$core_margin_y + $south_band}]
+set north_row_y [expr {$south_row_y + $tile_height + $row_gap}]
+
+foreach {row tiles tile_orient sram_orient row_y} [list \
+    south $south_tiles MX R180 $south_row_y \
+    north $north_tiles R0 MY   $north_row_y] {
+  set column 0
+  foreach tile $tiles {
+    set tile_inst [$block findInst [format $tile_instance $tile]]
+    if {$tile_inst eq "NULL"} {
+      error "floorplan: no [format $tile_instance $tile]"
+    }
+    set tile_x [expr {$core_margin_x + $column * $column_pitch + $channel_width}]
+
+    # Read data pins on the M4 tracks
+    place_fixed $tile_inst $tile_x $row_y $tile_orient
+    set lift [track_lift [lindex [pin_centre $tile_inst [lindex $sram_first_pin 0]] 1]]
+    place_fixed $tile_inst $tile_x [expr {$row_y + $lift}] $tile_orient
+
+    # Each register file faces the tile across 3.6 um of cells, its first
+    # read data pin level with the tile's
+    foreach pattern $sram_instance first_pin $sram_first_pin {
+      set sram [$block findInst [format $pattern $tile]]
+      if {$sram eq "NULL"} {
+        error "floorplan: no [format $pattern $tile]"
+      }
+      set sram_x [expr {$tile_x - $channel_width}]
+      place_fixed $sram $sram_x $row_y $sram_orient
+      set wanted [lindex [pin_centre $tile_inst $first_pin] 1]
+      set found  [lindex [pin_centre $sram rdata_out\[0\]] 1]
+      place_fixed $sram $sram_x [expr {$row_y + $wanted - $found}] $sram_orient
+    }
+    incr column
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Rows and taps
+# -----------------------------------------------------------------------------
+
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+source flow/srs_chest/pins.tcl
+place_top_pins
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set free_area [expr {$core_width * $core_height - $macro_area}]
+puts [format "floorplan: die %.3f x %.3f um, core %.1f um2, macros %.1f um2" \
+        $die_width $die_height [expr {$core_width * $core_height}] $macro_area]
+puts [format "floorplan: cells %.1f um2, %.1f%% of the %.1f um2 left by the macros" \
+        $cell_area [expr {100.0 * $cell_area / $free_area}] $free_area]
+
+save_stage $build/2_floorplan.odb

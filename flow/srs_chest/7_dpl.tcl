@@ -1,0 +1,26 @@
+# =============================================================================
+# 7_dpl.tcl    Top port buffers, repair, detailed placement and timing
+# =============================================================================
+
+source flow/srs_chest/stage.tcl
+source flow/common/reports.tcl
+set build $::env(BUILD_DIR)
+
+open_top_stage $build/6_scan_stitch.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# Repair
+buffer_ports -inputs -outputs
+repair_design
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage $build/7_dpl.odb
+
+# Placed timing at SS, ideal clocks
+estimate_parasitics -placement
+report_placed $build/reports/7_dpl

@@ -1,0 +1,130 @@
+# =============================================================================
+# settings.tcl    Top floorplan, power, placement and scan settings
+# =============================================================================
+
+set design_name          srs_chest
+set sdc_file             flow/srs_chest/srs_chest.sdc
+
+# Tile views: abstract LEF and one Liberty file per corner
+if {[info exists ::env(TILE_VIEWS)]} {
+  set tile_views         $::env(TILE_VIEWS)
+} else {
+  set tile_views         build/srs_chest/tile
+}
+set tile_lef             $tile_views/srs_tile.lef
+set tile_liberty_slow    $tile_views/srs_tile_slow.lib
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+set site_name            asap7sc7p5t
+set core_margin_x        0.864
+set core_margin_y        1.08
+
+# Tiles by row, west to east. The south row is mirrored about the
+# horizontal axis so that its outputs face the south band.
+set tile_instance        u_tile_%d
+set north_tiles          {0 1 2 3}
+set south_tiles          {4 5 6 7}
+
+# Register files of tile t: SRAM A serves rd_data[63:0], SRAM B rd_data[127:64]
+set sram_instance        {u_ram_a_%d/u_regfile u_ram_b_%d/u_regfile}
+set sram_first_pin       {rd_data[0] rd_data[64]}
+
+# Channel west of every tile, the west band too: 222 sites, under the
+# 12 um limit, hold the 8.36 um register file and 3.6 um of cells.
+set channel_sites        222
+# Routing channel between the rows, in rows
+set row_gap_rows         44
+# Strip east of the last column, for the east tiles' outputs, in sites
+set east_strip_sites     160
+# Band heights in rows. The north band holds the solver, packer, fill and
+# the north returns, 6,200 um2 of cells, at 53% of its area. The south band
+# holds the sequencer, argmax, register port and resets, 1,000 um2, and
+# carries the south returns.
+set north_band_rows      163
+set south_band_rows      74
+
+# Keep-outs around the macros, so that no cell touches their obstructions
+set macro_halo_x         0.216
+set macro_halo_y         0.27
+
+set tap_master           TAPCELL_ASAP7_75t_L
+set tap_distance         25
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+# Fractions of the south edge, west to east
+set south_pin_groups {
+  test     {0.06 0.36} {scan_en test_mode scan_in* scan_out*}
+  clocks   {0.42 0.56} {clk_core clk_cfg rst_core_n rst_cfg_n}
+  register {0.62 0.94} {cfg_*}
+}
+
+# -----------------------------------------------------------------------------
+# Placement regions
+# -----------------------------------------------------------------------------
+
+# Cells go north by these name patterns (regular expressions, brackets
+# unescaped): the solver, packer and fill, the north feeders and return
+# registers, the north row's half of the argmax tree (band sums 0 and 1, row
+# sum 0) and the solver's tap read registers. Logic follows the registers it
+# feeds, and every other cell goes south.
+set north_cells {
+  {^u_(solver|est_packer|spectra_fill)/}
+  {^u_(feeder|wport)_[0-3]/}
+  {^u_argmax/band_(sum\[([0-9]|[1-6][0-9])|valid\[[01])\]}
+  {^u_argmax/row_(sum\[([0-9]|[12][0-9]|3[0-5])|valid\[0)\]}
+  {^tap_}
+}
+set south_cells {
+  {^u_(sequencer|basis_gen|loop_monitor|cfg_port|reg_bank|reset_core|reset_cfg|reset_core_cfg)/}
+  {^u_(feeder|wport)_[4-7]/}
+  {^u_argmax/(band_(sum|valid)|row_(sum|valid)|cross|total|compare|candidate|best|have)}
+}
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+set rail_width           0.018
+set rail_pitch           0.54
+# width spacing pitch offset, in um
+set strap_m5             {0.12 0.072 0 0}
+set strap_m5_per_column  8
+set strap_m5_sram        {0.12 0.072 2.16 0.9}
+set strap_m7_tile        {0.544 0.224 5.4 1.0}
+set strap_m8             {1.6 0.8 10.8 2.0}
+set strap_m9             {1.6 0.8 10.8 2.0}
+set cut_pitch_m6_m7      0.078
+set cut_pitch_m8_m9      0.114
+
+# -----------------------------------------------------------------------------
+# Routing and placement
+# -----------------------------------------------------------------------------
+
+set min_routing_layer    M2
+set max_routing_layer    M7
+set min_clock_layer      M4
+set place_density        0.65
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set scan_enable          scan_en
+set scan_in_port         scan_in
+set scan_out_port        scan_out
+# Chains 0 to 15 on clk_core, each through two tile chains; chain 16 on clk_cfg
+set scan_core_chains     16
+set scan_cfg_chain       16
+set tile_scan_chains     4
+# Synchronizer flops stay out of the chains
+set scan_exclude         {u_reset_core/* u_reset_cfg/* u_reset_core_cfg/* u_cfg_port/u_ack_sync/*
+                          u_reg_bank/u_request_sync/*}

@@ -17,3 +17,33 @@ sdc  = ["flow/srs_tile/srs_tile.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["flow/srs_tile/srs_tile.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets of the tile, derived from the top's floorplan (plan, section 8)
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name     = "rd_data*"
+input_ns = [0.145, 0.245]
+
+[[timing.port]]
+name     = ["basis_i*", "basis_q*", "sample_valid", "cand_first", "cand_last", "update_mode",
+            "best_strobe", "tap_write", "ring_ptr*", "gain_sel*"]
+input_ns = [0.025, 0.150]
+
+[[timing.port]]
+name     = ["rst_n", "scan_en", "test_mode", "scan_in*"]
+input_ns = [0.025, 0.300]
+
+[[timing.port]]
+name      = ["wr_data*", "wr_valid", "best_ack", "scan_out*"]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name      = ["tile_sum*", "tile_sum_valid", "gain_data*"]
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5

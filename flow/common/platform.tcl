@@ -59,9 +59,12 @@ proc open_stage {database sdc} {
   source $platform_dir/setRC.tcl
 }
 
-# Cells that placement and repair added get their supply pins here
+# Cells that placement and repair added get their supply pins here, once the
+# power stage has set the rules
 proc save_stage {database} {
-  global_connect
+  if {[llength [[ord::get_db_block] getGlobalConnects]]} {
+    global_connect
+  }
   file mkdir [file dirname $database]
   write_db $database
   puts "saved $database"

@@ -2,27 +2,37 @@
 # reports.tcl    Placed timing, depth of the worst paths and area
 # =============================================================================
 
-# Cells on a path between its start and end registers or ports
+# Logic cells on a path between its start and end, buffers left out
 proc path_depth {path_end} {
-  set depth 0
-  set last ""
+  set cells {}
   foreach point [get_property $path_end points] {
-    set name [get_full_name [get_property $point pin]]
-    set slash [string last / $name]
-    if {$slash < 0} continue
-    set inst [string range $name 0 [expr {$slash - 1}]]
-    if {$inst ne $last} {
-      incr depth
-      set last $inst
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} continue
+    set inst [$pin instance]
+    if {$inst ne [lindex $cells end]} {
+      lappend cells $inst
     }
   }
-  # The launching and capturing cells are no logic levels
-  return [expr {max(0, $depth - 2)}]
+  # The launching and capturing registers are no logic levels
+  set points [get_property $path_end points]
+  if {![[get_property [lindex $points 0] pin] is_top_level_port]} {
+    set cells [lrange $cells 1 end]
+  }
+  if {![[get_property [lindex $points end] pin] is_top_level_port]} {
+    set cells [lrange $cells 0 end-1]
+  }
+  set depth 0
+  foreach inst $cells {
+    if {![regexp {^(BUF|HB)} [[$inst cell] name]]} {
+      incr depth
+    }
+  }
+  return $depth
 }
 
 # Worst setup paths, one per endpoint, as slack, depth, start and end
 proc worst_paths_table {count} {
-  set lines [list [format "%9s %6s  %-50s %s" "Slack ps" "Depth" "Start" "End"]]
+  set lines [list [format "%9s %6s  %-50s %s" "Slack ps" "Levels" "Start" "End"]]
   foreach path_end [find_timing_paths -path_delay max -group_path_count $count \
                       -endpoint_path_count 1 -sort_by_slack] {
     lappend lines [format "%9.1f %6d  %-50s %s" \

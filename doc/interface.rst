@@ -220,6 +220,16 @@ reset and three ``clk_cfg`` cycles of the third synchronizer. The minimum
 low time of ``rst_cfg_n`` is 3 ``clk_cfg`` cycles (12 ns). Both clocks
 must run during a reset.
 
+An access counts as acknowledged when ``cfg_ack`` rises. The register
+port takes the core's acknowledge up to and including the first rising
+edge of ``clk_cfg`` after ``rst_core_n`` falls, because it registers the
+core reset state once to keep the acknowledge flop free of a changing
+input. An access whose ``cfg_ack`` rises at that edge ran in the core
+before the reset, so it is complete, a read returns the value read before
+the reset, and a write is not repeated (its effect is then cleared by the
+reset). Every later acknowledge is ignored until the core leaves reset,
+and an access still unacknowledged then is executed once after the reset.
+
 No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready``, ``m_axis_tvalid`` and ``cfg_ack`` are gated by the
 asynchronously asserted reset state, so none of them is high in the cycle

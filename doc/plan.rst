@@ -451,6 +451,36 @@ west edge carries basis, controls, clock, reset and scan inputs, and the
 upper part of the east edge carries every output. The rest of the east edge
 has no pins. The tile's grid ends in M6 straps, which are its supply pins.
 
+The placed tile of run ``tile-place`` (runs table) is 65.664 um by
+105.840 um (aspect 1.61) at 57.7% starting utilization, larger than the
+plan's 52 um by 84 um because the synthesized tile has 26,719 cells and
+3,560 um2 of cell area. The die height is a multiple of 2.16 um, so that
+the M4 pins stay on track when the tile is mirrored. ``rd_data[i]`` is on
+M4 at y = 0.06 + 0.144 (i mod 64) + 33.6 floor(i / 64) um, opposite the
+SRAM read pins, and every other pin lies above 68.2 um.
+
+Tile port budgets
+-----------------
+
+The tile's port budgets are its own, derived from the top's floorplan, and
+count from the mean clock arrival. The derivation uses the slow-corner
+clock-to-output of an LVT scan flop (about 74 ps with derate), a setup
+time of about 25 ps and 30 ps for skew between port registers, as listed
+in the following table.
+
+==================================  ===========================  ========  ========  ===================================================
+Ports                               Outside end                  Max (ps)  Min (ps)  Basis
+==================================  ===========================  ========  ========  ===================================================
+rd_data                             SRAM rdata_out, 3.6 um       245       145       218 x 1.10 + wire; min 218 x 0.90 - 50 (early SRAM clock)
+basis, controls, ring_ptr,          feeder register at the       150       25        74 + 25 (10 um and a buffer) + 30
+gain_sel                            channel mouth
+rst_n, scan_en, test_mode, scan_in  reset register, test ports   300       25        74 + 150 (250 um buffered) + 30
+wr_data, wr_valid                   return register at the SRAM  250       0         100 (up to 170 um) + 25 + 30
+tile_sum, tile_sum_valid            band adder, band register    350       0         170 (34-bit add) + 40 + 25 + 30
+gain_data                           tile select, top register    350       0         180 (wire) + 50 (mux) + 25 + 30
+best_ack, scan_out                  loop monitor, next chain     250       0         150 + 25 + 30
+==================================  ===========================  ========  ========  ===================================================
+
 Top
 ---
 

@@ -131,16 +131,17 @@ def gram_entry(d_i, d_j):
 
 
 def format_table(name, width, values):
-    lines = ["  localparam logic signed [%d:0] %s [0:%d] = '{" % (width - 1, name, len(values) - 1)]
-    per_line = 8
-    for start in range(0, len(values), per_line):
-        chunk = values[start:start + per_line]
-        items = []
-        for value in chunk:
-            text = "%d'sd%d" % (width, value) if value >= 0 else "-%d'sd%d" % (width, -value)
-            items.append(text.rjust(width // 4 + 7))
-        last = start + per_line >= len(values)
-        lines.append("    " + ", ".join(items) + ("" if last else ","))
+    # Packed vector, entry i in bits [width i +: width], which every simulator reads
+    total = width * len(values)
+    lines = ["  localparam logic [%d:0] %s = {" % (total - 1, name)]
+    per_line = 6
+    entries = list(reversed(list(enumerate(values))))
+    for start in range(0, len(entries), per_line):
+        chunk = entries[start:start + per_line]
+        items = ["%d'h%0*x" % (width, (width + 3) // 4, value & ((1 << width) - 1)) for _, value in chunk]
+        last = start + per_line >= len(entries)
+        first_index = chunk[0][0]
+        lines.append("    " + ", ".join(items) + ("" if last else ",") + "    // %d to %d" % (first_index, chunk[-1][0]))
     lines.append("  };")
     return lines
 

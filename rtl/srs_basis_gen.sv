@@ -30,7 +30,7 @@ module srs_basis_gen
     logic [5:0]         index;
     logic [BASIS_W-1:0] value;
     index = mirror ? 6'd32 - {1'b0, offset} : {1'b0, offset};
-    value = srs_tables_pkg::QUARTER_WAVE[index];
+    value = srs_tables_pkg::QUARTER_WAVE[10*index +: 10];
     return negate ? -value : value;
   endfunction
 

@@ -47,6 +47,10 @@ module srs_chest
   logic                                 rst_cfg_sync_n;
   logic                                 core_reset_cfg_n;
   logic                                 core_in_reset;
+  logic                                 rst_sequencer_n;
+  logic                                 rst_argmax_n;
+  logic                                 rst_solver_n;
+  logic                                 rst_bank_n;
 
   // fill
   logic                                 fill_block;
@@ -180,6 +184,26 @@ module srs_chest
 
   assign core_in_reset = ~core_reset_cfg_n;
 
+  // Local copies of the core reset
+  // The large units take the synchronized reset through a register of their
+  // own, placed with the unit, so that the synchronizer output drives a few
+  // loads across the die instead of every control register of the top.
+  (* keep *) always_ff @(posedge clk_core) begin
+    rst_sequencer_n <= rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk_core) begin
+    rst_argmax_n <= rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk_core) begin
+    rst_solver_n <= rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk_core) begin
+    rst_bank_n <= rst_n;
+  end
+
   // ---------------------------------------------------------------------------
   // Streams and registers
   // ---------------------------------------------------------------------------
@@ -236,7 +260,7 @@ module srs_chest
 
   srs_reg_bank u_reg_bank (
     .clk             (clk_core),
-    .rst_n           (rst_n),
+    .rst_n           (rst_bank_n),
     .req_level       (req_level),
     .we_held         (we_held),
     .addr_held       (addr_held),
@@ -257,7 +281,7 @@ module srs_chest
 
   srs_sequencer u_sequencer (
     .clk              (clk_core),
-    .rst_n            (rst_n),
+    .rst_n            (rst_sequencer_n),
     .scan_en          (scan_en),
     .fill_full        (fill_full),
     .fill_take        (fill_take),
@@ -305,7 +329,7 @@ module srs_chest
 
   srs_argmax u_argmax (
     .clk            (clk_core),
-    .rst_n          (rst_n),
+    .rst_n          (rst_argmax_n),
     .scan_en        (scan_en),
     .tile_sum       (tile_sum),
     .tile_sum_valid (tile_sum_valid),
@@ -318,7 +342,7 @@ module srs_chest
 
   srs_loop_monitor u_loop_monitor (
     .clk            (clk_core),
-    .rst_n          (rst_n),
+    .rst_n          (rst_sequencer_n),
     .last_read      (last_read),
     .best_ack       (tile_best_ack),
     .loop_count     (loop_count),
@@ -331,7 +355,7 @@ module srs_chest
 
   srs_ldl_solver u_solver (
     .clk             (clk_core),
-    .rst_n           (rst_n),
+    .rst_n           (rst_solver_n),
     .rec_valid       (rec_valid),
     .rec_ready       (rec_ready),
     .rec_seq         (rec_seq),

@@ -571,8 +571,8 @@ module srs_ldl_solver
         operand_a_q = solution_q[row][23:0];
       end
       default: begin
-        operand_a_i = 24'(GRAM_I[gram_index]);
-        operand_a_q = 24'(GRAM_Q[gram_index]);
+        operand_a_i = 24'($signed(GRAM_I[16*gram_index +: 16]));
+        operand_a_q = 24'($signed(GRAM_Q[16*gram_index +: 16]));
       end
     endcase
 

@@ -7,28 +7,33 @@
 package srs_tables_pkg;
 
   // Quarter-wave cosine, 511 cos(2 pi i / 128)
-  localparam logic signed [9:0] QUARTER_WAVE [0:32] = '{
-     10'sd511,  10'sd510,  10'sd509,  10'sd505,  10'sd501,  10'sd496,  10'sd489,  10'sd481,
-     10'sd472,  10'sd462,  10'sd451,  10'sd438,  10'sd425,  10'sd410,  10'sd395,  10'sd379,
-     10'sd361,  10'sd343,  10'sd324,  10'sd304,  10'sd284,  10'sd263,  10'sd241,  10'sd218,
-     10'sd196,  10'sd172,  10'sd148,  10'sd124,  10'sd100,   10'sd75,   10'sd50,   10'sd25,
-       10'sd0
+  localparam logic [329:0] QUARTER_WAVE = {
+    10'h000, 10'h019, 10'h032, 10'h04b, 10'h064, 10'h07c,    // 32 to 27
+    10'h094, 10'h0ac, 10'h0c4, 10'h0da, 10'h0f1, 10'h107,    // 26 to 21
+    10'h11c, 10'h130, 10'h144, 10'h157, 10'h169, 10'h17b,    // 20 to 15
+    10'h18b, 10'h19a, 10'h1a9, 10'h1b6, 10'h1c3, 10'h1ce,    // 14 to 9
+    10'h1d8, 10'h1e1, 10'h1e9, 10'h1f0, 10'h1f5, 10'h1f9,    // 8 to 3
+    10'h1fd, 10'h1fe, 10'h1ff    // 2 to 0
   };
 
   // Gram table, real part
-  localparam logic signed [15:0] GRAM_I [0:31] = '{
-     16'sd32640,    16'sd510,      16'sd0,    16'sd510,      16'sd0,    16'sd510,      16'sd0,    16'sd510,
-         16'sd0,    16'sd510,      16'sd0,    16'sd510,      16'sd0,    16'sd510,      16'sd0,    16'sd510,
-         16'sd0,    16'sd510,      16'sd0,    16'sd510,      16'sd0,    16'sd510,      16'sd0,    16'sd510,
-         16'sd0,    16'sd510,      16'sd0,    16'sd510,      16'sd0,    16'sd510,      16'sd0,    16'sd510
+  localparam logic [511:0] GRAM_I = {
+    16'h01fe, 16'h0000, 16'h01fe, 16'h0000, 16'h01fe, 16'h0000,    // 31 to 26
+    16'h01fe, 16'h0000, 16'h01fe, 16'h0000, 16'h01fe, 16'h0000,    // 25 to 20
+    16'h01fe, 16'h0000, 16'h01fe, 16'h0000, 16'h01fe, 16'h0000,    // 19 to 14
+    16'h01fe, 16'h0000, 16'h01fe, 16'h0000, 16'h01fe, 16'h0000,    // 13 to 8
+    16'h01fe, 16'h0000, 16'h01fe, 16'h0000, 16'h01fe, 16'h0000,    // 7 to 2
+    16'h01fe, 16'h7f80    // 1 to 0
   };
 
   // Gram table, imaginary part
-  localparam logic signed [15:0] GRAM_Q [0:31] = '{
-         16'sd0, -16'sd20775,      16'sd0,  -16'sd6914,      16'sd0,  -16'sd4135,      16'sd0,  -16'sd2939,
-         16'sd0,  -16'sd2271,      16'sd0,  -16'sd1843,      16'sd0,  -16'sd1544,      16'sd0,  -16'sd1322,
-         16'sd0,  -16'sd1151,      16'sd0,  -16'sd1013,      16'sd0,   -16'sd900,      16'sd0,   -16'sd805,
-         16'sd0,   -16'sd724,      16'sd0,   -16'sd654,      16'sd0,   -16'sd591,      16'sd0,   -16'sd536
+  localparam logic [511:0] GRAM_Q = {
+    16'hfde8, 16'h0000, 16'hfdb1, 16'h0000, 16'hfd72, 16'h0000,    // 31 to 26
+    16'hfd2c, 16'h0000, 16'hfcdb, 16'h0000, 16'hfc7c, 16'h0000,    // 25 to 20
+    16'hfc0b, 16'h0000, 16'hfb81, 16'h0000, 16'hfad6, 16'h0000,    // 19 to 14
+    16'hf9f8, 16'h0000, 16'hf8cd, 16'h0000, 16'hf721, 16'h0000,    // 13 to 8
+    16'hf485, 16'h0000, 16'hefd9, 16'h0000, 16'he4fe, 16'h0000,    // 7 to 2
+    16'haed9, 16'h0000    // 1 to 0
   };
 
 endpackage

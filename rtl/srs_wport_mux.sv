@@ -134,10 +134,24 @@ module srs_wport_mux
     assign write_mask_b = '1;
   end
 
+  // Assertion guard
+  // The checks start once a reset has been seen, so that a random start
+  // state before the first reset is not judged. The flop drives only the
+  // assertions and is removed in synthesis.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The schedule keeps fill beats out of the write-back window, and the
   // tile's update samples must land exactly in it
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(fill_hit && count_select));
       assert (wr_valid == count_select);
     end

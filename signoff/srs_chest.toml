@@ -11,6 +11,16 @@ synth = "build/srs_chest/synth.v"
 odb   = "build/srs_chest/final.odb"
 gds   = "build/srs_chest/final.gds"
 
+# ------------------------------------------------------------------------------
+# Scan, stitched in the layout
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched by the project's database scripts after placement"
+
 [[mode]]
 name = "func"
 sdc  = ["flow/srs_chest/srs_chest.sdc"]

@@ -10,6 +10,16 @@ synth = "build/srs_tile/synth.v"
 odb   = "build/srs_tile/final.odb"
 gds   = "build/srs_tile/final.gds"
 
+# ------------------------------------------------------------------------------
+# Scan, stitched in the layout
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched by the project's database scripts after placement"
+
 [[mode]]
 name = "func"
 sdc  = ["flow/srs_tile/srs_tile.sdc"]
@@ -47,3 +57,12 @@ output_ns = [0.0, 0.350]
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# ------------------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile has no reset synchronizer to bypass; the port is kept so that every partition has the same test interface"

@@ -69,8 +69,8 @@ that covers it. A run that is not yet possible is marked open.
        serve 24 antenna-taps.
      - serious
      - Hold, best-value and tap registers are per antenna for any lane count;
-       the two-lane budget is 25,718 cycles; the half-word write-back uses
-       the write mask.
+       the two-lane budget is 25,718 cycles (25,712 in the specification,
+       25,515 measured); the half-word write-back uses the write mask.
      - ``make lanes2``: synthesis and both benches at LANES = 2, estimates
        bit-exact, port cycles recorded in the sizing run record.
    * - R6

@@ -123,7 +123,9 @@ Bits          Content
 ============  ==================================
 
 The sequence number counts the ports that started since the last core
-reset, from 0, and wraps at 2^16.
+reset, from 0, and wraps at 2^16. A port with TAPS = 0 starts like any
+other: it takes a sequence number and gives a header with T = 0 and 96
+beats of zero gains.
 
 ``m_axis_tvalid`` follows AXI4-Stream rules: once high it stays high, with
 the same data, until the beat is taken. The exception is a core reset,
@@ -167,7 +169,7 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
 Addr     Name        Access  Reset        Content
 =======  ==========  ======  ===========  ===============================================
 0x00     ID          RO      0x41430001   block identifier and revision
-0x01     TAPS        RW      6            [2:0] maximum tap count; 7 acts as 6
+0x01     TAPS        RW      6            [2:0] maximum tap count; 7 acts as 6; [31:3] read 0
 0x02     THRESHOLD   RW      0            [31:0] tap threshold on floor(P(d*) / 32)
 0x03     STATUS      RO/W1C  0            see the following table
 =======  ==========  ======  ===========  ===============================================
@@ -308,6 +310,8 @@ antenna slot 0 then slot 1, each with its own ``cand_first`` and
 the slot itself from ``cand_last``, and reports ``tile_sum`` after slot 1
 only. In an update pass ``wr_data`` carries valid samples only for the
 antennas of the slot; the top writes those halves through the write mask.
+``tile_sum_valid`` pulses only after search passes, never after an update
+pass.
 ``tap_write`` must come at least two cycles after the last ``best_strobe``
 of the tap, and the first update sample at least two cycles after
 ``tap_write``.

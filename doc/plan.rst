@@ -32,8 +32,8 @@ Shift clock (``shift`` mode)      100 MHz, 10 ns          requirement
 Antennas, subcarrier groups       32, 64                  requirement
 Candidate delays                  32 (d = 0 to 31)        plan
 Taps per port                     0 to 6                  requirement
-Port time, six taps, 4 lanes      13,046 cycles max       section 3
-Port time, six taps, 2 lanes      25,718 cycles max       section 3
+Port time, six taps, 4 lanes      13,040 cycles max       section 3
+Port time, six taps, 2 lanes      25,712 cycles max       section 3
 Tile residual path                7 cycles                requirement, section 4
 Decision loop                     17 cycles (limit 20)    requirement, section 4
 ================================  ======================  =========================
@@ -97,8 +97,10 @@ port power P(d)             sum of p_a(d) over all 32 antennas          37 bits
 ==========================  ==========================================  ========
 
 The argmax d* is the candidate with the largest P(d) among those not in the
-support. Candidates are visited in increasing d and the running best is
-replaced only by a strictly larger value, so a tie keeps the smaller delay.
+support. Candidates are visited in increasing d. The first candidate not in
+the support always loads the running best, and a later one replaces it only
+with a strictly larger value, so a tie keeps the smaller delay, and a tap
+whose powers are all zero takes the smallest free delay.
 
 Stopping rule and gain
 ----------------------
@@ -235,12 +237,15 @@ cycles. The budget of one six-tap port is given in the following table.
 Item                                           4 lanes         2 lanes
 =============================================  ==============  ==============
 search, 32 candidates                          2,048 per tap   4,096 per tap
-decision tail after the last candidate read    20 per tap      20 per tap
+decision tail, R + 1 to U - 1                  19 per tap      19 per tap
 update pass and write-back drain               73 per tap      137 per tap
-six taps                                       12,846          25,518
+six taps                                       12,840          25,512
 half swap and sequencer overhead               200 at most     200 at most
-total (requirement 14,000 and 27,000)          13,046          25,718
+total (requirement 14,000 and 27,000)          13,040          25,712
 =============================================  ==============  ==============
+
+The workload run of the top testbench measures 12,843 cycles with four
+lanes and 25,515 with two, so the swap and sequencer overhead is 3 cycles.
 
 With two lanes each lane serves two antennas in turn. Every candidate and
 every update pass is then read twice, once for each antenna slot, and the

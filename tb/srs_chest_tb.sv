@@ -119,18 +119,14 @@ module srs_chest_tb;
   longint run_start;
   int     run_sequence;
   int     window_count;
-  int     window_misses;
-  int     full_waits;
   longint last_window_start;
   longint window_spacing;
   int     beats_near_window;
-  longint last_accept_edge;
   logic   accepted_at   [256];
   longint count_after_until;
 
   int     shadow_taps;
   longint shadow_threshold;
-  real    cfg_request_time;
   logic   cfg_saw_ack;
   int     cfg_hold_limit;
 
@@ -210,7 +206,6 @@ module srs_chest_tb;
   int           model_taps_found;
   int           model_support   [6];
   longint       model_power     [6];
-  logic         model_flat;
 
   int     residual_i  [32][64];
   int     residual_q  [32][64];
@@ -282,7 +277,6 @@ module srs_chest_tb;
     end
     limit = (taps_register > 6) ? 6 : taps_register;
     model_taps_found = 0;
-    model_flat = 1'b0;
 
     for (int i = 0; i < limit; i++) begin
       best = -1;
@@ -313,9 +307,6 @@ module srs_chest_tb;
         end
       end
       model_power[i] = best;
-      if (best == 0) begin
-        model_flat = 1'b1;
-      end
       if ((best >>> THRESH_SHIFT) < threshold_register) begin
         break;
       end
@@ -539,7 +530,6 @@ module srs_chest_tb;
   longint record_threshold [RECORD_CAP];
   int     record_length    [RECORD_CAP];
   int     record_last_at   [RECORD_CAP];
-  int     record_found     [RECORD_CAP];
 
   logic [127:0] generated_spectra [GENERATED_CAP * 512];
   int           generated;
@@ -565,14 +555,12 @@ module srs_chest_tb;
     record_threshold[r] = threshold;
     record_length[r]    = 512;
     record_last_at[r]   = 511;
-    record_found[r]     = -1;
     return r;
   endfunction
 
   function automatic int vector_record(int port);
     int r;
     r = new_record(1'b1, port, int'(vector_config[2 * port]), longint'(vector_config[2 * port + 1]));
-    record_found[r] = int'(vector_estimates[port * ESTIMATE_BEATS][18:16]);
     return r;
   endfunction
 
@@ -648,7 +636,6 @@ module srs_chest_tb;
       fail($sformatf("bench: no generated port takes %0d taps", wanted));
     end
     r = new_record(1'b0, slot, taps, threshold);
-    record_found[r] = model_taps_found;
     return r;
   endfunction
 
@@ -725,7 +712,6 @@ module srs_chest_tb;
 
   longint       port_start_edge   [LOG_CAP];
   longint       header_edge       [LOG_CAP];
-  int           port_record       [LOG_CAP];
   int           port_found        [LOG_CAP];
 
   function automatic void good_port(int r);
@@ -763,7 +749,6 @@ module srs_chest_tb;
     expected_tail++;
     good_ports++;
     if (sequence_number < LOG_CAP) begin
-      port_record[sequence_number]     = r;
       port_found[sequence_number]      = int'(expected_beats[slot][0][18:16]);
       port_start_edge[sequence_number] = -1;
       header_edge[sequence_number]     = -1;
@@ -813,7 +798,6 @@ module srs_chest_tb;
   int   consumer_beat;
   int   consumer_port_errors;
   int   completed_ports;
-  int   estimate_beats_taken;
 
   always @(negedge clk_core) begin
     case (consumer_mode)
@@ -826,7 +810,6 @@ module srs_chest_tb;
   function automatic void take_estimate(logic [63:0] data, logic last);
     int slot;
     logic [63:0] expected;
-    estimate_beats_taken++;
     if (expected_head == expected_tail) begin
       fail($sformatf("estimate beat %h with no port expected", data));
       return;
@@ -898,7 +881,6 @@ module srs_chest_tb;
         if (core_cycle < count_after_until) begin
           beats_near_window++;
         end
-        last_accept_edge = core_cycle;
         track_beat(source_entry, s_axis_tdata, s_axis_tlast);
       end
       if (m_axis_tvalid && m_axis_tready) begin
@@ -918,12 +900,10 @@ module srs_chest_tb;
         if (run_in_reset) begin
           // cut by a reset, not judged
         end else if (run_full) begin
-          full_waits++;
           if (run_sequence < LOG_CAP) begin
             port_start_edge[run_sequence] = core_cycle;
           end
         end else if (core_cycle - run_start != WINDOW_CYCLES) begin
-          window_misses++;
           fail($sformatf("s_axis_tready low for %0d cycles from edge %0d, not a %0d-cycle window",
                          core_cycle - run_start, run_start, WINDOW_CYCLES));
         end else begin
@@ -995,8 +975,6 @@ module srs_chest_tb;
   int     ready_cut;
   int     valid_cut;
   int     ack_cut;
-  longint loop_seen;
-  logic   status_known;
 
   // Everything in the core and behind it is lost, and the sequence_number restarts
   function automatic void core_reset_now();
@@ -1095,7 +1073,6 @@ module srs_chest_tb;
     cfg_wdata   = data;
     cfg_req     = 1'b1;
     cfg_saw_ack = 1'b0;
-    cfg_request_time = $realtime;
 
     waited = 0;
     do begin
@@ -1123,7 +1100,7 @@ module srs_chest_tb;
       if (!cfg_ack) begin
         fail("cfg_ack fell while cfg_req was high");
       end
-      if (!write && cfg_rdata != first_data) begin
+      if (cfg_rdata != first_data) begin
         fail("cfg_rdata changed while cfg_ack was high");
       end
     end
@@ -1152,13 +1129,30 @@ module srs_chest_tb;
     cfg_wdata = $urandom;
   endtask
 
+  // A write returns the register's value from before the write
   task automatic write_register(logic [7:0] address, logic [31:0] value);
-    logic [31:0] unused;
+    logic [31:0] previous;
+    logic [31:0] returned;
+    logic        known;
     logic        completed;
-    cfg_access(1'b1, address, value, unused, completed);
+    known = 1'b1;
+    case (address)
+      ADDRESS_ID:        previous = ID_VALUE;
+      ADDRESS_TAPS:      previous = 32'(shadow_taps);
+      ADDRESS_THRESHOLD: previous = 32'(shadow_threshold);
+      ADDRESS_STATUS: begin
+        previous = '0;
+        known = 1'b0;
+      end
+      default:           previous = '0;
+    endcase
+    cfg_access(1'b1, address, value, returned, completed);
     if (!completed) begin
       fail($sformatf("write of %h to address %h did not complete", value, address));
       return;
+    end
+    if (known && returned != previous) begin
+      fail($sformatf("write to address %h returned %h, the value before the write was %h", address, returned, previous));
     end
     if (address == ADDRESS_TAPS) begin
       shadow_taps = int'(value[2:0]);
@@ -1520,7 +1514,7 @@ module srs_chest_tb;
     length = $rtoi(($realtime - start) / period_ns);
     $display("note: one register access takes %0d core cycles here", length);
     for (int kind = 0; kind < 2; kind++) begin
-      for (int offset = 0; offset < length + 4; offset++) begin
+      for (int offset = 0; offset < length + 20; offset++) begin
         write_register(ADDRESS_TAPS, 32'd3);
         acknowledged = 1'b0;
         fork
@@ -1531,9 +1525,13 @@ module srs_chest_tb;
             if (near_cfg_edge()) begin
               #0.1;
             end
-            acknowledged = cfg_saw_ack || cfg_ack;
             core_reset_now();
             check_gated_now(1'b1, 1'b0);
+
+            // the acknowledge still counts at the first clk_cfg edge of the reset
+            @(posedge clk_cfg);
+            #0.01;
+            acknowledged = cfg_saw_ack || cfg_ack;
             #(real'(CORE_RESET_MIN) * period_ns);
             rst_core_n = 1'b1;
           end
@@ -1550,10 +1548,18 @@ module srs_chest_tb;
             fail($sformatf("read cut by a core reset at offset %0d (%s) returned %0d", offset, outcome_name, value));
           end
         end else begin
+          if (value != (acknowledged ? 32'd3 : 32'd6)) begin
+            fail($sformatf("write cut by a core reset at offset %0d (%s) returned %0d as the old value",
+                           offset, outcome_name, value));
+          end
           shadow_taps = acknowledged ? 6 : 5;
         end
         expect_registers($sformatf("%s with a core reset at offset %0d (%s)", access_name, offset, outcome_name));
         expect_status(0, 0, 0, 0, "after a core reset during an access");
+
+        // one miss must not carry into the next trial
+        read_register(ADDRESS_TAPS, value);
+        shadow_taps = int'(value[2:0]);
       end
     end
     $display("note: reads %0d pending and %0d acknowledged, writes %0d pending and %0d acknowledged at the reset",
@@ -1883,7 +1889,6 @@ module srs_chest_tb;
     consumer_beat = 0;
     consumer_port_errors = 0;
     completed_ports = 0;
-    estimate_beats_taken = 0;
     core_cycle = 0;
     core_release_edges = 0;
     core_checks_on = 1'b0;
@@ -1896,12 +1901,9 @@ module srs_chest_tb;
     run_start = 0;
     run_sequence = 0;
     window_count = 0;
-    window_misses = 0;
-    full_waits = 0;
     last_window_start = -1;
     window_spacing = TAP_PERIOD;
     beats_near_window = 0;
-    last_accept_edge = 0;
     count_after_until = 0;
     for (int e = 0; e < 256; e++) begin
       accepted_at[e] = 1'b0;
@@ -1916,17 +1918,13 @@ module srs_chest_tb;
     ready_cut = 0;
     valid_cut = 0;
     ack_cut = 0;
-    loop_seen = 0;
-    status_known = 1'b0;
     shadow_taps = 6;
     shadow_threshold = 0;
-    cfg_request_time = 0.0;
     cfg_saw_ack = 1'b0;
     cfg_hold_limit = 2;
     for (int s = 0; s < LOG_CAP; s++) begin
       port_start_edge[s] = -1;
       header_edge[s] = -1;
-      port_record[s] = -1;
       port_found[s] = -1;
     end
 

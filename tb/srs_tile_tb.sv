@@ -192,7 +192,6 @@ module srs_tile_tb;
   longint corr_q   [4];
   longint best_i   [4];
   longint best_q   [4];
-  logic   best_known;
   longint gain_i   [4];
   longint gain_q   [4];
 
@@ -417,7 +416,6 @@ module srs_tile_tb;
       best_i[m] = corr_i[m];
       best_q[m] = corr_q[m];
     end
-    best_known = 1'b1;
   endfunction
 
   function automatic void write_tap(int cycle, int ring);
@@ -554,13 +552,11 @@ module srs_tile_tb;
       ignore_output[c] = 1'b1;
     end
     reset_events++;
-    best_known = 1'b0;
   endfunction
 
   function automatic void start_run();
     tap_events         = 0;
     reset_events       = 0;
-    best_known         = 1'b0;
     gain_saturations   = 0;
     update_saturations = 0;
     reset_at(0);

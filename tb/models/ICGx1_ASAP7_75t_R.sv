@@ -1,0 +1,23 @@
+// =============================================================================
+// ICGx1_ASAP7_75t_R.sv    Behavioural model of the integrated clock gate
+// =============================================================================
+
+// Latch open while CLK is low, as the Liberty view's state table gives it
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

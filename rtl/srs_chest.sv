@@ -44,6 +44,8 @@ module srs_chest
 
   // resets
   logic                                 rst_n;
+  logic                                 rst_fill_n;
+  logic                                 rst_packer_n;
   logic                                 rst_cfg_sync_n;
   logic                                 core_reset_cfg_n;
   logic                                 core_in_reset;
@@ -159,13 +161,34 @@ module srs_chest
   // Resets
   // ---------------------------------------------------------------------------
 
-  // The core reset is also the asynchronously asserted reset state that
-  // gates the stream handshakes
   srs_reset_sync u_reset_core (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
     .rst_out_n (rst_n)
+  );
+
+  // The fill and the packer each have a core reset synchronizer of their own,
+  // placed at their edge, because the reset state that gates s_axis_tready
+  // and m_axis_tvalid cannot cross the die within the output budget. Each
+  // unit takes rst_n and rst_state_n from its own copy so that the two never
+  // differ.
+  // The fill's copy follows rst_n instead of the pin, so it always releases
+  // two cycles after rst_n. Copies on the pin can release a cycle apart, and
+  // a fill released first would lose its first write in the port mux and its
+  // first frame error in the register bank, both still in registered reset.
+  srs_reset_sync u_reset_core_fill (
+    .clk       (clk_core),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_fill_n)
+  );
+
+  srs_reset_sync u_reset_core_packer (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_packer_n)
   );
 
   srs_reset_sync u_reset_cfg (
@@ -210,8 +233,8 @@ module srs_chest
 
   srs_spectra_fill u_spectra_fill (
     .clk           (clk_core),
-    .rst_n         (rst_n),
-    .rst_state_n   (rst_n),
+    .rst_n         (rst_fill_n),
+    .rst_state_n   (rst_fill_n),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),
@@ -228,8 +251,8 @@ module srs_chest
 
   srs_est_packer u_est_packer (
     .clk           (clk_core),
-    .rst_n         (rst_n),
-    .rst_state_n   (rst_n),
+    .rst_n         (rst_packer_n),
+    .rst_state_n   (rst_packer_n),
     .est_valid     (est_valid),
     .est_ready     (est_ready),
     .est_is_header (est_is_header),

@@ -466,9 +466,10 @@ module srs_ldl_solver
   // Hazards
   // ---------------------------------------------------------------------------
 
-  // A result is stored six cycles after its last term issues, so a source
-  // still named by one of the five stages in flight is not ready.
-  localparam int STAGES = 5;
+  // A result is stored seven cycles after its last term issues and the
+  // operands are read one cycle after issue, so a source named by one of
+  // the first five of the six stages in flight is not ready.
+  localparam int STAGES = 6;
 
   logic         stage_store [1:STAGES];
   store_t       stage_kind [1:STAGES];
@@ -482,7 +483,7 @@ module srs_ldl_solver
 
   always_comb begin
     conflict = 1'b0;
-    for (int s = 1; s <= STAGES; s++) begin
+    for (int s = 1; s < STAGES; s++) begin
       if (stage_store[s] && check_a && stage_kind[s] == kind_a && stage_index[s] == index_a) begin
         conflict = 1'b1;
       end
@@ -542,6 +543,71 @@ module srs_ldl_solver
   assign gram_conj = delay_difference[DELAY_W];
   assign gram_index = gram_conj ? delay_row - delay_column : delay_column - delay_row;
 
+  // Operand addresses
+  logic [4:0] address_a;
+  logic [3:0] address_b;
+
+  always_comb begin
+    case (select_a)
+      OPERAND_A_LOWER: begin
+        address_a = 5'(lower_pair);
+      end
+      OPERAND_A_SCALED: begin
+        address_a = 5'(scaled_a_pair);
+      end
+      OPERAND_A_CORRELATION, OPERAND_A_FORWARD, OPERAND_A_SOLUTION: begin
+        address_a = 5'(row);
+      end
+      default: begin
+        address_a = gram_index;
+      end
+    endcase
+
+    case (select_b)
+      OPERAND_B_SCALED: begin
+        address_b = scaled_b_pair;
+      end
+      OPERAND_B_RECIPROCAL: begin
+        address_b = 4'(reciprocal_index);
+      end
+      default: begin
+        address_b = 4'(partner);
+      end
+    endcase
+  end
+
+  // Fetch stage
+  // The issued operation is registered with its operand addresses, and its
+  // operands are read in the next cycle.
+  logic        fetch_valid;
+  logic        fetch_load;
+  logic        fetch_negate;
+  logic        fetch_conj;
+  logic        fetch_real;
+  operand_a_t  fetch_select_a;
+  operand_b_t  fetch_select_b;
+  logic [4:0]  fetch_address_a;
+  logic [3:0]  fetch_address_b;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_load <= op_load;
+    fetch_negate <= op_negate;
+    fetch_conj <= op_conj;
+    fetch_real <= op_real;
+    fetch_select_a <= select_a;
+    fetch_select_b <= select_b;
+    fetch_address_a <= address_a;
+    fetch_address_b <= address_b;
+  end
+
   // Operand select
   logic signed [23:0] operand_a_i;
   logic signed [23:0] operand_a_q;
@@ -549,51 +615,51 @@ module srs_ldl_solver
   logic signed [31:0] operand_b_q;
 
   always_comb begin
-    case (select_a)
+    case (fetch_select_a)
       OPERAND_A_LOWER: begin
-        operand_a_i = lower_i[lower_pair];
-        operand_a_q = lower_q[lower_pair];
+        operand_a_i = lower_i[fetch_address_a[3:0]];
+        operand_a_q = lower_q[fetch_address_a[3:0]];
       end
       OPERAND_A_SCALED: begin
-        operand_a_i = scaled_i[scaled_a_pair];
-        operand_a_q = scaled_q[scaled_a_pair];
+        operand_a_i = scaled_i[fetch_address_a[3:0]];
+        operand_a_q = scaled_q[fetch_address_a[3:0]];
       end
       OPERAND_A_CORRELATION: begin
-        operand_a_i = correlation_i[row];
-        operand_a_q = correlation_q[row];
+        operand_a_i = correlation_i[fetch_address_a[2:0]];
+        operand_a_q = correlation_q[fetch_address_a[2:0]];
       end
       OPERAND_A_FORWARD: begin
-        operand_a_i = narrow_to_24(46'($signed(solution_i[row][31:7])));
-        operand_a_q = narrow_to_24(46'($signed(solution_q[row][31:7])));
+        operand_a_i = narrow_to_24(46'($signed(solution_i[fetch_address_a[2:0]][31:7])));
+        operand_a_q = narrow_to_24(46'($signed(solution_q[fetch_address_a[2:0]][31:7])));
       end
       OPERAND_A_SOLUTION: begin
-        operand_a_i = solution_i[row][23:0];
-        operand_a_q = solution_q[row][23:0];
+        operand_a_i = solution_i[fetch_address_a[2:0]][23:0];
+        operand_a_q = solution_q[fetch_address_a[2:0]][23:0];
       end
       default: begin
-        operand_a_i = 24'($signed(GRAM_I[16*gram_index +: 16]));
-        operand_a_q = 24'($signed(GRAM_Q[16*gram_index +: 16]));
+        operand_a_i = 24'($signed(GRAM_I[16*fetch_address_a +: 16]));
+        operand_a_q = 24'($signed(GRAM_Q[16*fetch_address_a +: 16]));
       end
     endcase
 
-    operand_b_q = solution_q[partner];
-    case (select_b)
+    operand_b_q = solution_q[fetch_address_b[2:0]];
+    case (fetch_select_b)
       OPERAND_B_SHIFT16: begin
         operand_b_i = 32'h0001_0000;
       end
       OPERAND_B_SCALED: begin
-        operand_b_i = 32'(scaled_i[scaled_b_pair]);
-        operand_b_q = 32'(scaled_q[scaled_b_pair]);
+        operand_b_i = 32'(scaled_i[fetch_address_b]);
+        operand_b_q = 32'(scaled_q[fetch_address_b]);
       end
       OPERAND_B_RECIPROCAL: begin
-        operand_b_i = {1'b0, reciprocal[reciprocal_index]};
+        operand_b_i = {1'b0, reciprocal[fetch_address_b[2:0]]};
       end
       OPERAND_B_GAIN: begin
-        operand_b_i = {gain_i[partner], 16'h0000};
-        operand_b_q = {gain_q[partner], 16'h0000};
+        operand_b_i = {gain_i[fetch_address_b[2:0]], 16'h0000};
+        operand_b_q = {gain_q[fetch_address_b[2:0]], 16'h0000};
       end
       OPERAND_B_SOLUTION: begin
-        operand_b_i = solution_i[partner];
+        operand_b_i = solution_i[fetch_address_b[2:0]];
       end
       default: begin
         operand_b_i = 32'h0100_0000;
@@ -610,11 +676,11 @@ module srs_ldl_solver
 
   srs_cmac u_cmac (
     .clk       (clk),
-    .op_valid  (issue),
-    .op_load   (op_load),
-    .op_negate (op_negate),
-    .op_conj   (op_conj),
-    .op_real   (op_real),
+    .op_valid  (fetch_valid),
+    .op_load   (fetch_load),
+    .op_negate (fetch_negate),
+    .op_conj   (fetch_conj),
+    .op_real   (fetch_real),
     .a_i       (operand_a_i),
     .a_q       (operand_a_q),
     .b_i       (operand_b_i),
@@ -757,7 +823,9 @@ module srs_ldl_solver
     tap_sel_last <= read_last;
   end
 
-  // Slots stay held from the record's take to its last read
+  // Slots stay held from the cycle after the take to the last read. The
+  // sequencer protects the slots of a pending record up to and including the
+  // cycle of its take, and ring_hold stays a flop output for its interlock.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_mask <= '0;
@@ -768,7 +836,7 @@ module srs_ldl_solver
     end
   end
 
-  assign ring_hold = take ? slot_mask(rec_base, rec_taps) : hold_mask;
+  assign ring_hold = hold_mask;
 
   // ---------------------------------------------------------------------------
   // Read return and gain

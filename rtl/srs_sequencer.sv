@@ -97,7 +97,9 @@ module srs_sequencer
   logic [2:0]                 support_count;
   logic [MAX_TAPS-1:0]        support_next;
   logic [RING_W-1:0]          ring_slot;
-  logic                       record_slot;
+  logic [2:0]                 slot_distance;
+  logic [RING-1:0]            record_slots;
+  logic [RING-1:0]            pending_hold;
   logic                       blocked;
   logic                       write_now;
   logic                       record_load;
@@ -273,13 +275,12 @@ module srs_sequencer
   end
 
   // Solver interlock
-  // A tap register may be written only when neither the solver's record nor
-  // the pending record still needs it. Registering the test also bridges the
-  // cycle in which a pending record moves into the solver.
-  assign record_slot = ring_distance(ring_slot, rec_base) < rec_taps;
-
+  // A tap register may be written only when neither the pending record nor
+  // the solver's record still needs it. Both masks are flops, and the
+  // pending one lasts through the cycle of the take while the solver's
+  // starts in the next, so no cycle leaves a slot of either record open.
   always_ff @(posedge clk) begin
-    blocked <= ring_hold[ring_slot] | (rec_valid & record_slot);
+    blocked <= pending_hold[ring_slot] | ring_hold[ring_slot];
   end
 
   always_ff @(posedge clk) begin
@@ -303,6 +304,25 @@ module srs_sequencer
       rec_valid <= 1'b1;
     end else if (rec_ready) begin
       rec_valid <= 1'b0;
+    end
+  end
+
+  // Slots written by the finished port, the support_count slots before
+  // ring_slot
+  always_comb begin
+    for (int s = 0; s < RING; s++) begin
+      slot_distance = ring_distance(ring_slot, 3'(s));
+      record_slots[s] = (slot_distance != '0) & (slot_distance <= support_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_hold <= '0;
+    end else if (record_load) begin
+      pending_hold <= record_slots;
+    end else if (rec_ready) begin
+      pending_hold <= '0;
     end
   end
 

@@ -105,3 +105,46 @@ $(TOP_BUILD)/7_dpl.odb:         $(TOP_BUILD)/6_scan_stitch.odb
 
 top-early: $(TOP_BUILD)/7_dpl.odb
 	signoff run signoff/srs_chest.toml --early $(TOP_BUILD)/7_dpl.odb --out $(TOP_BUILD)/early
+
+# =============================================================================
+# Own checks: fanout, scan shift, four-state simulation
+# =============================================================================
+
+CHECKS_BUILD   ?= build/checks
+CHECK_TILE_DB  ?= $(TILE_BUILD)/7_dpl.odb
+CHECK_TOP_DB   ?= $(TOP_BUILD)/7_dpl.odb
+CHECK_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
+
+.PHONY: checks fanout-tile fanout-top scan-shift four-state checks-bad-inputs
+
+checks: fanout-tile fanout-top scan-shift four-state
+
+fanout-tile: $(CHECK_TILE_DB)
+	mkdir -p $(CHECKS_BUILD)
+	DATABASE=$< $(CHECK_OPENROAD) scripts/check_fanout.tcl 2>&1 | tee $(CHECKS_BUILD)/fanout_tile.txt
+
+fanout-top: $(CHECK_TOP_DB)
+	mkdir -p $(CHECKS_BUILD)
+	DATABASE=$< $(CHECK_OPENROAD) scripts/check_fanout.tcl 2>&1 | tee $(CHECKS_BUILD)/fanout_top.txt
+
+# Both levels, the top with the tile's own stitched netlist in each tile
+scan-shift: $(CHECK_TILE_DB) $(CHECK_TOP_DB)
+	mkdir -p $(CHECKS_BUILD)
+	python3 scripts/scan_shift.py --tile-db $(CHECK_TILE_DB) --top-db $(CHECK_TOP_DB) --work $(CHECKS_BUILD)/scan \
+	  2>&1 | tee $(CHECKS_BUILD)/scan_shift.txt
+
+four-state: $(TOP_SOURCES) tb/four_state_tb.sv
+	mkdir -p $(CHECKS_BUILD)
+	python3 scripts/four_state.py --work $(CHECKS_BUILD)/four_state 2>&1 | tee $(CHECKS_BUILD)/four_state.txt
+
+# Each check on its own bad input must fail on the planted fault
+checks-bad-inputs: $(CHECK_TILE_DB)
+	mkdir -p $(CHECKS_BUILD)
+	! BROKEN=1 DATABASE=$< $(CHECK_OPENROAD) scripts/check_fanout.tcl 2>&1 | tee $(CHECKS_BUILD)/fanout_bad.txt
+	grep -q '^FAIL  registers .* 1 over 16' $(CHECKS_BUILD)/fanout_bad.txt
+	! python3 scripts/scan_shift.py --broken across --tile-db $< --work $(CHECKS_BUILD)/scan 2>&1 \
+	  | tee $(CHECKS_BUILD)/scan_shift_bad.txt
+	grep -q '^FAIL  shift chain 1 ' $(CHECKS_BUILD)/scan_shift_bad.txt
+	! python3 scripts/four_state.py --broken --work $(CHECKS_BUILD)/four_state 2>&1 \
+	  | tee $(CHECKS_BUILD)/four_state_bad.txt
+	grep -q '^FAIL  m_axis_tlast ' $(CHECKS_BUILD)/four_state_bad.txt

@@ -25,19 +25,15 @@ module srs_cmac (
   localparam int ROWS     = A_W + 1;
   localparam int LEVELS   = 7;
 
-  typedef int level_rows_t [LEVELS+1];
-
-  // Rows left after each level of 3:2 compressors, 25 down to 2
-  function automatic level_rows_t level_rows();
-    level_rows_t rows;
-    rows[0] = ROWS;
-    for (int l = 0; l < LEVELS; l++) begin
-      rows[l+1] = 2 * (rows[l] / 3) + rows[l] % 3;
+  // Rows left after a number of levels of 3:2 compressors, 25 down to 2
+  function automatic int level_rows(input int levels);
+    int rows;
+    rows = ROWS;
+    for (int l = 0; l < levels; l++) begin
+      rows = 2 * (rows / 3) + rows % 3;
     end
     return rows;
   endfunction
-
-  localparam level_rows_t LEVEL_ROWS = level_rows();
 
   // Partial products that carry one sign bit enter inverted (Baugh-Wooley),
   // and this constant, -(2^54 - 2^23) - (2^54 - 2^31) mod 2^58, corrects them
@@ -100,7 +96,7 @@ module srs_cmac (
     assign level[0].row[A_W] = SIGN_CORRECTION;
 
     for (genvar l = 0; l < LEVELS; l++) begin : compress
-      localparam int GROUPS = LEVEL_ROWS[l] / 3;
+      localparam int GROUPS = level_rows(l) / 3;
       for (genvar g = 0; g < GROUPS; g++) begin : adder
         logic [TREE_W-1:0] x;
         logic [TREE_W-1:0] y;
@@ -111,7 +107,7 @@ module srs_cmac (
         assign level[l+1].row[2*g] = x ^ y ^ z;
         assign level[l+1].row[2*g+1] = ((x & y) | (x & z) | (y & z)) << 1;
       end
-      for (genvar r = 0; r < LEVEL_ROWS[l] % 3; r++) begin : pass
+      for (genvar r = 0; r < level_rows(l) % 3; r++) begin : pass
         assign level[l+1].row[2*GROUPS+r] = level[l].row[3*GROUPS+r];
       end
     end
@@ -129,8 +125,10 @@ module srs_cmac (
   logic              pair_conj;
 
   always_ff @(posedge clk) begin
-    pair_sum <= tree_sum;
-    pair_carry <= tree_carry;
+    for (int p = 0; p < PRODUCTS; p++) begin
+      pair_sum[p] <= tree_sum[p];
+      pair_carry[p] <= tree_carry[p];
+    end
     pair_valid <= operand_valid;
     pair_load <= operand_load;
     pair_negate <= operand_negate;

@@ -215,7 +215,11 @@ module srs_ldl_solver
       antenna <= '0;
       forward_done <= '0;
     end else if (take) begin
-      phase <= (rec_taps == '0) ? PHASE_DONE : PHASE_FACTOR;
+      if (rec_taps == '0) begin
+        phase <= PHASE_DONE;
+      end else begin
+        phase <= PHASE_FACTOR;
+      end
       column <= '0;
       row <= '0;
       partner <= '0;
@@ -376,7 +380,11 @@ module srs_ldl_solver
           index_b = scaled_b_pair;
         end
         last_term = row_start ? (column == '0) : (partner == column - 3'd1);
-        store_kind = (row == column) ? STORE_DIAGONAL : STORE_SCALED;
+        if (row == column) begin
+          store_kind = STORE_DIAGONAL;
+        end else begin
+          store_kind = STORE_SCALED;
+        end
         store_index = (row == column) ? {1'b0, column} : scaled_a_pair;
       end
 

@@ -14,6 +14,9 @@ export ADDER_MAP_FILE       :=
 export SYNTH_ARGS            = -noabc
 export SYNTH_HDL_FRONTEND    = slang
 
+# Register clones marked keep stay apart
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/common/synth_keep.tcl
+
 # Hierarchy is kept down to the smallest module, so that every cell keeps
 # its module's name for placement guidance and reports.
 export SYNTH_HIERARCHICAL    = 1

@@ -72,6 +72,31 @@ set max_routing_layer    M6
 set min_clock_layer      M4
 set place_density        0.66
 
+# Global route keeps a quarter of each layer's tracks free, as the platform
+set routing_adjustment   0.25
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+
+# The platform estimates clock wires at 51 ohm/um, while the tree runs on M5
+# at 19 ohm/um, so the estimate is taken from M5.
+set clock_wire_layer     M5
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer    BUFx16f_ASAP7_75t_L
+
+# Hold keeps 5 ps inside the tile for flat timing at the top, and 3 ps for
+# the step from estimated to extracted parasitics.
+set setup_margin         0
+set hold_margin          8
+
+# -----------------------------------------------------------------------------
+# Final
+# -----------------------------------------------------------------------------
+
+set fill_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set extraction_rules     $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
@@ -82,3 +107,13 @@ set scan_in_port         scan_in
 set scan_out_port        scan_out
 # Flops that stay out of the chains (none in the tile)
 set scan_exclude         {}
+
+# -----------------------------------------------------------------------------
+# Register clones
+# -----------------------------------------------------------------------------
+
+# Leaf sinks of a register through buffers and inverters, as the fanout check
+# counts them. A tile input port is held to the same limit, because its
+# loads count toward the top's feeder register.
+set clone_limit          16
+set clone_port_limit     16

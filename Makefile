@@ -53,6 +53,53 @@ tile-check: $(TILE_BUILD)/7_dpl.odb
 tile-early: $(TILE_BUILD)/7_dpl.odb
 	signoff run signoff/srs_tile.toml --early $(TILE_BUILD)/7_dpl.odb --out $(TILE_BUILD)/early
 
+# Back end on eight threads, from the placed tile to the GDS and the views
+TILE_BACKEND   := BUILD_DIR=$(TILE_BUILD) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+                    openroad -no_init -no_splash -threads 8 -exit
+TILE_KIT       := $(FLOW_HOME)/platforms/asap7
+TILE_KIT_LEFS  := $(TILE_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(TILE_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_KIT_GDS   := $(foreach vt,L R SL,$(TILE_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TILE_VIEWS     := $(TILE_BUILD)/views
+TILE_ROLES     := SS:slow TT:typical FF:fast
+
+.PHONY: tile-cts tile-route tile-final tile-views tile-image
+
+tile-cts:   $(TILE_BUILD)/8_cts.odb
+tile-route: $(TILE_BUILD)/10_drt.odb
+tile-final: $(TILE_BUILD)/final.gds
+tile-views: $(TILE_VIEWS)/srs_tile.lef $(foreach role,$(TILE_ROLES),$(TILE_VIEWS)/srs_tile_$(lastword $(subst :, ,$(role))).lib)
+tile-image: doc/images/srs_tile.png
+
+$(TILE_BUILD)/8_cts.odb $(TILE_BUILD)/9_grt.odb $(TILE_BUILD)/10_drt.odb: private TILE_STAGE = $(TILE_BACKEND)
+$(TILE_BUILD)/8_cts.odb:  $(TILE_BUILD)/7_dpl.odb flow/common/reports.tcl
+$(TILE_BUILD)/9_grt.odb:  $(TILE_BUILD)/8_cts.odb flow/common/reports.tcl
+$(TILE_BUILD)/10_drt.odb: $(TILE_BUILD)/9_grt.odb
+
+# Fill, final database, DEF, netlist and parasitics
+$(TILE_BUILD)/final.odb: flow/srs_tile/11_final.tcl $(TILE_BUILD)/10_drt.odb $(TILE_SETTINGS) flow/common/reports.tcl
+	$(TILE_BACKEND) $< 2>&1 | tee $(TILE_BUILD)/logs/11_final.log
+
+# The technology file names its LEFs from the DEF's folder, or the GDS
+# loses its vias with only a warning.
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TILE_KIT)/KLayout/asap7.lyt \
+	  --output $(TILE_BUILD)/klayout.lyt --reference-dir $(TILE_BUILD) --lef-files $(TILE_KIT_LEFS)
+	klayout -zz -rd design_name=srs_tile -rd in_def=$(TILE_BUILD)/final.def -rd in_files="$(TILE_KIT_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(TILE_BUILD)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE_BUILD)/logs/11_gds.log
+
+# Views of the routed tile, one corner a session
+$(TILE_VIEWS)/srs_tile.lef: $(TILE_VIEWS)/srs_tile_slow.lib
+define TILE_VIEW_RULE
+$(TILE_VIEWS)/srs_tile_$(2).lib: $(TILE_BUILD)/final.odb flow/srs_tile/views.tcl
+	VIEW_CORNER=$(1) $(TILE_BACKEND) flow/srs_tile/views.tcl 2>&1 | tee $(TILE_BUILD)/logs/views_$(1).log
+endef
+$(foreach role,$(TILE_ROLES),$(eval $(call TILE_VIEW_RULE,$(firstword $(subst :, ,$(role))),$(lastword $(subst :, ,$(role))))))
+
+doc/images/srs_tile.png: $(TILE_BUILD)/final.gds flow/srs_tile/image.py
+	mkdir -p $(dir $@)
+	klayout -zz -rd gds=$< -rd layers=$(TILE_KIT)/KLayout/asap7.lyp -rd png=$@ -r flow/srs_tile/image.py
+
 # =============================================================================
 # Top flow
 # =============================================================================
@@ -61,7 +108,7 @@ TOP_BUILD      ?= build/srs_chest
 TOP_RESULTS    := $(TOP_BUILD)/orfs/results/asap7/srs_chest/base
 TOP_SOURCES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/srs_chest.json"))["files"]))')
 TOP_SETTINGS   := flow/srs_chest/settings.tcl flow/srs_chest/stage.tcl flow/srs_chest/pins.tcl \
-                  flow/srs_chest/srs_chest.sdc $(wildcard flow/common/*.tcl)
+                  flow/srs_chest/bands.tcl flow/srs_chest/srs_chest.sdc $(wildcard flow/common/*.tcl)
 TOP_VIEWS      ?= $(TOP_BUILD)/tile
 TILE_LEF       := $(TOP_VIEWS)/srs_tile.lef
 TILE_LIBS      := $(TOP_VIEWS)/srs_tile_slow.lib $(TOP_VIEWS)/srs_tile_typical.lib $(TOP_VIEWS)/srs_tile_fast.lib
@@ -148,3 +195,12 @@ checks-bad-inputs: $(CHECK_TILE_DB)
 	! python3 scripts/four_state.py --broken --work $(CHECKS_BUILD)/four_state 2>&1 \
 	  | tee $(CHECKS_BUILD)/four_state_bad.txt
 	grep -q '^FAIL  m_axis_tlast ' $(CHECKS_BUILD)/four_state_bad.txt
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+.PHONY: ci
+
+ci:
+	bash scripts/ci.sh

@@ -42,3 +42,18 @@ name = "srs_tile"
 lef  = "build/srs_tile/srs_tile.lef"
 gds  = "build/srs_tile/final.gds"
 lib  = { slow = "build/srs_tile/srs_tile_slow.lib", fast = "build/srs_tile/srs_tile_fast.lib", typical = "build/srs_tile/srs_tile_typical.lib" }
+
+# ------------------------------------------------------------------------------
+# Drivers and loads of the ports that the locked budgets leave out
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name    = ["clk_core", "clk_cfg", "rst_core_n", "rst_cfg_n", "scan_en", "test_mode", "scan_in*", "scan_out*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name    = "*"
+modes   = ["shift"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

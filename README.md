@@ -1,0 +1,80 @@
+# Acanthus-CE
+
+Acanthus-CE is the SRS channel estimator of a 32-antenna massive-MIMO
+baseband chip, built as an ASAP7 hard macro (`srs_chest`) on one 1.10592 GHz
+core clock (904 ps). For each sounding port it takes 64 subcarrier groups from
+each of 32 antennas, finds up to six delay taps by matching pursuit on the
+delay profile pooled over all antennas, and refits every antenna's complex
+gains on that support by LDL least squares. Eight hardened tiles (`srs_tile`,
+two lanes for four antennas each) hold the per-antenna datapath; the top
+holds sixteen `fakeregfile_128x64` residual SRAMs, the basis generator, the
+cross-tile argmax, the solver, the sequencer, both AXI4-Stream ports and the
+register port.
+
+![Top floorplan with its power grid: two rows of four tiles, each SRAM pair in
+the channel west of its tile, bands north and south](doc/images/srs_chest_floorplan.png)
+
+The specification is `doc/plan.rst`, the ports and registers are in
+`doc/interface.rst`, and the design review table is `doc/design_review.rst`.
+
+## Status
+
+The design is **not signed off**. It is at the first milestone: both levels
+synthesized at full size and placed on their floorplans, with benches,
+constraints and the flow through placement. Routing, GDS and the full
+sign-off runs are open. Every open item is in `signoff/pending` or listed
+below.
+
+The targets against measured results are given in the following table. Each
+figure names the commit of the run that produced it.
+
+| Target | Requirement | Measured | Run, commit |
+|---|---|---|---|
+| Core period, setup at SS (tile, placed, ideal clock) | 904 ps, WNS >= 0 | WNS -4.5 ps | tile-place, a77fb4b |
+| Core period, setup at SS (top, placed, ideal clock) | 904 ps, WNS >= 0 | WNS +0.4 ps | top-place, d709751 |
+| Port time, six taps | 27,000 cycles with two lanes (14,000 with four) | 25,515 cycles (12,843 with four) | bench workload, 8f29e7d |
+| Tile residual path | 7 cycles, every lane | 7 cycles | tile bench, 8f29e7d |
+| Decision loop | at most 20 cycles | 17 cycles (STATUS.LOOP_COUNT) | top bench workload, 8f29e7d |
+| Estimates | bit-exact against the model | 19 vector ports bit-exact | top bench, 8f29e7d |
+| SLVT share | at most 32% of cells | tile 23.4% synthesized, top 19.9% placed | tile-synth, top-place |
+| Tile starting utilization | 58% | 57.7% | tile-floorplan, a77fb4b |
+| Channels between tiles | at most 12 um | 11.99 um (222 sites) | top-floorplan |
+| Fanout of registers | at most 16 leaf sinks | tile 300, top 368 registers over | fanout check at placement |
+| Cells | about 226,000 | 8 x 26,719 + top 57,302 = 271,054 synthesized | runs/sizing.rst |
+| Layers, IR drop, hold at FF, DRC, LVS | as the limits state | not yet run | open |
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `srs_pkg.sv` holds LANES and every width and latency |
+| `model/` | bit-exact Python reference model, table and vector generator, self-test |
+| `tests/cases/` | vectors written by the model (generated, with their generator) |
+| `tb/` | tile and top testbenches, the SRAM model, own check benches |
+| `flow/` | synthesis settings for ORFS, SDC by level, the project's own Tcl stages |
+| `signoff/` | sign-off configurations, locked limits, pending items |
+| `scripts/` | own checks (floorplan and scan, fanout, scan shift, four-state), CI |
+| `doc/` | specification, interface, review table |
+| `runs/` | run table and run records |
+
+## Tools
+
+The project needs the machine's installed tools and nothing else: the
+`signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
+OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, OpenSTA, Yosys with
+`read_slang`, Verilator 5, Icarus Verilog 13, KLayout and Python 3 with
+NumPy.
+
+## Test command
+
+    bash .ci/run
+
+which runs `make ci`: the reference model's self-test, `signoff run --only
+lock,design,bench,mutants` on both levels, the tile flow through detailed
+placement with the floorplan and scan check, top synthesis, and
+`signoff run --early` on both levels. It passes with an empty HOME.
+
+Other targets: `make tile-place`, `make top-place`, `make checks` (fanout,
+scan shift, four-state) and `make checks-bad-inputs` (each own check on its
+planted fault). Build products go to `build/`, which is not committed; a
+stage is redone only when the content of its inputs changes.

@@ -1,0 +1,30 @@
+=====================
+Run record: CI trial
+=====================
+
+Run
+===
+
+``scripts/ci.sh`` ran on a fresh clone of commit c9fd9b6 in another
+folder, with an empty HOME and a build folder of its own, as CI runs it.
+It took 10 minutes of wall time (47 minutes of CPU).
+
+Result
+======
+
+Five of six items passed: the model self-test (41 passed), the tile flow
+through placement with the floorplan and scan check, the tile's early
+sign-off, and the function checks of both levels (lock, design, bench and
+mutants; the top's mutants took 602 seconds). The top's early sign-off
+failed on ``sdc``:
+
+::
+
+    fail driver/func: clk_cfg, clk_core, rst_cfg_n and 1 more: driven by BUFx2_ASAP7_75t_R, and no [[timing.port]] gives its driver
+    fail driver/shift: cfg_addr[0], cfg_addr[1], cfg_addr[2] and 174 more: driven by BUFx2_ASAP7_75t_R, and no [[timing.port]] gives its driver
+    fail load/shift: cfg_ack, cfg_rdata[0], cfg_rdata[10] and 97 more: no [[timing.port]] gives load_ff (the SDC has 5)
+
+The locked port entries hold in ``func`` only and name the stream and
+register ports. The top's configuration now gives the driver and load of
+the clocks, resets and test ports, and of every port in ``shift``. The
+early run on the same netlist then gave SIGNOFF PARTIAL with sdc 21 of 21.

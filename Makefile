@@ -15,7 +15,8 @@ include flow/common/orfs.mk
 TILE_BUILD     ?= build/srs_tile
 TILE_RESULTS   := $(TILE_BUILD)/orfs/results/asap7/srs_tile/base
 TILE_SOURCES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/srs_tile.json"))["files"]))')
-TILE_SETTINGS  := flow/srs_tile/settings.tcl flow/srs_tile/srs_tile.sdc flow/common/platform.tcl flow/common/scan.tcl
+TILE_SETTINGS  := flow/srs_tile/settings.tcl flow/srs_tile/srs_tile.sdc flow/common/platform.tcl flow/common/scan.tcl \
+                  flow/common/clone.tcl flow/common/reports.tcl
 
 TILE_ORFS      := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/srs_tile/config.mk WORK_HOME=$(abspath $(TILE_BUILD))/orfs
 TILE_STAGE     := BUILD_DIR=$(TILE_BUILD) $(OPENROAD)
@@ -27,7 +28,7 @@ tile-floorplan: $(TILE_BUILD)/3_pdn.odb
 tile-place:     $(TILE_BUILD)/7_dpl.odb
 
 # Synthesis by ORFS, then the cell mix and the Vt share
-$(TILE_BUILD)/synth.v: $(TILE_SOURCES) flow/srs_tile/config.mk flow/common/asap7.mk flow/srs_tile/srs_tile.sdc \
+$(TILE_BUILD)/synth.v: $(TILE_SOURCES) flow/srs_tile/config.mk flow/common/asap7.mk flow/common/synth_keep.tcl flow/srs_tile/srs_tile.sdc \
                        flow/common/cell_report.tcl
 	mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/reports
 	$(TILE_ORFS) synth 2>&1 | tee $(TILE_BUILD)/logs/1_synth.log
@@ -125,7 +126,8 @@ top-place:     $(TOP_BUILD)/7_dpl.odb
 
 # Synthesis by ORFS with the tile as a black box. Slang gives the black box
 # the package's parameters, which OpenSTA cannot read, so they are dropped.
-$(TOP_BUILD)/synth.v: $(TOP_SOURCES) flow/srs_chest/config.mk flow/common/asap7.mk flow/srs_chest/srs_chest.sdc
+$(TOP_BUILD)/synth.v: $(TOP_SOURCES) flow/srs_chest/config.mk flow/common/asap7.mk flow/common/synth_keep.tcl \
+                      flow/srs_chest/srs_chest.sdc
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/1_2_yosys.v 2>&1 | tee $(TOP_BUILD)/logs/1_synth.log
 	perl -0pe 's/\bsrs_tile #\((?:[^()]|\([^()]*\))*\)\s*/srs_tile /g' $(TOP_RESULTS)/1_2_yosys.v > $@

@@ -52,6 +52,13 @@ name    = ["clk_core", "clk_cfg", "rst_core_n", "rst_cfg_n", "scan_en", "test_mo
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# Scan ports in shift, from the tester's pins at 100 MHz
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[timing.port]]
 name    = "*"
 modes   = ["shift"]

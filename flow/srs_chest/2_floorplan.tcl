@@ -3,7 +3,10 @@
 # =============================================================================
 
 source flow/common/platform.tcl
+source flow/common/scan.tcl
 source flow/srs_chest/settings.tcl
+source flow/srs_chest/bands.tcl
+source flow/srs_chest/pins.tcl
 set build $::env(BUILD_DIR)
 
 # -----------------------------------------------------------------------------
@@ -54,16 +57,34 @@ set row_height [um [[[$db findMaster $tap_master] getSite] getHeight]]
 set tile_master   [$db findMaster srs_tile]
 set tile_width    [um [$tile_master getWidth]]
 set tile_height   [um [$tile_master getHeight]]
-set sram_master   [$db findMaster fakeregfile_128x64]
-set sram_width    [um [$sram_master getWidth]]
 
 set channel_width [expr {$channel_sites * $site_width}]
 set column_pitch  [expr {$channel_width + $tile_width}]
 set row_gap       [expr {$row_gap_rows * $row_height}]
-set south_band    [expr {$south_band_rows * $row_height}]
-set north_band    [expr {$north_band_rows * $row_height}]
+set core_width    [expr {4 * $column_pitch + $east_strip_sites * $site_width}]
 
-set core_width  [expr {4 * $column_pitch + $east_strip_sites * $site_width}]
+# Each band holds its cells, with their flops as scan flops, at the band
+# utilization. The north band is also never lower than the stream pins on
+# its west and east ends need, and the south band never lower than its
+# routing of the south returns needs.
+set band_area {north 0.0 south 0.0}
+dict for {inst band} [band_members] {
+  set master [$inst getMaster]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne "" && ![matches_any [$inst getName] $scan_exclude]} {
+    set master [$db findMaster $twin]
+  }
+  dict set band_area $band [expr {[dict get $band_area $band] + [master_area $master]}]
+}
+set stream_pins [expr {max([llength [ports_matching {s_axis_*}]], [llength [ports_matching {m_axis_*}]])}]
+proc band_rows {area minimum} {
+  global band_utilization core_width row_height
+  return [expr {max(int(ceil($area / ($band_utilization * $core_width * $row_height))), $minimum)}]
+}
+set pin_rows   [expr {int(ceil($stream_pins * $pin_spacing / $row_height))}]
+set north_band [expr {[band_rows [dict get $band_area north] $pin_rows] * $row_height}]
+set south_band [expr {[band_rows [dict get $band_area south] $south_band_rows] * $row_height}]
+
 set core_height [expr {$south_band + 2 * $tile_height + $row_gap + $north_band}]
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
@@ -78,6 +99,9 @@ puts [format "floorplan: tile %.3f x %.3f um, channel %.3f um, row gap %.3f um" 
         $tile_width $tile_height $channel_width $row_gap]
 puts [format "floorplan: die %.3f x %.3f um, bands north %.3f um south %.3f um" \
         $die_width $die_height $north_band $south_band]
+puts [format "floorplan: band cells north %.1f um2 (%.1f%%), south %.1f um2 (%.1f%%)" \
+        [dict get $band_area north] [expr {100 * [dict get $band_area north] / ($north_band * $core_width)}] \
+        [dict get $band_area south] [expr {100 * [dict get $band_area south] / ($south_band * $core_width)}]]
 
 # -----------------------------------------------------------------------------
 # Tiles and register files
@@ -160,7 +184,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # Pins
 # -----------------------------------------------------------------------------
 
-source flow/srs_chest/pins.tcl
 place_top_pins
 
 # -----------------------------------------------------------------------------
@@ -183,5 +206,34 @@ puts [format "floorplan: die %.3f x %.3f um, core %.1f um2, macros %.1f um2" \
         $die_width $die_height [expr {$core_width * $core_height}] $macro_area]
 puts [format "floorplan: cells %.1f um2, %.1f%% of the %.1f um2 left by the macros" \
         $cell_area [expr {100.0 * $cell_area / $free_area}] $free_area]
+
+# Channels: tile to tile, the cell strip at each register file pair, and how
+# far any read data pin of a register file lies off its tile pin
+foreach tiles [list $north_tiles $south_tiles] {
+  set east_edge [um [[$block getCoreArea] xMin]]
+  foreach tile $tiles {
+    set tile_inst [$block findInst [format $tile_instance $tile]]
+    set tile_box [$tile_inst getBBox]
+    set strip 1e9
+    set offset 0.0
+    foreach pattern $sram_instance first_pin $sram_first_pin {
+      set sram [$block findInst [format $pattern $tile]]
+      set strip [expr {min($strip, [um [$tile_box xMin]] - [um [[$sram getBBox] xMax]])}]
+      regexp {\[([0-9]+)\]} $first_pin -> first
+      for {set bit 0} {$bit < 64} {incr bit} {
+        set wanted [lindex [pin_centre $tile_inst "rd_data\[[expr {$first + $bit}]\]"] 1]
+        set found  [lindex [pin_centre $sram "rdata_out\[$bit\]"] 1]
+        set offset [expr {max($offset, abs($wanted - $found))}]
+      }
+    }
+    puts [format "floorplan: %s channel %.3f um, cell strip %.3f um, read pins off by %.3f um, SRAMs %s" \
+            [$tile_inst getName] [expr {[um [$tile_box xMin]] - $east_edge}] $strip $offset \
+            [[$block findInst [format [lindex $sram_instance 0] $tile]] getOrient]]
+    set east_edge [um [$tile_box xMax]]
+  }
+}
+set north_box [[$block findInst [format $tile_instance [lindex $north_tiles 0]]] getBBox]
+set south_box [[$block findInst [format $tile_instance [lindex $south_tiles 0]]] getBBox]
+puts [format "floorplan: row gap %.3f um" [um [expr {[$north_box yMin] - [$south_box yMax]}]]]
 
 save_stage $build/2_floorplan.odb

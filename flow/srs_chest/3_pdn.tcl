@@ -55,7 +55,7 @@ add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitc
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The stack passes V6, whose cuts need 45 nm apart
+# The stack passes V6, whose cuts must stand 45 nm apart
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 

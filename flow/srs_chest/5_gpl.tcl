@@ -4,6 +4,7 @@
 
 source flow/srs_chest/stage.tcl
 source flow/srs_chest/pins.tcl
+source flow/srs_chest/bands.tcl
 set build $::env(BUILD_DIR)
 
 open_top_stage $build/4_scan_swap.odb
@@ -48,55 +49,9 @@ proc band_region {name x1 y1 x2 y2} {
 set north [band_region north_band $core_left [expr {$north_bottom + $macro_halo_y}] $core_right $core_top]
 set south [band_region south_band $core_left $core_bottom $core_right [expr {$south_top - $macro_halo_y}]]
 
-proc matches_pattern {name patterns} {
-  foreach pattern $patterns {
-    if {[regexp $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Cells by name
-set movable {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
-  set name [string map {\\ {}} [$inst getName]]
-  if {[matches_pattern $name $north_cells]} {
-    $north addInst $inst
-  } elseif {[matches_pattern $name $south_cells]} {
-    $south addInst $inst
-  } else {
-    lappend movable $inst
-  }
-}
-
-# Logic follows the first of its loads that has a region, until none moves
-set changed 1
-while {$changed} {
-  set changed 0
-  set waiting {}
-  foreach inst $movable {
-    set group NULL
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      foreach load [[$iterm getNet] getITerms] {
-        set group [[$load getInst] getGroup]
-        if {$group ne "NULL"} break
-      }
-      if {$group ne "NULL"} break
-    }
-    if {$group ne "NULL"} {
-      $group addInst $inst
-      set changed 1
-    } else {
-      lappend waiting $inst
-    }
-  }
-  set movable $waiting
-}
-foreach inst $movable {
-  $south addInst $inst
+set groups [dict create north $north south $south]
+dict for {inst band} [band_members] {
+  [dict get $groups $band] addInst $inst
 }
 puts "gpl: [llength [$north getInsts]] cells in the north band region, [llength [$south getInsts]] in the south"
 

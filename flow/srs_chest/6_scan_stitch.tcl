@@ -4,9 +4,13 @@
 
 source flow/srs_chest/stage.tcl
 source flow/common/scan.tcl
+source flow/common/clone.tcl
 set build $::env(BUILD_DIR)
 
 read_db $build/5_gpl.odb
+
+# Clones of heavy registers first, so that the chains take them in
+clone_registers 16 $scan_exclude {}
 set block [ord::get_db_block]
 set enable [[$block findBTerm $scan_enable] getNet]
 

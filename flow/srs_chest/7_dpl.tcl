@@ -14,7 +14,11 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
-# Legalize
+# Legalize, then repair setup on the placed cells and legalize again
+detailed_placement
+estimate_parasitics -placement
+puts "dpl: setup WNS before timing repair [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -31,7 +31,7 @@ proc north_band_span {} {
 }
 
 proc place_top_pins {} {
-  global south_pin_groups pin_layer_horizontal pin_layer_vertical
+  global south_pin_groups pin_layer_horizontal pin_layer_vertical pin_spacing
   set block [ord::get_db_block]
   set die_width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
 
@@ -46,5 +46,5 @@ proc place_top_pins {} {
       -pin_names [ports_matching $patterns]
   }
 
-  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_spacing
 }

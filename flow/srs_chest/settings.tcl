@@ -39,11 +39,10 @@ set channel_sites        222
 set row_gap_rows         44
 # Strip east of the last column, for the east tiles' outputs, in sites
 set east_strip_sites     160
-# Band heights in rows. The north band holds the solver, packer, fill and
-# the north returns, 6,200 um2 of cells, at 53% of its area. The south band
-# holds the sequencer, argmax, register port and resets, 1,000 um2, and
-# carries the south returns.
-set north_band_rows      163
+# Bands hold their cells at this utilization. The south band takes at least
+# 74 rows (20 um), for the south returns, tile sums and gain data that run
+# west along it to the channels.
+set band_utilization     0.53
 set south_band_rows      74
 
 # Keep-outs around the macros, so that no cell touches their obstructions
@@ -59,6 +58,8 @@ set tap_distance         25
 
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
+# Six M4 or M5 tracks between pins, so that the buses fan out on both sides
+set pin_spacing          0.288
 
 # Fractions of the south edge, west to east
 set south_pin_groups {
@@ -74,17 +75,18 @@ set south_pin_groups {
 # Cells go north by these name patterns (regular expressions, brackets
 # unescaped): the solver, packer and fill, the north feeders and return
 # registers, the north row's half of the argmax tree (band sums 0 and 1, row
-# sum 0) and the solver's tap read registers. Logic follows the registers it
-# feeds, and every other cell goes south.
+# sum 0), the solver's tap read registers and the core reset synchronizer,
+# whose output gates the handshakes on the west and east edges. Logic
+# follows the registers it feeds, and every other cell goes south.
 set north_cells {
-  {^u_(solver|est_packer|spectra_fill)/}
+  {^u_(solver|est_packer|spectra_fill|reset_core)/}
   {^u_(feeder|wport)_[0-3]/}
   {^u_argmax/band_(sum\[([0-9]|[1-6][0-9])|valid\[[01])\]}
   {^u_argmax/row_(sum\[([0-9]|[12][0-9]|3[0-5])|valid\[0)\]}
   {^tap_}
 }
 set south_cells {
-  {^u_(sequencer|basis_gen|loop_monitor|cfg_port|reg_bank|reset_core|reset_cfg|reset_core_cfg)/}
+  {^u_(sequencer|basis_gen|loop_monitor|cfg_port|reg_bank|reset_cfg|reset_core_cfg)/}
   {^u_(feeder|wport)_[4-7]/}
   {^u_argmax/(band_(sum|valid)|row_(sum|valid)|cross|total|compare|candidate|best|have)}
 }
@@ -95,9 +97,10 @@ set south_cells {
 
 set rail_width           0.018
 set rail_pitch           0.54
-# width spacing pitch offset, in um
-set strap_m5             {0.12 0.072 0 0}
+# Width and spacing, in um. M5 pairs repeat eight times a column.
+set strap_m5             {0.12 0.072}
 set strap_m5_per_column  8
+# Width, spacing, pitch and offset, in um
 set strap_m5_sram        {0.12 0.072 2.16 0.9}
 set strap_m7_tile        {0.544 0.224 5.4 1.0}
 set strap_m8             {1.6 0.8 10.8 2.0}
@@ -125,6 +128,6 @@ set scan_out_port        scan_out
 set scan_core_chains     16
 set scan_cfg_chain       16
 set tile_scan_chains     4
-# Synchronizer flops stay out of the chains
-set scan_exclude         {u_reset_core/* u_reset_cfg/* u_reset_core_cfg/* u_cfg_port/u_ack_sync/*
-                          u_reg_bank/u_request_sync/*}
+# Synchronizer flops stay out of the chains: every srs_reset_sync is named
+# u_reset_*, every srs_sync u_*_sync
+set scan_exclude         {u_reset_*/* */u_*_sync/*}

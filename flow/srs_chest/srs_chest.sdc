@@ -138,8 +138,8 @@ if {$mode eq "func"} {
 # the held bus and read data change with them. The core writes the held bus
 # two core periods after its request reaches the first stage, and the port
 # takes the read data two clk_cfg periods after the acknowledge does. The
-# bounds take two thirds and one half of those margins, and leave the rest
-# for the skew between the clock trees, which they leave out.
+# bounds use two thirds and one half of those margins, and leave the rest
+# for the skew between the clock trees, which -ignore_clock_latency drops.
 set_max_delay 1200 -ignore_clock_latency -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
 set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # The clocks have no phase relation, so a hold check between them means nothing
@@ -150,9 +150,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # Resets
 # -----------------------------------------------------------------------------
 
-# Both reset pins are asynchronous: they clear the synchronizers at once and
-# gate the stream and register handshakes. A bound of one core period keeps
-# their release inside the cycle the synchronizers resolve.
+# Both reset pins are asynchronous. They clear the synchronizers at once and
+# gate the stream and register handshakes, and a bound of one core period
+# keeps their release inside the cycle that the synchronizers resolve.
 set reset_ports [get_ports {rst_core_n rst_cfg_n}]
 set_max_delay $core_period -from $reset_ports
 # The release is resynchronized, so no hold relation exists at the pins

@@ -71,8 +71,9 @@ that covers it. A run that is not yet possible is marked open.
      - Hold, best-value and tap registers are per antenna for any lane count;
        the two-lane budget is 25,718 cycles (25,712 in the specification,
        25,515 measured); the half-word write-back uses the write mask.
-     - ``make lanes2``: synthesis and both benches at LANES = 2, estimates
-       bit-exact, port cycles recorded in the sizing run record.
+     - Both benches and the tile synthesis at LANES = 2 (the chosen value)
+       and, by ``scripts/lanes4.sh``, at LANES = 4: estimates bit-exact,
+       25,515 and 12,843 port cycles, counts in the sizing run record.
    * - R6
      - The ``clk_cfg`` flops had no legal chain: sixteen top chains hold all
        32 tile chains, and chains may not mix clocks.

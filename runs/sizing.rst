@@ -55,8 +55,16 @@ being reduced to two multipliers that form a complex product in two
 cycles. With two lanes the solver has about 8,500 cycles before the next
 port needs its tap registers, so the slower unit costs no throughput.
 
+Four-lane variant
+=================
+
+``scripts/lanes4.sh`` repeats both benches and the tile synthesis on a copy
+of the RTL with LANES = 4. At commit 7cf37f9 both benches passed (tile 8 of
+8 items, top 14 of 14, estimates bit-exact), the six-tap port took 12,843
+cycles, and the tile synthesized to 44,448 cells with the keep step that
+the flow adds since then.
+
 Not run
 =======
 
-Placement and timing at LANES = 2 were not run for this record. The
-LANES = 2 benches are recorded in the bench runs.
+Placement and timing at LANES = 4 were not run.

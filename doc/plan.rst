@@ -507,6 +507,24 @@ west over the tile's width and drops into the channel to the SRAM write
 pins, which closes each tile's loop through top-level routing in two
 cycles.
 
+The die is derived from the tile abstract and the band contents, as
+given in the following table for run ``top-place`` (runs table).
+
+===================================  ===========================================
+Item                                 Value
+===================================  ===========================================
+Die                                  320.976 um x 284.310 um
+Tile rows                            2 x 105.840 um, row gap 11.880 um
+Channels, west band included         11.988 um (3.628 um of cells beside the SRAMs)
+North band                           38.61 um, cells at 52.6% of its area
+South band                           19.98 um, height set by routing
+===================================  ===========================================
+
+Each band holds its cells, counted as scan flops, at 53% utilization. The
+north band is never lower than its 131 spectra pins need, and the south
+band never lower than 74 rows. The plan's die of about 265 um by 240 um
+assumed a tile of 52 um by 84 um.
+
 Power
 -----
 
@@ -515,3 +533,59 @@ is M8 and M9 straps, M7 straps over the tiles to their M6 pins, and M5
 straps over each SRAM to its M4 pins. The static IR-drop limit of 3% per
 rail is shared as 1% for the tile and 2% for the top, with 1.5 mW for each
 SRAM.
+
+Units and sizes
+===============
+
+The units, their level and their synthesized size are listed in the
+following table, from the runs of ``runs/sizing.rst`` and the top
+synthesis at commit 434972b.
+
+=======================================  =======  ===================================================  ==========
+Unit                                     Level    Content                                              Cells
+=======================================  =======  ===================================================  ==========
+``srs_lane`` (x2)                        tile     complex multiplier 16 x 10 for search and update,    9,178 each
+                                                  accumulator, narrowing, magnitude squared
+``srs_antenna_regs`` (x4)                tile     hold, best-value, seven tap and gain registers       1,900 each
+                                                  behind clock gates
+tile control                             tile     input registers and clones, lane sum, read-out       about 800
+``srs_basis_gen``, ``srs_feeder`` (x8)   top      phase accumulator, quarter-wave table, feeders       1,532
+``srs_argmax``, ``srs_loop_monitor``     top      band and row sums, crossing register, argmax,        2,301
+                                                  support mask, best strobe, loop count
+``srs_ldl_solver``                       top      Gram table, multiply-accumulate, reciprocal, L, D,   43,419
+                                                  R and per-antenna storage, micro-sequence
+``srs_sequencer``                        top      schedule, addresses, half swap, ring pointers,       844
+                                                  interlocks
+``srs_spectra_fill``, ``srs_wport_mux``  top      unpack, framing, write-port mux, return registers    6,248
+(x8), ``srs_est_packer``                          estimate packer and FIFO                             1,683
+``srs_cfg_port``, ``srs_reg_bank``,      top      register port, crossings, register bank, reset       782
+reset synchronizers                               synchronizers
+=======================================  =======  ===================================================  ==========
+
+The solver is six times the plan's 7,000 cells, because its
+multiply-accumulate unit takes a 24-bit and a 32-bit complex operand in
+four multipliers. It solves a six-tap port in about 3,080 cycles, while
+the two-lane schedule gives it about 8,500 before the next port needs its
+tap registers, so the unit can share two multipliers over two cycles.
+
+Verification
+============
+
+The reference model (``model/srs_model.py``) implements section 2 in plain
+integers and writes the quarter-wave and Gram tables and the test vectors
+in ``tests/cases``. Its self-test checks the tables, recovery of single
+taps, the solver against floating-point least squares and the vectors.
+
+The tile testbench computes its expected values from section 2 and
+measures both fixed latencies at the tile's ports. The top testbench
+compares every estimate beat with the vectors or with its own model of
+section 2, reads the loop count through the register port, prints the
+port time as ``FIGURE port_cycles``, and covers the review findings as
+``doc/design_review.rst`` lists. Both run under Verilator through the
+sign-off command, which also draws the mutants.
+
+The project's own checks cover what the sign-off command does not: the
+floorplan and scan check of the placed tile, the fanout of every register
+after placement and route, a scan shift simulation through every chain
+of both levels, and a four-state simulation in Icarus in which no control
+output is unknown after reset.

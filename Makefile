@@ -30,15 +30,20 @@ tile-place:     $(TILE_BUILD)/7_dpl.odb
 # Synthesis by ORFS, then the cell mix and the Vt share
 $(TILE_BUILD)/synth.v: $(TILE_SOURCES) flow/srs_tile/config.mk flow/common/asap7.mk flow/common/synth_keep.tcl flow/srs_tile/srs_tile.sdc \
                        flow/common/cell_report.tcl
+	scripts/stage.sh $@ $^ -- $(MAKE) --no-print-directory TILE_BUILD=$(TILE_BUILD) tile-synth-steps
+
+.PHONY: tile-synth-steps
+tile-synth-steps:
 	mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/reports
 	$(TILE_ORFS) synth 2>&1 | tee $(TILE_BUILD)/logs/1_synth.log
 	cp $(TILE_RESULTS)/1_synth.odb $(TILE_BUILD)/1_synth.odb
 	SETTINGS=flow/srs_tile/settings.tcl $(TILE_STAGE) flow/common/cell_report.tcl 2>&1 | tee $(TILE_BUILD)/logs/1_cell_report.log
-	cp $(TILE_RESULTS)/1_2_yosys.v $@
+	cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_BUILD)/synth.v
 
-# Own stages, each from the previous database
+# Own stages, each from the previous database, redone only when the content
+# of an input changes
 $(TILE_BUILD)/%.odb: flow/srs_tile/%.tcl $(TILE_SETTINGS)
-	$(TILE_STAGE) $< 2>&1 | tee $(TILE_BUILD)/logs/$*.log
+	STAGE_LOG=$(TILE_BUILD)/logs/$*.log scripts/stage.sh $@ $^ -- env $(TILE_STAGE) $<
 
 $(TILE_BUILD)/2_floorplan.odb:   $(TILE_BUILD)/synth.v
 $(TILE_BUILD)/3_pdn.odb:         $(TILE_BUILD)/2_floorplan.odb
@@ -128,9 +133,13 @@ top-place:     $(TOP_BUILD)/7_dpl.odb
 # the package's parameters, which OpenSTA cannot read, so they are dropped.
 $(TOP_BUILD)/synth.v: $(TOP_SOURCES) flow/srs_chest/config.mk flow/common/asap7.mk flow/common/synth_keep.tcl \
                       flow/srs_chest/srs_chest.sdc
+	scripts/stage.sh $@ $^ -- $(MAKE) --no-print-directory TOP_BUILD=$(TOP_BUILD) top-synth-steps
+
+.PHONY: top-synth-steps
+top-synth-steps:
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/1_2_yosys.v 2>&1 | tee $(TOP_BUILD)/logs/1_synth.log
-	perl -0pe 's/\bsrs_tile #\((?:[^()]|\([^()]*\))*\)\s*/srs_tile /g' $(TOP_RESULTS)/1_2_yosys.v > $@
+	perl -0pe 's/\bsrs_tile #\((?:[^()]|\([^()]*\))*\)\s*/srs_tile /g' $(TOP_RESULTS)/1_2_yosys.v > $(TOP_BUILD)/synth.v
 
 # Tile abstract and timing models from the placed tile, one corner a session
 $(TILE_LEF) $(TOP_VIEWS)/srs_tile_slow.lib: $(TILE_BUILD)/7_dpl.odb flow/srs_chest/tile_views.tcl
@@ -141,9 +150,10 @@ $(TOP_VIEWS)/srs_tile_typical.lib: $(TILE_BUILD)/7_dpl.odb flow/srs_chest/tile_v
 $(TOP_VIEWS)/srs_tile_fast.lib: $(TILE_BUILD)/7_dpl.odb flow/srs_chest/tile_views.tcl
 	TILE_DB=$< VIEW_CORNER=FF $(TOP_STAGE) flow/srs_chest/tile_views.tcl 2>&1 | tee $(TOP_BUILD)/logs/tile_views_FF.log
 
-# Own stages, each from the previous database
+# Own stages, each from the previous database, redone only when the content
+# of an input changes
 $(TOP_BUILD)/%.odb: flow/srs_chest/%.tcl $(TOP_SETTINGS)
-	$(TOP_STAGE) $< 2>&1 | tee $(TOP_BUILD)/logs/$*.log
+	STAGE_LOG=$(TOP_BUILD)/logs/$*.log scripts/stage.sh $@ $^ -- env $(TOP_STAGE) $<
 
 $(TOP_BUILD)/2_floorplan.odb:   $(TOP_BUILD)/synth.v $(TILE_LEF) $(TILE_LIBS)
 $(TOP_BUILD)/3_pdn.odb:         $(TOP_BUILD)/2_floorplan.odb

@@ -3,7 +3,7 @@
 # stage.sh    Run a build stage unless its inputs' content is unchanged
 # =============================================================================
 #
-# usage: scripts/stage.sh TARGET INPUT... -- COMMAND...
+# usage: [STAGE_LOG=FILE] scripts/stage.sh TARGET INPUT... -- COMMAND...
 #
 # A checkout laid anew has new file dates, so make's date test would redo
 # every stage. The stage records a hash of its inputs' content and of its
@@ -33,7 +33,12 @@ if [ -f "$target" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; the
 fi
 
 rm -f "$stamp"
-"$@"
+if [ -n "${STAGE_LOG:-}" ]; then
+  mkdir -p "$(dirname "$STAGE_LOG")"
+  "$@" 2>&1 | tee "$STAGE_LOG"
+else
+  "$@"
+fi
 if [ ! -f "$target" ]; then
   echo "stage.sh: $target was not written" >&2
   exit 1

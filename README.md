@@ -34,17 +34,37 @@ figure names the commit of the run that produced it.
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
 | Core period, setup at SS (tile, placed, ideal clock) | 904 ps, WNS >= 0 | WNS -4.5 ps | tile-place, a77fb4b |
-| Core period, setup at SS (top, placed, ideal clock) | 904 ps, WNS >= 0 | WNS +0.4 ps | top-place, d709751 |
+| Core period, setup at SS (top, placed, ideal clock) | 904 ps, WNS >= 0 | WNS +7.9 ps, hold +11.4 ps | top-place, 929dc49 |
 | Port time, six taps | 27,000 cycles with two lanes (14,000 with four) | 25,515 cycles (12,843 with four) | bench workload, 8f29e7d |
 | Tile residual path | 7 cycles, every lane | 7 cycles | tile bench, 8f29e7d |
 | Decision loop | at most 20 cycles | 17 cycles (STATUS.LOOP_COUNT) | top bench workload, 8f29e7d |
 | Estimates | bit-exact against the model | 19 vector ports bit-exact | top bench, 8f29e7d |
-| SLVT share | at most 32% of cells | tile 23.4% synthesized, top 19.9% placed | tile-synth, top-place |
+| SLVT share | at most 32% of cells | tile 23.4% synthesized, top 18.2% placed | tile-synth a77fb4b, top-place 929dc49 |
 | Tile starting utilization | 58% | 57.7% | tile-floorplan, a77fb4b |
-| Channels between tiles | at most 12 um | 11.99 um (222 sites) | top-floorplan |
-| Fanout of registers | at most 16 leaf sinks | tile 300, top 368 registers over | fanout check at placement |
-| Cells | about 226,000 | 8 x 26,719 + top 57,302 = 271,054 synthesized | runs/sizing.rst |
+| Channels between tiles | at most 12 um | 11.988 um (222 sites) | top-floorplan, 929dc49 |
+| Fanout of registers | at most 16 leaf sinks | tile 17 of 4,180 over (clone run), top 1 of 8,485 and one reset gate | fanout check at placement, 929dc49 |
+| Cells | about 226,000 | 8 x 26,719 + top 56,199 = 269,951 synthesized | runs/sizing.rst, top-synth |
+| Top synthesized cells | at most 54,000 (1.5 x 36,000) | 56,199 | top-synth, d709751 |
 | Layers, IR drop, hold at FF, DRC, LVS | as the limits state | not yet run | open |
+
+Closed at this milestone: the specification, the reference model and its
+vectors, the full RTL at LANES = 2, both benches with the latency checks
+and every review case, mutants on both levels, the constraints of both
+levels in both modes, and both levels placed on their floorplans within
+the timing target at the slow corner.
+
+Open, each with its figure in `signoff/pending`:
+
+- the locked throughput goal of 14,000 cycles, which is the four-lane
+  figure, against 25,515 measured with the two lanes that the sizing rule
+  chose (the requirements allow 27,000 for two lanes);
+- the fanout rule: tile registers fed from the `update_mode` and
+  `basis_i[3]` ports, the register port's acknowledge synchronizer output,
+  and the core reset's bypass gate;
+- the top's synthesized size, 56,199 cells against 54,000, from the
+  solver's multiply-accumulate unit;
+- clock trees, routing, GDS, hold at the fast corner, IR drop, DRC, LVS,
+  coverage, gate simulation and the full sign-off runs of both levels.
 
 ## Layout of the repository
 

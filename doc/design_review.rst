@@ -80,7 +80,11 @@ that covers it. A run that is not yet possible is marked open.
      - serious
      - A seventeenth chain (``scan_in[16]``, ``scan_out[16]``) holds the
        ``clk_cfg`` flops.
-     - Scan shift simulation through every chain of both levels: open.
+     - Scan shift simulation through every chain of both levels
+       (``scripts/scan_shift.py``, ``make scan-shift``): 4 tile chains and
+       17 top chains, chain 16 with the 77 ``clk_cfg`` flops, pass on the
+       placed databases; seen to fail on a chain with a swapped SI. On the
+       routed netlists: open.
    * - R7
      - A per-lane best strobe selected a 48-bit register (48 mux selects),
        the candidate start cleared 66 accumulator bits, and synthesis merged
@@ -89,8 +93,11 @@ that covers it. A run that is not yet possible is marked open.
      - Register groups load through clock gates, clones are kept from
        merging, the flow clones remaining heavy registers from placed
        timing.
-     - After-route fanout script on both levels, seen to fail once on a bad
-       input: open.
+     - Fanout script (``scripts/check_fanout.tcl``, ``make fanout-tile``,
+       ``make fanout-top``), seen to fail on a planted fault. At placement,
+       after cloning, it still fails: 17 tile registers fed from two tile
+       ports, and two items at the top (``signoff/pending``). After route:
+       open.
    * - R8
      - Four tile rows had three channels, so one channel carried 444 nets
        against 437 tracks.
@@ -104,8 +111,9 @@ that covers it. A run that is not yet possible is marked open.
      - serious
      - Two rows of four tiles, every channel at most 12 um, SRAM pairs in
        the channel west of each tile, top logic in two bands.
-     - CI floorplan check measures every gap between tiles in the placed
-       top and fails above 12 um.
+     - The top's floorplan script derives every channel at 222 sites
+       (11.988 um), and the placed top shows them. The CI floorplan check
+       judges the tile; its check of the gaps in the placed top is open.
    * - R10
      - A Gram table indexed by delay difference cannot be exact for the
        quantized basis: the sum of squares is 16,711,744 at d = 0 but

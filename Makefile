@@ -122,7 +122,7 @@ TILE_LIBS      := $(TOP_VIEWS)/srs_tile_slow.lib $(TOP_VIEWS)/srs_tile_typical.l
 TOP_ORFS       := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/srs_chest/config.mk WORK_HOME=$(abspath $(TOP_BUILD))/orfs
 TOP_STAGE      := BUILD_DIR=$(TOP_BUILD) TILE_VIEWS=$(TOP_VIEWS) $(OPENROAD)
 
-.PHONY: top-synth top-views top-floorplan top-place top-early
+.PHONY: top-synth top-views top-floorplan top-place top-check top-early
 
 top-synth:     $(TOP_BUILD)/synth.v
 top-views:     $(TILE_LEF) $(TILE_LIBS)
@@ -161,6 +161,11 @@ $(TOP_BUILD)/4_scan_swap.odb:   $(TOP_BUILD)/3_pdn.odb
 $(TOP_BUILD)/5_gpl.odb:         $(TOP_BUILD)/4_scan_swap.odb
 $(TOP_BUILD)/6_scan_stitch.odb: $(TOP_BUILD)/5_gpl.odb
 $(TOP_BUILD)/7_dpl.odb:         $(TOP_BUILD)/6_scan_stitch.odb
+
+top-check: $(TOP_BUILD)/2_floorplan.odb
+	mkdir -p $(TOP_BUILD)/reports
+	BUILD_DIR=$(TOP_BUILD) SETTINGS=flow/srs_chest/settings.tcl \
+	  $(OPENROAD) scripts/check_floorplan_top.tcl 2>&1 | tee $(TOP_BUILD)/reports/check_floorplan.txt
 
 top-early: $(TOP_BUILD)/7_dpl.odb
 	signoff run signoff/srs_chest.toml --early $(TOP_BUILD)/7_dpl.odb --out $(TOP_BUILD)/early

@@ -26,7 +26,7 @@ fi
 
 # Tile flow through placement, floorplan and scan check, early sign-off
 if make --no-print-directory tile-check > build/ci/tile_flow.log 2>&1 \
-   && grep -q "^PASS" build/srs_tile/reports/check_floorplan.txt; then
+   && grep -q "^CHECK_FLOORPLAN PASS" build/srs_tile/reports/check_floorplan.txt; then
   echo "PASS  tile flow and floorplan check"
 else
   echo "FAIL  tile flow and floorplan check (build/ci/tile_flow.log)"
@@ -46,6 +46,15 @@ else
   failed+=(top_synth)
 fi
 
+# Top floorplan check
+if make --no-print-directory top-check > build/ci/top_check.log 2>&1 \
+   && grep -q "^CHECK_FLOORPLAN PASS" build/srs_chest/reports/check_floorplan.txt; then
+  echo "PASS  top floorplan check"
+else
+  echo "FAIL  top floorplan check (build/ci/top_check.log)"
+  failed+=(top_check)
+fi
+
 # Function checks
 for level in tile chest; do
   pid_name="${level}_function"
@@ -55,6 +64,6 @@ for level in tile chest; do
   grep -q "^SIGNOFF \(PARTIAL\|OPEN\)" "build/ci/${level}_function.log" || failed+=("${level}_function")
 done
 
-passed=$(( 6 - ${#failed[@]} ))
+passed=$(( 7 - ${#failed[@]} ))
 echo "${passed} passed, ${#failed[@]} failed"
 [ ${#failed[@]} -eq 0 ]

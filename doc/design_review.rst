@@ -111,9 +111,10 @@ that covers it. A run that is not yet possible is marked open.
      - serious
      - Two rows of four tiles, every channel at most 12 um, SRAM pairs in
        the channel west of each tile, top logic in two bands.
-     - The top's floorplan script derives every channel at 222 sites
-       (11.988 um), and the placed top shows them. The CI floorplan check
-       judges the tile; its check of the gaps in the placed top is open.
+     - CI's top floorplan check (``scripts/check_floorplan_top.tcl``,
+       ``make top-check``) measures every gap between tiles and the row gap
+       and fails above 12 um: 11.988 um and 11.880 um on the floorplan;
+       seen to fail with one tile moved 1 um east.
    * - R10
      - A Gram table indexed by delay difference cannot be exact for the
        quantized basis: the sum of squares is 16,711,744 at d = 0 but

@@ -437,6 +437,10 @@ module srs_chest
   // Tile 0, north row
   // ---------------------------------------------------------------------------
 
+  // The eight tile groups are written out rather than generated, so that each
+  // tile, SRAM and feeder keeps a plain instance name for the floorplan and
+  // placement scripts.
+
   srs_feeder u_feeder_0 (
     .clk               (clk_core),
     .rst_n             (rst_n),

@@ -1678,6 +1678,7 @@ module srs_chest_tb;
   task automatic run_framing();
     int          early;
     int          missing;
+    int          missing_whole;
     int          single;
     logic [7:0]  unlisted [4];
     unlisted[0] = 8'h04;
@@ -1707,6 +1708,11 @@ module srs_chest_tb;
     record_last_at[early]   = 299;
     record_length[missing]  = 600;
     record_last_at[missing] = 599;
+    // The dropped tail of this one is a whole port with tlast on its beat 511,
+    // which must still be dropped and take no sequence number.
+    missing_whole = new_record(1'b0, record_index[missing], 1, 0);
+    record_length[missing_whole]  = 1024;
+    record_last_at[missing_whole] = 1023;
     record_length[single]   = 1;
     record_last_at[single]  = 0;
 
@@ -1719,6 +1725,7 @@ module srs_chest_tb;
     expect_status(LOOP_CYCLES, 0, 0, 2, "after clearing FRAME_ERROR");
 
     send_record(missing);
+    send_record(missing_whole);
     send_record(generated_record(1, 1, 0));
     wait_quiet(3 * PORT_BUDGET, "framing, missing tlast");
     expect_status(LOOP_CYCLES, 0, 1, 3, "after a missing tlast");
@@ -1728,8 +1735,8 @@ module srs_chest_tb;
     send_record(generated_record(1, 1, 0));
     wait_quiet(3 * PORT_BUDGET, "framing, tlast on beat 0");
     expect_status(LOOP_CYCLES, 0, 1, 4, "after a tlast on beat 0");
-    if (discarded_ports != 3) begin
-      fail($sformatf("bench: %0d ports discarded, expected 3", discarded_ports));
+    if (discarded_ports != 4) begin
+      fail($sformatf("bench: %0d ports discarded, expected 4", discarded_ports));
     end
   endtask
 

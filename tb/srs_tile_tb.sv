@@ -207,6 +207,7 @@ module srs_tile_tb;
 
   int gain_saturations;
   int update_saturations;
+  int last_update_cycle;
 
   function automatic logic [31:0] pack_sample(int i, int q);
     logic [15:0] i16;
@@ -448,6 +449,7 @@ module srs_tile_tb;
       for (int k = 0; k < groups; k++) begin
         c = drive_sample(k, 1'b1);
         sample_cycle[k] = c;
+        last_update_cycle = c;
         expect_wr_valid[c] = 1'b1;
         if (k == 63) begin
           expect_sum_state[c] = SUM_IGNORE;
@@ -524,6 +526,16 @@ module srs_tile_tb;
     gen_cycle += UPDATE_GAP;
   endfunction
 
+  // An update pass must leave the hold registers alone, so a strobe after it
+  // copies the last candidate searched before the tap.
+  function automatic void strobe_after_update(int ring);
+    strobe(last_update_cycle + 15);
+    write_tap(last_update_cycle + 17, ring);
+    if (gen_cycle < last_update_cycle + 20) begin
+      gen_cycle = last_update_cycle + 20;
+    end
+  endfunction
+
   // A candidate cut short in its last slot, for the reset run
   function automatic void partial_candidate();
     for (int slot = 0; slot < PASS_SLOTS; slot++) begin
@@ -570,6 +582,7 @@ module srs_tile_tb;
     ring = $urandom_range(0, RING - 1);
     for (int t = 0; t < datapath_taps; t++) begin
       tap((t < 2) ? CANDIDATES : 6, ring, -1, t[0]);
+      strobe_after_update((ring + 3) % RING);
       ring = (ring + 1) % RING;
     end
   endfunction
@@ -900,7 +913,8 @@ module srs_tile_tb;
 
     clear_arrays();
     start_run();
-    // datapath  realistic residuals, full and short sweeps, the ring wraps
+    // datapath  realistic residuals, full and short sweeps, the ring wraps,
+    //           a strobe and tap write after every update pass
     // gaps      the same with idle cycles inside every pass
     // corner    full-scale residuals and basis, gain and update saturation
     // reset     reset inside the last slot of a candidate, then reuse

@@ -77,28 +77,32 @@ tile-views: $(TILE_VIEWS)/srs_tile.lef $(foreach role,$(TILE_ROLES),$(TILE_VIEWS
 tile-image: doc/images/srs_tile.png
 
 $(TILE_BUILD)/8_cts.odb $(TILE_BUILD)/9_grt.odb $(TILE_BUILD)/10_drt.odb: private TILE_STAGE = $(TILE_BACKEND)
-$(TILE_BUILD)/8_cts.odb:  $(TILE_BUILD)/7_dpl.odb flow/common/reports.tcl
-$(TILE_BUILD)/9_grt.odb:  $(TILE_BUILD)/8_cts.odb flow/common/reports.tcl
+$(TILE_BUILD)/8_cts.odb:  $(TILE_BUILD)/7_dpl.odb
+$(TILE_BUILD)/9_grt.odb:  $(TILE_BUILD)/8_cts.odb
 $(TILE_BUILD)/10_drt.odb: $(TILE_BUILD)/9_grt.odb
 
 # Fill, final database, DEF, netlist and parasitics
-$(TILE_BUILD)/final.odb: flow/srs_tile/11_final.tcl $(TILE_BUILD)/10_drt.odb $(TILE_SETTINGS) flow/common/reports.tcl
-	$(TILE_BACKEND) $< 2>&1 | tee $(TILE_BUILD)/logs/11_final.log
+$(TILE_BUILD)/final.odb: flow/srs_tile/11_final.tcl $(TILE_BUILD)/10_drt.odb $(TILE_SETTINGS)
+	STAGE_LOG=$(TILE_BUILD)/logs/11_final.log scripts/stage.sh $@ $^ -- env $(TILE_BACKEND) $<
 
 # The technology file names its LEFs from the DEF's folder, or the GDS
 # loses its vias with only a warning.
-$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.odb
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TILE_KIT)/KLayout/asap7.lyt \
-	  --output $(TILE_BUILD)/klayout.lyt --reference-dir $(TILE_BUILD) --lef-files $(TILE_KIT_LEFS)
-	klayout -zz -rd design_name=srs_tile -rd in_def=$(TILE_BUILD)/final.def -rd in_files="$(TILE_KIT_GDS)" \
+$(TILE_BUILD)/klayout.lyt: $(TILE_KIT)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< \
+	  --output $@ --reference-dir $(TILE_BUILD) --lef-files $(TILE_KIT_LEFS)
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.odb $(TILE_BUILD)/klayout.lyt
+	STAGE_LOG=$(TILE_BUILD)/logs/11_gds.log scripts/stage.sh $@ $^ -- \
+	  klayout -zz -rd design_name=srs_tile -rd in_def=$(TILE_BUILD)/final.def -rd in_files="$(TILE_KIT_GDS)" \
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(TILE_BUILD)/klayout.lyt -rd out_file=$@ \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE_BUILD)/logs/11_gds.log
+	  -r $(FLOW_HOME)/util/def2stream.py
 
 # Views of the routed tile, one corner a session
 $(TILE_VIEWS)/srs_tile.lef: $(TILE_VIEWS)/srs_tile_slow.lib
 define TILE_VIEW_RULE
-$(TILE_VIEWS)/srs_tile_$(2).lib: $(TILE_BUILD)/final.odb flow/srs_tile/views.tcl
-	VIEW_CORNER=$(1) $(TILE_BACKEND) flow/srs_tile/views.tcl 2>&1 | tee $(TILE_BUILD)/logs/views_$(1).log
+$(TILE_VIEWS)/srs_tile_$(2).lib: $(TILE_BUILD)/final.odb flow/srs_tile/views.tcl $(TILE_SETTINGS)
+	STAGE_LOG=$(TILE_BUILD)/logs/views_$(1).log scripts/stage.sh $$@ $$^ -- \
+	  env VIEW_CORNER=$(1) $(TILE_BACKEND) flow/srs_tile/views.tcl
 endef
 $(foreach role,$(TILE_ROLES),$(eval $(call TILE_VIEW_RULE,$(firstword $(subst :, ,$(role))),$(lastword $(subst :, ,$(role))))))
 

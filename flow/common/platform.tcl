@@ -59,6 +59,29 @@ proc open_stage {database sdc} {
   source $platform_dir/setRC.tcl
 }
 
+# Read a stage database with the slow and fast corners, for hold repair.
+# The fast SIMPLE library splits the XOR and XNOR arcs by state where the
+# slow one does not, which OpenSTA reports for every such cell (STA-1111)
+# and which is left to sign-off, since it times one corner a session.
+proc open_stage_corners {database sdc} {
+  global platform_dir
+  read_db $database
+  source $platform_dir/liberty_suppressions.tcl
+  suppress_message STA 1111
+  define_corners slow fast
+  foreach file [kit_liberty SS] {
+    read_liberty -corner slow $file
+  }
+  foreach file [kit_liberty FF] {
+    read_liberty -corner fast $file
+  }
+  set_dont_use $::env(DONT_USE_CELLS)
+  if {$sdc ne ""} {
+    read_sdc $sdc
+  }
+  source $platform_dir/setRC.tcl
+}
+
 # Cells that placement and repair added get their supply pins here, once the
 # power stage has set the rules
 proc save_stage {database} {

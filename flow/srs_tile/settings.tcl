@@ -85,16 +85,19 @@ set clock_wire_layer     M5
 set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer    BUFx16f_ASAP7_75t_L
 
-# Hold keeps 5 ps inside the tile for flat timing at the top, and 3 ps for
+# Hold keeps 5 ps inside the tile for flat timing at the top, and 5 ps for
 # the step from estimated to extracted parasitics.
 set setup_margin         0
-set hold_margin          8
+set hold_margin          10
 
 # -----------------------------------------------------------------------------
 # Final
 # -----------------------------------------------------------------------------
 
-set fill_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each Vt flavour fills beside its own kind (implant), so each has its fillers
+set fill_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                          FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules     $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # -----------------------------------------------------------------------------

@@ -1,0 +1,52 @@
+# =============================================================================
+# 9_grt.tcl    Tile global route and repair at both corners
+# =============================================================================
+
+source flow/common/platform.tcl
+source flow/common/reports.tcl
+source flow/srs_tile/settings.tcl
+
+set build $::env(BUILD_DIR)
+set ::clock_tree_built 1
+open_stage_corners $build/8_cts.odb $sdc_file
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_wire_rc -clock -layer $clock_wire_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+# -----------------------------------------------------------------------------
+# Hold
+# -----------------------------------------------------------------------------
+
+# Most hold buffers go in here, on placement estimates, so that they are
+# legalized before the first route rather than pushed in around routed nets.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Route
+# -----------------------------------------------------------------------------
+
+pin_access
+global_route -congestion_report_file $build/reports/9_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_routed $build/reports/9_grt_unrepaired
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/9_grt_congestion_repaired.rpt
+check_placement -verbose
+
+save_stage $build/9_grt.odb
+
+estimate_parasitics -global_routing
+report_routed $build/reports/9_grt

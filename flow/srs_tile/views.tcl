@@ -1,0 +1,44 @@
+# =============================================================================
+# views.tcl    Routed tile abstract, timing model, netlist and parasitics
+# =============================================================================
+
+source flow/common/platform.tcl
+source flow/srs_tile/settings.tcl
+
+set build  $::env(BUILD_DIR)
+set corner $::env(VIEW_CORNER)
+set roles  {SS slow TT typical FF fast}
+set role   [dict get $roles $corner]
+set views  $build/views
+file mkdir $views
+
+read_db $build/final.odb
+source $platform_dir/liberty_suppressions.tcl
+foreach file [kit_liberty $corner] {
+  read_liberty $file
+}
+
+# The SDC's driving cell is kept off clk_core, because it would enter every
+# arc of the model. write_timing_model sets port delays, loads and derates
+# aside itself.
+rename ::sta::set_drive_cell_cmd ::sta::sdc_drive_cell_cmd
+proc ::sta::set_drive_cell_cmd {library cell port args} {
+  if {[get_full_name $port] ne "clk_core"} {
+    ::sta::sdc_drive_cell_cmd $library $cell $port {*}$args
+  }
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+read_spef $build/final.spef
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name srs_tile_$role -cell_name srs_tile $views/srs_tile_$role.lib
+puts "views: wrote $views/srs_tile_$role.lib"
+
+# Corner-free views once
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/srs_tile.lef
+  file copy -force $build/final.v $views/srs_tile.v
+  file copy -force $build/final.spef $views/srs_tile.spef
+  puts "views: wrote $views/srs_tile.lef, srs_tile.v and srs_tile.spef"
+}

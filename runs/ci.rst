@@ -28,3 +28,11 @@ The locked port entries hold in ``func`` only and name the stream and
 register ports. The top's configuration now gives the driver and load of
 the clocks, resets and test ports, and of every port in ``shift``. The
 early run on the same netlist then gave SIGNOFF PARTIAL with sdc 21 of 21.
+
+Second trial
+============
+
+``.ci/run`` ran on a fresh clone of commit 7de7f0f with an empty HOME, and
+passed in 9 minutes 48 seconds: ``7 passed, 0 failed``, with the top
+floorplan check added and both levels' mutants passing (the top's took 586
+seconds).

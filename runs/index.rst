@@ -21,5 +21,7 @@ top-place         223f067 placement    -225.5    -1,540     +11.5      --       
 top-place         d709751 placement    +0.4      0          +11.8      --        --     --          top_place.rst
 clone tile        6972924 placement    -8.0      -104.7     +32.6      --        --     --          cloning.rst
 clone top         6972924 placement    +15.9     0          --         --        --     --          cloning.rst
+tile route        707516a route        -5.8      -28.5      +7.2 (FF)  0         0      4,309       tile_route.rst
 ci trial          c9fd9b6 ci           --        --         --         --        --     --          ci.rst
+ci trial          7de7f0f ci           --        --         --         --        --     --          ci.rst
 ================  ======  ===========  ========  =========  =========  ========  =====  ==========  ====================

@@ -10,9 +10,9 @@ came later) was taken through the clock tree, global and detailed routing
 and the final stage on eight threads, by ``flow/srs_tile/8_cts.tcl`` to
 ``11_final.tcl``, and then through the whole sign-off run
 ``signoff run signoff/srs_tile.toml``. The stages took 2, 9, 20 and 1
-minutes. The scripts in commit of this record are those runs' scripts,
-still being tuned; a second routing pass was in progress when this record
-was written.
+minutes. The stage scripts were committed in 707516a, as they stood after
+the run, and a second routing pass was in progress when this record was
+written.
 
 Results
 =======

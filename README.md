@@ -24,8 +24,8 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 The design is **not signed off**. It is at the first milestone: both levels
 synthesized at full size and placed on their floorplans, with benches,
-constraints and the flow through placement. Routing, GDS and the full
-sign-off runs are open. Every open item is in `signoff/pending` or listed
+constraints and the flow through placement. The tile is also routed, with
+a GDS and a first whole sign-off run; the top's back end is open. Every open item is in `signoff/pending` or listed
 below.
 
 The targets against measured results are given in the following table. Each
@@ -45,7 +45,9 @@ figure names the commit of the run that produced it.
 | Fanout of registers | at most 16 leaf sinks | tile 17 of 4,180 over (clone run), top 1 of 8,485 and one reset gate | fanout check at placement, 929dc49 |
 | Cells | about 226,000 | 8 x 26,719 + top 56,199 = 269,951 synthesized | runs/sizing.rst, top-synth |
 | Top synthesized cells | at most 54,000 (1.5 x 36,000) | 56,199 | top-synth, d709751 |
-| Layers, IR drop, hold at FF, DRC, LVS | as the limits state | not yet run | open |
+| Tile, routed, setup at SS and hold at FF | WNS >= 0 | setup -5.8 ps, hold +7.2 ps | tile route, 707516a |
+| Tile, whole sign-off run | SIGNOFF PASS | FAIL: 24 checks pass; slack, coverage, record fail | tile route, 707516a |
+| Top: routing, IR drop, hold at FF, DRC, LVS | as the limits state | not yet run | open |
 
 Closed at this milestone: the specification, the reference model and its
 vectors, the full RTL at LANES = 2, both benches with the latency checks
@@ -63,8 +65,10 @@ Open, each with its figure in `signoff/pending`:
   and the core reset's bypass gate;
 - the top's synthesized size, 56,199 cells against 54,000, from the
   solver's multiply-accumulate unit;
-- clock trees, routing, GDS, hold at the fast corner, IR drop, DRC, LVS,
-  coverage, gate simulation and the full sign-off runs of both levels.
+- the tile's whole sign-off run: setup -5.8 ps at SS on the routed tile,
+  branch coverage 87.5% (unreachable saturation arms), no recorded figures
+  yet (`runs/tile_route.rst`);
+- the top's clock tree, routing, GDS and whole sign-off run.
 
 ## Layout of the repository
 

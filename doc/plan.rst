@@ -197,7 +197,7 @@ Bounds
 ------
 
 The largest intermediate sum is the forward step's, below 2^58 in magnitude
-(|L| < 2^23, |z| < 2^31, five terms). A 60-bit signed accumulator therefore
+(magnitude of L below 2^23, of z below 2^31, five terms). A 60-bit signed accumulator therefore
 holds every step exactly. The multiply-accumulate unit takes a 24-bit and a
 32-bit signed complex operand.
 

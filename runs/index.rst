@@ -8,20 +8,21 @@ ideal clocks unless a column says otherwise. Areas are cell areas. A run
 made before its inputs were committed carries the first commit that
 contains them.
 
-================  ======  ===========  ========  =========  =========  ========  =====  ==========  ====================
-Run               Commit  Stage        WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)  Record
-================  ======  ===========  ========  =========  =========  ========  =====  ==========  ====================
-tile-synth L4     58a84a8 synthesis    --        --         --         --        --     6,216       sizing.rst
-tile-synth L2     58a84a8 synthesis    --        --         --         --        --     3,561       sizing.rst
-top-synth         434972b synthesis    --        --         --         --        --     11,500      sizing.rst
-tile-place        434972b placement    -60.0     -2,513     +32.4      --        --     --          tile_place.rst
-tile-place        a77fb4b placement    -4.5      -44.2      +32.4      --        --     --          tile_place.rst
-top-place         434972b placement    -792      -75,192    +11.6      --        --     --          top_place.rst
-top-place         223f067 placement    -225.5    -1,540     +11.5      --        --     --          top_place.rst
-top-place         d709751 placement    +0.4      0          +11.8      --        --     --          top_place.rst
-clone tile        6972924 placement    -8.0      -104.7     +32.6      --        --     --          cloning.rst
-clone top         6972924 placement    +15.9     0          --         --        --     --          cloning.rst
-tile route        707516a route        -5.8      -28.5      +7.2 (FF)  0         0      4,309       tile_route.rst
-ci trial          c9fd9b6 ci           --        --         --         --        --     --          ci.rst
-ci trial          7de7f0f ci           --        --         --         --        --     --          ci.rst
-================  ======  ===========  ========  =========  =========  ========  =====  ==========  ====================
+================  =======  ===========  ========  =========  =========  ========  =====  ==========  ====================
+Run               Commit   Stage        WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)  Record
+================  =======  ===========  ========  =========  =========  ========  =====  ==========  ====================
+tile-synth L4     58a84a8  synthesis    --        --         --         --        --     6,216       sizing.rst
+tile-synth L2     58a84a8  synthesis    --        --         --         --        --     3,561       sizing.rst
+top-synth         434972b  synthesis    --        --         --         --        --     11,500      sizing.rst
+tile-place        434972b  placement    -60.0     -2,513     +32.4      --        --     --          tile_place.rst
+tile-place        a77fb4b  placement    -4.5      -44.2      +32.4      --        --     --          tile_place.rst
+top-place         434972b  placement    -792      -75,192    +11.6      --        --     --          top_place.rst
+top-place         223f067  placement    -225.5    -1,540     +11.5      --        --     --          top_place.rst
+top-place         d709751  placement    +0.4      0          +11.8      --        --     --          top_place.rst
+clone tile        6972924  placement    -8.0      -104.7     +32.6      --        --     --          cloning.rst
+clone top         6972924  placement    +15.9     0          --         --        --     --          cloning.rst
+tile route        707516a  route        -5.8      -28.5      +7.2 (FF)  0         0      4,309       tile_route.rst
+ci trial          c9fd9b6  ci           --        --         --         --        --     --          ci.rst
+ci trial          7de7f0f  ci           --        --         --         --        --     --          ci.rst
+================  =======  ===========  ========  =========  =========  ========  =====  ==========  ====================
+

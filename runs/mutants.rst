@@ -37,22 +37,22 @@ No input that the specification allows shows these at the ports, so each
 stays a survivor with its reason. They are recorded here, because the
 mutants check has no per-mutant item that a pending row could name.
 
-===========  =====================================================================
-Mutant       Reason
-===========  =====================================================================
-tile 15      the saturation value of the lane magnitude is unreachable: over 64
-             samples the correlation stays within +-16,384 after narrowing
-tile 27, 109 the residual register of lane 1 loads in every cycle, which changes
-             ``wr_data`` only while ``wr_valid`` is low, where the interface
-             does not define it
-top 0        the header flag in the packer's last-beat logic matters only at
-             gain beat 95, where a header never arrives
-top 94       a lane's ``valid_1`` stuck high shows only with idle cycles inside a
-             pass, which the sequencer never produces (the tile bench's
-             ``gaps`` run covers the tile alone)
-top 99       the basis phase moving in idle cycles is cleared by the first sample
-             of every pass, and the tiles ignore the basis when not valid
-===========  =====================================================================
+============  =====================================================================
+Mutant        Reason
+============  =====================================================================
+tile 15       the saturation value of the lane magnitude is unreachable: over 64
+              samples the correlation stays within +-16,384 after narrowing
+tile 27, 109  the residual register of lane 1 loads in every cycle, which changes
+              ``wr_data`` only while ``wr_valid`` is low, where the interface
+              does not define it
+top 0         the header flag in the packer's last-beat logic matters only at
+              gain beat 95, where a header never arrives
+top 94        a lane's ``valid_1`` stuck high shows only with idle cycles inside a
+              pass, which the sequencer never produces (the tile bench's
+              ``gaps`` run covers the tile alone)
+top 99        the basis phase moving in idle cycles is cleared by the first sample
+              of every pass, and the tiles ignore the basis when not valid
+============  =====================================================================
 
 A check that ``wr_data`` holds while ``wr_valid`` is low would catch tile 27
 and 109 once the interface specification defines that behaviour.

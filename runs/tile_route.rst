@@ -47,8 +47,18 @@ same cause that cloning removes at placement. The coverage miss is the
 saturation arm of the lane magnitude, which 16-bit samples cannot reach.
 Each stands in ``signoff/pending``.
 
+Second routing
+==============
+
+The placement was then rebuilt with register cloning and routed again.
+The flow's final report gives setup -5.4 ps (TNS -16.1 ps) at the slow
+corner and hold +7.8 ps at the fast one. The fanout check on that routed
+tile still finds 21 of 4,161 registers over 16 leaf sinks, worst 35 on the
+clones of the lane operand select, because the clock tree and repair
+regrow their loads. The whole sign-off run was not repeated on it.
+
 Not run
 =======
 
-The clock tree and routing of the cloned placement, the top's back end and
+The whole sign-off run of the second routing, the top's back end and
 the top's sign-off run with this tile as a hardened block.

@@ -24,6 +24,17 @@ clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -sink_clustering_enable \
   -repair_clock_nets
+
+# The port feeds the register tree and the clock-gate tree apart, so paths
+# between the two share no pin after the port, and OpenSTA credits no
+# reconvergence pessimism for the port's own delay (15 ps at SS). One buffer
+# at the port gives both trees a common pin.
+set port_box [[[ord::get_db_block] findBTerm clk_core] getBBox]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+insert_buffer -net clk_core -buffer_cell $clock_root_buffer -buffer_name clock_root -net_name clock_root \
+  -location [list [expr {[$port_box xMax] / double($dbu) + 1.0}] \
+                  [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]]
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts
@@ -39,7 +50,9 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $setup_margin
+# No gate clones, because each adds a leaf sink to the register that feeds
+# it, against the limit of 16
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 detailed_placement
 optimize_mirroring
 check_placement -verbose

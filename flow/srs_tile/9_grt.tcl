@@ -37,8 +37,10 @@ report_routed $build/reports/9_grt_unrepaired
 # Repair
 # -----------------------------------------------------------------------------
 
-repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+# No gate clones, because each adds a leaf sink to the register that feeds
+# it, against the limit of 16
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 
 global_route -start_incremental

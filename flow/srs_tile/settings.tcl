@@ -90,6 +90,10 @@ set clock_root_buffer    BUFx16f_ASAP7_75t_L
 set setup_margin         0
 set hold_margin          10
 
+# Slew and capacitance repair at global route keeps 10% below the limits,
+# because a port buffer's net read 323 ps after extraction against 320
+set slew_margin          10
+
 # -----------------------------------------------------------------------------
 # Final
 # -----------------------------------------------------------------------------

@@ -21,45 +21,71 @@ module srs_cmac (
   localparam int B_W      = 32;
   localparam int TREE_W   = 58;
   localparam int ACC_W    = 60;
-  localparam int PRODUCTS = 4;
-  localparam int ROWS     = A_W + 1;
-  localparam int LEVELS   = 7;
+  localparam int X_W      = A_W + 2;
+  localparam int PRODUCTS = 3;
+  localparam int CROSS    = 2;
+  localparam int EXTRA    = 4;
 
-  // Rows left after a number of levels of 3:2 compressors, 25 down to 2
-  function automatic int level_rows(input int levels);
+  // Radix-4 digits of the recoded operand, width of the other operand
+  function automatic int digits(input int p);
+    return (p == CROSS) ? X_W / 2 : A_W / 2;
+  endfunction
+
+  function automatic int multiplicand_width(input int p);
+    return (p == CROSS) ? B_W + 1 : B_W;
+  endfunction
+
+  // Rows left after a number of levels of 3:2 compressors
+  function automatic int level_rows(input int p, input int levels);
     int rows;
-    rows = ROWS;
+    rows = digits(p) + 1 + ((p == CROSS) ? EXTRA : 0);
     for (int l = 0; l < levels; l++) begin
       rows = 2 * (rows / 3) + rows % 3;
     end
     return rows;
   endfunction
 
-  // Partial products that carry one sign bit enter inverted (Baugh-Wooley),
-  // and this constant, -(2^54 - 2^23) - (2^54 - 2^31) mod 2^58, corrects them
-  localparam logic [TREE_W-1:0] SIGN_CORRECTION = TREE_W'((58'd1 << 31) + (58'd1 << 23) - (58'd1 << 55));
+  function automatic int tree_levels(input int p);
+    int levels;
+    levels = 0;
+    for (int l = 0; l < level_rows(p, 0); l++) begin
+      if (level_rows(p, l) > 2) begin
+        levels = l + 1;
+      end
+    end
+    return levels;
+  endfunction
+
+  // Every partial product enters with its sign bit inverted, and the last
+  // row corrects them with -2^w 4^k summed over the digits. The cross tree
+  // also takes the two carries of one that negate the first product.
+  function automatic logic [TREE_W-1:0] correction(input int p);
+    logic [TREE_W-1:0] sum;
+    sum = (p == CROSS) ? TREE_W'(2) : '0;
+    for (int k = 0; k < digits(p); k++) begin
+      sum = sum - (TREE_W'(1) << (multiplicand_width(p) + 2 * k));
+    end
+    return sum;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Operand register
   // ---------------------------------------------------------------------------
 
-  // Products in the order aI bI, aQ bQ, aI bQ, aQ bI
-  logic [A_W-1:0] operand_a [PRODUCTS];
-  logic [B_W-1:0] operand_b [PRODUCTS];
-  logic           operand_valid;
-  logic           operand_load;
-  logic           operand_negate;
-  logic           operand_conj;
+  logic signed [A_W-1:0] operand_a_i;
+  logic signed [A_W-1:0] operand_a_q;
+  logic signed [B_W-1:0] operand_b_i;
+  logic signed [B_W-1:0] operand_b_q;
+  logic                  operand_valid;
+  logic                  operand_load;
+  logic                  operand_negate;
+  logic                  operand_conj;
 
   always_ff @(posedge clk) begin
-    operand_a[0] <= a_i;
-    operand_a[1] <= a_q;
-    operand_a[2] <= a_i;
-    operand_a[3] <= a_q;
-    operand_b[0] <= b_i;
-    operand_b[1] <= op_real ? '0 : b_q;
-    operand_b[2] <= op_real ? '0 : b_q;
-    operand_b[3] <= b_i;
+    operand_a_i <= a_i;
+    operand_a_q <= a_q;
+    operand_b_i <= b_i;
+    operand_b_q <= op_real ? '0 : b_q;
     operand_valid <= op_valid;
     operand_load <= op_load;
     operand_negate <= op_negate;
@@ -67,36 +93,94 @@ module srs_cmac (
   end
 
   // ---------------------------------------------------------------------------
-  // Partial products and carry-save tree
+  // Three real products
   // ---------------------------------------------------------------------------
 
-  logic [TREE_W-1:0] tree_sum [PRODUCTS];
-  logic [TREE_W-1:0] tree_carry [PRODUCTS];
+  // The complex product takes three real ones:
+  //   first  = aI bI
+  //   second = aQ bQ, negated unless conj
+  //   cross  = (aI + aQ)(bI + bQ), or (aI - aQ)(bI + bQ) for conj
+  // so re = first + second and im = cross - first + second. The first two
+  // come from the operand register, the cross product a cycle later from the
+  // registered sums. op_negate negates all three through the Booth signs.
+  logic signed [A_W:0]   pair_cross_a;
+  logic signed [B_W:0]   pair_cross_b;
+  logic [TREE_W-1:0]     pair_sum [CROSS];
+  logic [TREE_W-1:0]     pair_carry [CROSS];
+  logic                  pair_valid;
+  logic                  pair_load;
+  logic                  pair_negate;
+
+  logic [X_W-1:0]        booth_x [PRODUCTS];
+  logic [B_W+1:0]        booth_y [PRODUCTS];
+  logic                  booth_negate [PRODUCTS];
+  logic [TREE_W-1:0]     tree_sum [PRODUCTS];
+  logic [TREE_W-1:0]     tree_carry [PRODUCTS];
+
+  assign booth_x[0] = X_W'(operand_a_i);
+  assign booth_y[0] = (B_W+2)'(operand_b_i);
+  assign booth_negate[0] = operand_negate;
+
+  assign booth_x[1] = X_W'(operand_a_q);
+  assign booth_y[1] = (B_W+2)'(operand_b_q);
+  assign booth_negate[1] = operand_negate ^ !operand_conj;
+
+  assign booth_x[CROSS] = X_W'(pair_cross_a);
+  assign booth_y[CROSS] = (B_W+2)'(pair_cross_b);
+  assign booth_negate[CROSS] = pair_negate;
 
   for (genvar p = 0; p < PRODUCTS; p++) begin : product
+    localparam int DIGITS = digits(p);
+    localparam int Y_W    = multiplicand_width(p);
+    localparam int ROWS   = level_rows(p, 0);
+    localparam int LEVELS = tree_levels(p);
 
     for (genvar l = 0; l <= LEVELS; l++) begin : level
       logic [TREE_W-1:0] row [ROWS];
     end
 
-    // One row per bit of a
-    for (genvar i = 0; i < A_W; i++) begin : partial
-      logic [B_W-1:0] bits;
-      always_comb begin
-        bits = {B_W{operand_a[p][i]}} & operand_b[p];
-        if (i == A_W - 1) begin
-          bits[B_W-2:0] = ~bits[B_W-2:0];
-        end else begin
-          bits[B_W-1] = ~bits[B_W-1];
-        end
+    logic [DIGITS-1:0] negative;
+
+    // Radix-4 Booth rows, the sign of each digit added in the next row
+    for (genvar k = 0; k < DIGITS; k++) begin : digit
+      logic [2:0]   window;
+      logic         one;
+      logic         two;
+      logic [Y_W:0] select;
+      logic [Y_W:0] bits;
+
+      if (k == 0) begin : low
+        assign window = {booth_x[p][1:0], 1'b0};
+      end else begin : high
+        assign window = booth_x[p][2*k+1:2*k-1];
       end
-      assign level[0].row[i] = TREE_W'(bits) << i;
+
+      assign one = window[1] ^ window[0];
+      assign two = (window[2] & !window[1] & !window[0]) | (!window[2] & window[1] & window[0]);
+      assign negative[k] = window[2] ^ booth_negate[p];
+
+      assign select = ({(Y_W+1){one}} & booth_y[p][Y_W:0]) | ({(Y_W+1){two}} & {booth_y[p][Y_W-1:0], 1'b0});
+      assign bits = select ^ {(Y_W+1){negative[k]}} ^ {1'b1, {Y_W{1'b0}}};
+
+      if (k == 0) begin : first
+        assign level[0].row[k] = TREE_W'(bits);
+      end else begin : later
+        assign level[0].row[k] = (TREE_W'(bits) << (2 * k)) | (TREE_W'(negative[k-1]) << (2 * k - 2));
+      end
     end
 
-    assign level[0].row[A_W] = SIGN_CORRECTION;
+    assign level[0].row[DIGITS] = correction(p) | (TREE_W'(negative[DIGITS-1]) << (2 * DIGITS - 2));
+
+    // Minus the first product and plus the second, into the cross tree
+    if (p == CROSS) begin : combine
+      assign level[0].row[DIGITS+1] = ~pair_sum[0];
+      assign level[0].row[DIGITS+2] = ~pair_carry[0];
+      assign level[0].row[DIGITS+3] = pair_sum[1];
+      assign level[0].row[DIGITS+4] = pair_carry[1];
+    end
 
     for (genvar l = 0; l < LEVELS; l++) begin : compress
-      localparam int GROUPS = level_rows(l) / 3;
+      localparam int GROUPS = level_rows(p, l) / 3;
       for (genvar g = 0; g < GROUPS; g++) begin : adder
         logic [TREE_W-1:0] x;
         logic [TREE_W-1:0] y;
@@ -107,76 +191,40 @@ module srs_cmac (
         assign level[l+1].row[2*g] = x ^ y ^ z;
         assign level[l+1].row[2*g+1] = ((x & y) | (x & z) | (y & z)) << 1;
       end
-      for (genvar r = 0; r < level_rows(l) % 3; r++) begin : pass
+      for (genvar r = 0; r < level_rows(p, l) % 3; r++) begin : pass
         assign level[l+1].row[2*GROUPS+r] = level[l].row[3*GROUPS+r];
       end
     end
 
     assign tree_sum[p] = level[LEVELS].row[0];
     assign tree_carry[p] = level[LEVELS].row[1];
-
   end
 
-  logic [TREE_W-1:0] pair_sum [PRODUCTS];
-  logic [TREE_W-1:0] pair_carry [PRODUCTS];
-  logic              pair_valid;
-  logic              pair_load;
-  logic              pair_negate;
-  logic              pair_conj;
-
   always_ff @(posedge clk) begin
-    for (int p = 0; p < PRODUCTS; p++) begin
+    pair_cross_a <= operand_a_i + $signed(operand_a_q ^ {A_W{operand_conj}}) + (A_W+1)'($signed({1'b0, operand_conj}));
+    pair_cross_b <= operand_b_i + operand_b_q;
+    for (int p = 0; p < CROSS; p++) begin
       pair_sum[p] <= tree_sum[p];
       pair_carry[p] <= tree_carry[p];
     end
     pair_valid <= operand_valid;
     pair_load <= operand_load;
     pair_negate <= operand_negate;
-    pair_conj <= operand_conj;
   end
 
   // ---------------------------------------------------------------------------
-  // Real and imaginary parts, carry-save
+  // Real part, carry-save
   // ---------------------------------------------------------------------------
 
-  // re = aI bI - aQ bQ and im = aI bQ + aQ bI, signs swapped for conj(a).
-  // The subtracted pair enters inverted, and its two carries of one fill the
-  // free low bits of the two compressor carries.
-  logic              subtract_i;
-  logic              subtract_q;
-  logic [TREE_W-1:0] other_sum_i;
-  logic [TREE_W-1:0] other_carry_i;
-  logic [TREE_W-1:0] other_sum_q;
-  logic [TREE_W-1:0] other_carry_q;
-  logic [TREE_W-1:0] first_sum_i;
-  logic [TREE_W-1:0] first_carry_i;
-  logic [TREE_W-1:0] first_sum_q;
-  logic [TREE_W-1:0] first_carry_q;
-  logic [TREE_W-1:0] second_sum_i;
-  logic [TREE_W-1:0] second_carry_i;
-  logic [TREE_W-1:0] second_sum_q;
-  logic [TREE_W-1:0] second_carry_q;
+  logic [TREE_W-1:0] first_sum;
+  logic [TREE_W-1:0] first_carry;
+  logic [TREE_W-1:0] second_sum;
+  logic [TREE_W-1:0] second_carry;
 
-  assign subtract_i = !pair_conj;
-  assign subtract_q = pair_conj;
-
-  assign other_sum_i = pair_sum[1] ^ {TREE_W{subtract_i}};
-  assign other_carry_i = pair_carry[1] ^ {TREE_W{subtract_i}};
-  assign first_sum_i = pair_sum[0] ^ pair_carry[0] ^ other_sum_i;
-  assign first_carry_i = (((pair_sum[0] & pair_carry[0]) | (pair_sum[0] & other_sum_i) | (pair_carry[0] & other_sum_i)) << 1)
-                       | TREE_W'(subtract_i);
-  assign second_sum_i = first_sum_i ^ first_carry_i ^ other_carry_i;
-  assign second_carry_i = (((first_sum_i & first_carry_i) | (first_sum_i & other_carry_i) | (first_carry_i & other_carry_i)) << 1)
-                        | TREE_W'(subtract_i);
-
-  assign other_sum_q = pair_sum[3] ^ {TREE_W{subtract_q}};
-  assign other_carry_q = pair_carry[3] ^ {TREE_W{subtract_q}};
-  assign first_sum_q = pair_sum[2] ^ pair_carry[2] ^ other_sum_q;
-  assign first_carry_q = (((pair_sum[2] & pair_carry[2]) | (pair_sum[2] & other_sum_q) | (pair_carry[2] & other_sum_q)) << 1)
-                       | TREE_W'(subtract_q);
-  assign second_sum_q = first_sum_q ^ first_carry_q ^ other_carry_q;
-  assign second_carry_q = (((first_sum_q & first_carry_q) | (first_sum_q & other_carry_q) | (first_carry_q & other_carry_q)) << 1)
-                        | TREE_W'(subtract_q);
+  assign first_sum = pair_sum[0] ^ pair_carry[0] ^ pair_sum[1];
+  assign first_carry = ((pair_sum[0] & pair_carry[0]) | (pair_sum[0] & pair_sum[1]) | (pair_carry[0] & pair_sum[1])) << 1;
+  assign second_sum = first_sum ^ first_carry ^ pair_carry[1];
+  assign second_carry = ((first_sum & first_carry) | (first_sum & pair_carry[1]) | (first_carry & pair_carry[1])) << 1;
 
   logic [TREE_W-1:0] part_sum_i;
   logic [TREE_W-1:0] part_carry_i;
@@ -184,16 +232,14 @@ module srs_cmac (
   logic [TREE_W-1:0] part_carry_q;
   logic              part_valid;
   logic              part_load;
-  logic              part_negate;
 
   always_ff @(posedge clk) begin
-    part_sum_i <= second_sum_i;
-    part_carry_i <= second_carry_i;
-    part_sum_q <= second_sum_q;
-    part_carry_q <= second_carry_q;
+    part_sum_i <= second_sum;
+    part_carry_i <= second_carry;
+    part_sum_q <= tree_sum[CROSS];
+    part_carry_q <= tree_carry[CROSS];
     part_valid <= pair_valid;
     part_load <= pair_load;
-    part_negate <= pair_negate;
   end
 
   // ---------------------------------------------------------------------------
@@ -204,14 +250,12 @@ module srs_cmac (
   logic signed [TREE_W-1:0] product_q;
   logic                     product_valid;
   logic                     product_load;
-  logic                     product_negate;
 
   always_ff @(posedge clk) begin
     product_i <= part_sum_i + part_carry_i;
     product_q <= part_sum_q + part_carry_q;
     product_valid <= part_valid;
     product_load <= part_load;
-    product_negate <= part_negate;
   end
 
   // ---------------------------------------------------------------------------
@@ -222,18 +266,14 @@ module srs_cmac (
 
   logic signed [ACC_W-1:0] base_i;
   logic signed [ACC_W-1:0] base_q;
-  logic signed [ACC_W-1:0] term_i;
-  logic signed [ACC_W-1:0] term_q;
 
   assign base_i = product_load ? '0 : acc_i;
   assign base_q = product_load ? '0 : acc_q;
-  assign term_i = ACC_W'(product_i) ^ {ACC_W{product_negate}};
-  assign term_q = ACC_W'(product_q) ^ {ACC_W{product_negate}};
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      acc_i <= base_i + term_i + ACC_W'(product_negate);
-      acc_q <= base_q + term_q + ACC_W'(product_negate);
+      acc_i <= base_i + ACC_W'(product_i);
+      acc_q <= base_q + ACC_W'(product_q);
     end
   end
 

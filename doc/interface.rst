@@ -157,7 +157,7 @@ The block captures ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` in registers
 on ``clk_cfg`` in the cycle it accepts the request. Those registers have no
 reset and do not reload until the core's request and acknowledge have both
 returned low, so the core never samples a changing bus. An access takes
-about 5 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``. For a write,
+about 6 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``. For a write,
 ``cfg_rdata`` carries the register's value before the write.
 
 Register map
@@ -281,12 +281,13 @@ Port              Dir    Width  Edge  Function
 clk_core          in     1      W     core clock
 rst_n             in     1      W     synchronous reset, active low, registered at the top
 rd_data           in     128    W     SRAM read data: antenna m at [32 m +: 32], Q in the upper half
-basis_i           in     10     W     basis I for the sample in the same cycle
-basis_q           in     10     W     basis Q for the sample in the same cycle
+basis_i           in     20     W     basis I for the sample in the same cycle, one copy per lane
+basis_q           in     20     W     basis Q for the sample in the same cycle, one copy per lane
 sample_valid      in     1      W     the cycle carries a search or update sample
 cand_first        in     1      W     first sample (k = 0) of a candidate pass
 cand_last         in     1      W     last sample (k = 63) of a candidate or update pass
-update_mode       in     1      W     the sample belongs to an update pass
+update_mode       in     4      W     the sample belongs to an update pass, one copy per lane and
+                                      operand component
 best_strobe       in     1      W     copy every hold register into its best-value register
 tap_write         in     1      W     copy every best-value register into tap register ring_ptr,
                                       and form every antenna's gain
@@ -315,3 +316,10 @@ pass.
 ``tap_write`` must come at least two cycles after the last ``best_strobe``
 of the tap, and the first update sample at least two cycles after
 ``tap_write``.
+
+The copies of ``basis_i``, ``basis_q`` and ``update_mode`` must carry the
+same value in every cycle. Lane l takes ``basis_i[10 l + 9 : 10 l]`` and
+``basis_q[10 l + 9 : 10 l]``, and ``update_mode[2 l]`` and
+``update_mode[2 l + 1]`` for the I and Q operand. Each copy comes from its
+own feeder register, because the registers behind one tile pin and their
+clones may load it with at most 16 pins.

@@ -199,7 +199,11 @@ Bounds
 The largest intermediate sum is the forward step's, below 2^58 in magnitude
 (magnitude of L below 2^23, of z below 2^31, five terms). A 60-bit signed accumulator therefore
 holds every step exactly. The multiply-accumulate unit takes a 24-bit and a
-32-bit signed complex operand.
+32-bit signed complex operand, one operation per cycle. It forms the
+complex product from three real products, aI bI, aQ bQ and
+(aI + aQ)(bI + bQ), with aQ negated for a conjugate operand, so the third
+product is 25 x 33 bits. An operation presented to the unit in cycle t
+is in the accumulator from edge t + 5.
 
 G is badly conditioned for closely spaced delays (condition number near
 2,200 for six adjacent delays). How small D(j) becomes depends on the order
@@ -396,7 +400,18 @@ Resets
 through two-stage synchronizers. A third synchronizer brings ``rst_core_n``
 into the ``clk_cfg`` domain for the register port. Every other register has
 a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
-reset. Each tile receives a registered copy of the core reset on ``rst_n``.
+reset.
+
+The synchronized core reset drives the fill's own synchronizer and three
+registers, one for the sequencer, argmax and register bank in the south
+band and one for the feeders of each band, the north one also serving the
+solver. Every unit, feeder and tile then takes a second register of its
+own, the tile on ``rst_n`` from its feeder, so all of them leave reset two
+cycles after the synchronizer, together with the fill. The tree is
+laid out for about 14 leaf pins on each reset register and on the
+synchronizer's bypass gate. Placement clones a heavier unit register onto
+the register before it, never onto the gate. The reset registers are scan
+flops, which is harmless in shift because every reset is synchronous.
 
 The effect of each reset alone, the minimum lengths and the gating of the
 handshake outputs are specified in the interface specification, section 5.
@@ -405,9 +420,10 @@ The minimum lengths are derived in the following table.
 ==============  =============================================================  ==========
 Reset           What it must clear                                             Minimum
 ==============  =============================================================  ==========
-rst_core_n      2 synchronizer stages, the tile's registered reset, the        16 cycles
-                deepest control pipeline (the feeders) and 3 ``clk_cfg``       of clk_core
-                cycles for the register port's synchronizer (12 ns)
+rst_core_n      2 synchronizer stages, the two reset registers before the      16 cycles
+                units and the tile, the deepest control pipeline (the          of clk_core
+                feeders) and 3 ``clk_cfg`` cycles for the register port's
+                synchronizer (12 ns)
 rst_cfg_n       2 synchronizer stages and the handshake registers              3 cycles
                                                                                of clk_cfg
 ==============  =============================================================  ==========
@@ -552,7 +568,7 @@ tile control                             tile     input registers and clones, la
 ``srs_basis_gen``, ``srs_feeder`` (x8)   top      phase accumulator, quarter-wave table, feeders       1,532
 ``srs_argmax``, ``srs_loop_monitor``     top      band and row sums, crossing register, argmax,        2,301
                                                   support mask, best strobe, loop count
-``srs_ldl_solver``                       top      Gram table, multiply-accumulate, reciprocal, L, D,   43,419
+``srs_ldl_solver``                       top      Gram table, multiply-accumulate, reciprocal, L, D,   35,514
                                                   R and per-antenna storage, micro-sequence
 ``srs_sequencer``                        top      schedule, addresses, half swap, ring pointers,       844
                                                   interlocks
@@ -562,11 +578,14 @@ tile control                             tile     input registers and clones, la
 reset synchronizers                               synchronizers
 =======================================  =======  ===================================================  ==========
 
-The solver is six times the plan's 7,000 cells, because its
-multiply-accumulate unit takes a 24-bit and a 32-bit complex operand in
-four multipliers. It solves a six-tap port in about 3,080 cycles, while
-the two-lane schedule gives it about 8,500 before the next port needs its
-tap registers, so the unit can share two multipliers over two cycles.
+The solver is five times the plan's 7,000 cells, because its
+multiply-accumulate unit takes a 24-bit and a 32-bit complex operand at
+one operation per cycle. The unit (14,841 cells) forms each complex
+product from three real products with radix-4 Booth partial products. It
+was 22,321 cells with four multipliers and AND-gate partial products. Two
+multipliers over two cycles were not chosen, because a six-tap antenna
+takes 63 operations and would then need at least 126 cycles. The solver
+solves a six-tap port in about 3,080 cycles.
 
 Verification
 ============

@@ -4,9 +4,7 @@
 
 module srs_antenna_regs
   import srs_pkg::*;
-#(
-  parameter int ANTENNA = 0
-)(
+(
   input  logic                      clk,
   input  logic                      scan_en,
 
@@ -18,7 +16,9 @@ module srs_antenna_regs
   input  logic                      best_strobe,
   input  logic                      tap_write,
   input  logic [RING_W-1:0]         ring_ptr,
-  input  logic [GAIN_SEL_W-1:0]     gain_sel,
+
+  // tap slot read on the gain read-out, decoded by the tile
+  input  logic [RING-1:0]           read_hit,
 
   // to the lane and the read-out
   output logic [2*GAIN_W-1:0]       gain,
@@ -40,13 +40,11 @@ module srs_antenna_regs
   (* keep *) logic                    best_strobe_1;
   (* keep *) logic                    tap_write_1;
   (* keep *) logic [RING_W-1:0]       ring_1;
-  (* keep *) logic [GAIN_SEL_W-1:0]   read_select_1;
 
   always_ff @(posedge clk) begin
     best_strobe_1 <= best_strobe;
     tap_write_1   <= tap_write;
     ring_1        <= ring_ptr;
-    read_select_1 <= gain_sel;
   end
 
   // ===========================================================================
@@ -89,7 +87,6 @@ module srs_antenna_regs
   for (genvar i = 0; i < RING; i++) begin : ring_slot
     logic [2*CORR_W-1:0]  tap;
     logic                 tap_clk;
-    logic                 read_hit;
 
     srs_clock_gate u_tap_gate (
       .clk         (clk),
@@ -102,8 +99,7 @@ module srs_antenna_regs
       tap <= best;
     end
 
-    assign read_hit      = read_select_1 == {(GAIN_SEL_W-RING_W)'(ANTENNA), RING_W'(i)};
-    assign tap_masked[i] = tap & {(2*CORR_W){read_hit}};
+    assign tap_masked[i] = tap & {(2*CORR_W){read_hit[i]}};
   end
 
   always_comb begin

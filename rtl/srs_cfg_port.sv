@@ -24,6 +24,7 @@ module srs_cfg_port (
   input  logic [31:0]   rdata_held
 );
 
+  logic  core_ack_sync;
   logic  core_ack;
   logic  core_reset_sampled;
   logic  port_running;
@@ -34,12 +35,18 @@ module srs_cfg_port (
   // Acknowledge crossing
   // The synchronizer is never cleared, so that after a cfg reset it still
   // shows whether the core has dropped the acknowledge of an earlier access.
+  // A plain register follows it and carries the handshake's loads, because
+  // the synchronizer flops are never cloned.
   srs_sync u_ack_sync (
     .clk   (clk_cfg),
     .rst_n (1'b1),
     .d     (ack_level),
-    .q     (core_ack)
+    .q     (core_ack_sync)
   );
+
+  always_ff @(posedge clk_cfg) begin
+    core_ack <= core_ack_sync;
+  end
 
   // Both resets assert asynchronously. Sample them in one flop each so that
   // the request flop and the captured bus never disagree on an accept, and

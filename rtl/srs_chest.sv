@@ -49,6 +49,9 @@ module srs_chest
   logic                                 rst_cfg_sync_n;
   logic                                 core_reset_cfg_n;
   logic                                 core_in_reset;
+  logic                                 rst_units_n;
+  logic                                 rst_north_n;
+  logic                                 rst_south_n;
   logic                                 rst_sequencer_n;
   logic                                 rst_argmax_n;
   logic                                 rst_solver_n;
@@ -137,12 +140,12 @@ module srs_chest
   logic [TILES-1:0]                     mux_half;
   logic [TILES-1:0]                     tile_rst_n;
   logic [TILES-1:0][127:0]              tile_rd_data;
-  logic [TILES-1:0][BASIS_W-1:0]        tile_basis_i;
-  logic [TILES-1:0][BASIS_W-1:0]        tile_basis_q;
+  logic [TILES-1:0][LANES*BASIS_W-1:0]  tile_basis_i;
+  logic [TILES-1:0][LANES*BASIS_W-1:0]  tile_basis_q;
   logic [TILES-1:0]                     tile_sample_valid;
   logic [TILES-1:0]                     tile_cand_first;
   logic [TILES-1:0]                     tile_cand_last;
-  logic [TILES-1:0]                     tile_update_mode;
+  logic [TILES-1:0][UPDATE_COPIES-1:0]  tile_update_mode;
   logic [TILES-1:0]                     tile_best_strobe;
   logic [TILES-1:0]                     tile_tap_write;
   logic [TILES-1:0][RING_W-1:0]         tile_ring_ptr;
@@ -207,24 +210,37 @@ module srs_chest
 
   assign core_in_reset = ~core_reset_cfg_n;
 
-  // Local copies of the core reset
-  // The large units take the synchronized reset through a register of their
-  // own, placed with the unit, so that the synchronizer output drives a few
-  // loads across the die instead of every control register of the top.
+  // Core reset tree
+  // The synchronizer's bypass gate drives only the fill's synchronizer and
+  // three registers, and every unit, feeder and tile takes a second register
+  // of its own. Placement clones a heavy reset register onto the register
+  // before it, so the gate never carries clones.
   (* keep *) always_ff @(posedge clk_core) begin
-    rst_sequencer_n <= rst_n;
+    rst_units_n <= rst_n;
   end
 
   (* keep *) always_ff @(posedge clk_core) begin
-    rst_argmax_n <= rst_n;
+    rst_north_n <= rst_n;
   end
 
   (* keep *) always_ff @(posedge clk_core) begin
-    rst_solver_n <= rst_n;
+    rst_south_n <= rst_n;
   end
 
   (* keep *) always_ff @(posedge clk_core) begin
-    rst_bank_n <= rst_n;
+    rst_sequencer_n <= rst_units_n;
+  end
+
+  (* keep *) always_ff @(posedge clk_core) begin
+    rst_argmax_n <= rst_units_n;
+  end
+
+  (* keep *) always_ff @(posedge clk_core) begin
+    rst_solver_n <= rst_north_n;
+  end
+
+  (* keep *) always_ff @(posedge clk_core) begin
+    rst_bank_n <= rst_units_n;
   end
 
   // ---------------------------------------------------------------------------
@@ -443,7 +459,7 @@ module srs_chest
 
   srs_feeder u_feeder_0 (
     .clk               (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (rst_north_n),
     .read_enable       (read_enable),
     .read_address      (read_address),
     .basis_i           (basis_i),
@@ -551,7 +567,7 @@ module srs_chest
 
   srs_feeder u_feeder_1 (
     .clk               (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (rst_north_n),
     .read_enable       (read_enable),
     .read_address      (read_address),
     .basis_i           (basis_i),
@@ -659,7 +675,7 @@ module srs_chest
 
   srs_feeder u_feeder_2 (
     .clk               (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (rst_north_n),
     .read_enable       (read_enable),
     .read_address      (read_address),
     .basis_i           (basis_i),
@@ -767,7 +783,7 @@ module srs_chest
 
   srs_feeder u_feeder_3 (
     .clk               (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (rst_north_n),
     .read_enable       (read_enable),
     .read_address      (read_address),
     .basis_i           (basis_i),
@@ -875,7 +891,7 @@ module srs_chest
 
   srs_feeder u_feeder_4 (
     .clk               (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (rst_south_n),
     .read_enable       (read_enable),
     .read_address      (read_address),
     .basis_i           (basis_i),
@@ -983,7 +999,7 @@ module srs_chest
 
   srs_feeder u_feeder_5 (
     .clk               (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (rst_south_n),
     .read_enable       (read_enable),
     .read_address      (read_address),
     .basis_i           (basis_i),
@@ -1091,7 +1107,7 @@ module srs_chest
 
   srs_feeder u_feeder_6 (
     .clk               (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (rst_south_n),
     .read_enable       (read_enable),
     .read_address      (read_address),
     .basis_i           (basis_i),
@@ -1199,7 +1215,7 @@ module srs_chest
 
   srs_feeder u_feeder_7 (
     .clk               (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (rst_south_n),
     .read_enable       (read_enable),
     .read_address      (read_address),
     .basis_i           (basis_i),

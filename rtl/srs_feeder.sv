@@ -30,12 +30,12 @@ module srs_feeder
 
   // tile west edge
   output logic                      tile_rst_n,
-  output logic [BASIS_W-1:0]        tile_basis_i,
-  output logic [BASIS_W-1:0]        tile_basis_q,
+  output logic [LANES*BASIS_W-1:0]  tile_basis_i,
+  output logic [LANES*BASIS_W-1:0]  tile_basis_q,
   output logic                      tile_sample_valid,
   output logic                      tile_cand_first,
   output logic                      tile_cand_last,
-  output logic                      tile_update_mode,
+  output logic [UPDATE_COPIES-1:0]  tile_update_mode,
   output logic                      tile_best_strobe,
   output logic                      tile_tap_write,
   output logic [RING_W-1:0]         tile_ring_ptr,
@@ -49,12 +49,9 @@ module srs_feeder
   logic                     read_enable_q;
   logic [6:0]               read_address_q;
   logic                     rst_n_q;
-  logic [BASIS_W-1:0]       basis_i_q;
-  logic [BASIS_W-1:0]       basis_q_q;
   logic                     sample_valid_q;
   logic                     cand_first_q;
   logic                     cand_last_q;
-  logic                     update_mode_q;
   logic                     best_strobe_q;
   logic                     tap_write_q;
   logic [RING_W-1:0]        ring_ptr_q;
@@ -62,15 +59,29 @@ module srs_feeder
   logic                     writeback_q;
   logic                     half_q;
 
+  // copies of the tile pins that serve one lane or one operand component
+  (* keep *) logic [LANES*BASIS_W-1:0]  basis_i_q;
+  (* keep *) logic [LANES*BASIS_W-1:0]  basis_q_q;
+  (* keep *) logic [UPDATE_COPIES-1:0]  update_mode_q;
+
+  // Feeder reset
+  // rst_n is already a registered copy of the core reset, shared by a band.
+  // The tile reset and the feeder's controls each take one more register.
+  (* keep *) logic          rst_control_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    rst_control_n <= rst_n;
+  end
+
   // Strobes and valids, kept per tile so that synthesis cannot merge the
   // eight feeders into one register
   (* keep *) always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_control_n) begin
       read_enable_q  <= 1'b0;
       sample_valid_q <= 1'b0;
       cand_first_q   <= 1'b0;
       cand_last_q    <= 1'b0;
-      update_mode_q  <= 1'b0;
+      update_mode_q  <= '0;
       best_strobe_q  <= 1'b0;
       tap_write_q    <= 1'b0;
       writeback_q    <= 1'b0;
@@ -79,7 +90,7 @@ module srs_feeder
       sample_valid_q <= sample_valid;
       cand_first_q   <= cand_first;
       cand_last_q    <= cand_last;
-      update_mode_q  <= update_mode;
+      update_mode_q  <= {UPDATE_COPIES{update_mode}};
       best_strobe_q  <= best_strobe;
       tap_write_q    <= tap_write;
       writeback_q    <= writeback_window;
@@ -90,8 +101,8 @@ module srs_feeder
   (* keep *) always_ff @(posedge clk) begin
     rst_n_q         <= rst_n;
     read_address_q  <= read_address;
-    basis_i_q       <= basis_i;
-    basis_q_q       <= basis_q;
+    basis_i_q       <= {LANES{basis_i}};
+    basis_q_q       <= {LANES{basis_q}};
     ring_ptr_q      <= ring_ptr;
     gain_sel_q      <= gain_sel;
     half_q          <= work_half;

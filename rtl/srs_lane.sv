@@ -16,7 +16,7 @@ module srs_lane
   input  logic                          sample_valid,
   input  logic                          cand_first,
   input  logic                          cand_last,
-  input  logic                          update_mode,
+  input  logic [1:0]                    update_mode,
 
   // tile state
   input  logic                          slot_next,
@@ -57,7 +57,6 @@ module srs_lane
   // ===========================================================================
 
   // Every lane keeps its own copy of the west inputs.
-  logic [SLOTS*2*SAMPLE_W-1:0]  sample_1;
   (* keep *) logic              valid_1;
   (* keep *) logic              first_1;
   (* keep *) logic              last_1;
@@ -69,7 +68,7 @@ module srs_lane
   (* keep *) logic [BASIS_W-1:0] basis_qi_1;
   (* keep *) logic [BASIS_W-1:0] basis_iq_1;
 
-  // operand select clones, one per component
+  // operand select clones, one per component, each from its own pin
   (* keep *) logic [1:0]         gain_select_1;
 
   always_ff @(posedge clk) begin
@@ -81,45 +80,45 @@ module srs_lane
   end
 
   always_ff @(posedge clk) begin
-    sample_1      <= samples;
     first_1       <= cand_first;
     last_1        <= cand_last;
-    update_1      <= update_mode;
+    update_1      <= update_mode[0];
     basis_ii_1    <= basis_i;
     basis_qi_1    <= basis_i;
     basis_qq_1    <= basis_q;
     basis_iq_1    <= basis_q;
-    gain_select_1 <= {2{update_mode}};
+    gain_select_1 <= update_mode;
   end
 
   // antenna slot
-  logic [2*SAMPLE_W-1:0]  slot_sample;
+  // With two slots the sample and the gain of the slot are chosen ahead of
+  // the input register, so the slot select stays off the product stage. The
+  // gain is then sampled in the cycle of the update sample rather than the
+  // next, and it is final by then because the first update sample trails
+  // tap_write by at least two cycles.
+  logic [2*SAMPLE_W-1:0]  sample_1;
   logic [2*GAIN_W-1:0]    slot_gain;
   logic [SLOTS-1:0]       slot_select_3;
 
   if (SLOTS == 2) begin : two_slots
+    logic                   slot_1;
     logic                   slot_2;
     logic                   slot_3;
-    (* keep *) logic        slot_1;
-    (* keep *) logic [1:0]  sample_slot_1;
-    (* keep *) logic [1:0]  gain_slot_1;
 
     always_ff @(posedge clk) begin
-      slot_1        <= slot_next;
-      sample_slot_1 <= {2{slot_next}};
-      gain_slot_1   <= {2{slot_next}};
-      slot_2        <= slot_1;
-      slot_3        <= slot_2;
-    end
-
-    for (genvar h = 0; h < 2; h++) begin : component
-      assign slot_sample[h*SAMPLE_W +: SAMPLE_W] = sample_slot_1[h] ? sample_1[(2+h)*SAMPLE_W +: SAMPLE_W] : sample_1[h*SAMPLE_W +: SAMPLE_W];
-      assign slot_gain[h*GAIN_W +: GAIN_W]       = gain_slot_1[h] ? gains[(2+h)*GAIN_W +: GAIN_W] : gains[h*GAIN_W +: GAIN_W];
+      sample_1  <= slot_next ? samples[2*SAMPLE_W +: 2*SAMPLE_W] : samples[0 +: 2*SAMPLE_W];
+      slot_gain <= slot_next ? gains[2*GAIN_W +: 2*GAIN_W] : gains[0 +: 2*GAIN_W];
+      slot_1    <= slot_next;
+      slot_2    <= slot_1;
+      slot_3    <= slot_2;
     end
 
     assign slot_select_3 = {slot_3, ~slot_3};
   end else begin : one_slot
-    assign slot_sample   = sample_1;
+    always_ff @(posedge clk) begin
+      sample_1 <= samples;
+    end
+
     assign slot_gain     = gains;
     assign slot_select_3 = 1'b1;
   end
@@ -128,8 +127,8 @@ module srs_lane
   logic signed [SAMPLE_W-1:0] operand_i;
   logic signed [SAMPLE_W-1:0] operand_q;
 
-  assign operand_i = gain_select_1[0] ? slot_gain[GAIN_W-1:0]        : slot_sample[SAMPLE_W-1:0];
-  assign operand_q = gain_select_1[1] ? slot_gain[2*GAIN_W-1:GAIN_W] : slot_sample[2*SAMPLE_W-1:SAMPLE_W];
+  assign operand_i = gain_select_1[0] ? slot_gain[GAIN_W-1:0]        : sample_1[SAMPLE_W-1:0];
+  assign operand_q = gain_select_1[1] ? slot_gain[2*GAIN_W-1:GAIN_W] : sample_1[2*SAMPLE_W-1:SAMPLE_W];
 
   // ===========================================================================
   // Edge 2: half products
@@ -163,7 +162,7 @@ module srs_lane
     high_qi_2         <= operand_q * $signed(basis_qi_1[BASIS_W-1:LOW_W]);
     low_iq_2          <= operand_i * $signed({1'b0, basis_iq_1[LOW_W-1:0]});
     high_iq_2         <= operand_i * $signed(basis_iq_1[BASIS_W-1:LOW_W]);
-    residual_2        <= slot_sample;
+    residual_2        <= sample_1;
     valid_2           <= valid_1;
     first_2           <= first_1;
     update_2          <= update_1;

@@ -18,6 +18,9 @@ package srs_pkg;
   localparam int RING           = 7;
   localparam int PORT_BEATS     = 512;
 
+  // Update flag copies at the tile, one per lane and operand component
+  localparam int UPDATE_COPIES  = 2 * LANES;
+
   // ---------------------------------------------------------------------------
   // Widths
   // ---------------------------------------------------------------------------

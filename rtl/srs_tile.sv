@@ -9,12 +9,12 @@ module srs_tile
   input  logic                      clk_core,
   input  logic                      rst_n,
   input  logic [127:0]              rd_data,
-  input  logic [BASIS_W-1:0]        basis_i,
-  input  logic [BASIS_W-1:0]        basis_q,
+  input  logic [LANES*BASIS_W-1:0]  basis_i,
+  input  logic [LANES*BASIS_W-1:0]  basis_q,
   input  logic                      sample_valid,
   input  logic                      cand_first,
   input  logic                      cand_last,
-  input  logic                      update_mode,
+  input  logic [UPDATE_COPIES-1:0]  update_mode,
   input  logic                      best_strobe,
   input  logic                      tap_write,
   input  logic [RING_W-1:0]         ring_ptr,
@@ -41,6 +41,11 @@ module srs_tile
   // later control flags clear while rst_n is held low for at least seven
   // cycles, and best_strobe must be low in the last of them.
 
+  // basis_i and basis_q come in one copy per lane and update_mode in one per
+  // lane and operand component. A tile pin may carry only 16 leaf sinks, and
+  // the registers behind it are cloned after placement, each clone a load on
+  // the pin, so one copy could not serve the whole tile.
+
   // tile copies, kept apart from the lane and antenna copies
   (* keep *) logic            valid_1;
   (* keep *) logic            last_1;
@@ -57,7 +62,7 @@ module srs_tile
 
   always_ff @(posedge clk_core) begin
     last_1        <= cand_last;
-    update_1      <= update_mode;
+    update_1      <= update_mode[UPDATE_COPIES-1];
     best_strobe_1 <= best_strobe;
   end
 
@@ -135,12 +140,12 @@ module srs_tile
       .rst_n        (rst_n),
       .scan_en      (scan_en),
       .samples      (rd_data[l*SLOTS*2*SAMPLE_W +: SLOTS*2*SAMPLE_W]),
-      .basis_i      (basis_i),
-      .basis_q      (basis_q),
+      .basis_i      (basis_i[l*BASIS_W +: BASIS_W]),
+      .basis_q      (basis_q[l*BASIS_W +: BASIS_W]),
       .sample_valid (sample_valid),
       .cand_first   (cand_first),
       .cand_last    (cand_last),
-      .update_mode  (update_mode),
+      .update_mode  (update_mode[2*l +: 2]),
       .slot_next    (slot_next),
       .gains        (gains),
       .correlation  (lane_correlation[l]),
@@ -154,10 +159,22 @@ module srs_tile
   // Antenna registers
   // ===========================================================================
 
+  // The gain read select is decoded here, outside the antenna registers, so
+  // that synthesis cannot fold the decoder into their 48-bit read masks and
+  // load the select register with hundreds of pins.
+  logic [GAIN_SEL_W-1:0]      read_select_1;
+  logic [RING-1:0]            read_hit [TILE_ANTENNAS];
+
+  always_ff @(posedge clk_core) begin
+    read_select_1 <= gain_sel;
+  end
+
   for (genvar a = 0; a < TILE_ANTENNAS; a++) begin : antenna
-    srs_antenna_regs #(
-      .ANTENNA (a)
-    ) u_regs (
+    for (genvar i = 0; i < RING; i++) begin : ring_slot
+      assign read_hit[a][i] = read_select_1 == {(GAIN_SEL_W-RING_W)'(a), RING_W'(i)};
+    end
+
+    srs_antenna_regs u_regs (
       .clk          (clk_core),
       .scan_en      (scan_en),
       .correlation  (lane_correlation[a / SLOTS]),
@@ -165,7 +182,7 @@ module srs_tile
       .best_strobe  (best_strobe),
       .tap_write    (tap_write),
       .ring_ptr     (ring_ptr),
-      .gain_sel     (gain_sel),
+      .read_hit     (read_hit[a]),
       .gain         (antenna_gain[a]),
       .tap_read     (antenna_tap[a])
     );

@@ -37,7 +37,7 @@ name     = "rd_data*"
 input_ns = [0.145, 0.245]
 
 [[timing.port]]
-name     = ["basis_i*", "basis_q*", "sample_valid", "cand_first", "cand_last", "update_mode",
+name     = ["basis_i*", "basis_q*", "sample_valid", "cand_first", "cand_last", "update_mode*",
             "best_strobe", "tap_write", "ring_ptr*", "gain_sel*"]
 input_ns = [0.025, 0.150]
 

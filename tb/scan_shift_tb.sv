@@ -59,7 +59,7 @@ module scan_shift_tb #(
       .sample_valid   (1'b0),
       .cand_first     (1'b0),
       .cand_last      (1'b0),
-      .update_mode    (1'b0),
+      .update_mode    ('0),
       .best_strobe    (1'b0),
       .tap_write      (1'b0),
       .ring_ptr       ('0),

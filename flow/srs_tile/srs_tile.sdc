@@ -72,7 +72,7 @@ set_input_delay {*}$outside -min 145 [get_ports {rd_data[*]}]
 
 # Feeder registers at the channel mouth
 set feeder_inputs [get_ports {basis_i[*] basis_q[*] sample_valid cand_first cand_last
-                              update_mode best_strobe tap_write ring_ptr[*] gain_sel[*]}]
+                              update_mode[*] best_strobe tap_write ring_ptr[*] gain_sel[*]}]
 set_input_delay {*}$outside -max 150 $feeder_inputs
 set_input_delay {*}$outside -min 25  $feeder_inputs
 

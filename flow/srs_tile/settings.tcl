@@ -86,8 +86,9 @@ set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_
 set clock_root_buffer    BUFx16f_ASAP7_75t_L
 
 # Hold keeps 5 ps inside the tile for flat timing at the top, and 5 ps for
-# the step from estimated to extracted parasitics.
-set setup_margin         0
+# the step from estimated to extracted parasitics. Setup keeps 10 ps, because
+# the first two routings lost 6 to 7 ps between global route and sign-off.
+set setup_margin         10
 set hold_margin          10
 
 # Slew and capacitance repair at global route keeps 10% below the limits,

@@ -14,8 +14,9 @@
   "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
   "bench": {"top": "srs_chest_tb", "files": ["tb/srs_chest_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 30,
             "plusargs": ["+test=workload", "+test=continuous", "+test=reset_core", "+test=reset_cfg",
-                         "+test=reg_reset", "+test=stall", "+test=backpressure", "+test=config",
-                         "+test=framing", "+test=min_reset +verilator+rand+reset+2 +verilator+seed+7"]},
+                         "+test=reg_reset", "+test=stall", "+test=backpressure", "+test=record_wait",
+                         "+test=test_reset", "+test=config", "+test=framing",
+                         "+test=min_reset +verilator+rand+reset+2 +verilator+seed+7"]},
   "spec": "doc/plan.rst",
   "model": "model/srs_model.py",
   "macros": ["fakeregfile_128x64", "srs_tile"],

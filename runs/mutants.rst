@@ -56,3 +56,26 @@ top 99        the basis phase moving in idle cycles is cleared by the first samp
 
 A check that ``wr_data`` holds while ``wr_valid`` is low would catch tile 27
 and 109 once the interface specification defines that behaviour.
+
+After the fanout changes
+========================
+
+The function checks were run again after the fanout changes in the RTL
+(tile port copies, registered reset tree) and the three-product
+multiply-accumulate unit. The draw moved with the edited lines. The
+survivors and their reasons are given in the following table.
+
+=========  ==================  ================  ================
+Level      Survivors           All (caught)      Control (caught)
+=========  ==================  ================  ================
+srs_tile   15, 26, 109         28 of 30          19 of 20
+srs_chest  0, 27, 94, 99       28 of 30          18 of 20
+=========  ==================  ================  ================
+
+Tile 26 is lane 1's ``residual_load_4`` stuck at 1, the same register load
+as tile 27 above, with the same reason. Top 27 holds bit 54 of the first
+real product's carry-save sum in ``srs_cmac`` at 1. The top bench does not
+show it, and whether any operand that the solver produces can show it was
+not proved. The unit bench ``tb/srs_cmac_tb.sv`` (``scripts/cmac_unit.sh``),
+which compares every accumulator value with exact complex arithmetic over
+random and extreme operands, fails on it.

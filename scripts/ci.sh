@@ -9,10 +9,10 @@ mkdir -p build/ci
 failed=()
 
 # Function checks of both levels, beside the flow
-(signoff run signoff/srs_tile.toml --only lock,design,bench,mutants -j 4 --out build/ci/tile_function \
+(signoff run signoff/srs_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/tile_function \
    > build/ci/tile_function.log 2>&1) &
 tile_function=$!
-(signoff run signoff/srs_chest.toml --only lock,design,bench,mutants -j 4 --out build/ci/chest_function \
+(signoff run signoff/srs_chest.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/chest_function \
    > build/ci/chest_function.log 2>&1) &
 chest_function=$!
 
@@ -22,6 +22,16 @@ if python3 model/test_model.py > build/ci/model.log 2>&1; then
 else
   echo "FAIL  model self-test: $(tail -1 build/ci/model.log)"
   failed+=(model)
+fi
+
+# Multiply-accumulate unit bench, and its planted fault
+if scripts/cmac_unit.sh build/ci/cmac > build/ci/cmac.log 2>&1 \
+   && ! scripts/cmac_unit.sh build/ci/cmac --broken > build/ci/cmac_broken.log 2>&1 \
+   && grep -q "^CHECK_CMAC FAIL" build/ci/cmac_broken.log; then
+  echo "PASS  multiply-accumulate unit bench, and FAIL on its planted fault"
+else
+  echo "FAIL  multiply-accumulate unit bench (build/ci/cmac.log, build/ci/cmac_broken.log)"
+  failed+=(cmac)
 fi
 
 # Tile flow through placement, floorplan and scan check, early sign-off
@@ -64,6 +74,6 @@ for level in tile chest; do
   grep -q "^SIGNOFF \(PARTIAL\|OPEN\)" "build/ci/${level}_function.log" || failed+=("${level}_function")
 done
 
-passed=$(( 7 - ${#failed[@]} ))
+passed=$(( 8 - ${#failed[@]} ))
 echo "${passed} passed, ${#failed[@]} failed"
 [ ${#failed[@]} -eq 0 ]

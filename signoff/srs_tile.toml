@@ -66,3 +66,15 @@ load_ff = 5
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the tile has no reset synchronizer to bypass; the port is kept so that every partition has the same test interface"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+# Verilator puts both arms of a ternary on the condition's line, so these texts
+# leave out the four covered arms of normal narrowing as well.
+[[coverage.exclude]]
+module = "srs_lane"
+text   = ["? correlation_round_i[CORR_W-1:0]", "? correlation_round_q[CORR_W-1:0]",
+          "? magnitude_round_i[MAG_W-1:0]", "? magnitude_round_q[MAG_W-1:0]"]
+reason = "unreachable saturation: a candidate pass adds 64 products of a 16-bit sample and a 10-bit basis, so the accumulator stays within 2^31 in magnitude, and rounding gives at most 2^22 for the 24-bit correlation and 2^14 for the 16-bit magnitude"

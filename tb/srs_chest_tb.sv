@@ -845,7 +845,8 @@ module srs_chest_tb;
 
   always @(posedge clk_core) begin
     logic gated;
-    gated = !rst_core_n || core_release_edges < 2;
+    // test_mode drives the resets straight from their pins
+    gated = !rst_core_n || (!test_mode && core_release_edges < 2);
 
     if (gated) begin
       if (s_axis_tready) begin
@@ -1603,6 +1604,60 @@ module srs_chest_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // record_wait: a port ends while the previous port's record is still held,
+  // so the sequencer waits for the solver before its next port
+  // ---------------------------------------------------------------------------
+  task automatic run_record_wait();
+    longint threshold;
+    threshold = 20000;
+    write_register(ADDRESS_THRESHOLD, 32'(threshold));
+    source_mode   = SOURCE_FULL;
+    consumer_mode = CONSUMER_HELD;
+    send_record(generated_record(6, 6, threshold));
+    send_record(generated_record(0, 6, threshold));
+    send_record(generated_record(0, 6, threshold));
+    send_record(generated_record(1, 6, threshold));
+    // The six-tap port's estimates fill the FIFO and stop the solver, the
+    // first zero-tap record stays untaken and the second port ends behind it
+    wait_core(40000);
+    consumer_mode = CONSUMER_READY;
+    wait_quiet(3 * PORT_BUDGET, "record_wait");
+    expect_status(LOOP_CYCLES, 0, 0, 4, "after the record wait");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test_reset: with test_mode high the core reset bypasses its synchronizers,
+  // so the fill, behind two of them, leaves reset four clk_core edges sooner
+  // ---------------------------------------------------------------------------
+  task automatic run_test_reset();
+    int ready_edge [2];
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = 1'(mode);
+      wait_core(4);
+      core_reset_pulse(0.5, CORE_RESET_MIN);
+      ready_edge[mode] = 0;
+      while (!s_axis_tready && ready_edge[mode] < 100) begin
+        @(negedge clk_core);
+        ready_edge[mode]++;
+      end
+      wait_core(20);
+    end
+    test_mode = 1'b0;
+    $display("note: s_axis_tready rose %0d edges after the reset in operation, %0d with test_mode high",
+             ready_edge[0], ready_edge[1]);
+    if (ready_edge[0] >= 100 || ready_edge[1] != ready_edge[0] - 4) begin
+      fail($sformatf("test_mode reset bypass: s_axis_tready after %0d edges, %0d without the bypass",
+                     ready_edge[1], ready_edge[0]));
+    end
+
+    // operation goes on normally after test_mode falls
+    write_register(ADDRESS_TAPS, 32'd1);
+    queue_generated(1, 1, 1, 0);
+    wait_quiet(2 * PORT_BUDGET, "test_reset");
+    expect_status(LOOP_CYCLES, 0, 0, 1, "after the test_mode resets");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // backpressure: random gaps on both streams
   // ---------------------------------------------------------------------------
   task automatic run_backpressure();
@@ -2000,6 +2055,8 @@ module srs_chest_tb;
     // reg_reset    core reset at every cycle offset of a register read and write
     // stall        estimates held for 10,000 cycles behind a six-tap port
     // backpressure random gaps on both streams
+    // record_wait  a port ends while the solver still holds the previous record
+    // test_reset   core reset with test_mode high, bypassing its synchronizers
     // config       mixed vector ports with their own settings, threshold equality
     // framing      early and missing tlast, FRAME_ERROR, the register map
     // min_reset    both resets at their minimum length, alone and together
@@ -2011,6 +2068,8 @@ module srs_chest_tb;
       "reg_reset":    run_reg_reset();
       "stall":        run_stall();
       "backpressure": run_backpressure();
+      "record_wait":  run_record_wait();
+      "test_reset":   run_test_reset();
       "config":       run_config();
       "framing":      run_framing();
       "min_reset":    run_min_reset();

@@ -30,7 +30,7 @@ FLAT_TILE_NETLIST ?= $(TILE_BUILD)/final.v
 FLAT_TILE_SPEF    ?= $(TILE_BUILD)/final.spef
 
 .PHONY: signoff signoff-tile signoff-top check-slvt-tile check-clock check-clock-tile check-clock-top \
-        check-slew check-congestion check-flat check-bad-inputs-2
+        check-slew check-congestion check-flat check-clones check-bad-inputs-2
 
 # =============================================================================
 # Sign-off command
@@ -107,6 +107,12 @@ check-flat: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST) $(FLAT_TIL
 	    $(CHECK_STA) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS_BUILD)/flat_timing_$$corner.txt || exit 1; \
 	done
 
+# Register clones against their originals, both levels
+check-clones: $(TILE_BUILD)/final.odb $(TOP_BUILD)/final.odb
+	mkdir -p $(CHECKS_BUILD)
+	DATABASE=$(TILE_BUILD)/final.odb $(CHECK_OPENROAD) scripts/check_clones.tcl 2>&1 | tee $(CHECKS_BUILD)/clones_tile.txt
+	DATABASE=$(TOP_BUILD)/final.odb $(CHECK_OPENROAD) scripts/check_clones.tcl 2>&1 | tee $(CHECKS_BUILD)/clones_top.txt
+
 # =============================================================================
 # Bad inputs of these checks
 # =============================================================================
@@ -136,6 +142,9 @@ check-bad-inputs-2: $(TILE_BUILD)/final.odb $(TILE_BUILD)/9_grt.odb
 	! TILE_ALONE=1 TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF) WORK=$(CHECKS_BUILD)/flat_bad CORNER=FF \
 	  $(CHECK_STA) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS_BUILD)/flat_bad_alone.txt
 	grep -q '^FAIL  hold top to tile' $(CHECKS_BUILD)/flat_bad_alone.txt
+	! BROKEN=1 DATABASE=$(TILE_BUILD)/final.odb $(CHECK_OPENROAD) scripts/check_clones.tcl 2>&1 \
+	  | tee $(CHECKS_BUILD)/clones_bad.txt
+	grep -q '^FAIL  clones      1 faults' $(CHECKS_BUILD)/clones_bad.txt
 
 # =============================================================================
 # make signoff
@@ -146,7 +155,7 @@ check-bad-inputs-2: $(TILE_BUILD)/final.odb $(TILE_BUILD)/9_grt.odb
 # last verdict line, and make signoff fails if any step failed.
 SIGNOFF_DATABASES := CHECK_TILE_DB=$(TILE_BUILD)/final.odb CHECK_TOP_DB=$(TOP_BUILD)/final.odb
 SIGNOFF_STEPS     := signoff-tile signoff-top check-slvt-tile tile-check top-check fanout-tile fanout-top \
-                     scan-shift four-state check-clock check-slew check-congestion check-flat \
+                     scan-shift four-state check-clock check-slew check-congestion check-flat check-clones \
                      checks-bad-inputs check-bad-inputs-2
 
 signoff: tile-final tile-views top-final top-views

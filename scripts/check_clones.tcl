@@ -1,0 +1,102 @@
+# =============================================================================
+# check_clones.tcl    Register clones against their originals
+# =============================================================================
+
+# Run in openroad from the project's root with DATABASE set. Every register
+# named ORIGINAL_clone_N must have its original, the same master family,
+# and the same D and clock roots and polarities through buffers and
+# inverters. With BROKEN set, one clone's D is moved to another net in memory
+# first, which must fail. Exits 1 unless every clone passes.
+
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+
+# Driver of a net through buffers and inverters, with the inversions on the
+# way: hold and repair buffers may stand on one copy's clock or D net only
+proc net_root {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [list [$net getName] $inversions]
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|CKINV|INV|HB)} $master]} {
+      # a clone upstream stands for its original, and is judged itself
+      return [list [regsub {_clone_[0-9]+$} [$driver getName] {}] $inversions]
+    }
+    if {[regexp {INV} $master]} {
+      incr inversions
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return [list "too deep" $inversions]
+}
+
+# Planted fault
+set clones {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)_clone_[0-9]+$} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend clones $inst
+  }
+}
+if {[info exists ::env(BROKEN)]} {
+  set victim [lindex $clones 0]
+  set other [[[lindex $clones 1] findITerm QN] getNet]
+  [$victim findITerm D] connect $other
+  puts "INFO  planted     D of [$victim getName] moved to [$other getName]"
+}
+
+set failures 0
+set checked 0
+foreach clone $clones {
+  regexp {^(.*)_clone_[0-9]+$} [$clone getName] -> original_name
+  set original [$block findInst $original_name]
+  set name [$clone getName]
+  incr checked
+  if {$original eq "NULL"} {
+    puts "FAIL  clone       $name: no original $original_name"
+    incr failures
+    continue
+  }
+  set clone_family [regsub {x[0-9p]+_ASAP7.*$} [[$clone getMaster] getName] {}]
+  set original_family [regsub {x[0-9p]+_ASAP7.*$} [[$original getMaster] getName] {}]
+  if {$clone_family ne $original_family} {
+    puts "FAIL  clone       $name: master $clone_family against $original_family"
+    incr failures
+  }
+  set clone_data [net_root [[$clone findITerm D] getNet]]
+  set original_data [net_root [[$original findITerm D] getNet]]
+  if {$clone_data ne $original_data} {
+    puts "FAIL  clone       $name: D from $clone_data against $original_data"
+    incr failures
+  }
+  set clone_clock [net_root [[$clone findITerm CLK] getNet]]
+  set original_clock [net_root [[$original findITerm CLK] getNet]]
+  if {$clone_clock ne $original_clock} {
+    puts "FAIL  clone       $name: clock root $clone_clock against $original_clock"
+    incr failures
+  }
+}
+
+if {$checked == 0} {
+  puts "FAIL  clones      no register clone found in $::env(DATABASE)"
+  incr failures
+}
+if {$failures == 0} {
+  puts "PASS  clones      $checked register clones with their original's master family, D root and clock root"
+  puts "CHECK_CLONES PASS"
+  exit 0
+}
+puts "FAIL  clones      $failures faults in $checked register clones"
+puts "CHECK_CLONES FAIL"
+exit 1

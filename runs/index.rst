@@ -24,6 +24,6 @@ clone top         6972924  placement    +15.9     0          --         --      
 tile route        707516a  route        -5.8      -28.5      +7.2 (FF)  0         0      4,309       tile_route.rst
 ci trial          c9fd9b6  ci           --        --         --         --        --     --          ci.rst
 ci trial          7de7f0f  ci           --        --         --         --        --     --          ci.rst
-tile route 3      8bf6ed4  route        +27.9     0          +7.8 (FF)  0         0      4,390       tile_route.rst
+tile route 3      f640b9a  route        +27.9     0          +7.8 (FF)  0         0      4,390       tile_route.rst
 ================  =======  ===========  ========  =========  =========  ========  =====  ==========  ====================
 

@@ -67,7 +67,7 @@ of the first two routings started at an antenna's gain register, whose
 gated clock arrives about 36 ps after the lane registers, and ran through
 the select into the product stage. It now starts at a lane register on the
 free clock. The repair after the tree also keeps 10 ps of setup margin
-(commit after 8bf6ed4). The whole flow was run again from synthesis with
+(commit f640b9a). The whole flow was run again from synthesis with
 ``make tile-final tile-views`` on eight threads in 37 minutes, 27 of them in
 detailed routing. The stages are compared in the following table.
 

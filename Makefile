@@ -126,12 +126,12 @@ TILE_LIBS      := $(TOP_VIEWS)/srs_tile_slow.lib $(TOP_VIEWS)/srs_tile_typical.l
 TOP_ORFS       := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/srs_chest/config.mk WORK_HOME=$(abspath $(TOP_BUILD))/orfs
 TOP_STAGE      := BUILD_DIR=$(TOP_BUILD) TILE_VIEWS=$(TOP_VIEWS) $(OPENROAD)
 
-.PHONY: top-synth top-views top-floorplan top-place top-check top-early
+.PHONY: top-synth top-tile-views top-floorplan top-place top-check top-early
 
-top-synth:     $(TOP_BUILD)/synth.v
-top-views:     $(TILE_LEF) $(TILE_LIBS)
-top-floorplan: $(TOP_BUILD)/3_pdn.odb
-top-place:     $(TOP_BUILD)/7_dpl.odb
+top-synth:      $(TOP_BUILD)/synth.v
+top-tile-views: $(TILE_LEF) $(TILE_LIBS)
+top-floorplan:  $(TOP_BUILD)/3_pdn.odb
+top-place:      $(TOP_BUILD)/7_dpl.odb
 
 # Synthesis by ORFS with the tile as a black box. Slang gives the black box
 # the package's parameters, which OpenSTA cannot read, so they are dropped.
@@ -173,6 +173,60 @@ top-check: $(TOP_BUILD)/2_floorplan.odb
 
 top-early: $(TOP_BUILD)/7_dpl.odb
 	signoff run signoff/srs_chest.toml --early $(TOP_BUILD)/7_dpl.odb --out $(TOP_BUILD)/early
+
+# Back end on eight threads, from the placed top to the GDS and the views.
+# From the clock tree on, the stages time the routed tile.
+TOP_BACKEND    := BUILD_DIR=$(TOP_BUILD) TILE_ROUTED_VIEWS=$(TILE_VIEWS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+                    openroad -no_init -no_splash -threads 8 -exit
+ROUTED_TILE    := $(TILE_VIEWS)/srs_tile.lef $(TILE_VIEWS)/srs_tile_slow.lib $(TILE_VIEWS)/srs_tile_typical.lib \
+                  $(TILE_VIEWS)/srs_tile_fast.lib
+TOP_KIT_LEFS   := $(TILE_KIT_LEFS) $(TILE_KIT)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/srs_tile.lef
+TOP_OUTPUT     := $(TOP_BUILD)/views
+
+.PHONY: top-cts top-route top-final top-views top-image
+
+top-cts:   $(TOP_BUILD)/8_cts.odb
+top-route: $(TOP_BUILD)/10_drt.odb
+top-final: $(TOP_BUILD)/final.gds
+top-views: $(TOP_OUTPUT)/srs_chest.lef $(foreach role,$(TILE_ROLES),$(TOP_OUTPUT)/srs_chest_$(lastword $(subst :, ,$(role))).lib)
+top-image: doc/images/srs_chest.png
+
+$(TOP_BUILD)/8_cts.odb $(TOP_BUILD)/9_grt.odb $(TOP_BUILD)/10_drt.odb: private TOP_STAGE = $(TOP_BACKEND)
+$(TOP_BUILD)/8_cts.odb:  $(TOP_BUILD)/7_dpl.odb $(ROUTED_TILE)
+$(TOP_BUILD)/9_grt.odb:  $(TOP_BUILD)/8_cts.odb
+$(TOP_BUILD)/10_drt.odb: $(TOP_BUILD)/9_grt.odb
+
+# Fill, final database, DEF, netlist and parasitics
+$(TOP_BUILD)/final.odb: flow/srs_chest/11_final.tcl $(TOP_BUILD)/10_drt.odb $(TOP_SETTINGS)
+	STAGE_LOG=$(TOP_BUILD)/logs/11_final.log scripts/stage.sh $@ $^ -- env $(TOP_BACKEND) $<
+
+# The technology file names its LEFs from the DEF's folder, or the GDS
+# loses its vias with only a warning.
+$(TOP_BUILD)/klayout.lyt: $(TILE_KIT)/KLayout/asap7.lyt $(TILE_VIEWS)/srs_tile.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< \
+	  --output $@ --reference-dir $(TOP_BUILD) --lef-files $(TOP_KIT_LEFS)
+
+# The tile's cells come from its own GDS. The register files have none, so
+# their cells stay empty.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/klayout.lyt $(TILE_BUILD)/final.gds
+	STAGE_LOG=$(TOP_BUILD)/logs/11_gds.log GDS_ALLOW_EMPTY='fakeregfile_128x64' scripts/stage.sh $@ $^ -- \
+	  klayout -zz -rd design_name=srs_chest -rd in_def=$(TOP_BUILD)/final.def \
+	  -rd in_files="$(TILE_KIT_GDS) $(TILE_BUILD)/final.gds" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py
+
+# Views of the routed top, one corner a session
+$(TOP_OUTPUT)/srs_chest.lef: $(TOP_OUTPUT)/srs_chest_slow.lib
+define TOP_VIEW_RULE
+$(TOP_OUTPUT)/srs_chest_$(2).lib: $(TOP_BUILD)/final.odb flow/srs_chest/views.tcl $(ROUTED_TILE) $(TOP_SETTINGS)
+	STAGE_LOG=$(TOP_BUILD)/logs/views_$(1).log scripts/stage.sh $$@ $$^ -- \
+	  env VIEW_CORNER=$(1) $(TOP_BACKEND) flow/srs_chest/views.tcl
+endef
+$(foreach role,$(TILE_ROLES),$(eval $(call TOP_VIEW_RULE,$(firstword $(subst :, ,$(role))),$(lastword $(subst :, ,$(role))))))
+
+doc/images/srs_chest.png: $(TOP_BUILD)/final.gds flow/srs_chest/image.py
+	mkdir -p $(dir $@)
+	klayout -zz -rd gds=$< -rd layers=$(TILE_KIT)/KLayout/asap7.lyp -rd png=$@ -r flow/srs_chest/image.py
 
 # =============================================================================
 # Own checks: fanout, scan shift, four-state simulation
@@ -225,3 +279,9 @@ checks-bad-inputs: $(CHECK_TILE_DB)
 
 ci:
 	bash scripts/ci.sh
+
+# =============================================================================
+# Sign-off runs, own checks on the final layouts, make signoff
+# =============================================================================
+
+include flow/common/signoff.mk

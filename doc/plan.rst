@@ -472,10 +472,10 @@ west edge carries basis, controls, clock, reset and scan inputs, and the
 upper part of the east edge carries every output. The rest of the east edge
 has no pins. The tile's grid ends in M6 straps, which are its supply pins.
 
-The placed tile of run ``tile-place`` (runs table) is 65.664 um by
-105.840 um (aspect 1.61) at 57.7% starting utilization, larger than the
-plan's 52 um by 84 um because the synthesized tile has 26,719 cells and
-3,560 um2 of cell area. The die height is a multiple of 2.16 um, so that
+The tile of run ``tile route 3`` (runs table) is 66.096 um by
+105.840 um (aspect 1.60) at 58.6% starting utilization, larger than the
+plan's 52 um by 84 um because the synthesized tile has 27,745 cells and
+3,909 um2 of cell area with scan. The die height is a multiple of 2.16 um, so that
 the M4 pins stay on track when the tile is mirrored. ``rd_data[i]`` is on
 M4 at y = 0.06 + 0.144 (i mod 64) + 33.6 floor(i / 64) um, opposite the
 SRAM read pins, and every other pin lies above 68.2 um.
@@ -524,15 +524,16 @@ pins, which closes each tile's loop through top-level routing in two
 cycles.
 
 The die is derived from the tile abstract and the band contents, as
-given in the following table for run ``top-place`` (runs table).
+given in the following table for the top placed at commit 913ad1b
+(``runs/outline.rst``).
 
 ===================================  ===========================================
 Item                                 Value
 ===================================  ===========================================
-Die                                  320.976 um x 284.310 um
+Die                                  322.704 um x 283.500 um
 Tile rows                            2 x 105.840 um, row gap 11.880 um
 Channels, west band included         11.988 um (3.628 um of cells beside the SRAMs)
-North band                           38.61 um, cells at 52.6% of its area
+North band                           37.80 um, cells at 46.9% of its area
 South band                           19.98 um, height set by routing
 ===================================  ===========================================
 
@@ -604,7 +605,23 @@ port time as ``FIGURE port_cycles``, and covers the review findings as
 sign-off command, which also draws the mutants.
 
 The project's own checks cover what the sign-off command does not: the
-floorplan and scan check of the placed tile, the fanout of every register
+floorplan and scan check of both levels, the fanout of every register
 after placement and route, a scan shift simulation through every chain
-of both levels, and a four-state simulation in Icarus in which no control
-output is unknown after reset.
+of both levels, a four-state simulation in Icarus in which no control
+output is unknown after reset, the clock trees' insertion delay and skew,
+the clock tree slew, the global-route congestion map, flat timing of the
+top with the tile's netlist in every tile, the register clones against
+their originals, and a unit bench of the multiply-accumulate unit against
+exact complex arithmetic. ``make signoff`` runs them with both sign-off
+runs.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 8bf6ed4, after the last changes that the
+first full pass called for: the tile's port copies and slot select, the
+registered core reset tree and the register after the acknowledge
+synchronizer (fanout), and the three-product multiply-accumulate unit
+(size). Every later change to ``rtl/`` needs a reason from a report, a
+review finding or a failing test, named in its commit. Benches, checks,
+constraints and flow scripts are not frozen.

@@ -39,9 +39,10 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "srs_tile"
-lef  = "build/srs_tile/srs_tile.lef"
+lef  = "build/srs_tile/views/srs_tile.lef"
 gds  = "build/srs_tile/final.gds"
-lib  = { slow = "build/srs_tile/srs_tile_slow.lib", fast = "build/srs_tile/srs_tile_fast.lib", typical = "build/srs_tile/srs_tile_typical.lib" }
+lib  = { slow = "build/srs_tile/views/srs_tile_slow.lib", fast = "build/srs_tile/views/srs_tile_fast.lib", typical = "build/srs_tile/views/srs_tile_typical.lib" }
+report = "build/signoff_run/srs_tile/report.json"
 
 # ------------------------------------------------------------------------------
 # Drivers and loads of the ports that the locked budgets leave out

@@ -131,3 +131,51 @@ set tile_scan_chains     4
 # Synchronizer flops stay out of the chains: every srs_reset_sync is named
 # u_reset_*, every srs_sync u_*_sync
 set scan_exclude         {u_reset_*/* */u_*_sync/*}
+
+# -----------------------------------------------------------------------------
+# Back end
+# -----------------------------------------------------------------------------
+
+# From the clock tree on, the stages time the routed tile, whose views carry
+# its own insertion delay
+if {[info exists ::env(TILE_ROUTED_VIEWS)]} {
+  set tile_routed_views  $::env(TILE_ROUTED_VIEWS)
+} else {
+  set tile_routed_views  build/srs_tile/views
+}
+
+# The platform estimates clock wires at 51 ohm/um, while the tree runs on M5
+# at 19 ohm/um, so the estimate is taken from M5.
+set clock_wire_layer     M5
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer    BUFx16f_ASAP7_75t_L
+set clock_wire_limit     100
+
+# The tree builder would put the register files on the tiles' macro tree, so
+# their clock pins are left out of it and hung on the register tree later,
+# each file behind a buffer of its own. Clocked early, they give their 50 ps
+# of hold to the top's write and address paths.
+set sram_master          fakeregfile_128x64
+set sram_clock_pins      {rclk wclk}
+set sram_clock_buffer    BUFx12f_ASAP7_75t_L
+set sram_clock_lead      50
+
+# Hold keeps 10 ps for the step from estimated to extracted parasitics
+set setup_margin         0
+set hold_margin          10
+set slew_margin          10
+
+# The tiles leave M2 to M6 only to the 12 um channels, the row gap and the
+# bands. With a quarter of each layer kept free, as in the tile, global
+# routing overflowed by 6,800 in the channels and did not converge, and
+# with a tenth it converged with no overflow.
+set routing_adjustment   0.10
+
+set fill_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                          FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules     $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# M8 and M9 carry only the grid and have no resistance in the platform,
+# which stops the drop analysis. Values from the extraction rules, kohm/um.
+set supply_layer_rc      {M8 8.4e-3 M9 8.9e-3}

@@ -1,0 +1,60 @@
+# =============================================================================
+# 11_final.tcl    Top fill, final database, netlist, parasitics and drop
+# =============================================================================
+
+source flow/srs_chest/stage.tcl
+source flow/common/reports.tcl
+
+set build $::env(BUILD_DIR)
+set ::clock_tree_built 1
+open_top_corners $build/10_drt.odb {slow fast}
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+
+filler_placement $fill_cells
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Database, DEF and netlist
+# -----------------------------------------------------------------------------
+
+# Written ahead of extraction, which drops the router's patches
+save_stage $build/final.odb
+write_def $build/final.def
+
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build/final.v
+
+# -----------------------------------------------------------------------------
+# Parasitics and timing
+# -----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build/final.spef
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $build/final.spef
+}
+set_propagated_clock [all_clocks]
+report_routed $build/reports/11_final
+report_top_clocks $build/reports/11_final_clocks.txt
+
+# -----------------------------------------------------------------------------
+# Drop
+# -----------------------------------------------------------------------------
+
+foreach {layer resistance} $supply_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner slow -source_type BUMPS
+}

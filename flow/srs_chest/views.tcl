@@ -1,0 +1,45 @@
+# =============================================================================
+# views.tcl    Routed top abstract, timing model, netlist and parasitics
+# =============================================================================
+
+source flow/srs_chest/stage.tcl
+
+set build  $::env(BUILD_DIR)
+set corner $::env(VIEW_CORNER)
+set role   [dict get {SS slow TT typical FF fast} $corner]
+set views  $build/views
+file mkdir $views
+
+read_db $build/final.odb
+source $platform_dir/liberty_suppressions.tcl
+foreach file [kit_liberty $corner] {
+  read_liberty $file
+}
+read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+read_liberty $tile_routed_views/srs_tile_$role.lib
+
+# The SDC's driving cell is kept off the clock ports, because it would enter
+# every arc of the model. write_timing_model sets port delays, loads and
+# derates aside itself.
+rename ::sta::set_drive_cell_cmd ::sta::sdc_drive_cell_cmd
+proc ::sta::set_drive_cell_cmd {library cell port args} {
+  if {[get_full_name $port] ni {clk_core clk_cfg}} {
+    ::sta::sdc_drive_cell_cmd $library $cell $port {*}$args
+  }
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+read_spef $build/final.spef
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name srs_chest_$role -cell_name srs_chest $views/srs_chest_$role.lib
+puts "views: wrote $views/srs_chest_$role.lib"
+
+# Corner-free views once
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/srs_chest.lef
+  file copy -force $build/final.v $views/srs_chest.v
+  file copy -force $build/final.spef $views/srs_chest.spef
+  file copy -force $sdc_file $views/srs_chest.sdc
+  puts "views: wrote $views/srs_chest.lef, srs_chest.v, srs_chest.spef and srs_chest.sdc"
+}

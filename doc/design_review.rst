@@ -94,17 +94,22 @@ that covers it. A run that is not yet possible is marked open.
        merging, the flow clones remaining heavy registers from placed
        timing.
      - Fanout script (``scripts/check_fanout.tcl``, ``make fanout-tile``,
-       ``make fanout-top``), seen to fail on a planted fault. At placement,
-       after cloning, it still fails: 17 tile registers fed from two tile
-       ports, and two items at the top (``signoff/pending``). After route:
-       open.
+       ``make fanout-top``), seen to fail on a planted fault. After the
+       RTL's port copies and registered reset tree (commit 8bf6ed4) it
+       passes on the routed tile (0 of 4,188 registers over 16, every
+       input port at 10 or fewer) and on the placed top of a scratch
+       build. The register clones are checked against their originals by
+       ``scripts/check_clones.tcl``. The top after route: open.
    * - R8
      - Four tile rows had three channels, so one channel carried 444 nets
        against 437 tracks.
      - serious
      - Two rows, each row's outputs facing its own outer band.
-     - Top global route with its congestion map read and committed, overflow
-       zero: open.
+     - Top global route (``flow/srs_chest/9_grt.tcl``): no overflow on M2
+       to M7 after the clock tree, commit 8df1768. The congestion map of
+       the routed top by ``scripts/check_congestion.tcl``
+       (``make check-congestion``, seen to fail at an adjustment of 0.95):
+       open.
    * - R9
      - The two tile columns stood about 70 um apart, against channels of at
        most 12 um.
@@ -140,8 +145,11 @@ that covers it. A run that is not yet possible is marked open.
      - minor
      - SRAM clock pins hang on the register tree about 50 ps early, and hold
        cells are counted apart.
-     - Fast-corner hold at sign-off on the top, hold cell count in the run
-       record: open.
+     - The top's clock tree stage hangs each register file on its own
+       buffer from the register tree (``flow/srs_chest/8_cts.tcl``). Hold
+       repair at global route inserted 3,480 hold buffers (commit 8df1768,
+       both corners, placement estimates). Fast-corner hold at sign-off on
+       the top: open.
    * - R13
      - The two-lane cycle figure was low (25,600 against 25,718).
      - minor

@@ -36,3 +36,12 @@ Second trial
 passed in 9 minutes 48 seconds: ``7 passed, 0 failed``, with the top
 floorplan check added and both levels' mutants passing (the top's took 586
 seconds).
+
+Third trial
+===========
+
+``.ci/run`` ran on a fresh clone of commit 8df1768 with an empty HOME, and
+passed in 10 minutes 34 seconds: ``8 passed, 0 failed``. Coverage now runs
+on both levels (tile 7 of 7, top 3 of 3), the top bench has 12 runs, and
+the multiply-accumulate unit bench passes and fails on its planted fault.
+The top's mutants took 632 seconds of the run.

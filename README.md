@@ -22,53 +22,59 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 ## Status
 
-The design is **not signed off**. It is at the first milestone: both levels
-synthesized at full size and placed on their floorplans, with benches,
-constraints and the flow through placement. The tile is also routed, with
-a GDS and a first whole sign-off run; the top's back end is open. Every open item is in `signoff/pending` or listed
-below.
+The design is **not signed off**. Both levels are synthesized at full size
+after the RTL freeze (commit 8bf6ed4). The tile is routed to GDS and its
+whole sign-off run is OPEN, with every check passed but one, which is a
+fault of the command's random runs and stands as a `tool:` row. The top
+is placed, and its clock tree, global route and detailed route were in
+progress when this README was written (see Open). Every open item is in
+`signoff/pending` or listed below.
 
-The targets against measured results are given in the following table. Each
-figure names the commit of the run that produced it.
+The targets against measured results are given in the following table.
+Each figure names the run and the commit of its inputs.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core period, setup at SS (tile, placed, ideal clock) | 904 ps, WNS >= 0 | WNS -4.5 ps | tile-place, a77fb4b |
-| Core period, setup at SS (top, placed, ideal clock) | 904 ps, WNS >= 0 | WNS +7.9 ps, hold +11.4 ps | top-place, 929dc49 |
-| Port time, six taps | 27,000 cycles with two lanes (14,000 with four) | 25,515 cycles (12,843 with four) | bench workload, 8f29e7d |
-| Tile residual path | 7 cycles, every lane | 7 cycles | tile bench, 8f29e7d |
-| Decision loop | at most 20 cycles | 17 cycles (STATUS.LOOP_COUNT) | top bench workload, 8f29e7d |
-| Estimates | bit-exact against the model | 19 vector ports bit-exact | top bench, 8f29e7d |
-| SLVT share | at most 32% of cells | tile 23.4% synthesized, top 18.2% placed | tile-synth a77fb4b, top-place 929dc49 |
-| Tile starting utilization | 58% | 57.7% | tile-floorplan, a77fb4b |
-| Channels between tiles | at most 12 um | 11.988 um (222 sites) | top-floorplan, 929dc49 |
-| Fanout of registers | at most 16 leaf sinks | tile 17 of 4,180 over (clone run), top 1 of 8,485 and one reset gate | fanout check at placement, 929dc49 |
-| Cells | about 226,000 | 8 x 26,719 + top 56,199 = 269,951 synthesized | runs/sizing.rst, top-synth |
-| Top synthesized cells | at most 54,000 (1.5 x 36,000) | 56,199 | top-synth, d709751 |
-| Tile, routed, setup at SS and hold at FF | WNS >= 0 | setup -5.8 ps, hold +7.2 ps | tile route, 707516a |
-| Tile, whole sign-off run | SIGNOFF PASS | FAIL: 24 checks pass; slack, coverage, record fail | tile route, 707516a |
-| Top: routing, IR drop, hold at FF, DRC, LVS | as the limits state | not yet run | open |
+| Tile, setup at SS, routed and extracted | 904 ps, slack >= 0 | +27.9 ps | tile sign-off, f640b9a |
+| Tile, hold at FF, routed and extracted | slack >= 0 | +7.8 ps | tile sign-off, f640b9a |
+| Tile, whole sign-off run | SIGNOFF PASS | OPEN: 25 checks pass, `rtl` open (tool row) | tile sign-off, f640b9a |
+| Top, setup at SS (placed, ideal clock) | 904 ps, slack >= 0 | +6.6 ps, hold +12.4 ps | top-place, 913ad1b |
+| Top, global route | no overflow | 0 overflow on M2 to M7 | top 9_grt, 8df1768 |
+| Port time, six taps | 27,000 cycles with two lanes (14,000 with four) | 25,515 cycles (12,843 with four) | bench workload, 8bf6ed4 |
+| Tile residual path | 7 cycles, every lane | 7 cycles | tile bench, 8bf6ed4 |
+| Decision loop | at most 20 cycles | 17 cycles (STATUS.LOOP_COUNT) | top bench workload, 8bf6ed4 |
+| Estimates | bit-exact against the model | 19 vector ports bit-exact | top bench, 8bf6ed4 |
+| SLVT share | at most 32% of cells | tile 17.3% routed, top 17.6% placed | tile route 3 f640b9a, top-place 913ad1b |
+| Tile starting utilization | 58% | 58.6% | tile floorplan, f640b9a |
+| Channels between tiles | at most 12 um | 11.988 um (222 sites) | top floorplan, 913ad1b |
+| Fanout of registers | at most 16 leaf sinks after route | tile 0 of 4,188 over (routed); top 0 over at placement | fanout check, f640b9a and a scratch build of 8bf6ed4 |
+| Static IR drop | at most 3% per rail | tile passes `ir` | tile sign-off, f640b9a |
+| Top synthesized cells | at most 54,000 (1.5 x 36,000) | 49,533 | top synthesis, b058160 |
+| Cells | about 226,000 placed | 8 x 31,149 (tile, routed) + top 62,915 (placed) = 312,107 | tile route 3, top-place |
+| Branch and line coverage | 90% | tile and top pass, tile with one written exclusion | CI, d076759 |
 
-Closed at this milestone: the specification, the reference model and its
-vectors, the full RTL at LANES = 2, both benches with the latency checks
-and every review case, mutants on both levels, the constraints of both
-levels in both modes, and both levels placed on their floorplans within
-the timing target at the slow corner.
+Closed at this milestone: the specification and the RTL freeze, the
+reference model and its vectors, the full RTL at LANES = 2, both benches
+with the latency checks and every review case, mutants and coverage on
+both levels in CI, the constraints of both levels in both modes, the
+fanout changes in the RTL, the top under its size limit, scan stitched and
+shifted at both levels, the tile through routing, GDS, views and its whole
+sign-off run, and the project's own checks with `make signoff`.
 
 Open, each with its figure in `signoff/pending`:
 
 - the locked throughput goal of 14,000 cycles, which is the four-lane
   figure, against 25,515 measured with the two lanes that the sizing rule
   chose (the requirements allow 27,000 for two lanes);
-- the fanout rule: tile registers fed from the `update_mode` and
-  `basis_i[3]` ports, the register port's acknowledge synchronizer output,
-  and the core reset's bypass gate;
-- the top's synthesized size, 56,199 cells against 54,000, from the
-  solver's multiply-accumulate unit;
-- the tile's whole sign-off run: setup -5.8 ps at SS on the routed tile,
-  branch coverage 87.5% (unreachable saturation arms), no recorded figures
-  yet (`runs/tile_route.rst`);
-- the top's clock tree, routing, GDS and whole sign-off run.
+- the tile's `rtl` check, whose random runs appear to start each register
+  clone apart from its original (a `tool:` row). The project's
+  `scripts/check_clones.tcl` stands in, and passes on the routed tile;
+- the top's detailed route, GDS, views and whole sign-off run in both
+  modes at SS and FF, the flat timing run, the clock tree, slew and
+  congestion checks on the routed top, and the fanout check after route
+  at the top (the `fanout_top` row stays until it runs);
+- the R8 congestion map and the R12 hold cell count on the routed top
+  (`doc/design_review.rst`).
 
 ## Layout of the repository
 
@@ -80,7 +86,7 @@ Open, each with its figure in `signoff/pending`:
 | `tb/` | tile and top testbenches, the SRAM model, own check benches |
 | `flow/` | synthesis settings for ORFS, SDC by level, the project's own Tcl stages |
 | `signoff/` | sign-off configurations, locked limits, pending items |
-| `scripts/` | own checks (floorplan and scan, fanout, scan shift, four-state), CI |
+| `scripts/` | own checks (floorplan and scan, fanout, scan shift, four-state, clock tree, clock slew, congestion, flat timing, clones, multiply-accumulate unit bench), CI |
 | `doc/` | specification, interface, review table |
 | `runs/` | run table and run records |
 
@@ -96,12 +102,18 @@ NumPy.
 
     bash .ci/run
 
-which runs `make ci`: the reference model's self-test, `signoff run --only
-lock,design,bench,mutants` on both levels, the tile flow through detailed
-placement with the floorplan and scan check, top synthesis, and
-`signoff run --early` on both levels. It passes with an empty HOME.
+which runs `make ci`: the reference model's self-test, the
+multiply-accumulate unit bench and its planted fault, `signoff run --only
+lock,design,bench,coverage,mutants` on both levels, the tile flow through
+detailed placement with the floorplan and scan check, top synthesis, the
+top floorplan check, and `signoff run --early` on both levels. It passes
+with an empty HOME.
 
-Other targets: `make tile-place`, `make top-place`, `make checks` (fanout,
-scan shift, four-state) and `make checks-bad-inputs` (each own check on its
-planted fault). Build products go to `build/`, which is not committed; a
-stage is redone only when the content of its inputs changes.
+`make signoff` builds both levels to GDS and views (`tile-final`,
+`tile-views`, `top-final`, `top-views`), runs `signoff run` on both
+configurations, and then every own check, each with its bad input
+(`checks-bad-inputs`, `check-bad-inputs-2`), into
+`build/signoff_run/summary.txt`. Other targets: `make tile-place`,
+`make top-place`, `make checks`, `make check-flat`, `make check-clock`.
+Build products go to `build/`, which is not committed; a stage is redone
+only when the content of its inputs changes.

@@ -524,7 +524,7 @@ pins, which closes each tile's loop through top-level routing in two
 cycles.
 
 The die is derived from the tile abstract and the band contents, as
-given in the following table for the top placed at commit 913ad1b
+given in the following table for the top placed at commit 8df1768
 (``runs/outline.rst``).
 
 ===================================  ===========================================

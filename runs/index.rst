@@ -25,7 +25,7 @@ tile route        707516a  route        -5.8      -28.5      +7.2 (FF)  0       
 ci trial          c9fd9b6  ci           --        --         --         --        --     --          ci.rst
 ci trial          7de7f0f  ci           --        --         --         --        --     --          ci.rst
 tile route 3      f640b9a  route        +27.9     0          +7.8 (FF)  0         0      4,390       tile_route.rst
-top-place         913ad1b  placement    +6.6      0          +12.4      --        --     --          outline.rst
+top-place         8df1768  placement    +6.6      0          +12.4      --        --     --          outline.rst
 ci trial          8df1768  ci           --        --         --         --        --     --          ci.rst
 ================  =======  ===========  ========  =========  =========  ========  =====  ==========  ====================
 

@@ -11,7 +11,7 @@ synthesizes to 3,909 um2 of cells with scan, and at the planned 58% and
 an aspect of 1.6 its core is 6,673.7 um2, a die of 66.096 um by
 105.840 um. The top then adds the 12 um channels, the east strip and the
 two bands, as given in the following table. The figures are those of the
-top's floorplan check on the placed top of commit 913ad1b
+top's floorplan check on the placed top of commit 8df1768
 (``make top-check``).
 
 =====================================  ==========  =================================================

@@ -38,15 +38,15 @@ Each figure names the run and the commit of its inputs.
 | Tile, setup at SS, routed and extracted | 904 ps, slack >= 0 | +27.9 ps | tile sign-off, f640b9a |
 | Tile, hold at FF, routed and extracted | slack >= 0 | +7.8 ps | tile sign-off, f640b9a |
 | Tile, whole sign-off run | SIGNOFF PASS | OPEN: 25 checks pass, `rtl` open (tool row) | tile sign-off, f640b9a |
-| Top, setup at SS (placed, ideal clock) | 904 ps, slack >= 0 | +6.6 ps, hold +12.4 ps | top-place, 913ad1b |
+| Top, setup at SS (placed, ideal clock) | 904 ps, slack >= 0 | +6.6 ps, hold +12.4 ps | top-place, 8df1768 |
 | Top, global route | no overflow | 0 overflow on M2 to M7 | top 9_grt, 8df1768 |
 | Port time, six taps | 27,000 cycles with two lanes (14,000 with four) | 25,515 cycles (12,843 with four) | bench workload, 8bf6ed4 |
 | Tile residual path | 7 cycles, every lane | 7 cycles | tile bench, 8bf6ed4 |
 | Decision loop | at most 20 cycles | 17 cycles (STATUS.LOOP_COUNT) | top bench workload, 8bf6ed4 |
 | Estimates | bit-exact against the model | 19 vector ports bit-exact | top bench, 8bf6ed4 |
-| SLVT share | at most 32% of cells | tile 17.3% routed, top 17.6% placed | tile route 3 f640b9a, top-place 913ad1b |
+| SLVT share | at most 32% of cells | tile 17.3% routed, top 17.6% placed | tile route 3 f640b9a, top-place 8df1768 |
 | Tile starting utilization | 58% | 58.6% | tile floorplan, f640b9a |
-| Channels between tiles | at most 12 um | 11.988 um (222 sites) | top floorplan, 913ad1b |
+| Channels between tiles | at most 12 um | 11.988 um (222 sites) | top floorplan, 8df1768 |
 | Fanout of registers | at most 16 leaf sinks after route | tile 0 of 4,188 over (routed); top 0 over at placement | fanout check, f640b9a and a scratch build of 8bf6ed4 |
 | Static IR drop | at most 3% per rail | tile passes `ir` | tile sign-off, f640b9a |
 | Top synthesized cells | at most 54,000 (1.5 x 36,000) | 49,533 | top synthesis, b058160 |

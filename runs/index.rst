@@ -26,6 +26,8 @@ ci trial          c9fd9b6  ci           --        --         --         --      
 ci trial          7de7f0f  ci           --        --         --         --        --     --          ci.rst
 tile route 3      f640b9a  route        +27.9     0          +7.8 (FF)  0         0      4,390       tile_route.rst
 top-place         8df1768  placement    +6.6      0          +12.4      --        --     --          outline.rst
+top 8_cts         8df1768  clock tree   +3.8      0          -95.6      --        --     --          top_route.rst
+top 9_grt         8df1768  global rt    -4.1      -6.0       --         0         --     --          top_route.rst
 ci trial          8df1768  ci           --        --         --         --        --     --          ci.rst
 ================  =======  ===========  ========  =========  =========  ========  =====  ==========  ====================
 

@@ -39,7 +39,7 @@ Each figure names the run and the commit of its inputs.
 | Tile, hold at FF, routed and extracted | slack >= 0 | +7.8 ps | tile sign-off, f640b9a |
 | Tile, whole sign-off run | SIGNOFF PASS | OPEN: 25 checks pass, `rtl` open (tool row) | tile sign-off, f640b9a |
 | Top, setup at SS (placed, ideal clock) | 904 ps, slack >= 0 | +6.6 ps, hold +12.4 ps | top-place, 8df1768 |
-| Top, global route | no overflow | 0 overflow on M2 to M7 | top 9_grt, 8df1768 |
+| Top, global route | no overflow | 0 overflow on M2 to M7, setup -4.1 ps after repair | top 9_grt, 8df1768 |
 | Port time, six taps | 27,000 cycles with two lanes (14,000 with four) | 25,515 cycles (12,843 with four) | bench workload, 8bf6ed4 |
 | Tile residual path | 7 cycles, every lane | 7 cycles | tile bench, 8bf6ed4 |
 | Decision loop | at most 20 cycles | 17 cycles (STATUS.LOOP_COUNT) | top bench workload, 8bf6ed4 |
@@ -73,8 +73,12 @@ Open, each with its figure in `signoff/pending`:
   modes at SS and FF, the flat timing run, the clock tree, slew and
   congestion checks on the routed top, and the fanout check after route
   at the top (the `fanout_top` row stays until it runs);
-- the R8 congestion map and the R12 hold cell count on the routed top
-  (`doc/design_review.rst`).
+- the top's clock tree, which misses the project's own clock tree check
+  at the clock tree stage: register skew 93.2 ps, and the tiles' and
+  register files' clock pins up to 50 ps off their intended early
+  arrival (`runs/top_route.rst`);
+- the R8 congestion map on the routed top and fast-corner hold at
+  sign-off for R12 (`doc/design_review.rst`).
 
 ## Layout of the repository
 

@@ -11,11 +11,13 @@ holds sixteen `fakeregfile_128x64` residual SRAMs, the basis generator, the
 cross-tile argmax, the solver, the sequencer, both AXI4-Stream ports and the
 register port.
 
-![The placed top (run top-place): two rows of four tiles with the M7 to M9
+![The placed top (run top-place at 929dc49, before the RTL freeze): two rows of four tiles with the M7 to M9
 grid over them, each SRAM pair in the channel west of its tile, the north
 band with the solver and the south band with the sequencer](doc/images/srs_chest_placed.png)
 
 The picture is drawn by `scripts/layout_image.py` from the placed top's DEF.
+
+![The routed tile (run tile route 3, f640b9a), drawn from its GDS by `flow/srs_tile/image.py`](doc/images/srs_tile.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the design review table is `doc/design_review.rst`.

@@ -45,3 +45,10 @@ passed in 10 minutes 34 seconds: ``8 passed, 0 failed``. Coverage now runs
 on both levels (tile 7 of 7, top 3 of 3), the top bench has 12 runs, and
 the multiply-accumulate unit bench passes and fails on its planted fault.
 The top's mutants took 632 seconds of the run.
+
+Fourth trial
+============
+
+The same command on a fresh clone of commit d15ab17, which adds the top's
+back-end record and pending rows, passed in 10 minutes 40 seconds:
+``8 passed, 0 failed``.

@@ -5,7 +5,11 @@
 source flow/srs_chest/stage.tcl
 
 set build $::env(BUILD_DIR)
-read_db $build/9_grt.odb
+# The constraints are read so that global routing knows the clock nets and
+# keeps them on their layers
+set ::clock_tree_built 1
+open_top_corners $build/9_grt.odb slow
+set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # -----------------------------------------------------------------------------

@@ -1,0 +1,94 @@
+=================================
+Run record: top clock tree trials
+=================================
+
+Question
+========
+
+The top's clock tree misses the project's own clock tree check (register
+skew 93.2 ps at the clock tree stage, ``runs/top_route.rst``), and the
+routed estimates of run ``top 9_grt`` show hold misses of up to -117 ps at
+SS on short scan paths between registers of the solver. Is the spread
+inside the leaf nets or between them, and do the tree builder's own
+options reduce it?
+
+Runs
+====
+
+Each trial is ``flow/srs_chest/cts_trial.tcl`` on the placed top of commit
+8df1768 (``build/srs_chest/7_dpl.odb``), on two threads. It builds the tree
+as the clock tree stage does, up to the tree itself, with the options
+under trial. It then writes every register clock pin's arrival at SS on
+placement estimates. ``scripts/cts_trial_stats.py`` summarizes the
+arrivals of the 8,169 registers on ``clk_core``. The stage's own register
+file buffers, repair and second reading of the constraints are not part of
+a trial, so the figures are a trial's own and are not those of the
+stage's report.
+
+A trial is run so (``stage`` shown)::
+
+    OUT=build/cts_trial/stage POST_REPAIR=1 LEGALIZE=0 CTS_EXTRA=-repair_clock_nets \
+    BUILD_DIR=build/srs_chest TILE_ROUTED_VIEWS=build/srs_tile/views DONT_USE_CELLS='...' \
+      openroad -no_init -no_splash -threads 2 -exit flow/srs_chest/cts_trial.tcl
+    python3 scripts/cts_trial_stats.py build/cts_trial/stage/arrivals.txt
+
+Results
+=======
+
+Every trial adds ``-buf_list``, ``-root_buf`` and
+``-sink_clustering_enable`` as the stage does. The results are given in
+the following table.
+
+==========  ====================================================  =====  ======  =======  ======  ========  =======  ========
+Trial       Options                                               Post   Mean    5%       95%     Skew      Over 30  Slew max
+                                                                  rep.   (ps)    (ps)     (ps)    (ps)      ps       (ps)
+==========  ====================================================  =====  ======  =======  ======  ========  =======  ========
+stage       ``-repair_clock_nets``                                yes    548.6   513.0    601.1   147.5     2,180    134.1
+norepair    ``-repair_clock_nets``                                no     549.0   512.5    599.4   134.8     2,313    197.8
+levels      ``-repair_clock_nets -balance_levels``                yes    545.2   511.2    596.7   158.0     2,976    51.4
+            ``-sink_clustering_size 12``
+            ``-sink_clustering_max_diameter 20``
+twolevel    ``-repair_clock_nets -sink_clustering_levels 2`` (1)  no     554.0   508.5    582.4   189.9     866      136.8
+unaware     ``-repair_clock_nets -no_obstruction_aware`` (1)      no     554.6   523.5    619.1   136.4     1,119    143.2
+==========  ====================================================  =====  ======  =======  ======  ========  =======  ========
+
+(1) With detailed placement after the tree (``LEGALIZE=1``), since
+without obstruction awareness buffers land on the tiles.
+
+In every trial the spread lies between the leaf nets, not inside them.
+The median spread inside a leaf net is 0.1 to 0.2 ps and the largest is
+2.4 ps, while the means of the 1,013 leaf nets of ``stage`` run from
+461.3 to 608.7 ps. In ``stage`` the spread follows the floorplan. The
+following table gives the arrivals by region and by 80 um column, west
+to east.
+
+=============  ======  =========  =========  ==========  =========
+Region         Column  Registers  Min (ps)   Mean (ps)   Max (ps)
+=============  ======  =========  =========  ==========  =========
+north band     0       1,420      501        524         577
+north band     1       2,292      505        572         609
+north band     2       1,530      503        557         607
+north band     3       1,194      517        532         569
+south band     0-3     1,666      518        539-559     572
+channels       0-3     67         461        491-533     544
+=============  ======  =========  =========  ==========  =========
+
+Conclusion
+==========
+
+None of the builder's options brings the registers within 30 ps of their
+mean. Each option moves the spread around: ``twolevel`` has the fewest
+registers outside the window but the widest skew, and ``unaware`` has the
+tightest early side but a late tail. The tree's upper levels cause the
+spread, not its leaves. The builder draws one H-tree over the whole core,
+while 79% of the registers lie in the 38 um north band and 20% in the
+20 um south band, with the tile rows between them. The branches therefore
+end at unequal distances from their leaf clusters, and the middle of the
+north band comes latest.
+
+The next clock tree run builds one tree per band. Each band's registers
+(and the clock gates in it) go on a net of their own, driven by a buffer
+at the band's centre, and each net is built as a tree of its own
+(``clock_tree_synthesis -clk_nets``). The earlier root is then delayed to
+the later one's mean. The trials were not carried into a stage or a
+route in this run.

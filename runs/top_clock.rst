@@ -73,6 +73,39 @@ south band     0-3     1,666      518        539-559     572
 channels       0-3     67         461        491-533     544
 =============  ======  =========  =========  ==========  =========
 
+Delaying the early branches
+===========================
+
+``flow/srs_chest/clock_balance.tcl`` then takes the tree as built
+(``stage`` options) and delays its early branches. It walks down from
+``clk_core`` and gives each buffer or clock gate whose branch comes
+earlier than the latest register a chain of ``BUFx2_ASAP7_75t_R`` in
+front of its input: as many buffers as the lead holds whole units, less
+what its ancestors were given. Branches that hold a tile's clock pin keep
+their delay, since the tiles are clocked early on purpose. Each round
+times the tree again. The trials set ``BALANCE="BUFx2_ASAP7_75t_R 4
+UNIT"`` and ``LEGALIZE=1``, and give the results in the following table.
+
+=========  =====  =======  ======  ======  ======  ======  =======  ========
+Trial      Unit   Buffers  Mean    5%      95%     Skew    Over 30  Slew max
+           (ps)            (ps)    (ps)    (ps)    (ps)    ps       (ps)
+=========  =====  =======  ======  ======  ======  ======  =======  ========
+stage      --     --       548.6   513.0   601.1   147.5   2,180    134.1
+gate45     45     196      586.7   567.0   612.7   126.0   191      80.3
+gate30     30     170      601.7   584.0   620.3   114.2   128      80.3
+=========  =====  =======  ======  ======  ======  ======  =======  ========
+
+A first version walked from ``clk_core_regs`` alone and left the write
+port's clock gates out, since the builder hangs the clock gates on the
+macro tree with the tiles. Their 1,024 gated registers then stayed 40 to
+110 ps early.
+
+In ``gate30`` three registers remain early, each a register clone on a
+clock net of its own (524.9 to 544.6 ps), and 125 are late, in eight leaf
+nets that came out 30 to 40 ps past the target after legalization. The
+skew figure is set by these few. The 5% to 95% window shrinks from
+88 ps to 36 ps.
+
 Conclusion
 ==========
 
@@ -86,9 +119,10 @@ while 79% of the registers lie in the 38 um north band and 20% in the
 end at unequal distances from their leaf clusters, and the middle of the
 north band comes latest.
 
-The next clock tree run builds one tree per band. Each band's registers
-(and the clock gates in it) go on a net of their own, driven by a buffer
-at the band's centre, and each net is built as a tree of its own
-(``clock_tree_synthesis -clk_nets``). The earlier root is then delayed to
-the later one's mean. The trials were not carried into a stage or a
-route in this run.
+Delaying the early branches after the builder takes the 5% to 95% window
+from 88 to 36 ps for 170 buffers, and is the change for the next clock
+tree stage. It goes in ahead of the register file taps, whose target then
+follows the new mean; the tile clock pins then need the same treatment
+against their own target. The trials were not carried into a stage or a
+route in this run: the routed top of this record's commit uses the tree
+of run ``top 8_cts``.

@@ -13,6 +13,8 @@
 #   POST_REPAIR   1: buffer clock wires over the limit after the tree, as
 #                 the stage does
 #   LEGALIZE      1: detailed placement after the tree
+#   BALANCE       optional "CELL ROUNDS UNIT LEAST": delay the early
+#                 branches of the register tree (flow/srs_chest/clock_balance.tcl)
 
 source flow/srs_chest/stage.tcl
 
@@ -54,10 +56,15 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
 if {$::env(POST_REPAIR)} {
   repair_clock_nets -max_wire_length $clock_wire_limit
 }
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+if {[info exists ::env(BALANCE)] && $::env(BALANCE) ne ""} {
+  source flow/srs_chest/clock_balance.tcl
+  clock_balance::run clk_core {*}$::env(BALANCE)
+}
 if {$::env(LEGALIZE)} {
   detailed_placement
 }
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Pin, arrival (ps), slew (ps), clock net, cell origin x and y (um)

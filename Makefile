@@ -178,23 +178,30 @@ top-early: $(TOP_BUILD)/7_dpl.odb
 # From the clock tree on, the stages time the routed tile.
 TOP_BACKEND    := BUILD_DIR=$(TOP_BUILD) TILE_ROUTED_VIEWS=$(TILE_VIEWS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
                     openroad -no_init -no_splash -threads 8 -exit
+TOP_ROUTE_BACKEND := $(subst -threads 8,-threads 14,$(TOP_BACKEND))
 ROUTED_TILE    := $(TILE_VIEWS)/srs_tile.lef $(TILE_VIEWS)/srs_tile_slow.lib $(TILE_VIEWS)/srs_tile_typical.lib \
                   $(TILE_VIEWS)/srs_tile_fast.lib
 TOP_KIT_LEFS   := $(TILE_KIT_LEFS) $(TILE_KIT)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/srs_tile.lef
 TOP_OUTPUT     := $(TOP_BUILD)/views
 
-.PHONY: top-cts top-route top-final top-views top-image
+.PHONY: top-cts top-route top-eco top-final top-views top-image
 
 top-cts:   $(TOP_BUILD)/8_cts.odb
 top-route: $(TOP_BUILD)/10_drt.odb
+top-eco:   $(TOP_BUILD)/10_eco.odb
 top-final: $(TOP_BUILD)/final.gds
 top-views: $(TOP_OUTPUT)/srs_chest.lef $(foreach role,$(TILE_ROLES),$(TOP_OUTPUT)/srs_chest_$(lastword $(subst :, ,$(role))).lib)
 top-image: doc/images/srs_chest.png
 
-$(TOP_BUILD)/8_cts.odb $(TOP_BUILD)/9_grt.odb $(TOP_BUILD)/10_drt.odb: private TOP_STAGE = $(TOP_BACKEND)
+$(TOP_BUILD)/8_cts.odb $(TOP_BUILD)/9_grt.odb $(TOP_BUILD)/10_eco.odb: private TOP_STAGE = $(TOP_BACKEND)
+# The top's detailed route runs on fourteen threads, nothing else running
+$(TOP_BUILD)/10_drt.odb: private TOP_STAGE = $(TOP_ROUTE_BACKEND)
 $(TOP_BUILD)/8_cts.odb:  $(TOP_BUILD)/7_dpl.odb $(ROUTED_TILE)
 $(TOP_BUILD)/9_grt.odb:  $(TOP_BUILD)/8_cts.odb
 $(TOP_BUILD)/10_drt.odb: $(TOP_BUILD)/9_grt.odb
+# Repair on the routed top with extracted parasitics, and routing again.
+# A trial stage: the final stage still takes the detailed route.
+$(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/10_drt.odb
 
 # Fill, final database, DEF, netlist and parasitics
 $(TOP_BUILD)/final.odb: flow/srs_chest/11_final.tcl $(TOP_BUILD)/10_drt.odb $(TOP_SETTINGS)

@@ -1,0 +1,193 @@
+# =============================================================================
+# 10_eco.tcl    Top repair on the routed database, with extracted parasitics
+# =============================================================================
+#
+# The global route stage repairs on estimates. On the routed top, slew,
+# setup and hold are repaired again with the parasitics extracted from the
+# route, as an ECO: cells that the repair leaves alone keep their places,
+# only the nets whose pins changed lose their wires, and the router routes
+# those nets again.
+
+source flow/srs_chest/stage.tcl
+source flow/common/reports.tcl
+
+set build $::env(BUILD_DIR)
+set input $build/10_drt.odb
+if {[info exists ::env(ECO_INPUT)]} {
+  set input $::env(ECO_INPUT)
+}
+set ::clock_tree_built 1
+open_top_corners $input {slow fast}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# Scan inputs that keep a hold miss after the repair get delay buffers of
+# their own, one a round, at most this many rounds
+set scan_hold_buffer BUFx2_ASAP7_75t_R
+set scan_hold_rounds 8
+
+# -----------------------------------------------------------------------------
+# Parasitics of the route
+# -----------------------------------------------------------------------------
+
+file mkdir $build/eco
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build/eco/10_drt.spef
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $build/eco/10_drt.spef
+}
+report_routed $build/reports/10_eco_before
+
+# -----------------------------------------------------------------------------
+# Snapshot
+# -----------------------------------------------------------------------------
+
+# Every instance with its master and place, and every signal net with its
+# pins, so that the changed ones are found after the repair
+proc instance_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set list {}
+    foreach iterm [$net getITerms] {
+      lappend list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend list [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+set instances_before [instance_state]
+set pins_before [net_pins]
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+# No gate clones, because each adds a leaf sink to the register that feeds
+# it, against the limit of 16
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin
+
+# The hold repair buffers a net at its driver, and a register's output
+# feeds its functional paths as well as the next scan input, so a scan
+# input can keep its hold miss where the functional paths have no setup
+# slack to give. Each scan input still under the margin gets a delay buffer
+# of its own in front of it, one a round, until none misses.
+proc scan_hold_misses {margin} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] eq "SI"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set scan_buffers 0
+for {set round 1} {$round <= $scan_hold_rounds} {incr round} {
+  set misses [scan_hold_misses $hold_margin]
+  puts "10_eco: round $round, [llength $misses] scan inputs under the hold margin"
+  if {![llength $misses]} break
+  foreach pin $misses {
+    insert_buffer -buffer_cell $scan_hold_buffer -load_pins [list $pin] \
+      -buffer_name eco_scan_hold -net_name eco_scan_hold
+    incr scan_buffers
+  }
+}
+set misses [scan_hold_misses $hold_margin]
+puts "10_eco: $scan_buffers scan input delay buffers, [llength $misses] scan inputs left under the hold margin"
+
+# Only new and resized cells are legalized: every other cell is locked
+# around the detailed placement and placed again after it.
+set instances_repaired [instance_state]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $instances_before $name]} continue
+  if {[lindex [dict get $instances_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed, or whose cells changed or moved, lose their
+# wires. Incremental global routing from the database's guides stopped on
+# the first repaired net (GRT-0703), so the design is routed globally
+# again, and the detailed router keeps the wires that are left.
+set instances_after [instance_state]
+set moved {}
+dict for {name state} $instances_after {
+  if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne $state} {
+    dict set moved $name 1
+  }
+}
+set pins_after [net_pins]
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {!$changed} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts [format "10_eco: %d cells new, resized or moved, %d nets to route again" [dict size $moved] $rerouted]
+
+global_route -congestion_report_file $build/reports/10_eco_congestion.rpt
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+detailed_route \
+  -output_drc $build/reports/10_eco_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+set markers 0
+set report [open $build/reports/10_eco_drc.rpt]
+while {[gets $report line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $report
+puts "10_eco: $markers router markers"
+
+check_antennas -report_file $build/reports/10_eco_antennas.txt
+save_stage $build/10_eco.odb

@@ -87,48 +87,6 @@ if {$strips != 8} {
   error "10_drt: $strips tile edge strips blocked, 8 expected"
 }
 
-# -----------------------------------------------------------------------------
-# Channel mouths
-# -----------------------------------------------------------------------------
-
-# With the strips blocked, the second detailed route of this top still had
-# 2,649 markers after five iterations, 72% of them within 12 um of the
-# channel mouths at the tiles' outer edges (tile write data, sums and gain
-# data turning from the channel into a band). Global routing keeps a
-# larger share of M2 to M6 free there, so that those nets spread over the
-# band before they meet the mouth.
-set mouth_adjustment 0.4
-set mouth_reach      10.0
-set mouth_depth      8.0
-set mouths 0
-foreach row [list $north_tiles $south_tiles] {
-  set boxes {}
-  foreach tile $row {
-    lappend boxes [[$block findInst [format $tile_instance $tile]] getBBox]
-  }
-  set boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes]
-  foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] {
-    set x0 [expr {[$west xMax] / double($dbu) - 4.0}]
-    set x1 [expr {[$east xMin] / double($dbu) + 4.0}]
-    if {$row eq $north_tiles} {
-      set edge [expr {[$west yMax] / double($dbu)}]
-      set y0 [expr {$edge - $mouth_depth}]
-      set y1 [expr {$edge + $mouth_reach}]
-    } else {
-      set edge [expr {[$west yMin] / double($dbu)}]
-      set y0 [expr {$edge - $mouth_reach}]
-      set y1 [expr {$edge + $mouth_depth}]
-    }
-    foreach layer {M2 M3 M4 M5 M6} {
-      set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $mouth_adjustment
-    }
-    incr mouths
-  }
-}
-if {$mouths != 6} {
-  error "10_drt: $mouths channel mouths, 6 expected"
-}
-
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 pin_access
 global_route -congestion_report_file $build/reports/10_drt_congestion.rpt -verbose
@@ -138,10 +96,11 @@ global_route -congestion_report_file $build/reports/10_drt_congestion.rpt -verbo
 # -----------------------------------------------------------------------------
 
 # The first route of this top still had 583 markers after fifteen
-# iterations and two hours and three quarters. The route stops after
-# route_iterations, and what it leaves is counted below and stands at
-# sign-off.
-set route_iterations 12
+# iterations and two hours and three quarters, and the second, with the
+# strips blocked, 2,649 after five, most of them at the channel mouths
+# (runs/top_route.rst). The route stops after route_iterations, and what
+# it leaves is counted below and stands at sign-off.
+set route_iterations 8
 detailed_route \
   -droute_end_iter $route_iterations \
   -output_drc $build/reports/10_drt_drc.rpt \

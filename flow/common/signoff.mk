@@ -10,6 +10,9 @@ CHECK_CORNERS  ?= SS FF
 SLEW_CORNERS   ?= SS TT FF
 SLEW_MODES     ?= func shift
 CHECK_STA      := sta -no_init -no_splash -threads 2 -exit
+# Extra flags of the sign-off command, for example --record after a change
+# that moves the main figures
+SIGNOFF_FLAGS  ?=
 
 # The congestion map is only filled in a GUI session, so that check runs
 # under the offscreen display, with a time-out because a GUI session that
@@ -38,11 +41,11 @@ FLAT_TILE_SPEF    ?= $(TILE_BUILD)/final.spef
 
 signoff-tile: tile-final tile-views
 	mkdir -p $(SIGNOFF_RUNS)
-	signoff run signoff/srs_tile.toml -j 8 --out $(SIGNOFF_RUNS)/srs_tile 2>&1 | tee $(SIGNOFF_RUNS)/srs_tile.log
+	signoff run signoff/srs_tile.toml $(SIGNOFF_FLAGS) -j 8 --out $(SIGNOFF_RUNS)/srs_tile 2>&1 | tee $(SIGNOFF_RUNS)/srs_tile.log
 
 signoff-top: top-final top-views
 	mkdir -p $(SIGNOFF_RUNS)
-	signoff run signoff/srs_chest.toml -j 8 --out $(SIGNOFF_RUNS)/srs_chest 2>&1 | tee $(SIGNOFF_RUNS)/srs_chest.log
+	signoff run signoff/srs_chest.toml $(SIGNOFF_FLAGS) -j 8 --out $(SIGNOFF_RUNS)/srs_chest 2>&1 | tee $(SIGNOFF_RUNS)/srs_chest.log
 
 # =============================================================================
 # Own checks on the final layouts

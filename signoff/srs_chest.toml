@@ -65,3 +65,28 @@ name    = "*"
 modes   = ["shift"]
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# ------------------------------------------------------------------------------
+# Clock and reset crossings (plan, sections "Clocks" and "Resets"; interface
+# specification, section 5)
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_port.req_level", "u_reg_bank.ack_level"]
+reason = "the register port's four-phase handshake: each level enters the other domain through a two-stage srs_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_port.wdata_held", "u_cfg_port.we_held", "u_cfg_port.addr_held"]
+reason = "held buses of the register port, stable while req_level is high; the register bank takes them only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bank.rdata_held"]
+reason = "read data held while ack_level is high; the register port loads cfg_rdata only on its synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n"]
+reason = "both resets assert asynchronously and release through two-stage reset synchronizers (u_reset_core, u_reset_core_cfg, u_reset_core_packer, u_reset_cfg)"

@@ -17,6 +17,26 @@ filler_placement $fill_cells
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
+# Names
+# -----------------------------------------------------------------------------
+
+# The clock tree stage named each register file's clock buffer and its
+# output net alike, which a Verilog netlist cannot hold (Yosys stops on the
+# second declaration). Such nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  if {[$block findNet ${name}_net] ne "NULL"} {
+    error "11_final: cannot rename net $name, ${name}_net exists"
+  }
+  $net rename ${name}_net
+  incr renamed
+}
+puts "11_final: $renamed nets renamed apart from their instances"
+
+# -----------------------------------------------------------------------------
 # Database, DEF and netlist
 # -----------------------------------------------------------------------------
 

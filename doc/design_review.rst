@@ -84,7 +84,8 @@ that covers it. A run that is not yet possible is marked open.
        (``scripts/scan_shift.py``, ``make scan-shift``): 4 tile chains and
        17 top chains, chain 16 with the 77 ``clk_cfg`` flops, pass on the
        placed databases; seen to fail on a chain with a swapped SI. On the
-       routed netlists: open.
+       routed netlists of both levels (tile f640b9a, top 676bdf5) every
+       chain passes too.
    * - R7
      - A per-lane best strobe selected a 48-bit register (48 mux selects),
        the candidate start cleared 66 accumulator bits, and synthesis merged
@@ -98,18 +99,24 @@ that covers it. A run that is not yet possible is marked open.
        RTL's port copies and registered reset tree (commit 8bf6ed4) it
        passes on the routed tile (0 of 4,188 registers over 16, every
        input port at 10 or fewer) and on the placed top of a scratch
-       build. The register clones are checked against their originals by
-       ``scripts/check_clones.tcl``. The top after route: open.
+       build. On the routed top (commit 676bdf5) it passes as well: 0 of
+       8,267 registers over 16, worst 16. The register clones are checked
+       against their originals by ``scripts/check_clones.tcl``: the tile's
+       531 pass; at the top 7 of 1,211 fail, clocked through a cloned
+       clock gate (open, ``signoff/pending``).
    * - R8
      - Four tile rows had three channels, so one channel carried 444 nets
        against 437 tracks.
      - serious
      - Two rows, each row's outputs facing its own outer band.
      - Top global route (``flow/srs_chest/9_grt.tcl``): no overflow on M2
-       to M7 after the clock tree, commit 8df1768. The congestion map of
-       the routed top by ``scripts/check_congestion.tcl``
-       (``make check-congestion``, seen to fail at an adjustment of 0.95):
-       open.
+       to M7 after the clock tree, commit 8df1768, and again with the
+       tiles' edge strips blocked (af64334). The detailed route left 2,046
+       markers,
+       93% of them at the six mouths where a tile's channel meets a band
+       (``runs/top_route.rst``): open. The congestion map by
+       ``scripts/check_congestion.tcl`` (``make check-congestion``, seen to
+       fail at an adjustment of 0.95) was not run on the top.
    * - R9
      - The two tile columns stood about 70 um apart, against channels of at
        most 12 um.
@@ -148,8 +155,11 @@ that covers it. A run that is not yet possible is marked open.
      - The top's clock tree stage hangs each register file on its own
        buffer from the register tree (``flow/srs_chest/8_cts.tcl``). Hold
        repair at global route inserted 3,480 hold buffers (commit 8df1768,
-       both corners, placement estimates). Fast-corner hold at sign-off on
-       the top: open.
+       both corners, placement estimates). At the top's first sign-off run
+       (676bdf5) hold misses reach -83.3 ps at FF (which of them touch a
+       register file was not read), and the register file clock pins sit
+       up to 118.7 ps off their intended 50 ps lead (16 of 32 over 30 ps):
+       open.
    * - R13
      - The two-lane cycle figure was low (25,600 against 25,718).
      - minor

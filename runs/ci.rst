@@ -52,3 +52,11 @@ Fourth trial
 The same command on a fresh clone of commit d15ab17, which adds the top's
 back-end record and pending rows, passed in 10 minutes 40 seconds:
 ``8 passed, 0 failed``.
+
+Fifth trial
+===========
+
+The same command on a fresh clone of commit 676bdf5 (the top's routed
+back end, crossing entries and the trial stages), run while the top's
+sign-off run and own checks used most of the machine, passed in
+10 minutes 39 seconds: ``8 passed, 0 failed``.

@@ -27,7 +27,11 @@ ci trial          7de7f0f  ci           --        --         --         --      
 tile route 3      f640b9a  route        +27.9     0          +7.8 (FF)  0         0      4,390       tile_route.rst
 top-place         8df1768  placement    +6.6      0          +12.4      --        --     --          outline.rst
 top 8_cts         8df1768  clock tree   +3.8      0          -95.6      --        --     --          top_route.rst
-top 9_grt         8df1768  global rt    -4.1      -6.0       --         0         --     --          top_route.rst
+top 9_grt         8df1768  global rt    -103.8    -2,189     -116.7     0         --     --          top_route.rst
 ci trial          8df1768  ci           --        --         --         --        --     --          ci.rst
+cts trials        8df1768  clock tree   --        --         --         --        --     --          top_clock.rst
+top route 4       af64334  route        -213.4    -46,608    -83.3 (FF) 0         2,046  --          top_route.rst
+top sign-off      676bdf5  sign-off     -213.4    -43,390    -83.3 (FF) --        --     --          top_signoff.rst
+ci trial          676bdf5  ci           --        --         --         --        --     --          ci.rst
 ================  =======  ===========  ========  =========  =========  ========  =====  ==========  ====================
 

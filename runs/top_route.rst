@@ -90,7 +90,25 @@ route of its own.
 4. **Strips blocked, route capped** (the commit of this record): the
    second route's global route, and the detailed route stopped after
    8 iterations on 14 threads, so that the top reaches GDS in this run.
-   What it leaves stands at sign-off.
+   It took 1 hour 18 minutes and left 2,046 markers (729 shorts, 731
+   end-of-line keep-outs, 228 spacing, 144 cut spacing; M2 to M4 hold
+   71%). 1,897 of them (93%) lie within 12 um of the six channel mouths.
+   The antenna check found no violation. What it leaves stands at
+   sign-off.
+
+The markers after each iteration of the second and fourth routes (same
+global route) were 36,604, 11,126, 10,183, 3,935, 3,005, 2,649, 2,329 and,
+at the end of the fourth, 2,046. The first route, without the blocked
+strips, had fewer after five iterations (1,630), but most of those lay in
+the strips, which a top may not count on.
+
+The channel mouths are the next routing item. Each of them carries one
+tile's write data, sums and gain data (over 200 nets, on pins every
+0.144 um along the tile's edge) into the band, where the write port that
+takes them sits right at the mouth. Room has to be made there at
+placement: a keep-out for cells in the band above each mouth, or the
+write port's registers pulled back from it, and the tile's pins spread
+over more of its edge.
 
 Not run
 =======

@@ -16,10 +16,10 @@ gds   = "build/srs_chest/final.gds"
 # ------------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_tile_*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the scan chains are stitched by the project's database scripts after placement"
+reason = "the scan chains are stitched by the project's database scripts after placement; they also drive the tiles' scan inputs, which the RTL ties low, so those are held low for the functional comparison"
 
 [[mode]]
 name = "func"

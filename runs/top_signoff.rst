@@ -1,0 +1,118 @@
+==========================
+Run record: top sign-off 1
+==========================
+
+Run
+===
+
+The routed top of commit 676bdf5 (route of af64334: strips blocked,
+detailed route stopped after 8 iterations with 2,046 markers; final
+stage with the register file clock nets renamed) was signed off as a
+whole::
+
+    make signoff-top SIGNOFF_FLAGS=--record
+
+which runs ``signoff run signoff/srs_chest.toml --record -j 8 --out
+build/signoff_run/srs_chest``, with the routed tile as a hardened macro
+(its views of ``tile route 3`` and its own whole run of f640b9a). The
+tile itself was not built or signed off again: its inputs are unchanged
+since f640b9a.
+
+Then, after the ``[[inserted]]`` entry held the tiles' scan inputs low
+for the functional comparison (see below), ``rtl`` and ``equiv`` were run
+again on the same layout::
+
+    signoff run signoff/srs_chest.toml --only rtl,equiv --out build/signoff_rtl_top
+
+Results
+=======
+
+The whole run's checks are given in the following table, in the order
+they ended. Figures are the command's.
+
+=============  ======  ==============================================================
+Check          Result  Figure or first failing item
+=============  ======  ==============================================================
+lock           pass    2 of 2
+size           pass    2 of 2
+design         pass    14 of 14
+structure      pass    6 of 6
+bench          pass    16 of 16
+crossings      pass    6 of 6 (entries added at 676bdf5)
+coverage       pass    3 of 3
+grid           pass
+placement      pass
+equiv          fail    32 of 3,896 macro inputs differ: the tiles' scan inputs (1)
+gatesim        pass
+parasitics     pass
+electrical     fail    slew: 558 pins over 320 ps at SS, 253 at TT, 405 at FF, in func
+                       and shift; worst ``wire18602/A`` at 620 ps
+slack          fail    setup -213.4 ps at SS (898 of 20,338 endpoints, -43.4 ns);
+                       hold -56.8 ps SS, -66.4 ps TT, -83.3 ps FF (423 endpoints)
+corners        pass    11 of 11
+macros         pass    11 of 11
+power          pass    4 of 4
+lvs            fail    125 shorts (metal and vias traced to pins; no device deck)
+exceptions     pass    3 of 3
+clocks         fail    port register skew 66.6 ps at SS against 45.2 (143 of 230 port
+                       registers over), 56.6 TT, 51.4 FF; clock pin slew 87.0 ps at
+                       TT on 2 pins against 60
+constrained    pass    19 of 19
+sdc            pass    21 of 21
+ir             pass    2 of 2
+rtl            fail    the same tile scan inputs, and 4,552 registers downstream (1)
+routing        fail    4 of 38: the router's markers by rule, M2 to M6 and V2 to V6
+mutants        pass    2 of 2
+=============  ======  ==============================================================
+
+(1) The RTL ties the tiles' scan inputs low, and the layout drives them
+from the chains. Holding them low for the comparison (``hold`` of the
+``[[inserted]]`` entry) makes both checks pass on the same layout:
+``equiv`` 6 of 6, ``rtl`` 6 of its 6 items, the seventh failing only
+because the pending row written for it had nothing left under it (the row
+was removed).
+
+Flat timing
+===========
+
+``make check-flat`` (``scripts/flat_timing.tcl``, the top's and the
+tile's final netlists and parasitics, one corner a session) gave at SS::
+
+    PASS  setup top to tile          163.9 ps
+    PASS  setup sram to tile         329.6 ps
+    PASS  setup tile to tile         332.9 ps
+    FAIL  setup tile to top          -117.5 ps, u_tile_0/tile_sum[0] -> u_argmax/band_sum[21]
+    PASS  hold top to tile           6.8 ps
+    PASS  hold sram to tile          83.2 ps
+    PASS  hold tile to tile          298.0 ps
+    PASS  hold tile to top           49.1 ps
+    overall worst setup -213.4 ps, hold -56.8 ps
+
+The residual loop (tile to register file through top routing, then
+register file to tile) holds at SS with +49.1 ps of hold and +329.6 ps of
+setup on its return. The worst setup across a tile boundary is the tile
+sums into the argmax tree.
+
+Own checks on the routed top
+============================
+
+=====================  ======  ==================================================
+Check                  Result  Figure
+=====================  ======  ==================================================
+fanout (R7)            pass    0 of 8,267 registers over 16, worst 16; macros and
+                               resets 0 over
+scan shift (R6)        pass    4 tile chains of 1,047 and 17 top chains, every
+                               chain shifted on the routed netlists
+clock tree, SS         fail    registers: skew 251.5 ps, furthest 140.6 ps from the
+                               mean 553.3 ps; register file pins up to 118.7 ps off
+                               (16 of 32 over 30); tile pins pass (worst 23.0 ps)
+register clones        fail    7 of 1,211 clones clocked by a cloned clock gate
+=====================  ======  ==================================================
+
+Not run
+=======
+
+The clock tree check at FF (the SS failure ended the loop), the clock
+slew script, the congestion map and the bad-input targets were not run on
+the routed top in this run; nor was ``make signoff`` as one command. The
+trial ECO stage ``10_eco`` did not run on the routed top.

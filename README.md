@@ -11,11 +11,7 @@ holds sixteen `fakeregfile_128x64` residual SRAMs, the basis generator, the
 cross-tile argmax, the solver, the sequencer, both AXI4-Stream ports and the
 register port.
 
-![The placed top (run top-place at 929dc49, before the RTL freeze): two rows of four tiles with the M7 to M9
-grid over them, each SRAM pair in the channel west of its tile, the north
-band with the solver and the south band with the sequencer](doc/images/srs_chest_placed.png)
-
-The picture is drawn by `scripts/layout_image.py` from the placed top's DEF.
+![The routed top (run top route 4, 676bdf5), drawn from its GDS by `flow/srs_chest/image.py`: two rows of four tiles with the M7 grid over them, each register file pair in the channel west of its tile, the north band with the solver and the south band with the sequencer](doc/images/srs_chest.png)
 
 ![The routed tile (run tile route 3, f640b9a), drawn from its GDS by `flow/srs_tile/image.py`](doc/images/srs_tile.png)
 
@@ -25,12 +21,14 @@ The specification is `doc/plan.rst`, the ports and registers are in
 ## Status
 
 The design is **not signed off**. Both levels are synthesized at full size
-after the RTL freeze (commit 8bf6ed4). The tile is routed to GDS and its
-whole sign-off run is OPEN, with every check passed but one, which is a
-fault of the command's random runs and stands as a `tool:` row. The top
-is placed, and its clock tree, global route and detailed route were in
-progress when this README was written (see Open). Every open item is in
-`signoff/pending` or listed below.
+after the RTL freeze (commit 8bf6ed4) and routed to GDS with views. The
+tile's whole sign-off run is OPEN, with every check passed but one, which
+is a fault of the command's random runs and stands as a `tool:` row. The
+top's first whole sign-off run (commit 676bdf5) is the start of closure:
+it fails on timing, slew, clock skew, routing markers and LVS shorts,
+because its clock tree is unbalanced and its detailed route was stopped
+after 8 iterations with 2,046 markers at the channel mouths. Every open
+item is in `signoff/pending` and listed below.
 
 The targets against measured results are given in the following table.
 Each figure names the run and the commit of its inputs.
@@ -40,47 +38,67 @@ Each figure names the run and the commit of its inputs.
 | Tile, setup at SS, routed and extracted | 904 ps, slack >= 0 | +27.9 ps | tile sign-off, f640b9a |
 | Tile, hold at FF, routed and extracted | slack >= 0 | +7.8 ps | tile sign-off, f640b9a |
 | Tile, whole sign-off run | SIGNOFF PASS | OPEN: 25 checks pass, `rtl` open (tool row) | tile sign-off, f640b9a |
-| Top, setup at SS (placed, ideal clock) | 904 ps, slack >= 0 | +6.6 ps, hold +12.4 ps | top-place, 8df1768 |
-| Top, global route | no overflow | 0 overflow on M2 to M7, setup -4.1 ps after repair | top 9_grt, 8df1768 |
+| Top, setup at SS, routed and extracted | 904 ps, slack >= 0 | -213.4 ps (898 endpoints) | top sign-off, 676bdf5 |
+| Top, hold at SS / FF, routed and extracted | slack >= 0 | -56.8 ps / -83.3 ps | top sign-off, 676bdf5 |
+| Top, whole sign-off run | SIGNOFF PASS | see `runs/top_signoff.rst` | top sign-off, 676bdf5 |
+| Top, detailed route | no markers | 2,046 markers after 8 iterations (93% at the channel mouths) | top route 4, af64334 |
+| Top, global route | no overflow | 0 overflow on M2 to M7 | top route 4, af64334 |
+| Top clock tree, registers | within 30 ps of their mean (own check) | furthest 140.6 ps, skew 251.5 ps | clock tree check, routed top, 676bdf5 |
+| Top clock tree, tile clock pins | early by the tile's insertion delay, within 30 ps | worst 23.0 ps off | clock tree check, routed top, 676bdf5 |
+| Top clock tree, register file clock pins | 50 ps early, within 30 ps | worst 118.7 ps off, 16 of 32 over | clock tree check, routed top, 676bdf5 |
 | Port time, six taps | 27,000 cycles with two lanes (14,000 with four) | 25,515 cycles (12,843 with four) | bench workload, 8bf6ed4 |
 | Tile residual path | 7 cycles, every lane | 7 cycles | tile bench, 8bf6ed4 |
 | Decision loop | at most 20 cycles | 17 cycles (STATUS.LOOP_COUNT) | top bench workload, 8bf6ed4 |
 | Estimates | bit-exact against the model | 19 vector ports bit-exact | top bench, 8bf6ed4 |
-| SLVT share | at most 32% of cells | tile 17.3% routed, top 17.6% placed | tile route 3 f640b9a, top-place 8df1768 |
+| SLVT share | at most 32% of cells | tile 17.3%, top 17.8% (routed) | tile route 3 f640b9a, top route 4 676bdf5 |
 | Tile starting utilization | 58% | 58.6% | tile floorplan, f640b9a |
 | Channels between tiles | at most 12 um | 11.988 um (222 sites) | top floorplan, 8df1768 |
-| Fanout of registers | at most 16 leaf sinks after route | tile 0 of 4,188 over (routed); top 0 over at placement | fanout check, f640b9a and a scratch build of 8bf6ed4 |
-| Static IR drop | at most 3% per rail | tile passes `ir` | tile sign-off, f640b9a |
+| Fanout of registers | at most 16 leaf sinks after route | tile 0 of 4,188 over; top 0 of 8,267 over (worst 16) | fanout check, f640b9a and 676bdf5 |
+| Scan shift, routed netlists | every chain shifts | 4 tile chains and 17 top chains pass | scan shift check, 676bdf5 |
+| Static IR drop | at most 3% per rail | tile and top pass `ir` | tile sign-off f640b9a, top sign-off 676bdf5 |
 | Top synthesized cells | at most 54,000 (1.5 x 36,000) | 49,533 | top synthesis, b058160 |
-| Cells | about 226,000 placed | 8 x 31,149 (tile, routed) + top 62,915 (placed) = 312,107 | tile route 3, top-place |
+| Cells | about 226,000 placed | 8 x 31,149 (tile) + top 66,142 (routed) = 315,334 | tile route 3, top route 4 |
 | Branch and line coverage | 90% | tile and top pass, tile with one written exclusion | CI, d076759 |
 
 Closed at this milestone: the specification and the RTL freeze, the
 reference model and its vectors, the full RTL at LANES = 2, both benches
 with the latency checks and every review case, mutants and coverage on
 both levels in CI, the constraints of both levels in both modes, the
-fanout changes in the RTL, the top under its size limit, scan stitched and
-shifted at both levels, the tile through routing, GDS, views and its whole
-sign-off run, and the project's own checks with `make signoff`.
+crossings of the top, the top under its size limit, scan stitched and
+shifted at both levels on the routed netlists, both levels through
+routing, GDS and views, the tile's whole sign-off run, the top's first
+whole sign-off run, fanout after route at both levels, and the
+project's own checks with `make signoff`.
 
 Open, each with its figure in `signoff/pending`:
 
-- the locked throughput goal of 14,000 cycles, which is the four-lane
+- **The top's timing** (setup -213.4 ps, hold -83.3 ps at FF), slew (558
+  pins over 320 ps) and port register skew (66.6 ps against 45.2 ps).
+  The first cause is the top's clock tree: the builder's H-tree ends its
+  branches at unequal distances, so its leaf nets' means spread from 461
+  to 609 ps. Trials of the builder's options did not help, and delaying
+  the early branches after the builder took the 5% to 95% window from 88
+  to 36 ps (`runs/top_clock.rst`). That pass is written
+  (`flow/srs_chest/clock_balance.tcl`) but not yet in the clock tree
+  stage.
+- **The top's detailed route**, stopped after 8 iterations with 2,046
+  markers (125 shorts at LVS), 93% of them at the six channel mouths where
+  each tile's write data, sums and gain data enter a band. These need
+  room at placement (`runs/top_route.rst`).
+- **The top's register clones**: `scripts/check_clones.tcl` fails on 7
+  clones clocked through a cloned clock gate.
+- **The tile's `rtl` check**, whose random runs appear to start each
+  register clone apart from its original (a `tool:` row, tried again
+  with signoff 1.6d). `scripts/check_clones.tcl` stands in and passes on
+  the routed tile.
+- **The locked throughput goal** of 14,000 cycles, which is the four-lane
   figure, against 25,515 measured with the two lanes that the sizing rule
-  chose (the requirements allow 27,000 for two lanes);
-- the tile's `rtl` check, whose random runs appear to start each register
-  clone apart from its original (a `tool:` row). The project's
-  `scripts/check_clones.tcl` stands in, and passes on the routed tile;
-- the top's detailed route, GDS, views and whole sign-off run in both
-  modes at SS and FF, the flat timing run, the clock tree, slew and
-  congestion checks on the routed top, and the fanout check after route
-  at the top (the `fanout_top` row stays until it runs);
-- the top's clock tree, which misses the project's own clock tree check
-  at the clock tree stage: register skew 93.2 ps, and the tiles' and
-  register files' clock pins up to 50 ps off their intended early
-  arrival (`runs/top_route.rst`);
-- the R8 congestion map on the routed top and fast-corner hold at
-  sign-off for R12 (`doc/design_review.rst`).
+  chose (the requirements allow 27,000 for two lanes).
+- The trial ECO stage `flow/srs_chest/10_eco.tcl` (`make top-eco`, repair
+  with extracted parasitics and delay buffers on scan inputs) was run
+  only up to its global route, on the global-route stage's database with
+  placement estimates. It has not run on the routed top and is not in the
+  final chain.
 
 ## Layout of the repository
 

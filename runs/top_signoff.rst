@@ -63,7 +63,23 @@ ir             pass    2 of 2
 rtl            fail    the same tile scan inputs, and 4,552 registers downstream (1)
 routing        fail    4 of 38: the router's markers by rule, M2 to M6 and V2 to V6
 mutants        pass    2 of 2
+drc            fail    16 of 19 rules, in 192 of the die's 957 windows (the deck's
+                       sample): 245 markers in 11 spacing, bend and cut rules on M4
+                       to M7 and V3 at the channel mouths and in the north band, 4
+                       more rules only in report.json; 369 of
+                       M6.W.2 (M6 wider than 640 nm) at x = 264 um, y = 253 to 262
+                       um, cause not read
+levels         open    the tile's own report is OPEN (its pending ``tool:`` row)
+goals          open    bench_port_cycles 25,515 against the locked 14,000 (pending)
+frozen,        n/a     nothing frozen; no rebuilt view; the kit has no antenna
+rebuilt,               rules; no own faults; figures written to runs/signoff.csv
+antenna,
+faults, record
 =============  ======  ==============================================================
+
+The verdict was ``SIGNOFF FAIL srs_chest (not signed off): 19 passed;
+failed: equiv, rtl, routing, drc, lvs, slack, clocks, electrical; open:
+levels, goals``. The run took 37.5 minutes on eight jobs.
 
 (1) The RTL ties the tiles' scan inputs low, and the layout drives them
 from the chains. Holding them low for the comparison (``hold`` of the
@@ -88,10 +104,26 @@ tile's final netlists and parasitics, one corner a session) gave at SS::
     PASS  hold tile to top           49.1 ps
     overall worst setup -213.4 ps, hold -56.8 ps
 
+and at FF (``make check-flat CHECK_CORNERS=FF``, run apart because the
+SS failure ends the make loop)::
+
+    PASS  setup top to tile          383.3 ps
+    PASS  setup sram to tile         429.5 ps
+    PASS  setup tile to tile         582.6 ps
+    PASS  setup tile to top          288.8 ps
+    FAIL  hold top to tile           -35.9 ps, u_feeder_0/tile_basis_i[19] -> u_tile_0/lane[1].u_lane/basis_qi_1[9]
+    PASS  hold sram to tile          84.9 ps
+    PASS  hold tile to tile          164.0 ps
+    PASS  hold tile to top           9.9 ps
+    overall worst setup +145.6 ps, hold -83.3 ps
+
 The residual loop (tile to register file through top routing, then
-register file to tile) holds at SS with +49.1 ps of hold and +329.6 ps of
-setup on its return. The worst setup across a tile boundary is the tile
-sums into the argmax tree.
+register file to tile) holds: +49.1 ps of hold into the write port at SS,
+and its return from the register files keeps +329.6 ps of setup at SS and
++84.9 ps of hold at FF. The worst setup across a tile boundary is the
+tile sums into the argmax tree (-117.5 ps at SS), and the worst hold the
+feeders' basis into the tiles at FF (-35.9 ps), where the tile's clock
+pin arrives early by its insertion delay.
 
 Own checks on the routed top
 ============================

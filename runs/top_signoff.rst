@@ -139,12 +139,16 @@ clock tree, SS         fail    registers: skew 251.5 ps, furthest 140.6 ps from 
                                mean 553.3 ps; register file pins up to 118.7 ps off
                                (16 of 32 over 30); tile pins pass (worst 23.0 ps)
 register clones        fail    7 of 1,211 clones clocked by a cloned clock gate
+clock slew             pass    no SDC limit on clock paths, as stated
+                               (CLOCK_SLEW_NO_LIMIT); worst clock path slew 398.8
+                               ps at SS, reported only; both levels, func and
+                               shift, SS, TT and FF
 =====================  ======  ==================================================
 
 Not run
 =======
 
-The clock tree check at FF (the SS failure ended the loop), the clock
-slew script, the congestion map and the bad-input targets were not run on
-the routed top in this run; nor was ``make signoff`` as one command. The
+The clock tree check at FF (the SS failure ended the loop), the
+congestion map and the bad-input targets were not run on the routed top
+in this run; nor was ``make signoff`` as one command. The
 trial ECO stage ``10_eco`` did not run on the routed top.

@@ -40,7 +40,7 @@ Each figure names the run and the commit of its inputs.
 | Tile, whole sign-off run | SIGNOFF PASS | OPEN: 25 checks pass, `rtl` open (tool row) | tile sign-off, f640b9a |
 | Top, setup at SS, routed and extracted | 904 ps, slack >= 0 | -213.4 ps (898 endpoints) | top sign-off, 676bdf5 |
 | Top, hold at SS / FF, routed and extracted | slack >= 0 | -56.8 ps / -83.3 ps | top sign-off, 676bdf5 |
-| Top, whole sign-off run | SIGNOFF PASS | see `runs/top_signoff.rst` | top sign-off, 676bdf5 |
+| Top, whole sign-off run | SIGNOFF PASS | FAIL: 19 checks pass; drc, routing, lvs, slack, clocks and electrical fail (pending); equiv and rtl failed on the tiles' scan inputs and pass on a rerun with them held low | top sign-off 1, 676bdf5 (`runs/top_signoff.rst`) |
 | Top, detailed route | no markers | 2,046 markers after 8 iterations (93% at the channel mouths) | top route 4, af64334 |
 | Top, global route | no overflow | 0 overflow on M2 to M7 | top route 4, af64334 |
 | Top clock tree, registers | within 30 ps of their mean (own check) | furthest 140.6 ps, skew 251.5 ps | clock tree check, routed top, 676bdf5 |
@@ -137,7 +137,11 @@ with an empty HOME.
 `tile-views`, `top-final`, `top-views`), runs `signoff run` on both
 configurations, and then every own check, each with its bad input
 (`checks-bad-inputs`, `check-bad-inputs-2`), into
-`build/signoff_run/summary.txt`. Other targets: `make tile-place`,
-`make top-place`, `make checks`, `make check-flat`, `make check-clock`.
+`build/signoff_run/summary.txt`. `make signoff-top SIGNOFF_FLAGS=--record`
+renews the top's figures in `runs/signoff.csv`. In this milestone the
+steps were run one by one (`runs/top_signoff.rst` says which), not as
+one `make signoff`. Other targets: `make tile-place`, `make top-place`,
+`make checks`, `make check-flat`, `make check-clock`, `make top-eco` (the
+trial ECO stage, outside the final chain).
 Build products go to `build/`, which is not committed; a stage is redone
 only when the content of its inputs changes.

@@ -116,7 +116,9 @@ that covers it. A run that is not yet possible is marked open.
        93% of them at the six mouths where a tile's channel meets a band
        (``runs/top_route.rst``): open. The congestion map by
        ``scripts/check_congestion.tcl`` (``make check-congestion``, seen to
-       fail at an adjustment of 0.95) was not run on the top.
+       fail at an adjustment of 0.95) shows no overflow, but 90% and more
+       of the capacity in use in the north band and in every channel
+       column (``runs/top_signoff.rst``).
    * - R9
      - The two tile columns stood about 70 um apart, against channels of at
        most 12 um.

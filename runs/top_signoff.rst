@@ -145,10 +145,36 @@ clock slew             pass    no SDC limit on clock paths, as stated
                                shift, SS, TT and FF
 =====================  ======  ==================================================
 
+Congestion map (R8)
+===================
+
+``make check-congestion`` (``scripts/check_congestion.tcl`` in an
+offscreen GUI session) read the global routes of the ``9_grt`` stage of
+both levels: no overflow on any layer (tile 6 layers, top 7). The top's
+map, of which the north band and the top of the tile row are shown here
+(``build/checks/congestion_top.txt``, worst of 9 x 9 gcells a
+character), reads 90% and more almost everywhere in the north band and
+in every channel column, which is where the capped detailed route left
+its markers::
+
+    Global route usage over capacity, worst of 9 x 9 gcells a character, north up
+    ' ' below 10%, '.' from 10%, ':' from 20% and so on, '@' from 90%, 'X' over 100%, 'M' macro
+    Gcells 566 x 497
+    
+    |=-====:=:++**#***%%%%%%#######%#*#**+***#*##*#*****++***++:::-:|
+    |+-=:==:=:#+#*%*%#%@@@@%%@%@%@%@@@%@%%%@%%%@%%@#%##*%*%+#+*:=:=:|
+    |+==-==-=:#*##%##%%@@@@@%@%@@%%@%@@@%@@@%@@@%%@@@%%#%##*#*#-=-=-|
+    |+=+-**=++**%%@#%%@%@@@@%@@@@@%@%@%@@@@@@@@@@@%@@%@%@%%*#+++**+-|
+    |*=+++*=+=#*%#%#%%@@@@@@@@@@@@@@%@@@@@@@@%@@@@@@@@@%@@@%##**##*=|
+    |+*#*#%#%*@@@@@@@%@@@@@@@@@@@@%@%%%@%@%@%@@@@@@%@%%%@@@##*#*%#%=|
+    |*#@@@@%@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@%@@@@@@@%@#%@%=|
+    |+%@@@%%%@@%@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@@%%%%##%%@*|
+    |=%@MMMMMMMMMMMM@@@MMMMMMMMMMMM@@@MMMMMMMMMMMM@@@@MMMMMMMMMMMM%*|
+    |=#@MMMMMMMMMMMM%%@MMMMMMMMMMMM@@@MMMMMMMMMMMM@@@@MMMMMMMMMMMM#*|
+
 Not run
 =======
 
-The clock tree check at FF (the SS failure ended the loop), the
-congestion map and the bad-input targets were not run on the routed top
-in this run; nor was ``make signoff`` as one command. The
+The clock tree check at FF (the SS failure ended the loop) and the
+bad-input targets were not run on the routed top in this run; nor was ``make signoff`` as one command. The
 trial ECO stage ``10_eco`` did not run on the routed top.

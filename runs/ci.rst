@@ -60,3 +60,12 @@ The same command on a fresh clone of commit 676bdf5 (the top's routed
 back end, crossing entries and the trial stages), run while the top's
 sign-off run and own checks used most of the machine, passed in
 10 minutes 39 seconds: ``8 passed, 0 failed``.
+
+Sixth trial
+===========
+
+The same command on a fresh clone of commit ef4599c, which adds the top's
+sign-off record, pending rows and the scan input hold of the
+``[[inserted]]`` entry, passed in 10 minutes 19 seconds: ``8 passed,
+0 failed``. The commits after it change only records and the review
+table.

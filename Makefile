@@ -196,12 +196,12 @@ top-image: doc/images/srs_chest.png
 $(TOP_BUILD)/8_cts.odb $(TOP_BUILD)/9_grt.odb $(TOP_BUILD)/10_eco.odb: private TOP_STAGE = $(TOP_BACKEND)
 # The top's detailed route runs on fourteen threads, nothing else running
 $(TOP_BUILD)/10_drt.odb: private TOP_STAGE = $(TOP_ROUTE_BACKEND)
-$(TOP_BUILD)/8_cts.odb:  $(TOP_BUILD)/7_dpl.odb $(ROUTED_TILE)
-$(TOP_BUILD)/9_grt.odb:  $(TOP_BUILD)/8_cts.odb
+$(TOP_BUILD)/8_cts.odb:  $(TOP_BUILD)/7_dpl.odb $(ROUTED_TILE) flow/srs_chest/clock_balance.tcl
+$(TOP_BUILD)/9_grt.odb:  $(TOP_BUILD)/8_cts.odb flow/srs_chest/scan_hold.tcl
 $(TOP_BUILD)/10_drt.odb: $(TOP_BUILD)/9_grt.odb
 # Repair on the routed top with extracted parasitics, and routing again.
 # A trial stage: the final stage still takes the detailed route.
-$(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/10_drt.odb
+$(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/10_drt.odb flow/srs_chest/scan_hold.tcl
 
 # Fill, final database, DEF, netlist and parasitics
 $(TOP_BUILD)/final.odb: flow/srs_chest/11_final.tcl $(TOP_BUILD)/10_drt.odb $(TOP_SETTINGS)

@@ -27,8 +27,17 @@ proc net_root {net} {
     }
     set master [[$driver getMaster] getName]
     if {![regexp {^(BUF|CKINV|INV|HB)} $master]} {
-      # a clone upstream stands for its original, and is judged itself
-      return [list [regsub {_clone_[0-9]+$} [$driver getName] {}] $inversions]
+      # a register clone upstream stands for its original, and is judged
+      # itself; a gate clone stands for its original only if it has the
+      # same master family and the same input roots
+      set name [regsub {_clone_[0-9]+$} [$driver getName] {}]
+      if {[regexp {^clone_[0-9]+_(.*)$} $name -> original_name]} {
+        set original [[ord::get_db_block] findInst $original_name]
+        if {$original ne "NULL" && [gate_equal $driver $original]} {
+          set name $original_name
+        }
+      }
+      return [list $name $inversions]
     }
     if {[regexp {INV} $master]} {
       incr inversions
@@ -42,14 +51,58 @@ proc net_root {net} {
   return [list "too deep" $inversions]
 }
 
-# Planted fault
+# A gate clone (clone_N_NAME, from the resizer's gate cloning) and its
+# original: the same master family, and on each input pin the same root
+proc gate_equal {clone original} {
+  set family {x[0-9p]+_ASAP7.*$}
+  if {[regsub $family [[$clone getMaster] getName] {}] ne [regsub $family [[$original getMaster] getName] {}]} {
+    return 0
+  }
+  foreach iterm [$clone getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    set other [$original findITerm $pin]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    set net [$iterm getNet]
+    set other_net [$other getNet]
+    if {$net eq "NULL" || $other_net eq "NULL"} {
+      if {$net ne $other_net} {
+        return 0
+      }
+      continue
+    }
+    if {[net_root $net] ne [net_root $other_net]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Planted faults: BROKEN moves a register clone's D, BROKEN=gate moves an
+# input of a cloned gate that clocks register clones
 set clones {}
 foreach inst [$block getInsts] {
   if {[regexp {^(.*)_clone_[0-9]+$} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
     lappend clones $inst
   }
 }
-if {[info exists ::env(BROKEN)]} {
+if {[info exists ::env(BROKEN)] && $::env(BROKEN) eq "gate"} {
+  set planted 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clone_[0-9]+_} [$inst getName]] || [$inst findITerm ENA] eq "NULL"} continue
+    set other [[[lindex $clones 0] findITerm QN] getNet]
+    [$inst findITerm ENA] connect $other
+    puts "INFO  planted     ENA of [$inst getName] moved to [$other getName]"
+    set planted 1
+    break
+  }
+  if {!$planted} {
+    puts "FAIL  planted     no cloned clock gate to plant a fault in"
+    exit 1
+  }
+} elseif {[info exists ::env(BROKEN)]} {
   set victim [lindex $clones 0]
   set other [[[lindex $clones 1] findITerm QN] getNet]
   [$victim findITerm D] connect $other

@@ -121,7 +121,7 @@ check-clones: $(TILE_BUILD)/final.odb $(TOP_BUILD)/final.odb
 # =============================================================================
 
 # Each must fail on its planted fault, seen in its own FAIL line
-check-bad-inputs-2: $(TILE_BUILD)/final.odb $(TILE_BUILD)/9_grt.odb
+check-bad-inputs-2: $(TILE_BUILD)/final.odb $(TILE_BUILD)/9_grt.odb $(TOP_BUILD)/final.odb
 	mkdir -p $(CHECKS_BUILD)/flat_bad
 	! BROKEN=1 DATABASE=$(TILE_BUILD)/final.odb SDC=flow/srs_tile/srs_tile.sdc SPEF=$(TILE_BUILD)/final.spef \
 	  $(CHECK_OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS_BUILD)/clock_tree_bad.txt
@@ -148,6 +148,9 @@ check-bad-inputs-2: $(TILE_BUILD)/final.odb $(TILE_BUILD)/9_grt.odb
 	! BROKEN=1 DATABASE=$(TILE_BUILD)/final.odb $(CHECK_OPENROAD) scripts/check_clones.tcl 2>&1 \
 	  | tee $(CHECKS_BUILD)/clones_bad.txt
 	grep -q '^FAIL  clones      1 faults' $(CHECKS_BUILD)/clones_bad.txt
+	! BROKEN=gate DATABASE=$(TOP_BUILD)/final.odb $(CHECK_OPENROAD) scripts/check_clones.tcl 2>&1 \
+	  | tee $(CHECKS_BUILD)/clones_bad_gate.txt
+	grep -q '^FAIL  clone       .*: clock root clone_[0-9]*_' $(CHECKS_BUILD)/clones_bad_gate.txt
 
 # =============================================================================
 # make signoff

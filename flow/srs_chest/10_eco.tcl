@@ -10,6 +10,7 @@
 
 source flow/srs_chest/stage.tcl
 source flow/common/reports.tcl
+source flow/srs_chest/scan_hold.tcl
 
 set build $::env(BUILD_DIR)
 set input $build/10_drt.odb
@@ -29,6 +30,7 @@ set block [ord::get_db_block]
 # their own, one a round, at most this many rounds
 set scan_hold_buffer BUFx2_ASAP7_75t_R
 set scan_hold_rounds 8
+set scan_hold_setup_room 100
 
 # -----------------------------------------------------------------------------
 # Parasitics of the route
@@ -86,35 +88,8 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 
-# The hold repair buffers a net at its driver, and a register's output
-# feeds its functional paths as well as the next scan input, so a scan
-# input can keep its hold miss where the functional paths have no setup
-# slack to give. Each scan input still under the margin gets a delay buffer
-# of its own in front of it, one a round, until none misses.
-proc scan_hold_misses {margin} {
-  set pins {}
-  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
-                  -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin lib_pin_name] eq "SI"} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-set scan_buffers 0
-for {set round 1} {$round <= $scan_hold_rounds} {incr round} {
-  set misses [scan_hold_misses $hold_margin]
-  puts "10_eco: round $round, [llength $misses] scan inputs under the hold margin"
-  if {![llength $misses]} break
-  foreach pin $misses {
-    insert_buffer -buffer_cell $scan_hold_buffer -load_pins [list $pin] \
-      -buffer_name eco_scan_hold -net_name eco_scan_hold
-    incr scan_buffers
-  }
-}
-set misses [scan_hold_misses $hold_margin]
-puts "10_eco: $scan_buffers scan input delay buffers, [llength $misses] scan inputs left under the hold margin"
+# Scan inputs that keep their miss get delay buffers of their own
+scan_hold_repair $scan_hold_buffer $hold_margin $scan_hold_setup_room $scan_hold_rounds eco
 
 # Only new and resized cells are legalized: every other cell is locked
 # around the detailed placement and placed again after it.
@@ -174,7 +149,10 @@ global_route -congestion_report_file $build/reports/10_eco_congestion.rpt
 # Detailed route
 # -----------------------------------------------------------------------------
 
+# Capped as the detailed route stage is, so that a route that does not
+# converge ends; what it leaves is counted below
 detailed_route \
+  -droute_end_iter 8 \
   -output_drc $build/reports/10_eco_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1

@@ -176,6 +176,62 @@ foreach {row tiles tile_orient sram_orient row_y} [list \
 # Rows and taps
 # -----------------------------------------------------------------------------
 
+# The band over each channel mouth between two tiles of a row is kept free
+# of cells (settings: mouth_keepout). Its rows are cut, so that no cell,
+# tap or end cap stands there, and a hard placement blockage over it keeps
+# global placement out too.
+lassign $mouth_keepout keep_west keep_east keep_depth
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth]}]
+set mouths {}
+foreach row [list $north_tiles $south_tiles] side {north south} {
+  for {set i 0} {$i + 1 < [llength $row]} {incr i} {
+    set west [[$block findInst [format $tile_instance [lindex $row $i]]] getBBox]
+    set east [[$block findInst [format $tile_instance [lindex $row [expr {$i + 1}]]]] getBBox]
+    set x1 [expr {[$west xMax] - [dbu $keep_west]}]
+    set x2 [expr {[$east xMin] + [dbu $keep_east]}]
+    if {$side eq "north"} {
+      set y1 [$west yMax]
+      set y2 [expr {$y1 + [dbu $keep_depth]}]
+    } else {
+      set y2 [$west yMin]
+      set y1 [expr {$y2 - [dbu $keep_depth]}]
+    }
+    lappend mouths [list $x1 $y1 $x2 $y2]
+    odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+    puts [format "floorplan: mouth keep-out %.3f %.3f %.3f %.3f" [um $x1] [um $y1] [um $x2] [um $y2]]
+  }
+}
+if {[llength $mouths] != 6} {
+  error "floorplan: [llength $mouths] channel mouths found, six expected"
+}
+set cut 0
+foreach mouth $mouths {
+  lassign $mouth x1 y1 x2 y2
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} continue
+    set site [$row getSite]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set left [$box xMin]
+    set right [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    # Whole sites west of the keep-out, and from the first whole site east of it
+    set west_sites [expr {($x1 - $left) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $left $y $orient HORIZONTAL $west_sites $site_width
+    }
+    set east_start [expr {$left + int(ceil(double($x2 - $left) / $site_width)) * $site_width}]
+    set east_sites [expr {($right - $east_start) / $site_width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $east_start $y $orient HORIZONTAL $east_sites $site_width
+    }
+    incr cut
+  }
+}
+puts "floorplan: $cut rows cut at the channel mouths"
+
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y

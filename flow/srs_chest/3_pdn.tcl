@@ -55,8 +55,9 @@ add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitc
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The stack passes V6, whose cuts must stand 45 nm apart
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m6_m7
+# The stack passes V6, whose cuts must stand 45 nm apart, and its rows are
+# capped so that its M6 landing stays under M6's largest width
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m6_m7 -max_rows $stack_max_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # -----------------------------------------------------------------------------
@@ -79,7 +80,7 @@ define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains COR
 lassign $strap_m5_sram width spacing pitch offset
 add_pdn_stripe -grid sram -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $cut_pitch_m6_m7 -max_rows $stack_max_rows
 
 pdngen
 

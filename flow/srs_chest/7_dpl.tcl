@@ -23,6 +23,22 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Cells over the channel mouths' keep-outs (5_gpl.tcl), which should be none
+set block [ord::get_db_block]
+set inside 0
+foreach blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] &&
+        [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+      incr inside
+    }
+  }
+}
+puts "dpl: $inside cells over [llength [$block getBlockages]] placement blockages"
+
 save_stage $build/7_dpl.odb
 
 # Placed timing at SS, ideal clocks

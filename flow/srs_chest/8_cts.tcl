@@ -98,6 +98,76 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
+# Balance
+# -----------------------------------------------------------------------------
+
+# The builder's branches end at unequal distances from the leaf clusters,
+# so whole branches come early: 147.5 ps of register skew on placement
+# estimates, and 251.5 ps on the routed top (runs/top_clock.rst). The early
+# branches get chains of delay buffers, as in the trial gate30 of that
+# record (5% to 95% window from 88 to 36 ps). The tiles' clock pins keep
+# their lead on the registers' mean, which the balance moves later.
+source flow/srs_chest/clock_balance.tcl
+set balance_cell  BUFx2_ASAP7_75t_R
+set balance_unit  30.0
+
+proc tile_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "srs_tile"} {
+      lappend pins [$inst getName]/clk_core
+    }
+  }
+  return $pins
+}
+proc pin_arrival {name} {
+  set pin [get_pins $name]
+  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+}
+
+set mean_before [mean_clock_arrival clk_core]
+set tile_leads {}
+foreach pin [tile_clock_pins] {
+  dict set tile_leads $pin [expr {$mean_before - [pin_arrival $pin]}]
+}
+# The tree hangs on the output of the buffer at the port
+set port_net [[$block findBTerm clk_core] getNet]
+set root_net ""
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root_net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+if {$root_net eq "" || [llength [$port_net getITerms]] != 1} {
+  error "cts: the clock port does not feed one root buffer"
+}
+clock_balance::run [$root_net getName] $balance_cell 4 $balance_unit
+detailed_placement
+estimate_parasitics -placement
+set mean_after [mean_clock_arrival clk_core]
+puts [format "cts: register mean %.1f ps before the balance, %.1f ps after" $mean_before $mean_after]
+
+# Each tile pin gets delay buffers of its own until it comes within half a
+# buffer of its former lead on the new mean.
+foreach pin [tile_clock_pins] {
+  set target [expr {$mean_after - [dict get $tile_leads $pin]}]
+  for {set count 0} {$count < 8} {incr count} {
+    if {[pin_arrival $pin] >= $target - $balance_unit / 2.0} break
+    insert_buffer -buffer_cell $balance_cell -load_pins [list [get_pins $pin]] \
+      -buffer_name tile_clock_delay -net_name tile_clock_delay
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s at %.1f ps against %.1f ps, %d delay buffers" $pin [pin_arrival $pin] $target $count]
+}
+foreach net [$block getNets] {
+  if {[string match tile_clock_delay* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
 # Register file clocks
 # -----------------------------------------------------------------------------
 

@@ -4,6 +4,7 @@
 
 source flow/srs_chest/stage.tcl
 source flow/common/reports.tcl
+source flow/srs_chest/scan_hold.tcl
 
 set build $::env(BUILD_DIR)
 set ::clock_tree_built 1
@@ -42,6 +43,9 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 # it, against the limit of 16
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
+# Scan inputs that keep their miss get delay buffers of their own, where
+# their setup slack leaves 100 ps (flow/srs_chest/scan_hold.tcl)
+scan_hold_repair BUFx2_ASAP7_75t_R $hold_margin 100 8 grt
 # Setup and hold repair leave some 40 slews over the limit, on wires that
 # the first pass had buffered.
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin

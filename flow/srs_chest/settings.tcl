@@ -107,6 +107,11 @@ set strap_m8             {1.6 0.8 10.8 2.0}
 set strap_m9             {1.6 0.8 10.8 2.0}
 set cut_pitch_m6_m7      0.078
 set cut_pitch_m8_m9      0.114
+# Rows of cuts in the stack from M5 to M8. Across a 1.6 um M8 strap the
+# stack's M6 landing was 1.536 um tall, over M6's largest width of 640 nm
+# (369 markers at top sign-off 1), and its V7 array ran to the end of its
+# M7 landing (123 enclosure markers). Six rows make the M6 landing 0.444 um.
+set stack_max_rows       6
 
 # -----------------------------------------------------------------------------
 # Routing and placement
@@ -116,6 +121,14 @@ set min_routing_layer    M2
 set max_routing_layer    M7
 set min_clock_layer      M4
 set place_density        0.65
+
+# Each tile's write data, sums and gain data leave its east edge near the
+# band and turn from the channel into the band. After the first top route,
+# 93% of the detailed route's markers lay within 12 um of these six mouths,
+# where the band's first rows held cells. A hard placement blockage over
+# the band at each mouth keeps cells out: it reaches this far west of the
+# channel, east of it and into the band, in um.
+set mouth_keepout        {6.0 6.0 6.0}
 
 # -----------------------------------------------------------------------------
 # Scan

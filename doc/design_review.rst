@@ -102,8 +102,11 @@ that covers it. A run that is not yet possible is marked open.
        build. On the routed top (commit 676bdf5) it passes as well: 0 of
        8,267 registers over 16, worst 16. The register clones are checked
        against their originals by ``scripts/check_clones.tcl``: the tile's
-       531 pass; at the top 7 of 1,211 fail, clocked through a cloned
-       clock gate (open, ``signoff/pending``).
+       531 pass, and on the routed top of run 5 (27871ef) all 1,211 pass,
+       a cloned clock gate now paired with its original when masters and
+       input roots agree (seen to fail with one such gate's enable moved).
+       The routed top of run 5 passes the fanout check too (0 of 8,267
+       over 16).
    * - R8
      - Four tile rows had three channels, so one channel carried 444 nets
        against 437 tracks.
@@ -118,7 +121,11 @@ that covers it. A run that is not yet possible is marked open.
        ``scripts/check_congestion.tcl`` (``make check-congestion``, seen to
        fail at an adjustment of 0.95) shows no overflow, but 90% and more
        of the capacity in use in the north band and in every channel
-       column (``runs/top_signoff.rst``).
+       column (``runs/top_signoff.rst``). Run 5 (27871ef) cuts the rows
+       under a 24 by 6 um keep-out over the band at each of the six
+       mouths: its detailed route left 138 markers after the same 8
+       iterations, beside two of the keep-outs and at the west edge
+       channel's mouth: open.
    * - R9
      - The two tile columns stood about 70 um apart, against channels of at
        most 12 um.
@@ -160,8 +167,12 @@ that covers it. A run that is not yet possible is marked open.
        both corners, placement estimates). At the top's first sign-off run
        (676bdf5) hold misses reach -83.3 ps at FF (which of them touch a
        register file was not read), and the register file clock pins sit
-       up to 118.7 ps off their intended 50 ps lead (16 of 32 over 30 ps):
-       open.
+       up to 118.7 ps off their intended 50 ps lead (16 of 32 over 30 ps).
+       In run 5 (27871ef), with the register tree balanced, the global
+       route stage inserted 4,450 and then 1,350 hold buffers; on the
+       routed top the register file clock pins are up to 41.1 ps off at SS
+       (10 of 32 over 30 ps) and 45.4 ps at FF (4 over), and functional
+       hold misses reach -18.3 ps at FF: open.
    * - R13
      - The two-lane cycle figure was low (25,600 against 25,718).
      - minor

@@ -33,5 +33,11 @@ cts trials        8df1768  clock tree   --        --         --         --      
 top route 4       af64334  route        -213.4    -46,608    -83.3 (FF) 0         2,046  --          top_route.rst
 top sign-off      676bdf5  sign-off     -213.4    -43,390    -83.3 (FF) --        --     --          top_signoff.rst
 ci trial          676bdf5  ci           --        --         --         --        --     --          ci.rst
+top 9_grt 5      27871ef  global rt    -87.1     -125       +2.5       0         --     --          top_route.rst
+top route 5      27871ef  route        -139.6    -8,749     -18.3 (FF) 0         138    --          top_route.rst
+top sign-off 2   27871ef  sign-off     -143.6    -8,900     -110.1 (1) --        --     9,072       top_signoff.rst
+eco trial        27871ef  eco          --        --         --         --        --     --          top_route.rst
 ================  =======  ===========  ========  =========  =========  ========  =====  ==========  ====================
 
+(1) Shift mode at SS, a scan input port to its first flop; functional
+mode reads -17.1 ps at SS and -18.3 ps at FF.

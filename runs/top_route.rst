@@ -110,11 +110,121 @@ placement: a keep-out for cells in the band above each mouth, or the
 write port's registers pulled back from it, and the tile's pins spread
 over more of its edge.
 
+Run 5: mouths kept free, grid stack capped, tree balanced
+=========================================================
+
+The top of commit 27871ef was built again from its floorplan with
+``make build/srs_chest/10_drt.odb`` (the tile unchanged since f640b9a).
+Against run 4 it changes four things:
+
+1. **Channel mouths.** The floorplan cuts the rows under a hard placement
+   blockage 24 um wide and 6 um deep over the band at each of the six
+   mouths between two tiles of a row (141 rows cut), so that no cell, tap
+   or end cap stands where the tiles' write data, sums and gain data turn
+   into the band. The placed top has no cell over any of the six
+   blockages.
+2. **Grid stack.** The M5 to M8 via stacks of the core and register file
+   grids take at most six rows of cuts, so that the M6 landing across a
+   1.6 um M8 strap is 0.444 um tall, under M6's largest width of 640 nm
+   (369 markers at top sign-off 1), and the V7 array stays inside the M7
+   landing of the V6 array below it (123 enclosure markers).
+3. **Clock tree.** ``flow/srs_chest/clock_balance.tcl`` runs in the clock
+   tree stage on the tree under the port buffer, and each tile clock pin
+   then gets delay buffers until it keeps its lead on the new register
+   mean.
+4. **Scan inputs.** After the hold repair at global route, scan inputs
+   still under the hold margin, with 100 ps of setup to spare, get delay
+   buffers of their own (``flow/srs_chest/scan_hold.tcl``).
+
+The figures at each stage are given in the following table (SS unless
+marked, parasitics estimated; run 4 from the table above).
+
+================  =========  =========  ==========  =============  ===========
+Stage             Setup WNS  Setup TNS  Hold WNS    Cells          Run 4
+================  =========  =========  ==========  =============  ===========
+7_dpl (ideal)     +2.0 ps    0          +11.4 ps    64,023         +6.6 / +12.4
+8_cts             -4.4 ps    -4.4       -91.3 ps    56,654 (1)     +3.8 / -95.6
+9_grt, routed     -200.4 ps  -5,410     -27.5 ps,   61,104         -407.6 / -205.3
+                                        FF -47.2
+9_grt, saved      -87.1 ps   -125.4     +2.5 ps,    62,818         -103.8 / -116.7,
+                                        FF -13.3                   FF -158.4
+================  =========  =========  ==========  =============  ===========
+
+(1) The clock tree stage counts no filler or tap cells.
+
+The balance put 301 delay buffers on the register tree and the clock
+gates in four rounds (146, 88, 28 and 39), and moved the registers' mean
+from 503.9 to 589.8 ps on placement estimates. Each tile clock pin took
+one or two delay buffers. At the end of the stage the registers' arrivals
+were: mean 588.1 ps, 5% 569.5 ps, 95% 606.6 ps (a window of 37.1 ps
+against 88 ps in run 4's trial ``stage``), with a few early outliers down
+to 464.5 ps and the latest at 629.1 ps. The register file clock pins were
+22.9 ps at worst off their 50 ps lead. The tile pins' leads on the mean
+came out at 230.8 to 272.5 ps against the tile's insertion delay of
+226.8 ps: the stage keeps each pin's lead from before the balance, and
+the builder had given tiles 1 and 2 some 40 ps more than the others.
+Setup at the stage's end was -4.4 ps (one clock gate enable), hold
+-91.3 ps on the stream input port registers, repaired at global route.
+
+The global route stage's first hold repair inserted 4,450 buffers (2,170
+endpoints, worst -97.8 ps on the stream inputs). Global routing had no
+overflow and took 2 minutes 22 seconds. On the routed estimates setup
+read -200.4 ps, against -407.6 ps in run 4, and hold -27.5 ps at SS and
+-47.2 ps at FF, against -205.3 and -195.7 ps. Slew repair then inserted
+276 buffers on 157 nets, setup repair reached -74.5 ps with one endpoint
+left, and the second hold repair inserted 1,350 buffers and met the
+margin at both corners. No scan input was left for the delay buffers.
+The saved stage reads -87.1 ps of setup at SS on that one endpoint, the
+enable of the cloned clock gate ``clone_1_u_sequencer/u_record_gate``
+(the next is -9.8 ps in the solver's multiply-accumulate), and hold
++2.5 ps at SS and -13.3 ps at FF on ten scan inputs of the solver. The
+stage took 25 minutes, against about two and a half hours in run 4.
+
+The one enable path runs from ``u_sequencer/rec_valid`` in the south band
+through eleven buffers to the cloned gate, which stands by its seven
+register clones; its last wire reaches the gate's enable with 341.7 ps of
+slew, which costs 102.4 ps of setup time in the gate's Liberty view
+(placement estimates, ``report_checks -through`` on the saved stage).
+
+The detailed route stage blocked the tile edge strips as before, routed
+globally again with no overflow (M2 to M7 at 26.5%), and ran the detailed
+route for its 8 capped iterations on 14 threads in 45 minutes 41 seconds.
+The markers after each iteration were 22,509, 5,780, 5,119, 905, 434, 300,
+197, 160 and, at the end, 138, against 36,604 after the first iteration
+and 2,046 at the end of run 4. Of the 138 (50 end-of-line keep-outs, 46
+shorts, 18 spacing, 12 end-of-line spacing, 12 cut; M2 to M4 hold 121),
+99 lie at x 140 to 150 um, y 240 to 260 um, just west of the keep-out at
+the mouth between tiles 1 and 2; 21 at the west edge channel's mouth
+above tile 0 (x 10 to 20 um), which has no keep-out; 13 just west of the
+keep-out between tiles 2 and 3; and 5 elsewhere. The antenna check found
+no violation.
+
+The final stage, with parasitics extracted from the route, read -139.6 ps
+of setup at SS (TNS -8,749 ps) and -17.1 ps of hold at SS, -18.3 ps at FF
+(``build/srs_chest/reports/11_final_timing.txt``). The worst setup paths
+are now in the solver's multiply-accumulate: on ``part_sum_q[2]`` to
+``product_q[10]`` the four carry nets carry 19.7 to 33.6 fF extracted
+against 16.0 to 26.4 fF on the global route's estimate of the same stage
+database, so the path goes from -14.7 ps estimated to -139.6 ps extracted.
+Setup repair at global route, with no margin, cannot see that.
+
+An ECO on the routed database, from extracted parasitics
+=========================================================
+
+``make top-eco`` (``flow/srs_chest/10_eco.tcl``) ran on the routed top of
+run 5. Its repair with extracted parasitics worked: 344 slew buffers,
+setup from -139.0 to -20.0 ps at SS with two endpoints left, hold met at
+both corners with 880 buffers, no scan input left for delay buffers;
+1,420 cells were new, resized or moved and 2,669 nets lost their wires.
+The global route that follows gave new guides for every net, and the
+detailed route then began its first iteration with 2,997,665 markers. It
+was stopped there. The stage stays a trial outside the final chain; the
+routed nets that the repair left alone do not survive this sequence.
+
 Not run
 =======
 
-Detailed routing, the final stage, the GDS and views of the top, the
-top's whole sign-off run in both modes at SS and FF, flat timing, and the
-fanout, clone, slew and congestion checks on the routed top. The skew of
-the register tree and the spread of the macro clock pins above are the
-first closure items for the next run.
+Detailed routing to no markers; the ECO to its end; a second clock tree
+pass for the register outliers (register skew 204.8 ps at SS on the routed
+top of run 5, the furthest register 147.0 ps early, while 90% of them lie
+within 37 ps on the clock tree stage's estimates).

@@ -178,3 +178,60 @@ Not run
 The clock tree check at FF (the SS failure ended the loop) and the
 bad-input targets were not run on the routed top in this run; nor was ``make signoff`` as one command. The
 trial ECO stage ``10_eco`` did not run on the routed top.
+
+Sign-off 2: the routed top of run 5
+===================================
+
+The routed top of run 5 (commit 27871ef, ``runs/top_route.rst``) was
+signed off as a whole with ``make signoff-top SIGNOFF_FLAGS=--record``
+(38 minutes on eight jobs), the tile as before. The verdict was
+``SIGNOFF FAIL srs_chest (not signed off): 21 passed; failed: clocks;
+open: routing, drc, lvs, slack, electrical, levels, goals``. ``clocks``
+failed only because its two pending rows had nothing left under them:
+port register skew and clock pin slew now pass, and the rows were
+removed. The checks that changed against sign-off 1 are given in the
+following table.
+
+===========  ======  =========================================================
+Check        Result  Figure or first failing item
+===========  ======  =========================================================
+equiv, rtl   pass    with the tiles' scan inputs held low
+electrical   open    408 pins over 320 ps at SS (70 TT, 152 FF), worst
+                     ``u_reset_core_packer/_5_/A2`` at 654 ps (558 and 620 ps)
+slack        open    setup -143.6 ps at SS in func (309 of 20,338 endpoints,
+                     -8.9 ns), the cloned record clock gate's enable; hold
+                     func -17.1 SS, -12.1 TT, -18.3 FF (172 endpoints); shift
+                     -110.1 ps at SS, ``scan_in[12]`` to its first flop
+                     (-213.4 and -83.3 ps)
+lvs          open    20 shorts (125)
+clocks       fail    16 of 18: port register skew and clock pin slew pass;
+                     the two rows for them were left with nothing to hold
+routing      open    20 of 24 items fail, from the route's 138 markers (2,046)
+drc          open    3 of 6 items fail, 13 markers of M4.S.1, M4.S.2 and
+                     V4.S.1-2-3 at x 146 to 148 um, y 249 to 252 um; the
+                     grid's M6.W.2 and V7.M7.EN.1 are gone (16 of 19 rules,
+                     614 markers)
+===========  ======  =========================================================
+
+Own checks on the routed top of run 5:
+
+=====================  ======  ==================================================
+Check                  Result  Figure
+=====================  ======  ==================================================
+flat timing, SS        pass    every boundary: setup tile to top +3.0 ps (-117.5
+                               in sign-off 1), hold top to tile +46.8 ps
+flat timing, FF        fail    hold top to tile -12.3 ps (feeder basis into tile
+                               0, -35.9 before), tile to top -8.2 ps (tile 5's
+                               sums into the argmax tree)
+clock tree, SS         fail    registers: skew 204.8 ps, furthest 147.0 ps from
+                               the mean 594.6 ps; register file pins up to 41.1 ps
+                               off (10 of 32 over 30); tile pins up to 33.4 ps
+                               (1 over)
+clock tree, FF         fail    registers: skew 151.1 ps, furthest 104.2 ps; register
+                               file pins up to 45.4 ps (4 over); tile pins pass
+                               (29.9 ps)
+register clones        pass    1,211 top clones and 531 tile clones; the check now
+                               pairs a cloned clock gate with its original when
+                               the masters and input roots agree
+fanout (R7)            pass    0 of 8,267 register outputs over 16, worst 16
+=====================  ======  ==================================================

@@ -7,6 +7,13 @@
 # route, as an ECO: cells that the repair leaves alone keep their places,
 # only the nets whose pins changed lose their wires, and the router routes
 # those nets again.
+#
+# A trial stage, outside the final chain. On the routed top of run 5 its
+# repair worked (setup -139.0 to -20.0 ps at SS, hold met, 344 slew
+# buffers; 1,420 cells changed, 2,669 nets to route again), but the
+# detailed route after the new global route started with 2,997,665
+# markers, and was stopped. The wires that the repair left alone do not
+# survive this sequence as they are.
 
 source flow/srs_chest/stage.tcl
 source flow/common/reports.tcl
@@ -143,7 +150,11 @@ foreach net [$block getNets] {
 }
 puts [format "10_eco: %d cells new, resized or moved, %d nets to route again" [dict size $moved] $rerouted]
 
-global_route -congestion_report_file $build/reports/10_eco_congestion.rpt
+# On the routed top of the previous run this global route ended with
+# congestion (GRT-0116) that the stage's own global route did not have.
+# The guides are kept regardless, and the detailed route's markers, counted
+# below, judge the result.
+global_route -congestion_report_file $build/reports/10_eco_congestion.rpt -allow_congestion
 
 # -----------------------------------------------------------------------------
 # Detailed route

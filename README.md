@@ -11,7 +11,7 @@ holds sixteen `fakeregfile_128x64` residual SRAMs, the basis generator, the
 cross-tile argmax, the solver, the sequencer, both AXI4-Stream ports and the
 register port.
 
-![The routed top (run top route 4, 676bdf5), drawn from its GDS by `flow/srs_chest/image.py`: two rows of four tiles with the M7 grid over them, each register file pair in the channel west of its tile, the north band with the solver and the south band with the sequencer](doc/images/srs_chest.png)
+![The routed top (run top route 5, 27871ef), drawn from its GDS by `flow/srs_chest/image.py`: two rows of four tiles with the M7 grid over them, each register file pair in the channel west of its tile, the north band with the solver and the south band with the sequencer](doc/images/srs_chest.png)
 
 ![The routed tile (run tile route 3, f640b9a), drawn from its GDS by `flow/srs_tile/image.py`](doc/images/srs_tile.png)
 
@@ -24,11 +24,12 @@ The design is **not signed off**. Both levels are synthesized at full size
 after the RTL freeze (commit 8bf6ed4) and routed to GDS with views. The
 tile's whole sign-off run is OPEN, with every check passed but one, which
 is a fault of the command's random runs and stands as a `tool:` row. The
-top's first whole sign-off run (commit 676bdf5) is the start of closure:
-it fails on timing, slew, clock skew, routing markers and LVS shorts,
-because its clock tree is unbalanced and its detailed route was stopped
-after 8 iterations with 2,046 markers at the channel mouths. Every open
-item is in `signoff/pending` and listed below.
+top's second whole sign-off run (run 5, commit 27871ef) passes 21 checks;
+its open items are timing (setup -143.6 ps at SS, hold -18.3 ps at FF in
+functional mode), slew on long wires, and the 138 markers that its capped
+detailed route left beside two channel mouths (20 LVS shorts, 13 DRC
+markers). The clock checks of sign-off pass. Every open item is in
+`signoff/pending` and listed below.
 
 The targets against measured results are given in the following table.
 Each figure names the run and the commit of its inputs.
@@ -38,26 +39,26 @@ Each figure names the run and the commit of its inputs.
 | Tile, setup at SS, routed and extracted | 904 ps, slack >= 0 | +27.9 ps | tile sign-off, f640b9a |
 | Tile, hold at FF, routed and extracted | slack >= 0 | +7.8 ps | tile sign-off, f640b9a |
 | Tile, whole sign-off run | SIGNOFF PASS | OPEN: 25 checks pass, `rtl` open (tool row) | tile sign-off, f640b9a |
-| Top, setup at SS, routed and extracted | 904 ps, slack >= 0 | -213.4 ps (898 endpoints) | top sign-off, 676bdf5 |
-| Top, hold at SS / FF, routed and extracted | slack >= 0 | -56.8 ps / -83.3 ps | top sign-off, 676bdf5 |
-| Top, whole sign-off run | SIGNOFF PASS | FAIL: 19 checks pass; drc, routing, lvs, slack, clocks and electrical fail (pending); equiv and rtl failed on the tiles' scan inputs and pass on a rerun with them held low | top sign-off 1, 676bdf5 (`runs/top_signoff.rst`) |
-| Top, detailed route | no markers | 2,046 markers after 8 iterations (93% at the channel mouths) | top route 4, af64334 |
-| Top, global route | no overflow | 0 overflow on M2 to M7 | top route 4, af64334 |
-| Top clock tree, registers | within 30 ps of their mean (own check) | furthest 140.6 ps, skew 251.5 ps | clock tree check, routed top, 676bdf5 |
-| Top clock tree, tile clock pins | early by the tile's insertion delay, within 30 ps | worst 23.0 ps off | clock tree check, routed top, 676bdf5 |
-| Top clock tree, register file clock pins | 50 ps early, within 30 ps | worst 118.7 ps off, 16 of 32 over | clock tree check, routed top, 676bdf5 |
+| Top, setup at SS, routed and extracted | 904 ps, slack >= 0 | -143.6 ps (309 endpoints) | top sign-off 2, 27871ef |
+| Top, hold at SS / FF, routed and extracted | slack >= 0 | func -17.1 ps / -18.3 ps; shift -110.1 ps at SS (one scan input port) | top sign-off 2, 27871ef |
+| Top, whole sign-off run | SIGNOFF PASS | FAIL: 21 checks pass; clocks failed only on its two pending rows, left with nothing under them and since removed; routing, drc, lvs, slack, electrical, levels and goals open (pending) | top sign-off 2, 27871ef (`runs/top_signoff.rst`) |
+| Top, detailed route | no markers | 138 markers after 8 iterations (2,046 in run 4), beside two channel mouths and at the west edge channel | top route 5, 27871ef |
+| Top, global route | no overflow | 0 overflow on M2 to M7 | top route 5, 27871ef |
+| Top clock tree, registers | within 30 ps of their mean (own check) | SS: furthest 147.0 ps, skew 204.8 ps; FF: 104.2 ps, 151.1 ps | clock tree check, routed top, 27871ef |
+| Top clock tree, tile clock pins | early by the tile's insertion delay, within 30 ps | SS worst 33.4 ps off (1 of 8 over); FF 29.9 ps | clock tree check, routed top, 27871ef |
+| Top clock tree, register file clock pins | 50 ps early, within 30 ps | SS worst 41.1 ps off (10 of 32 over); FF 45.4 ps (4 over) | clock tree check, routed top, 27871ef |
 | Port time, six taps | 27,000 cycles with two lanes (14,000 with four) | 25,515 cycles (12,843 with four) | bench workload, 8bf6ed4 |
 | Tile residual path | 7 cycles, every lane | 7 cycles | tile bench, 8bf6ed4 |
 | Decision loop | at most 20 cycles | 17 cycles (STATUS.LOOP_COUNT) | top bench workload, 8bf6ed4 |
 | Estimates | bit-exact against the model | 19 vector ports bit-exact | top bench, 8bf6ed4 |
-| SLVT share | at most 32% of cells | tile 17.3%, top 17.8% (routed) | tile route 3 f640b9a, top route 4 676bdf5 |
+| SLVT share | at most 32% of cells | tile 17.3%, top 18.3% (routed) | tile route 3 f640b9a, top route 5 27871ef |
 | Tile starting utilization | 58% | 58.6% | tile floorplan, f640b9a |
 | Channels between tiles | at most 12 um | 11.988 um (222 sites) | top floorplan, 8df1768 |
-| Fanout of registers | at most 16 leaf sinks after route | tile 0 of 4,188 over; top 0 of 8,267 over (worst 16) | fanout check, f640b9a and 676bdf5 |
+| Fanout of registers | at most 16 leaf sinks after route | tile 0 of 4,188 over; top 0 of 8,267 over (worst 16) | fanout check, f640b9a and 27871ef |
 | Scan shift, routed netlists | every chain shifts | 4 tile chains and 17 top chains pass | scan shift check, 676bdf5 |
 | Static IR drop | at most 3% per rail | tile and top pass `ir` | tile sign-off f640b9a, top sign-off 676bdf5 |
 | Top synthesized cells | at most 54,000 (1.5 x 36,000) | 49,533 | top synthesis, b058160 |
-| Cells | about 226,000 placed | 8 x 31,149 (tile) + top 66,142 (routed) = 315,334 | tile route 3, top route 4 |
+| Cells | about 226,000 placed | 8 x 31,149 (tile) + top 62,818 (routed) = 312,010 | tile route 3, top route 5 |
 | Branch and line coverage | 90% | tile and top pass, tile with one written exclusion | CI, d076759 |
 
 Closed at this milestone: the specification and the RTL freeze, the
@@ -72,21 +73,28 @@ project's own checks with `make signoff`.
 
 Open, each with its figure in `signoff/pending`:
 
-- **The top's timing** (setup -213.4 ps, hold -83.3 ps at FF), slew (558
-  pins over 320 ps) and port register skew (66.6 ps against 45.2 ps).
-  The first cause is the top's clock tree: the builder's H-tree ends its
-  branches at unequal distances, so its leaf nets' means spread from 461
-  to 609 ps. Trials of the builder's options did not help, and delaying
-  the early branches after the builder took the 5% to 95% window from 88
-  to 36 ps (`runs/top_clock.rst`). That pass is written
-  (`flow/srs_chest/clock_balance.tcl`) but not yet in the clock tree
-  stage.
-- **The top's detailed route**, stopped after 8 iterations with 2,046
-  markers (125 shorts at LVS), 93% of them at the six channel mouths where
-  each tile's write data, sums and gain data enter a band. These need
-  room at placement (`runs/top_route.rst`).
-- **The top's register clones**: `scripts/check_clones.tcl` fails on 7
-  clones clocked through a cloned clock gate.
+- **The top's timing and slew** (run 5): setup -143.6 ps at SS, worst on
+  the enable of a clock gate that placement's repair cloned far from its
+  enable's source, then in the solver's multiply-accumulate, whose
+  extracted wires carry 12 to 40% more capacitance than the global
+  route's estimate; functional hold -18.3 ps at FF with 10 ps of margin
+  kept; shift hold -110.1 ps on a scan input port that the flow's
+  functional constraints false-path and so never repaired; 408 pins over
+  the slew limit at SS on long wires. Flat timing passes every boundary at
+  SS and misses hold at FF by 12.3 ps (top to tile) and 8.2 ps (tile to
+  top).
+- **The top's detailed route**, stopped after 8 iterations with 138
+  markers (20 LVS shorts, 13 DRC markers in the deck's windows), most of
+  them just west of the keep-out at the mouth between tiles 1 and 2 and
+  at the west edge channel's mouth, which has none (`runs/top_route.rst`).
+- **The top's register clock tree** in the own check: 90% of the
+  registers lie within 37 ps on the clock tree stage's estimates, but the
+  furthest is 147.0 ps from the mean at SS on the routed top; register
+  file clock pins are up to 41.1 ps off their 50 ps lead.
+- **The ECO on the routed database** (`flow/srs_chest/10_eco.tcl`, `make
+  top-eco`): its repair with extracted parasitics works, but its routing
+  sequence gave the detailed route 2,997,665 starting markers on run 5's
+  routed top. It is a trial, outside the final chain.
 - **The tile's `rtl` check**, whose random runs appear to start each
   register clone apart from its original (a `tool:` row, tried again
   with signoff 1.6d). `scripts/check_clones.tcl` stands in and passes on
@@ -94,11 +102,6 @@ Open, each with its figure in `signoff/pending`:
 - **The locked throughput goal** of 14,000 cycles, which is the four-lane
   figure, against 25,515 measured with the two lanes that the sizing rule
   chose (the requirements allow 27,000 for two lanes).
-- The trial ECO stage `flow/srs_chest/10_eco.tcl` (`make top-eco`, repair
-  with extracted parasitics and delay buffers on scan inputs) was run
-  only up to its global route, on the global-route stage's database with
-  placement estimates. It has not run on the routed top and is not in the
-  final chain.
 
 ## Layout of the repository
 

@@ -69,3 +69,10 @@ sign-off record, pending rows and the scan input hold of the
 ``[[inserted]]`` entry, passed in 10 minutes 19 seconds: ``8 passed,
 0 failed``. The commits after it change only records and the review
 table.
+
+Seventh trial
+=============
+
+The same command on a fresh clone of commit e634021, which records the
+top's run 5 and its second sign-off run, passed in 9 minutes 51 seconds
+while the next top run used part of the machine: ``8 passed, 0 failed``.

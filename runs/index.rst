@@ -8,36 +8,41 @@ ideal clocks unless a column says otherwise. Areas are cell areas. A run
 made before its inputs were committed carries the first commit that
 contains them.
 
-================  =======  ===========  ========  =========  =========  ========  =====  ==========  ====================
-Run               Commit   Stage        WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)  Record
-================  =======  ===========  ========  =========  =========  ========  =====  ==========  ====================
-tile-synth L4     58a84a8  synthesis    --        --         --         --        --     6,216       sizing.rst
-tile-synth L2     58a84a8  synthesis    --        --         --         --        --     3,561       sizing.rst
-top-synth         434972b  synthesis    --        --         --         --        --     11,500      sizing.rst
-tile-place        434972b  placement    -60.0     -2,513     +32.4      --        --     --          tile_place.rst
-tile-place        a77fb4b  placement    -4.5      -44.2      +32.4      --        --     --          tile_place.rst
-top-place         434972b  placement    -792      -75,192    +11.6      --        --     --          top_place.rst
-top-place         223f067  placement    -225.5    -1,540     +11.5      --        --     --          top_place.rst
-top-place         d709751  placement    +0.4      0          +11.8      --        --     --          top_place.rst
-clone tile        6972924  placement    -8.0      -104.7     +32.6      --        --     --          cloning.rst
-clone top         6972924  placement    +15.9     0          --         --        --     --          cloning.rst
-tile route        707516a  route        -5.8      -28.5      +7.2 (FF)  0         0      4,309       tile_route.rst
-ci trial          c9fd9b6  ci           --        --         --         --        --     --          ci.rst
-ci trial          7de7f0f  ci           --        --         --         --        --     --          ci.rst
-tile route 3      f640b9a  route        +27.9     0          +7.8 (FF)  0         0      4,390       tile_route.rst
-top-place         8df1768  placement    +6.6      0          +12.4      --        --     --          outline.rst
-top 8_cts         8df1768  clock tree   +3.8      0          -95.6      --        --     --          top_route.rst
-top 9_grt         8df1768  global rt    -103.8    -2,189     -116.7     0         --     --          top_route.rst
-ci trial          8df1768  ci           --        --         --         --        --     --          ci.rst
-cts trials        8df1768  clock tree   --        --         --         --        --     --          top_clock.rst
-top route 4       af64334  route        -213.4    -46,608    -83.3 (FF) 0         2,046  --          top_route.rst
-top sign-off      676bdf5  sign-off     -213.4    -43,390    -83.3 (FF) --        --     --          top_signoff.rst
-ci trial          676bdf5  ci           --        --         --         --        --     --          ci.rst
-top 9_grt 5      27871ef  global rt    -87.1     -125       +2.5       0         --     --          top_route.rst
-top route 5      27871ef  route        -139.6    -8,749     -18.3 (FF) 0         138    --          top_route.rst
-top sign-off 2   27871ef  sign-off     -143.6    -8,900     -110.1 (1) --        --     9,072       top_signoff.rst
-eco trial        27871ef  eco          --        --         --         --        --     --          top_route.rst
-================  =======  ===========  ========  =========  =========  ========  =====  ==========  ====================
+================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
+Run               Commit   Stage        WNS (ps)  TNS (ps)   Hold (ps)   Overflow  DRC    Area (um2)  Record
+================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
+tile-synth L4     58a84a8  synthesis    --        --         --          --        --     6,216       sizing.rst
+tile-synth L2     58a84a8  synthesis    --        --         --          --        --     3,561       sizing.rst
+top-synth         434972b  synthesis    --        --         --          --        --     11,500      sizing.rst
+tile-place        434972b  placement    -60.0     -2,513     +32.4       --        --     --          tile_place.rst
+tile-place        a77fb4b  placement    -4.5      -44.2      +32.4       --        --     --          tile_place.rst
+top-place         434972b  placement    -792      -75,192    +11.6       --        --     --          top_place.rst
+top-place         223f067  placement    -225.5    -1,540     +11.5       --        --     --          top_place.rst
+top-place         d709751  placement    +0.4      0          +11.8       --        --     --          top_place.rst
+clone tile        6972924  placement    -8.0      -104.7     +32.6       --        --     --          cloning.rst
+clone top         6972924  placement    +15.9     0          --          --        --     --          cloning.rst
+tile route        707516a  route        -5.8      -28.5      +7.2 (FF)   0         0      4,309       tile_route.rst
+ci trial          c9fd9b6  ci           --        --         --          --        --     --          ci.rst
+ci trial          7de7f0f  ci           --        --         --          --        --     --          ci.rst
+tile route 3      f640b9a  route        +27.9     0          +7.8 (FF)   0         0      4,390       tile_route.rst
+top-place         8df1768  placement    +6.6      0          +12.4       --        --     --          outline.rst
+top 8_cts         8df1768  clock tree   +3.8      0          -95.6       --        --     --          top_route.rst
+top 9_grt         8df1768  global rt    -103.8    -2,189     -116.7      0         --     --          top_route.rst
+ci trial          8df1768  ci           --        --         --          --        --     --          ci.rst
+cts trials        8df1768  clock tree   --        --         --          --        --     --          top_clock.rst
+top route 4       af64334  route        -213.4    -46,608    -83.3 (FF)  0         2,046  --          top_route.rst
+top sign-off      676bdf5  sign-off     -213.4    -43,390    -83.3 (FF)  --        --     --          top_signoff.rst
+ci trial          676bdf5  ci           --        --         --          --        --     --          ci.rst
+top 9_grt 5       27871ef  global rt    -87.1     -125       +2.5        0         --     --          top_route.rst
+top route 5       27871ef  route        -139.6    -8,749     -18.3 (FF)  0         138    --          top_route.rst
+top sign-off 2    27871ef  sign-off     -143.6    -8,900     -110.1 (1)  --        --     9,072       top_signoff.rst
+eco trial         27871ef  eco          --        --         --          --        --     --          top_route.rst
+ci trial          e634021  ci           --        --         --          --        --     --          ci.rst
+top run 6 (2)     27871ef  global rt    -147.2    -1,910     -78.9 (FF)  0         --     --          top_route.rst
+================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional
 mode reads -17.1 ps at SS and -18.3 ps at FF.
+
+(2) A trial on changes not on the main line, stopped in its global route
+stage; routed estimates before repair.

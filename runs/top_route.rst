@@ -228,3 +228,59 @@ Detailed routing to no markers; the ECO to its end; a second clock tree
 pass for the register outliers (register skew 204.8 ps at SS on the routed
 top of run 5, the furthest register 147.0 ps early, while 90% of them lie
 within 37 ps on the clock tree stage's estimates).
+
+Run 6: a trial of the next changes, stopped
+===========================================
+
+A sixth run was started from the floorplan, in a build of its own, with
+changes that the reports of run 5 called for. It is not on the main line:
+it was stopped in its global route stage, and the changes are listed here
+for the next run.
+
+- Keep-outs reaching 12 um west of each channel, and two more at the west
+  edge channel's mouths (eight in all, 188 rows cut).
+- Tile clock pins brought to the middle of the tile view's clock tree path
+  range (216.0 ps) on the balanced register mean, rather than to their lead
+  from before the balance.
+- The scan ports' hold paths, which the functional constraints
+  false-path, opened to the back end's repair (``unset_path_exceptions``,
+  then setup false paths alone). ``reset_path`` is not a command of
+  OpenROAD's timer, and the first attempt stopped on it.
+- Margins: setup 40 ps, hold 20 ps, slew 25% (from 0 ps, 10 ps and 10%).
+- No gate cloning in the placed stage's setup repair. The cloned record
+  clock gate still appeared, so it is made elsewhere before the clock tree.
+- Detailed placement in the placed stage reaching 250 rows, after one
+  repair buffer over a tile could not be legalized (DPL-0036).
+
+Its figures (SS unless marked, estimates):
+
+- Placed stage: +4.3 ps of setup with ideal clocks, 63,687 cells, no cell
+  over the eight keep-outs.
+- Clock tree stage:
+
+  - 214 balance buffers.
+  - Register mean 497.9 ps before the balance and 555.7 ps after.
+  - 5% to 95% window 533.8 to 575.0 ps (41.2 ps).
+  - Every tile pin within 9 ps of its target.
+  - Register file clocks 19.7 ps off at worst.
+  - Setup +39.3 ps and hold -80.6 ps at the stage's end.
+
+- Global route stage:
+
+  - The first hold repair inserted 8,923 buffers, against 4,450 in run 5.
+    The larger margin and the scan ports' paths account for the
+    difference.
+  - Routed estimates: setup -147.2 ps, hold -58.6 ps at SS and -78.9 ps
+    at FF.
+  - Slew repair added 578 buffers on 341 nets.
+  - Setup repair reached +40.3 ps with no endpoint left.
+  - The second hold repair (1,161 endpoints, -78.9 ps at FF) had not ended
+    after 40 minutes, against about five minutes in run 5. The run was
+    stopped there.
+  - The widest clock pin slew on routed estimates was 376.6 ps (64.2 ps in
+    run 5), not yet read.
+
+The hold margin of 20 ps, held against a setup margin of 40 ps, is the
+likely cause of the long second repair. The next run should keep 10 ps
+there, and add the difference to the scan-input delay buffers or an ECO
+after extraction.

@@ -74,7 +74,8 @@ goals          open    bench_port_cycles 25,515 against the locked 14,000 (pendi
 frozen,        n/a     nothing frozen; no rebuilt view; the kit has no antenna
 rebuilt,               rules; no own faults; figures written to runs/signoff.csv
 antenna,
-faults, record
+faults,
+record
 =============  ======  ==============================================================
 
 The verdict was ``SIGNOFF FAIL srs_chest (not signed off): 19 passed;

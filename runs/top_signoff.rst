@@ -235,4 +235,16 @@ register clones        pass    1,211 top clones and 531 tile clones; the check n
                                pairs a cloned clock gate with its original when
                                the masters and input roots agree
 fanout (R7)            pass    0 of 8,267 register outputs over 16, worst 16
+scan shift (R6)        pass    4 tile chains and 17 top chains, all 41,757 flops
+                               shifted through
+clock slew             pass    no SDC limit on clock paths, as stated; worst clock
+                               path slew 220.5 ps at SS, 226.8 ps at FF, func and
+                               shift, reported only
+congestion (R8)        pass    0 overflow at either level (global route stage)
+bad inputs             pass    ``make check-bad-inputs-2``, with the new planted
+                               fault of the clone check (a cloned clock gate's
+                               enable moved: 7 faults found)
 =====================  ======  ==================================================
+
+``make signoff`` was not run as one command on run 5; its steps were run
+one by one as listed.

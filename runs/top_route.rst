@@ -248,7 +248,11 @@ for the next run.
   OpenROAD's timer, and the first attempt stopped on it.
 - Margins: setup 40 ps, hold 20 ps, slew 25% (from 0 ps, 10 ps and 10%).
 - No gate cloning in the placed stage's setup repair. The cloned record
-  clock gate still appeared, so it is made elsewhere before the clock tree.
+  clock gate still appeared. The placed databases of run 5 hold no gate
+  clone, while the clock tree stage's log already lists the clone's clock
+  net when the tree starts. So the clone is made inside that stage before
+  the tree, where the only repair is ``repair_design`` on the test pins'
+  fanout trees.
 - Detailed placement in the placed stage reaching 250 rows, after one
   repair buffer over a tile could not be legalized (DPL-0036).
 

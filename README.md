@@ -74,7 +74,7 @@ project's own checks with `make signoff`.
 Open, each with its figure in `signoff/pending`:
 
 - **The top's timing and slew** (run 5): setup -143.6 ps at SS, worst on
-  the enable of a clock gate that placement's repair cloned far from its
+  the enable of a clock gate that the clock tree stage's repair cloned far from its
   enable's source, then in the solver's multiply-accumulate, whose
   extracted wires carry 12 to 40% more capacitance than the global
   route's estimate; functional hold -18.3 ps at FF with 10 ps of margin

@@ -284,7 +284,19 @@ Its figures (SS unless marked, estimates):
   - The widest clock pin slew on routed estimates was 376.6 ps (64.2 ps in
     run 5), not yet read.
 
-The hold margin of 20 ps, held against a setup margin of 40 ps, is the
-likely cause of the long second repair. The next run should keep 10 ps
-there, and add the difference to the scan-input delay buffers or an ECO
-after extraction.
+The global route stage was then run once more on the same clock tree
+stage database, with the hold margin set back to 10 ps in a scratch copy
+of the stage script (``set hold_margin 10`` after the settings).
+
+- The first hold repair inserted 3,730 buffers, against 8,923 with 20 ps.
+- Routed estimates: setup -33.3 ps, hold -62.9 ps at SS and -121.7 ps at
+  FF. The scan ports' paths are now among them.
+- Slew repair added 621 buffers.
+- Setup repair reached +40.4 ps with no endpoint left.
+- The second hold repair (1,006 endpoints) had again not ended after
+  about 20 minutes, and was stopped.
+
+So the hold margin alone does not make the second repair slow. The setup
+margin of 40 ps, which leaves hold repair little room on shared drivers,
+and the scan ports' newly opened paths remain to be told apart in the
+next run.

@@ -98,8 +98,9 @@ Open, each with its figure in `signoff/pending`:
 - **The next run's changes** (wider keep-outs and two more at the west
   edge channel, tile pins to the tile's insertion delay, hold repair of
   the scan ports, larger margins) were tried in run 6, which was stopped
-  in its global route stage; its second hold repair with 20 ps of margin
-  had not ended after 40 minutes (`runs/top_route.rst`).
+  in its global route stage. Its second hold repair had not ended after
+  40 minutes with 20 ps of hold margin, nor after 20 minutes with 10 ps
+  (`runs/top_route.rst`).
 - **The tile's `rtl` check**, whose random runs appear to start each
   register clone apart from its original (a `tool:` row, tried again
   with signoff 1.6d). `scripts/check_clones.tcl` stands in and passes on

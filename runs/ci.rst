@@ -76,3 +76,10 @@ Seventh trial
 The same command on a fresh clone of commit e634021, which records the
 top's run 5 and its second sign-off run, passed in 9 minutes 51 seconds
 while the next top run used part of the machine: ``8 passed, 0 failed``.
+
+Eighth trial
+============
+
+The same command on a fresh clone of commit f596fa4, the last of the
+records of runs 5 and 6, passed in 10 minutes 25 seconds: ``8 passed,
+0 failed``. The commit after it adds only this record.

@@ -193,18 +193,18 @@ top-final: $(TOP_BUILD)/final.gds
 top-views: $(TOP_OUTPUT)/srs_chest.lef $(foreach role,$(TILE_ROLES),$(TOP_OUTPUT)/srs_chest_$(lastword $(subst :, ,$(role))).lib)
 top-image: doc/images/srs_chest.png
 
-$(TOP_BUILD)/8_cts.odb $(TOP_BUILD)/9_grt.odb $(TOP_BUILD)/10_eco.odb: private TOP_STAGE = $(TOP_BACKEND)
-# The top's detailed route runs on fourteen threads, nothing else running
-$(TOP_BUILD)/10_drt.odb: private TOP_STAGE = $(TOP_ROUTE_BACKEND)
+$(TOP_BUILD)/8_cts.odb $(TOP_BUILD)/9_grt.odb: private TOP_STAGE = $(TOP_BACKEND)
+# The top's detailed routes run on fourteen threads, nothing else running
+$(TOP_BUILD)/10_drt.odb $(TOP_BUILD)/10_eco.odb: private TOP_STAGE = $(TOP_ROUTE_BACKEND)
 $(TOP_BUILD)/8_cts.odb:  $(TOP_BUILD)/7_dpl.odb $(ROUTED_TILE) flow/srs_chest/clock_balance.tcl
 $(TOP_BUILD)/9_grt.odb:  $(TOP_BUILD)/8_cts.odb flow/srs_chest/scan_hold.tcl
 $(TOP_BUILD)/10_drt.odb: $(TOP_BUILD)/9_grt.odb
-# Repair on the routed top with extracted parasitics, and routing again.
-# A trial stage: the final stage still takes the detailed route.
-$(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/10_drt.odb flow/srs_chest/scan_hold.tcl
+# Repair on the routed top with extracted parasitics, and routing again
+$(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/10_drt.odb flow/srs_chest/scan_hold.tcl flow/srs_chest/scan_ports.tcl \
+                         flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl
 
 # Fill, final database, DEF, netlist and parasitics
-$(TOP_BUILD)/final.odb: flow/srs_chest/11_final.tcl $(TOP_BUILD)/10_drt.odb $(TOP_SETTINGS)
+$(TOP_BUILD)/final.odb: flow/srs_chest/11_final.tcl $(TOP_BUILD)/10_eco.odb $(TOP_SETTINGS)
 	STAGE_LOG=$(TOP_BUILD)/logs/11_final.log scripts/stage.sh $@ $^ -- env $(TOP_BACKEND) $<
 
 # The technology file names its LEFs from the DEF's folder, or the GDS

@@ -32,6 +32,8 @@ proc net_root {net} {
       # same master family and the same input roots
       set name [regsub {_clone_[0-9]+$} [$driver getName] {}]
       if {[regexp {^clone_[0-9]+_(.*)$} $name -> original_name]} {
+        # the ECO stage escapes the dividers of a cloned gate's name
+        set original_name [string map {\\/ /} $original_name]
         set original [[ord::get_db_block] findInst $original_name]
         if {$original ne "NULL" && [gate_equal $driver $original]} {
           set name $original_name

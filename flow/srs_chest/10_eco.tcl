@@ -5,27 +5,38 @@
 # The global route stage repairs on estimates. On the routed top, slew,
 # setup and hold are repaired again with the parasitics extracted from the
 # route, as an ECO: cells that the repair leaves alone keep their places,
-# only the nets whose pins changed lose their wires, and the router routes
-# those nets again.
+# the new and resized cells are legalized around them, and the repaired
+# placement is routed anew.
 #
-# A trial stage, outside the final chain. On the routed top of run 5 its
-# repair worked (setup -139.0 to -20.0 ps at SS, hold met, 344 slew
-# buffers; 1,420 cells changed, 2,669 nets to route again), but the
-# detailed route after the new global route started with 2,997,665
-# markers, and was stopped. The wires that the repair left alone do not
-# survive this sequence as they are.
+# On the routed top of run 5 the first trial's repair worked (setup -139.0
+# to -20.0 ps at SS, hold met, 344 slew buffers; 1,420 cells changed,
+# 2,669 nets to route again), but its detailed route began with 2,997,665
+# markers, because the extraction had run on the database that was then
+# repaired and routed; it now runs in a session of its own.
 
 source flow/srs_chest/stage.tcl
 source flow/common/reports.tcl
 source flow/srs_chest/scan_hold.tcl
+source flow/srs_chest/scan_ports.tcl
+source flow/srs_chest/eco_names.tcl
 
 set build $::env(BUILD_DIR)
 set input $build/10_drt.odb
 if {[info exists ::env(ECO_INPUT)]} {
   set input $::env(ECO_INPUT)
 }
+# ECO_REPAIRED names a repaired database that this stage wrote before: the
+# repair is then skipped and only the routing is run again
+set repaired ""
+if {[info exists ::env(ECO_REPAIRED)]} {
+  set repaired $::env(ECO_REPAIRED)
+  set input $repaired
+}
 set ::clock_tree_built 1
 open_top_corners $input {slow fast}
+# The scan ports' hold paths, which functional mode false-paths, are opened
+# to the repair (flow/srs_chest/scan_ports.tcl)
+scan_port_hold_paths
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 set_wire_rc -clock -layer $clock_wire_layer
@@ -39,14 +50,22 @@ set scan_hold_buffer BUFx2_ASAP7_75t_R
 set scan_hold_rounds 8
 set scan_hold_setup_room 100
 
+if {$repaired eq ""} {
+
 # -----------------------------------------------------------------------------
 # Parasitics of the route
 # -----------------------------------------------------------------------------
 
 file mkdir $build/eco
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/eco/10_drt.spef
+
+# The parasitics of the route are extracted in a session of its own, from
+# the stage's input. Extraction rewrites the wires in the database it runs
+# on: a database saved after it, with nothing else changed, read 59,331
+# markers in the detailed router's check of a 30 by 25 um window of run
+# 5's routed top, against 36 before. The repair below must leave the wires
+# of the nets it does not touch as routed.
+escape_clone_names
+exec openroad -no_init -no_splash -threads 4 -exit flow/srs_chest/eco_extract.tcl >@ stdout 2>@ stderr
 foreach scene [sta::scenes] {
   read_spef -corner $scene $build/eco/10_drt.spef
 }
@@ -150,22 +169,46 @@ foreach net [$block getNets] {
 }
 puts [format "10_eco: %d cells new, resized or moved, %d nets to route again" [dict size $moved] $rerouted]
 
-# On the routed top of the previous run this global route ended with
-# congestion (GRT-0116) that the stage's own global route did not have.
-# The guides are kept regardless, and the detailed route's markers, counted
-# below, judge the result.
-global_route -congestion_report_file $build/reports/10_eco_congestion.rpt -allow_congestion
+# The repaired database, with the changed nets' wires removed, is kept so
+# that the routing below can be run again without the repair
+write_db $build/eco/10_eco_repaired.odb
+}
 
 # -----------------------------------------------------------------------------
-# Detailed route
+# Route again
 # -----------------------------------------------------------------------------
 
-# Capped as the detailed route stage is, so that a route that does not
-# converge ends; what it leaves is counted below
+# The repaired placement is routed anew. Routing only the repaired nets
+# around the kept wires (on run 5's routed top: 2,701 nets, after the
+# router had stopped once on a pin of a cell that the repair left alone,
+# DRT-1231) went from 20,746 markers after the first iteration to 695
+# after the thirteenth and no further, most of them on kept wires beside
+# the new cells, against 138 for the detailed route stage's full route.
+# So every signal wire is removed, and the design is routed as the
+# detailed route stage routes it, with the tile edge strips that stage
+# blocked still in the database.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  odb::dbWire_destroy $wire
+  incr removed
+}
+puts "10_eco: wires of $removed more nets removed"
+
+pin_access
+# Congestion is allowed, so that a few overflowing cells do not stop the
+# stage; the detailed route's markers, counted below, judge the result.
+global_route -congestion_report_file $build/reports/10_eco_congestion.rpt -verbose -allow_congestion
+
+# Capped as in the detailed route stage, with four more iterations: run
+# 5's route still lost 22 to 37 markers an iteration at its eighth. What
+# the route leaves is counted below.
 detailed_route \
-  -droute_end_iter 8 \
+  -droute_end_iter 12 \
   -output_drc $build/reports/10_eco_drc.rpt \
-  -drc_report_iter_step 5 \
+  -drc_report_iter_step 4 \
   -verbose 1
 
 set markers 0

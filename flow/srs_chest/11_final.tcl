@@ -7,7 +7,9 @@ source flow/common/reports.tcl
 
 set build $::env(BUILD_DIR)
 set ::clock_tree_built 1
-open_top_corners $build/10_drt.odb {slow fast}
+# From the ECO stage, which repaired the routed top on its extracted
+# parasitics and routed the repaired nets again
+open_top_corners $build/10_eco.odb {slow fast}
 
 # -----------------------------------------------------------------------------
 # Fill

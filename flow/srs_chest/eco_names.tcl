@@ -1,0 +1,26 @@
+# =============================================================================
+# eco_names.tcl    Escaped names of cloned gates, for the parasitics reader
+# =============================================================================
+#
+# A gate that the clock tree builder cloned is named clone_N_ before a
+# hierarchical name whose dividers are not escaped, and so is its clock net
+# (clone_1_u_sequencer/u_record_gate/u_icg, clonenet_1_u_sequencer/
+# record_clk). The parasitics reader splits such a name at its first
+# divider, finds no instance clone_1_u_sequencer, and leaves the nets
+# without parasitics (STA-1648 and STA-1650 on run 5's routed top), so a
+# repair would not see the cloned gate's enable wire. The dividers are
+# escaped, as in the builder's own clock net names; the netlist writer
+# gives the same names as before.
+proc escape_clone_names {} {
+  set renamed 0
+  set block [ord::get_db_block]
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {![regexp {^clone(net)?_[0-9]+_} $name]} continue
+    if {[string first "/" $name] < 0 || [string first "\\/" $name] >= 0} continue
+    $object rename [string map {/ \\/} $name]
+    puts "eco: $name renamed [$object getName]"
+    incr renamed
+  }
+  return $renamed
+}

@@ -218,16 +218,62 @@ both corners with 880 buffers, no scan input left for delay buffers;
 1,420 cells were new, resized or moved and 2,669 nets lost their wires.
 The global route that follows gave new guides for every net, and the
 detailed route then began its first iteration with 2,997,665 markers. It
-was stopped there. The stage stays a trial outside the final chain; the
-routed nets that the repair left alone do not survive this sequence.
+was stopped there.
 
-Not run
-=======
+The cause was found in the next session with the detailed router's own
+check (``drt::check_drc``) on one window of 30 by 25 um (x 200 to 230 um,
+y 245 to 270 um):
 
-Detailed routing to no markers; the ECO to its end; a second clock tree
-pass for the register outliers (register skew 204.8 ps at SS on the routed
-top of run 5, the furthest register 147.0 ps early, while 90% of them lie
-within 37 ps on the clock tree stage's estimates).
+- the routed top of run 5 as saved: 36 markers;
+- the same database after ``extract_parasitics`` alone, saved: 59,331
+  markers (shorts, spacing, rectangle-only and minimum-area on M2 to M4),
+  on nets that nothing had changed, such as the scan enable tree net
+  ``net20776``.
+
+The extraction rewrites the wires of the database that it runs on, so a
+database that is extracted and then saved or routed further carries
+broken wires. The stage now extracts in a session of its own
+(``flow/srs_chest/eco_extract.tcl``) and reads the parasitics back. The
+final stage already saved its database before extracting.
+
+Two more faults of the first trial were mended:
+
+- The parasitics reader found no instance ``clone_1_u_sequencer`` for the
+  cloned record clock gate's names (``clone_1_u_sequencer/u_record_gate/
+  u_icg`` and ``clonenet_1_u_sequencer/record_clk``: STA-1648 and
+  STA-1650), so that gate's enable wire had no parasitics and the repair
+  did not see the worst path of sign-off. Both names now have their
+  dividers escaped (``flow/srs_chest/eco_names.tcl``), as the clock tree
+  builder's own net names have; the netlist writer gives the same names
+  as before, and ``scripts/check_clones.tcl`` reads the escaped form.
+  With the names escaped, the stage's first timing read -143.3 ps at SS
+  on that enable, as sign-off did (-143.6 ps).
+- The scan ports' hold paths are opened to the repair
+  (``flow/srs_chest/scan_ports.tcl``): hold then read -125.4 ps at SS
+  before the repair, on the scan input ports.
+
+The repair of the stage (commit 530d3ef), on run 5's routed top:
+
+- 345 slew buffers on 329 nets;
+- setup from -143.3 ps to -20.0 ps at SS, two endpoints left
+  (``u_sequencer/rec_valid`` clones, RSZ-0062);
+- 897 hold buffers (729 endpoints), hold met with 10 ps kept at SS and FF;
+- no scan input left for delay buffers;
+- 1,438 cells new, resized or moved.
+
+Routing only the 2,696 repaired nets around the kept wires was then
+tried. The router stopped a minute into its first iteration on a pin of a
+cell that the repair had left alone (DRT-1231, ``tap_data[2]``'s SE); with
+that cell's five nets opened too, it ran. Its markers after each
+iteration were 20,746, 1,744, 1,341, 928, 833, 786, 749, 734, 729, 722,
+707, 698 and 695, and it was stopped in its fourteenth. Of the 786 after
+the fifth, 325 involve clock nets (M1 spacing beside the clock balance
+buffers in the south band, among others) and most lie on kept wires
+beside the new cells, in clusters at x 220 to 230 um, y 240 to 250 um,
+by the mouth between tiles 1 and 2 and along the south band. Since run
+5's own full route left 138, the stage now removes every signal wire
+after the repair and routes the repaired placement anew, as the detailed
+route stage does, with twelve iterations.
 
 Run 6: a trial of the next changes, stopped
 ===========================================
@@ -300,3 +346,31 @@ So the hold margin alone does not make the second repair slow. The setup
 margin of 40 ps, which leaves hold repair little room on shared drivers,
 and the scan ports' newly opened paths remain to be told apart in the
 next run.
+
+Reading the stopped run 6 on its clock tree stage database, with the
+global route of that stage run again for the reading alone:
+
+- The worst hold paths on routed estimates at FF were scan hops from a
+  write port's gated registers to registers on the free tree, for example
+  ``u_wport_6/data_q[72]`` to ``u_wport_6/data_select[4]`` clone 1 at
+  -138.7 ps: launch clock 338.3 ps, capture clock 501.7 ps. The gated
+  branches behind the write ports' clock gates arrive some 160 ps before
+  the free tree on routed estimates, and the second hold repair had to
+  fill that on every such hop.
+- The 416.3 ps clock-pin slew came from one net: the eight clock pins of
+  ``u_wport_7/write_mask_b`` clones behind one wire buffer
+  (``wire20355``, 154.9 ps on placement estimates and 363.2 ps on routed
+  ones); every other clock pin stayed under 105 ps.
+- The cloned record clock gate does not come from the placed stages, nor
+  from ``repair_clock_inverters`` or the test pins' ``repair_design`` in
+  the clock tree stage (each was run alone on run 6's placed database and
+  made no clone): it is made by ``clock_tree_synthesis``.
+
+Not run
+=======
+
+A top run with the run 6 changes and the gated branches balanced against
+the free tree; detailed routing to no markers; a second clock tree pass
+for the register outliers (register skew 204.8 ps at SS on the routed
+top of run 5, the furthest register 147.0 ps early, while 90% of them lie
+within 37 ps on the clock tree stage's estimates).

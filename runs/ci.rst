@@ -83,3 +83,13 @@ Eighth trial
 The same command on a fresh clone of commit f596fa4, the last of the
 records of runs 5 and 6, passed in 10 minutes 25 seconds: ``8 passed,
 0 failed``. The commit after it adds only this record.
+
+Ninth trial
+===========
+
+The same command on a fresh clone of commit bb582e6, which puts the ECO
+stage into the top's final chain and records its findings, passed in
+10 minutes 11 seconds while the whole ``make signoff`` ran on the same
+machine: ``8 passed, 0 failed``. No file that the command reads changed
+after it (the later commits are records, the README and
+``signoff/pending``).

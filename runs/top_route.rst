@@ -273,7 +273,21 @@ beside the new cells, in clusters at x 220 to 230 um, y 240 to 250 um,
 by the mouth between tiles 1 and 2 and along the south band. Since run
 5's own full route left 138, the stage now removes every signal wire
 after the repair and routes the repaired placement anew, as the detailed
-route stage does, with twelve iterations.
+route stage does, with a cap of twelve iterations.
+
+That route (commit 530d3ef, the repaired database of the same repair,
+14 threads) is the one that the final stage takes:
+
+- Global route: no overflow, M2 to M7 at 26.6%, 2 minutes 23 seconds.
+- Detailed route: 1 hour 4 minutes for 13 iterations. Markers after each:
+  30,274, 7,116, 6,060, 1,101, 682, 494, 342, 311, 295, 258, 141, 69 and
+  45 (run 5's stage stopped at 138 after 9). The last four iterations
+  took the count from 295 to 45.
+- Of the 45 (shorts 14, end-of-line keep-outs 13, spacing 9, cut spacing
+  5, end-of-line 4; M2 to M6), 40 lie at x 140 to 150 um, y 240 to 260 um,
+  just west of the keep-out at the mouth between tiles 1 and 2, where run
+  6 widened the keep-out; 3 at the west edge channel's mouth; 2 elsewhere.
+- No antenna violation.
 
 Run 6: a trial of the next changes, stopped
 ===========================================

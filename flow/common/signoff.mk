@@ -57,39 +57,40 @@ check-slvt-tile: $(TILE_BUILD)/synth.v
 	  $(CHECK_OPENROAD) flow/common/cell_report.tcl 2>&1 | tee $(CHECKS_BUILD)/slvt_tile.txt
 
 # Insertion delay and skew, the top's macro clock pins against the tile's
-# own insertion delay at the same corner
+# own insertion delay at the same corner. Each loop below runs every
+# corner, also after one fails, and fails at its end.
 check-clock: check-clock-tile check-clock-top
 
 check-clock-tile: $(TILE_BUILD)/final.odb
 	mkdir -p $(CHECKS_BUILD)
-	for corner in $(CHECK_CORNERS); do \
+	status=0; for corner in $(CHECK_CORNERS); do \
 	  DATABASE=$< SDC=flow/srs_tile/srs_tile.sdc SPEF=$(TILE_BUILD)/final.spef CORNER=$$corner \
-	    $(CHECK_OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS_BUILD)/clock_tree_tile_$$corner.txt || exit 1; \
-	done
+	    $(CHECK_OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS_BUILD)/clock_tree_tile_$$corner.txt || status=1; \
+	done; exit $$status
 
 check-clock-top: $(TOP_BUILD)/final.odb check-clock-tile
-	for corner in $(CHECK_CORNERS); do \
+	status=0; for corner in $(CHECK_CORNERS); do \
 	  insertion=$$(awk '$$1 == "FIGURE" && $$2 == "insertion_mean_ps" && $$3 == "clk_core" {print $$4}' \
 	                 $(CHECKS_BUILD)/clock_tree_tile_$$corner.txt); \
 	  DATABASE=$< SDC=flow/srs_chest/srs_chest.sdc SPEF=$(TOP_BUILD)/final.spef CORNER=$$corner \
 	  TILE_INSERTION=$$insertion TILE_LIBERTY=$(TILE_VIEWS)/srs_tile_$$(case $$corner in SS) echo slow;; TT) echo typical;; FF) echo fast;; esac).lib \
-	    $(CHECK_OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS_BUILD)/clock_tree_top_$$corner.txt || exit 1; \
-	done
+	    $(CHECK_OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS_BUILD)/clock_tree_top_$$corner.txt || status=1; \
+	done; exit $$status
 
 # Clock tree slew at every corner and mode of both levels
 check-slew: $(TILE_BUILD)/final.odb $(TOP_BUILD)/final.odb
 	mkdir -p $(CHECKS_BUILD)
-	for level in srs_tile srs_chest; do \
+	status=0; for level in srs_tile srs_chest; do \
 	  build=$$( [ $$level = srs_tile ] && echo $(TILE_BUILD) || echo $(TOP_BUILD) ); \
 	  for corner in $(SLEW_CORNERS); do \
 	    for mode in $(SLEW_MODES); do \
 	      DATABASE=$$build/final.odb SDC=flow/$$level/$$level.sdc SPEF=$$build/final.spef CORNER=$$corner \
 	      SIGNOFF_MODE=$$mode NO_LIMIT_EXPECTED=$(CLOCK_SLEW_NO_LIMIT) \
 	        $(CHECK_OPENROAD) scripts/check_clock_slew.tcl 2>&1 | tee $(CHECKS_BUILD)/clock_slew_$${level}_$${mode}_$$corner.txt \
-	        || exit 1; \
+	        || status=1; \
 	    done; \
 	  done; \
-	done
+	done; exit $$status
 
 # Global route overflow and congestion maps of both levels
 check-congestion: $(TILE_BUILD)/9_grt.odb $(TOP_BUILD)/9_grt.odb
@@ -104,11 +105,11 @@ check-congestion: $(TILE_BUILD)/9_grt.odb $(TOP_BUILD)/9_grt.odb
 # Flat timing of the top with the tile's netlist in every tile
 check-flat: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF)
 	mkdir -p $(CHECKS_BUILD)/flat
-	for corner in $(CHECK_CORNERS); do \
+	status=0; for corner in $(CHECK_CORNERS); do \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	  TILE_SPEF=$(FLAT_TILE_SPEF) SDC=flow/srs_chest/srs_chest.sdc WORK=$(CHECKS_BUILD)/flat CORNER=$$corner \
-	    $(CHECK_STA) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS_BUILD)/flat_timing_$$corner.txt || exit 1; \
-	done
+	    $(CHECK_STA) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS_BUILD)/flat_timing_$$corner.txt || status=1; \
+	done; exit $$status
 
 # Register clones against their originals, both levels
 check-clones: $(TILE_BUILD)/final.odb $(TOP_BUILD)/final.odb

@@ -106,7 +106,8 @@ that covers it. A run that is not yet possible is marked open.
        a cloned clock gate now paired with its original when masters and
        input roots agree (seen to fail with one such gate's enable moved).
        The routed top of run 5 passes the fanout check too (0 of 8,267
-       over 16).
+       over 16), and so does the top after the ECO stage (530d3ef, in
+       ``make signoff``).
    * - R8
      - Four tile rows had three channels, so one channel carried 444 nets
        against 437 tracks.
@@ -125,7 +126,10 @@ that covers it. A run that is not yet possible is marked open.
        under a 24 by 6 um keep-out over the band at each of the six
        mouths: its detailed route left 138 markers after the same 8
        iterations, beside two of the keep-outs and at the west edge
-       channel's mouth: open.
+       channel's mouth. The ECO stage (530d3ef) routed run 5's repaired
+       placement anew with no overflow and left 45 markers after 13
+       iterations, 40 of them beside the mouth between tiles 1 and 2:
+       open.
    * - R9
      - The two tile columns stood about 70 um apart, against channels of at
        most 12 um.
@@ -172,7 +176,12 @@ that covers it. A run that is not yet possible is marked open.
        route stage inserted 4,450 and then 1,350 hold buffers; on the
        routed top the register file clock pins are up to 41.1 ps off at SS
        (10 of 32 over 30 ps) and 45.4 ps at FF (4 over), and functional
-       hold misses reach -18.3 ps at FF: open.
+       hold misses reach -18.3 ps at FF. The ECO stage (530d3ef) repaired
+       hold with extracted parasitics (897 hold buffers on 729 endpoints);
+       after its new route, sign-off 3 reads hold -10.2 ps at FF (40
+       endpoints, in the solver), and the register file clock pins are up
+       to 42.8 ps off at SS and 54.6 ps at FF (4 of 32 over 30 ps each):
+       open.
    * - R13
      - The two-lane cycle figure was low (25,600 against 25,718).
      - minor

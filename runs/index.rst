@@ -39,6 +39,9 @@ top sign-off 2    27871ef  sign-off     -143.6    -8,900     -110.1 (1)  --     
 eco trial         27871ef  eco          --        --         --          --        --     --          top_route.rst
 ci trial          e634021  ci           --        --         --          --        --     --          ci.rst
 top run 6 (2)     27871ef  global rt    -147.2    -1,910     -78.9 (FF)  0         --     --          top_route.rst
+top ECO (3)       530d3ef  eco, route   -20.0     --         met         0         45     --          top_route.rst
+ci trial          bb582e6  ci           --        --         --          --        --     --          ci.rst
+top sign-off 3    530d3ef  sign-off     -189.3    -1,290     -10.2 (FF)  --        --     9,169       top_signoff.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional
@@ -46,3 +49,7 @@ mode reads -17.1 ps at SS and -18.3 ps at FF.
 
 (2) A trial on changes not on the main line, stopped in its global route
 stage; routed estimates before repair.
+
+(3) The ECO stage on run 5's routed top: its repair's figures on run 5's
+extracted wires, then the new route of the repaired placement (overflow
+and markers). Sign-off 3 reads the same layout after that route.

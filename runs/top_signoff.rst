@@ -248,3 +248,79 @@ bad inputs             pass    ``make check-bad-inputs-2``, with the new planted
 
 ``make signoff`` was not run as one command on run 5; its steps were run
 one by one as listed.
+
+Sign-off 3: run 5 after the ECO stage, one ``make signoff``
+===========================================================
+
+The top of run 5 (commit 27871ef) went through the ECO stage of commit
+530d3ef (``runs/top_route.rst``): repair with extracted parasitics on the
+routed database, then a new route of every signal net, which left 45
+markers. ``make signoff SIGNOFF_FLAGS=--record`` then ran as one command:
+both sign-off runs and every own check, each step logged in
+``build/signoff_run``. The tile's inputs are those of f640b9a.
+
+The tile's run was OPEN with 25 checks passed, ``rtl`` open on its
+``tool:`` row, as before. The top's verdict was ``SIGNOFF FAIL srs_chest
+(not signed off): 21 passed; failed: clocks; open: routing, drc, lvs,
+slack, electrical, levels, goals``. The checks that changed against
+sign-off 2 are given in the following table; the figures of sign-off 2
+stand in brackets.
+
+===========  ======  =========================================================
+Check        Result  Figure or first failing item
+===========  ======  =========================================================
+slack        open    setup func -189.3 ps at SS (44 of 20,338 endpoints,
+                     -1.29 ns), the cloned record clock gate's enable again,
+                     and -11.9 ps at TT (1 endpoint); hold, func and shift
+                     alike, -6.2 ps at SS (9 endpoints), -2.4 ps at TT, -10.2
+                     ps at FF (40, ``u_solver/u_cmac/part_sum_q[3]`` to
+                     ``product_q[3]``); the scan input ports' shift hold is
+                     met (setup -143.6 ps, 309 endpoints; hold -18.3 ps FF,
+                     shift -110.1 ps SS)
+electrical   open    78 pins over 320 ps at SS, 45 at TT, 94 at FF, worst
+                     ``u_ram_a_3/wire17082/A`` at 605 ps (408 at SS, 654 ps)
+lvs          open    11 shorts (20)
+routing      open    15 of 19 items fail, from the route's 45 markers (20 of
+                     24, 138 markers)
+drc          open    3 of 6 items fail in the deck's 192 of 957 windows: 8
+                     markers, M4.AUX.3 (4), M4.S.1 (2) and M6.S.1 (2) at x
+                     147.5 to 147.7 um, y 249 to 251 um (13 markers at the
+                     same place)
+clocks       fail    clock pin slew at TT 66.9 ps against 60 on 10 of 8,267
+                     pins, ``u_wport_2/data_q[69]/CLK`` the worst, in func and
+                     shift; SS and FF pass (passed: the ECO stage routed the
+                     clock nets anew); new pending row
+===========  ======  =========================================================
+
+Cell area 9,168.6 um2 (9,072.2), wire length 892,126 um (888,936), power
+226.6 mW; 64,070 cells in the top's final report, 18.1% of them SLVT.
+
+Own checks of that ``make signoff`` on the top after the ECO stage:
+
+=====================  ======  ==================================================
+Check                  Result  Figure
+=====================  ======  ==================================================
+SLVT share             pass    tile 22.9% of the synthesized netlist's cells
+tile and top checks    pass    floorplan and scan, as in CI
+fanout (R7)            pass    both levels
+scan shift (R6)        pass    4 tile chains and 17 top chains
+four-state             pass    no control output unknown after reset
+clock tree, SS         fail    registers: skew 212.2 ps, furthest 150.1 ps from
+                               the mean; register file pins up to 42.8 ps off
+                               (4 of 32 over 30); tile pins pass (27.4 ps)
+clock tree, FF         fail    registers: skew 158.1 ps, furthest 107.0 ps;
+                               register file pins up to 54.6 ps (4 over); tile
+                               pins up to 31.5 ps (1 of 8 over)
+clock slew             pass    no SDC limit on clock paths, as stated; worst
+                               clock path slew about 237 to 244 ps, reported
+                               only
+congestion (R8)        pass    0 overflow at either level (global route stage)
+=====================  ======  ==================================================
+
+The clock tree check at FF was run apart (``make check-clock-top
+CHECK_CORNERS=FF``), because the loop of that commit ended at the first
+failing corner; the loops of the clock, slew and flat checks now run
+every corner and fail at the end. The machine was replaced while the
+flat timing, clone and bad-input steps of that command were still
+running, so their results on this layout were lost with the build
+folder; see the rebuild below.

@@ -11,7 +11,7 @@ holds sixteen `fakeregfile_128x64` residual SRAMs, the basis generator, the
 cross-tile argmax, the solver, the sequencer, both AXI4-Stream ports and the
 register port.
 
-![The routed top (run top route 5, 27871ef), drawn from its GDS by `flow/srs_chest/image.py`: two rows of four tiles with the M7 grid over them, each register file pair in the channel west of its tile, the north band with the solver and the south band with the sequencer](doc/images/srs_chest.png)
+![The routed top (run 5's route after the ECO stage, 530d3ef), drawn from its GDS by `flow/srs_chest/image.py`: two rows of four tiles with the M7 grid over them, each register file pair in the channel west of its tile, the north band with the solver and the south band with the sequencer](doc/images/srs_chest.png)
 
 ![The routed tile (run tile route 3, f640b9a), drawn from its GDS by `flow/srs_tile/image.py`](doc/images/srs_tile.png)
 
@@ -24,12 +24,15 @@ The design is **not signed off**. Both levels are synthesized at full size
 after the RTL freeze (commit 8bf6ed4) and routed to GDS with views. The
 tile's whole sign-off run is OPEN, with every check passed but one, which
 is a fault of the command's random runs and stands as a `tool:` row. The
-top's second whole sign-off run (run 5, commit 27871ef) passes 21 checks;
-its open items are timing (setup -143.6 ps at SS, hold -18.3 ps at FF in
-functional mode), slew on long wires, and the 138 markers that its capped
-detailed route left beside two channel mouths (20 LVS shorts, 13 DRC
-markers). The clock checks of sign-off pass. Every open item is in
-`signoff/pending` and listed below.
+top is run 5's route (commit 27871ef) after the ECO stage (commit
+530d3ef): repair with extracted parasitics, then the repaired placement
+routed anew. Its third whole sign-off run, the first made by `make
+signoff` as one command, passes 21 checks; its open items are timing
+(setup -189.3 ps at SS on 44 endpoints, hold -10.2 ps at FF), slew on
+long wires (78 pins at SS), the 45 markers that the route left beside the
+mouth between tiles 1 and 2 (11 LVS shorts, 8 DRC markers), and the
+clocks check, whose clock pin slew at TT is 66.9 ps against 60 on 10
+pins. Every open item is in `signoff/pending` and listed below.
 
 The targets against measured results are given in the following table.
 Each figure names the run and the commit of its inputs.
@@ -39,26 +42,26 @@ Each figure names the run and the commit of its inputs.
 | Tile, setup at SS, routed and extracted | 904 ps, slack >= 0 | +27.9 ps | tile sign-off, f640b9a |
 | Tile, hold at FF, routed and extracted | slack >= 0 | +7.8 ps | tile sign-off, f640b9a |
 | Tile, whole sign-off run | SIGNOFF PASS | OPEN: 25 checks pass, `rtl` open (tool row) | tile sign-off, f640b9a |
-| Top, setup at SS, routed and extracted | 904 ps, slack >= 0 | -143.6 ps (309 endpoints) | top sign-off 2, 27871ef |
-| Top, hold at SS / FF, routed and extracted | slack >= 0 | func -17.1 ps / -18.3 ps; shift -110.1 ps at SS (one scan input port) | top sign-off 2, 27871ef |
-| Top, whole sign-off run | SIGNOFF PASS | FAIL: 21 checks pass; clocks failed only on its two pending rows, left with nothing under them and since removed; routing, drc, lvs, slack, electrical, levels and goals open (pending) | top sign-off 2, 27871ef (`runs/top_signoff.rst`) |
-| Top, detailed route | no markers | 138 markers after 8 iterations (2,046 in run 4), beside two channel mouths and at the west edge channel | top route 5, 27871ef |
-| Top, global route | no overflow | 0 overflow on M2 to M7 | top route 5, 27871ef |
-| Top clock tree, registers | within 30 ps of their mean (own check) | SS: furthest 147.0 ps, skew 204.8 ps; FF: 104.2 ps, 151.1 ps | clock tree check, routed top, 27871ef |
-| Top clock tree, tile clock pins | early by the tile's insertion delay, within 30 ps | SS worst 33.4 ps off (1 of 8 over); FF 29.9 ps | clock tree check, routed top, 27871ef |
-| Top clock tree, register file clock pins | 50 ps early, within 30 ps | SS worst 41.1 ps off (10 of 32 over); FF 45.4 ps (4 over) | clock tree check, routed top, 27871ef |
+| Top, setup at SS, routed and extracted | 904 ps, slack >= 0 | -189.3 ps (44 of 20,338 endpoints, TNS -1.29 ns); TT -11.9 ps (1 endpoint) | top sign-off 3, 530d3ef |
+| Top, hold at SS / FF, routed and extracted | slack >= 0 | -6.2 ps (9 endpoints) / -10.2 ps (40 endpoints), func and shift alike; the scan input ports' shift hold is met | top sign-off 3, 530d3ef |
+| Top, whole sign-off run | SIGNOFF PASS | FAIL: 21 checks pass; clocks failed on clock pin slew at TT (66.9 ps against 60 on 10 pins, pending); routing, drc, lvs, slack, electrical, levels and goals open (pending) | top sign-off 3, 530d3ef (`runs/top_signoff.rst`) |
+| Top, detailed route | no markers | 45 markers after 13 iterations (138 in run 5, 2,046 in run 4), 40 of them beside the mouth between tiles 1 and 2 | top ECO, 530d3ef |
+| Top, global route | no overflow | 0 overflow on M2 to M7, in run 5's stage and in the ECO stage's route | top route 5, 27871ef; top ECO, 530d3ef |
+| Top clock tree, registers | within 30 ps of their mean (own check) | SS: furthest 150.1 ps, skew 212.2 ps; FF: 107.0 ps, 158.1 ps | clock tree check, top after the ECO, 530d3ef |
+| Top clock tree, tile clock pins | early by the tile's insertion delay, within 30 ps | SS worst 27.4 ps off (pass); FF 31.5 ps (1 of 8 over) | clock tree check, top after the ECO, 530d3ef |
+| Top clock tree, register file clock pins | 50 ps early, within 30 ps | SS worst 42.8 ps off (4 of 32 over); FF 54.6 ps (4 over) | clock tree check, top after the ECO, 530d3ef |
 | Port time, six taps | 27,000 cycles with two lanes (14,000 with four) | 25,515 cycles (12,843 with four) | bench workload, 8bf6ed4 |
 | Tile residual path | 7 cycles, every lane | 7 cycles | tile bench, 8bf6ed4 |
 | Decision loop | at most 20 cycles | 17 cycles (STATUS.LOOP_COUNT) | top bench workload, 8bf6ed4 |
 | Estimates | bit-exact against the model | 19 vector ports bit-exact | top bench, 8bf6ed4 |
-| SLVT share | at most 32% of cells | tile 17.3%, top 18.3% (routed) | tile route 3 f640b9a, top route 5 27871ef |
+| SLVT share | at most 32% of cells | tile 17.3%, top 18.1% (routed) | tile route 3 f640b9a, top sign-off 3 530d3ef |
 | Tile starting utilization | 58% | 58.6% | tile floorplan, f640b9a |
 | Channels between tiles | at most 12 um | 11.988 um (222 sites) | top floorplan, 8df1768 |
 | Fanout of registers | at most 16 leaf sinks after route | tile 0 of 4,188 over; top 0 of 8,267 over (worst 16) | fanout check, f640b9a and 27871ef |
 | Scan shift, routed netlists | every chain shifts | 4 tile chains and 17 top chains pass | scan shift check, 27871ef |
 | Static IR drop | at most 3% per rail | tile and top pass `ir` | tile sign-off f640b9a, top sign-off 676bdf5 |
 | Top synthesized cells | at most 54,000 (1.5 x 36,000) | 49,533 | top synthesis, b058160 |
-| Cells | about 226,000 placed | 8 x 31,149 (tile) + top 62,818 (routed) = 312,010 | tile route 3, top route 5 |
+| Cells | about 226,000 placed | 8 x 31,149 (tile) + top 64,070 (routed) = 313,262 | tile route 3, top sign-off 3 530d3ef |
 | Branch and line coverage | 90% | tile and top pass, tile with one written exclusion | CI, d076759 |
 
 Closed at this milestone: the specification and the RTL freeze, the
@@ -68,39 +71,41 @@ both levels in CI, the constraints of both levels in both modes, the
 crossings of the top, the top under its size limit, scan stitched and
 shifted at both levels on the routed netlists, both levels through
 routing, GDS and views, the tile's whole sign-off run, the top's first
-whole sign-off run, fanout after route at both levels, and the
-project's own checks with `make signoff`.
+whole sign-off run, fanout after route at both levels, the ECO stage
+with extracted parasitics in the top's final chain, and `make signoff`
+as one command, with the project's own checks.
 
 Open, each with its figure in `signoff/pending`:
 
-- **The top's timing and slew** (run 5): setup -143.6 ps at SS, worst on
-  the enable of a clock gate that the clock tree stage's repair cloned far from its
-  enable's source, then in the solver's multiply-accumulate, whose
-  extracted wires carry 12 to 40% more capacitance than the global
-  route's estimate; functional hold -18.3 ps at FF with 10 ps of margin
-  kept; shift hold -110.1 ps on a scan input port that the flow's
-  functional constraints false-path and so never repaired; 408 pins over
-  the slew limit at SS on long wires. Flat timing passes every boundary at
-  SS and misses hold at FF by 12.3 ps (top to tile) and 8.2 ps (tile to
-  top).
-- **The top's detailed route**, stopped after 8 iterations with 138
-  markers (20 LVS shorts, 13 DRC markers in the deck's windows), most of
-  them just west of the keep-out at the mouth between tiles 1 and 2 and
-  at the west edge channel's mouth, which has none (`runs/top_route.rst`).
-- **The top's register clock tree** in the own check: 90% of the
-  registers lie within 37 ps on the clock tree stage's estimates, but the
-  furthest is 147.0 ps from the mean at SS on the routed top; register
-  file clock pins are up to 41.1 ps off their 50 ps lead.
-- **The ECO on the routed database** (`flow/srs_chest/10_eco.tcl`, `make
-  top-eco`): its repair with extracted parasitics works, but its routing
-  sequence gave the detailed route 2,997,665 starting markers on run 5's
-  routed top. It is a trial, outside the final chain.
+- **The top's timing and slew** (sign-off 3): setup -189.3 ps at SS on
+  44 endpoints, worst on the enable of the clock gate that the clock tree
+  stage's repair cloned far from its enable's source. The ECO's repair
+  had brought it to -20 ps on run 5's wires, and the new route of the
+  repaired placement took that back; next come the stream fill registers
+  into the write ports' data registers (-109.7 ps) and the solver's
+  multiply-accumulate (-84.9 ps). Hold -10.2 ps at FF (40 endpoints),
+  func and shift alike. 78 pins over the slew limit at SS, worst 605 ps,
+  on wire buffers of long nets. Flat timing: see `runs/top_signoff.rst`.
+- **The top's detailed route**: the ECO stage's route left 45 markers
+  after 13 iterations (11 LVS shorts, 8 DRC markers in the deck's
+  windows), 40 of them just west of the keep-out at the mouth between
+  tiles 1 and 2 (`runs/top_route.rst`).
+- **The clocks check**: clock pin slew at TT of 66.9 ps against 60 ps on
+  10 pins of the write ports' data registers, after the ECO stage routed
+  the clock nets anew (run 5's own route passed it). The project's own
+  clock slew check only reports clock path slew, because neither SDC
+  sets a clock slew limit; sign-off judges the 60 ps at clock pins.
+- **The top's register clock tree** in the own check: the furthest
+  register is 150.1 ps from the mean at SS, and register file clock pins
+  are up to 42.8 ps off their 50 ps lead at SS and 54.6 ps at FF (4 of 32
+  over 30 ps each). The tree builder balances the gated write-port
+  branches against the free tree coarsely (`runs/top_route.rst`, run 6).
 - **The next run's changes** (wider keep-outs and two more at the west
-  edge channel, tile pins to the tile's insertion delay, hold repair of
-  the scan ports, larger margins) were tried in run 6, which was stopped
-  in its global route stage. Its second hold repair had not ended after
-  40 minutes with 20 ps of hold margin, nor after 20 minutes with 10 ps
-  (`runs/top_route.rst`).
+  edge channel, tile pins to the tile's insertion delay, larger margins)
+  were tried in run 6, which was stopped in its global route stage. Its
+  second hold repair had not ended after 40 minutes with 20 ps of hold
+  margin, nor after 20 minutes with 10 ps (`runs/top_route.rst`). They
+  are not on the main line.
 - **The tile's `rtl` check**, whose random runs appear to start each
   register clone apart from its original (a `tool:` row, tried again
   with signoff 1.6d). `scripts/check_clones.tcl` stands in and passes on
@@ -147,10 +152,10 @@ with an empty HOME.
 configurations, and then every own check, each with its bad input
 (`checks-bad-inputs`, `check-bad-inputs-2`), into
 `build/signoff_run/summary.txt`. `make signoff-top SIGNOFF_FLAGS=--record`
-renews the top's figures in `runs/signoff.csv`. In this milestone the
-steps were run one by one (`runs/top_signoff.rst` says which), not as
-one `make signoff`. Other targets: `make tile-place`, `make top-place`,
-`make checks`, `make check-flat`, `make check-clock`, `make top-eco` (the
-trial ECO stage, outside the final chain).
+renews the top's figures in `runs/signoff.csv`. The top's final chain
+runs the ECO stage (`make top-eco`) between the detailed route and the
+final stage: repair with extracted parasitics on the routed database,
+then a new route of every signal net. Other targets: `make tile-place`,
+`make top-place`, `make checks`, `make check-flat`, `make check-clock`.
 Build products go to `build/`, which is not committed; a stage is redone
 only when the content of its inputs changes.

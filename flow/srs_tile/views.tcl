@@ -40,5 +40,6 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/srs_tile.lef
   file copy -force $build/final.v $views/srs_tile.v
   file copy -force $build/final.spef $views/srs_tile.spef
-  puts "views: wrote $views/srs_tile.lef, srs_tile.v and srs_tile.spef"
+  file copy -force $sdc_file $views/srs_tile.sdc
+  puts "views: wrote $views/srs_tile.lef, srs_tile.v, srs_tile.spef and srs_tile.sdc"
 }

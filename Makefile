@@ -201,7 +201,7 @@ $(TOP_BUILD)/9_grt.odb:  $(TOP_BUILD)/8_cts.odb flow/srs_chest/scan_hold.tcl
 $(TOP_BUILD)/10_drt.odb: $(TOP_BUILD)/9_grt.odb
 # Repair on the routed top with extracted parasitics, and routing again
 $(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/10_drt.odb flow/srs_chest/scan_hold.tcl flow/srs_chest/scan_ports.tcl \
-                         flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl
+                         flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl
 
 # Fill, final database, DEF, netlist and parasitics
 $(TOP_BUILD)/final.odb: flow/srs_chest/11_final.tcl $(TOP_BUILD)/10_eco.odb $(TOP_SETTINGS)

@@ -19,6 +19,7 @@ source flow/common/reports.tcl
 source flow/srs_chest/scan_hold.tcl
 source flow/srs_chest/scan_ports.tcl
 source flow/srs_chest/eco_names.tcl
+source flow/srs_chest/eco_state.tcl
 
 set build $::env(BUILD_DIR)
 set input $build/10_drt.odb
@@ -72,34 +73,8 @@ foreach scene [sta::scenes] {
 report_routed $build/reports/10_eco_before
 
 # -----------------------------------------------------------------------------
-# Snapshot
+# Snapshot (flow/srs_chest/eco_state.tcl)
 # -----------------------------------------------------------------------------
-
-# Every instance with its master and place, and every signal net with its
-# pins, so that the changed ones are found after the repair
-proc instance_state {} {
-  set state [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
-
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set list {}
-    foreach iterm [$net getITerms] {
-      lappend list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend list [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $list]
-  }
-  return $pins
-}
 
 set instances_before [instance_state]
 set pins_before [net_pins]

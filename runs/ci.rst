@@ -93,3 +93,13 @@ stage into the top's final chain and records its findings, passed in
 machine: ``8 passed, 0 failed``. No file that the command reads changed
 after it (the later commits are records, the README and
 ``signoff/pending``).
+
+Tenth trial
+===========
+
+The same command on a fresh clone of commit aa11424, on a machine that
+had replaced the earlier one (the build folder was gone, and a full
+rebuild ran beside the trial), passed in 10 minutes 58 seconds: ``8
+passed, 0 failed``. The later commits of that session change no file
+that the command reads before they are recorded here, except the flow
+scripts after the placement stages, which it does not run.

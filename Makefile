@@ -184,7 +184,7 @@ ROUTED_TILE    := $(TILE_VIEWS)/srs_tile.lef $(TILE_VIEWS)/srs_tile_slow.lib $(T
 TOP_KIT_LEFS   := $(TILE_KIT_LEFS) $(TILE_KIT)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/srs_tile.lef
 TOP_OUTPUT     := $(TOP_BUILD)/views
 
-.PHONY: top-cts top-route top-eco top-final top-views top-image
+.PHONY: top-cts top-route top-eco top-eco-2 top-final top-views top-image
 
 top-cts:   $(TOP_BUILD)/8_cts.odb
 top-route: $(TOP_BUILD)/10_drt.odb
@@ -202,6 +202,14 @@ $(TOP_BUILD)/10_drt.odb: $(TOP_BUILD)/9_grt.odb
 # Repair on the routed top with extracted parasitics, and routing again
 $(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/10_drt.odb flow/srs_chest/scan_hold.tcl flow/srs_chest/scan_ports.tcl \
                          flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl
+
+# A second ECO round, a trial outside the final chain (its header says what
+# has run)
+top-eco-2: $(TOP_BUILD)/10_eco_2.odb
+$(TOP_BUILD)/10_eco_2.odb: private TOP_STAGE = $(TOP_ROUTE_BACKEND)
+$(TOP_BUILD)/10_eco_2.odb: $(TOP_BUILD)/10_eco.odb flow/srs_chest/scan_hold.tcl flow/srs_chest/scan_ports.tcl \
+                           flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl \
+                           flow/srs_chest/eco_clock_nets.tcl
 
 # Fill, final database, DEF, netlist and parasitics
 $(TOP_BUILD)/final.odb: flow/srs_chest/11_final.tcl $(TOP_BUILD)/10_eco.odb $(TOP_SETTINGS)

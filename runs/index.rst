@@ -42,6 +42,10 @@ top run 6 (2)     27871ef  global rt    -147.2    -1,910     -78.9 (FF)  0      
 top ECO (3)       530d3ef  eco, route   -20.0     --         met         0         45     --          top_route.rst
 ci trial          bb582e6  ci           --        --         --          --        --     --          ci.rst
 top sign-off 3    530d3ef  sign-off     -189.3    -1,290     -10.2 (FF)  --        --     9,169       top_signoff.rst
+tile rebuild      0bc67cf  sign-off     +27.9     0          +7.8 (FF)   0         0      4,390       top_route.rst
+top 9_grt rebuild 0bc67cf  global rt    -21.6     -100       +9.3 (4)    0         --     --          top_route.rst
+top route rebuild 0bc67cf  route        --        --         --          0         177    --          top_route.rst
+eco 2 trial       6883bfd  eco          -79.4     --         met         --        --     --          top_route.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional
@@ -53,3 +57,7 @@ stage; routed estimates before repair.
 (3) The ECO stage on run 5's routed top: its repair's figures on run 5's
 extracted wires, then the new route of the repaired placement (overflow
 and markers). Sign-off 3 reads the same layout after that route.
+
+(4) The rebuild on a replaced machine; hold -23.6 ps at FF. The ECO
+stage on it was killed for memory in its route. The ECO 2 trial's
+figures are its repair's, on the rebuilt route; its route did not run.

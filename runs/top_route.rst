@@ -380,6 +380,78 @@ global route of that stage run again for the reading alone:
   the clock tree stage (each was run alone on run 6's placed database and
   made no clone): it is made by ``clock_tree_synthesis``.
 
+
+Rebuild on a replaced machine
+=============================
+
+The machine was replaced between two sessions, and the build folder was
+lost with it. ``make`` rebuilt both levels from the committed files at
+commit 0bc67cf and later (the flow scripts of 530d3ef; the tile's views
+now also copy its SDC, and the ECO stage's snapshots moved to a file of
+their own, neither of which changes a database). Tile and top synthesis
+ran side by side, then the tile's back end beside the top's placement.
+
+- The tile came out as tile route 3: its whole sign-off run read setup
+  +27.9 ps and hold +7.8 ps, SIGNOFF OPEN with 26 checks passed and
+  ``rtl`` open on its ``tool:`` row (the same random-run differences in
+  ``square_high_i_6``). The own clock tree check of the tile passed at SS
+  (furthest 16.3 ps from the mean of 226.8 ps, skew 26.3 ps) and at FF.
+- The top's placement and clock tree stages came out as run 5's: 7_dpl
+  +2.0 ps, +11.4 ps, 64,023 cells; 8_cts -4.4 ps, hold -91.3 ps, 56,654
+  cells.
+- The global route stage did not: its first hold repair inserted 4,449
+  buffers (4,450 in run 5) on the same 2,170 endpoints, its slew repair
+  293 buffers on 175 nets (276 on 157), and the saved stage read setup
+  -21.6 ps at SS (TNS -100.1 ps), hold +9.3 ps at SS and -23.6 ps at FF,
+  with 63,182 cells (-87.1 ps, -125.4 ps, +2.5 ps, -13.3 ps and 62,818
+  in run 5). The worst endpoint is still the cloned record clock gate's
+  enable. The cause of the difference was not found; the hold repair is
+  the first step that reads the fast corner, and so the tile's fast view,
+  which was written again.
+- The detailed route stage left 177 markers after its capped
+  iterations (29,456, 6,830, 5,755, 919, 544, 425, 288, 274, 177), 129 of
+  them at x 140 to 150 um, y 240 to 260 um by the mouth between tiles 1
+  and 2, 18 at the west edge channel and 30 elsewhere; global routing had
+  no overflow (M2 to M7 at 26.65%).
+- The ECO stage's repair on that route: 341 slew buffers on 324 nets,
+  setup from -99.8 ps to -79.4 ps at SS with one endpoint left (the
+  cloned record clock gate's enable, where sizing and buffering found
+  nothing more: RSZ-0075 on ``u_sequencer/rec_valid``'s net), 818 hold
+  buffers on 687 endpoints; 1,361 cells and 2,529 nets. Its new route was
+  killed by the kernel for memory in its third iteration (28 GB, with
+  31,423 and 7,564 markers after the first two), because the trial below
+  ran beside it. The ECO stage was started again alone.
+
+The second ECO round (``flow/srs_chest/10_eco_2.tcl``, ``make
+top-eco-2``) is a trial outside the final chain. Its steps up to the route
+ran on the rebuilt ``10_drt.odb``, in place of the ECO stage's database:
+the typical-corner listing found one clock net with register clock pins
+over 55 ps (``net20865`` at 55.3 ps, its ``BUFx16f`` sized up to
+``BUFx24``), and the repair that followed gave the ECO stage's figures
+above (812 hold buffers; 1,356 cells and 2,521 nets, with 96 more nets
+from the detailed route stage's markers). Its route was stopped in its
+first iteration. On this route the clock pin slew at TT is 55.3 ps at
+worst in the project's own reading, against 66.9 ps in sign-off 3 after
+the ECO stage's route.
+
+The cloned record clock gate's enable path, read with ``report_checks``
+on the rebuilt ``10_drt.odb`` with the trial's extracted parasitics at
+SS, missed by 95.7 ps:
+
+- the launching register ``u_sequencer/rec_valid`` is clocked at 612.7 ps
+  through the register tree, while the cloned gate's clock pin is reached
+  at 433.6 ps through the top's macro tree (``clkbuf_0_clk_core`` and the
+  delay buffers ``delaybuf_0`` to ``delaybuf_6``): 179 ps early;
+- the enable crosses the die from the south band in 654 ps, through
+  twelve buffers, an inverter and a NOR gate, and reaches the gate with
+  135.2 ps of slew, for which the gate's view asks 83.8 ps of setup time.
+
+The repair's sizing and buffering of the data path stopped at -79.4 ps
+(RSZ-0075 on the enable's nets); the 179 ps of early clock stay. Hanging
+the cloned gate on the register tree, moving it next to its enable's
+source, or holding the tree builder from cloning it is left to the next
+run.
+
 Not run
 =======
 
@@ -388,3 +460,8 @@ the free tree; detailed routing to no markers; a second clock tree pass
 for the register outliers (register skew 204.8 ps at SS on the routed
 top of run 5, the furthest register 147.0 ps early, while 90% of them lie
 within 37 ps on the clock tree stage's estimates).
+
+On the rebuilt route: the ECO stage's new route (killed for memory and
+started again; it had not ended when these records were written), the
+final stage, and the sign-off and own checks. The second ECO round's
+route has not run.

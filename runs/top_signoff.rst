@@ -323,4 +323,4 @@ failing corner; the loops of the clock, slew and flat checks now run
 every corner and fail at the end. The machine was replaced while the
 flat timing, clone and bad-input steps of that command were still
 running, so their results on this layout were lost with the build
-folder; see the rebuild below.
+folder. The rebuild that followed is in ``runs/top_route.rst``.

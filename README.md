@@ -34,6 +34,17 @@ mouth between tiles 1 and 2 (11 LVS shorts, 8 DRC markers), and the
 clocks check, whose clock pin slew at TT is 66.9 ps against 60 on 10
 pins. Every open item is in `signoff/pending` and listed below.
 
+The machine was replaced after sign-off 3, and its build folder with it.
+`make` rebuilt both levels from the committed files: the tile came out as
+before (its whole run again OPEN with 26 checks passed, setup +27.9 ps,
+hold +7.8 ps), and the top's placement and clock tree stages too, but
+the top's global route stage differed from run 5's by one hold buffer
+in its first repair and more after it, so the rebuilt top is a new
+layout (177 markers after its detailed route). Its ECO stage was killed
+for memory while a trial ran beside it, and had not ended again when
+these figures were written; sign-off 3's figures below stand for run 5's
+layout (`runs/top_route.rst`).
+
 The targets against measured results are given in the following table.
 Each figure names the run and the commit of its inputs.
 
@@ -79,9 +90,11 @@ Open, each with its figure in `signoff/pending`:
 
 - **The top's timing and slew** (sign-off 3): setup -189.3 ps at SS on
   44 endpoints, worst on the enable of the clock gate that the clock tree
-  stage's repair cloned far from its enable's source. The ECO's repair
-  had brought it to -20 ps on run 5's wires, and the new route of the
-  repaired placement took that back; next come the stream fill registers
+  stage cloned far from its enable's source. The ECO's repair had brought
+  it to -20 ps on run 5's wires, and the new route of the repaired
+  placement took that back. On the rebuilt route the cloned gate's clock
+  pin hangs on the macro tree and is clocked 179 ps before the register
+  that launches its enable, and the repair stopped at -79.4 ps; next come the stream fill registers
   into the write ports' data registers (-109.7 ps) and the solver's
   multiply-accumulate (-84.9 ps). Hold -10.2 ps at FF (40 endpoints),
   func and shift alike. 78 pins over the slew limit at SS, worst 605 ps,
@@ -155,7 +168,9 @@ configurations, and then every own check, each with its bad input
 renews the top's figures in `runs/signoff.csv`. The top's final chain
 runs the ECO stage (`make top-eco`) between the detailed route and the
 final stage: repair with extracted parasitics on the routed database,
-then a new route of every signal net. Other targets: `make tile-place`,
-`make top-place`, `make checks`, `make check-flat`, `make check-clock`.
+then a new route of every signal net. `make top-eco-2` runs a second ECO
+round, a trial outside the final chain whose route has not run yet (its
+header says what has). Other targets: `make tile-place`, `make
+top-place`, `make checks`, `make check-flat`, `make check-clock`.
 Build products go to `build/`, which is not committed; a stage is redone
 only when the content of its inputs changes.

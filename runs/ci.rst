@@ -100,6 +100,13 @@ Tenth trial
 The same command on a fresh clone of commit aa11424, on a machine that
 had replaced the earlier one (the build folder was gone, and a full
 rebuild ran beside the trial), passed in 10 minutes 58 seconds: ``8
-passed, 0 failed``. The later commits of that session change no file
-that the command reads before they are recorded here, except the flow
-scripts after the placement stages, which it does not run.
+passed, 0 failed``.
+
+Eleventh trial
+==============
+
+The same command on a fresh clone of commit 6883bfd, after the flow
+changes of that session (the tile's views, the ECO snapshots' file, the
+trial second ECO round), passed in 11 minutes 47 seconds while the top's
+ECO stage ran on the same machine: ``8 passed, 0 failed``. The commits
+after it change only records and the README.

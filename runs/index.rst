@@ -46,6 +46,8 @@ tile rebuild      0bc67cf  sign-off     +27.9     0          +7.8 (FF)   0      
 top 9_grt rebuild 0bc67cf  global rt    -21.6     -100       +9.3 (4)    0         --     --          top_route.rst
 top route rebuild 0bc67cf  route        --        --         --          0         177    --          top_route.rst
 eco 2 trial       6883bfd  eco          -79.4     --         met         --        --     --          top_route.rst
+ci trial          aa11424  ci           --        --         --          --        --     --          ci.rst
+ci trial          6883bfd  ci           --        --         --          --        --     --          ci.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional

@@ -68,8 +68,8 @@ Each figure names the run and the commit of its inputs.
 | SLVT share | at most 32% of cells | tile 17.3%, top 18.1% (routed) | tile route 3 f640b9a, top sign-off 3 530d3ef |
 | Tile starting utilization | 58% | 58.6% | tile floorplan, f640b9a |
 | Channels between tiles | at most 12 um | 11.988 um (222 sites) | top floorplan, 8df1768 |
-| Fanout of registers | at most 16 leaf sinks after route | tile 0 of 4,188 over; top 0 of 8,267 over (worst 16) | fanout check, f640b9a and 27871ef |
-| Scan shift, routed netlists | every chain shifts | 4 tile chains and 17 top chains pass | scan shift check, 27871ef |
+| Fanout of registers | at most 16 leaf sinks after route | tile 0 of 4,188 over; top 0 of 8,267 over (worst 16); passed again on the top after the ECO stage | fanout check, f640b9a and 27871ef; `make signoff`, 530d3ef |
+| Scan shift, routed netlists | every chain shifts | 4 tile chains and 17 top chains pass | scan shift check, 27871ef; `make signoff`, 530d3ef |
 | Static IR drop | at most 3% per rail | tile and top pass `ir` | tile sign-off f640b9a, top sign-off 676bdf5 |
 | Top synthesized cells | at most 54,000 (1.5 x 36,000) | 49,533 | top synthesis, b058160 |
 | Cells | about 226,000 placed | 8 x 31,149 (tile) + top 64,070 (routed) = 313,262 | tile route 3, top sign-off 3 530d3ef |

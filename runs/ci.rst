@@ -110,3 +110,11 @@ changes of that session (the tile's views, the ECO snapshots' file, the
 trial second ECO round), passed in 11 minutes 47 seconds while the top's
 ECO stage ran on the same machine: ``8 passed, 0 failed``. The commits
 after it change only records and the README.
+
+Twelfth trial
+=============
+
+The same command on a fresh clone of commit 6765661, the last records of
+that session but one, passed in 12 minutes 10 seconds while the top's
+ECO stage ran: ``8 passed, 0 failed``. The later commits change only the
+README and records.

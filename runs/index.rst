@@ -48,6 +48,7 @@ top route rebuild 0bc67cf  route        --        --         --          0      
 eco 2 trial       6883bfd  eco          -79.4     --         met         --        --     --          top_route.rst
 ci trial          aa11424  ci           --        --         --          --        --     --          ci.rst
 ci trial          6883bfd  ci           --        --         --          --        --     --          ci.rst
+ci trial          6765661  ci           --        --         --          --        --     --          ci.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional

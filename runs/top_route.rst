@@ -461,7 +461,9 @@ for the register outliers (register skew 204.8 ps at SS on the routed
 top of run 5, the furthest register 147.0 ps early, while 90% of them lie
 within 37 ps on the clock tree stage's estimates).
 
-On the rebuilt route: the ECO stage's new route (killed for memory and
-started again; it had not ended when these records were written), the
-final stage, and the sign-off and own checks. The second ECO round's
-route has not run.
+On the rebuilt route: the ECO stage's new route, the final stage, and
+the sign-off and own checks. The ECO stage, started again alone, made the
+same repair (818 hold buffers, 1,361 cells, 2,529 nets) and its route
+read 31,423, 7,564 and 6,755 markers after its first three iterations,
+about ten minutes an iteration, when the session ended it. The second
+ECO round's route has not run.

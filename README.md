@@ -41,9 +41,10 @@ hold +7.8 ps), and the top's placement and clock tree stages too, but
 the top's global route stage differed from run 5's by one hold buffer
 in its first repair and more after it, so the rebuilt top is a new
 layout (177 markers after its detailed route). Its ECO stage was killed
-for memory while a trial ran beside it, and had not ended again when
-these figures were written; sign-off 3's figures below stand for run 5's
-layout (`runs/top_route.rst`).
+for memory while a trial ran beside it, and its second start was still
+routing at the end of the session, so the rebuilt top has no final
+stage or sign-off; sign-off 3's figures below stand for run 5's layout
+(`runs/top_route.rst`).
 
 The targets against measured results are given in the following table.
 Each figure names the run and the commit of its inputs.

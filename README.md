@@ -53,7 +53,7 @@ Each figure names the run and the commit of its inputs.
 |---|---|---|---|
 | Tile, setup at SS, routed and extracted | 904 ps, slack >= 0 | +27.9 ps | tile sign-off, f640b9a |
 | Tile, hold at FF, routed and extracted | slack >= 0 | +7.8 ps | tile sign-off, f640b9a |
-| Tile, whole sign-off run | SIGNOFF PASS | OPEN: 25 checks pass, `rtl` open (tool row) | tile sign-off, f640b9a |
+| Tile, whole sign-off run | SIGNOFF PASS | OPEN: 26 checks pass (25 before the rebuild), `rtl` open (tool row) | tile sign-off, f640b9a; tile rebuild, 0bc67cf |
 | Top, setup at SS, routed and extracted | 904 ps, slack >= 0 | -189.3 ps (44 of 20,338 endpoints, TNS -1.29 ns); TT -11.9 ps (1 endpoint) | top sign-off 3, 530d3ef |
 | Top, hold at SS / FF, routed and extracted | slack >= 0 | -6.2 ps (9 endpoints) / -10.2 ps (40 endpoints), func and shift alike; the scan input ports' shift hold is met | top sign-off 3, 530d3ef |
 | Top, whole sign-off run | SIGNOFF PASS | FAIL: 21 checks pass; clocks failed on clock pin slew at TT (66.9 ps against 60 on 10 pins, pending); routing, drc, lvs, slack, electrical, levels and goals open (pending) | top sign-off 3, 530d3ef (`runs/top_signoff.rst`) |

@@ -65,9 +65,17 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
 # ------------------------------------------------------------------------------
-# Throughput, six taps, from the workload run
+# Throughput, six taps, from the workload run, two lanes per tile
 # ------------------------------------------------------------------------------
 
 [[goal]]
 figure = "bench_port_cycles"
-max    = 14000
+max    = 27000
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze: tiles, channels of at most 12 um and both bands
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 91500

@@ -29,3 +29,11 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze: 58% starting utilization
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 7000

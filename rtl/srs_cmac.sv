@@ -243,38 +243,95 @@ module srs_cmac (
   end
 
   // ---------------------------------------------------------------------------
-  // Real and imaginary parts, resolved
+  // Low halves resolved
   // ---------------------------------------------------------------------------
 
-  logic signed [TREE_W-1:0] product_i;
-  logic signed [TREE_W-1:0] product_q;
-  logic                     product_valid;
-  logic                     product_load;
+  // Each 58-bit product and the 60-bit accumulate are split at bit 29 to
+  // keep the carry-propagate adds short. The high half of each runs a cycle
+  // after its low half and takes the low half's carry.
+  localparam int LOW_W      = TREE_W / 2;
+  localparam int HIGH_W     = TREE_W - LOW_W;
+  localparam int ACC_HIGH_W = ACC_W - LOW_W;
+
+  logic [LOW_W:0]    low_product_i;
+  logic [LOW_W:0]    low_product_q;
+  logic [HIGH_W-1:0] high_sum_i;
+  logic [HIGH_W-1:0] high_carry_i;
+  logic [HIGH_W-1:0] high_sum_q;
+  logic [HIGH_W-1:0] high_carry_q;
+  logic              low_valid;
+  logic              low_load;
 
   always_ff @(posedge clk) begin
-    product_i <= part_sum_i + part_carry_i;
-    product_q <= part_sum_q + part_carry_q;
-    product_valid <= part_valid;
-    product_load <= part_load;
+    low_product_i <= {1'b0, part_sum_i[LOW_W-1:0]} + {1'b0, part_carry_i[LOW_W-1:0]};
+    low_product_q <= {1'b0, part_sum_q[LOW_W-1:0]} + {1'b0, part_carry_q[LOW_W-1:0]};
+    high_sum_i <= part_sum_i[TREE_W-1:LOW_W];
+    high_carry_i <= part_carry_i[TREE_W-1:LOW_W];
+    high_sum_q <= part_sum_q[TREE_W-1:LOW_W];
+    high_carry_q <= part_carry_q[TREE_W-1:LOW_W];
+    low_valid <= part_valid;
+    low_load <= part_load;
   end
 
   // ---------------------------------------------------------------------------
-  // Accumulate
+  // High halves resolved, low accumulate
   // ---------------------------------------------------------------------------
 
-  // An op presented in cycle t is in the accumulator from edge t + 5
+  logic signed [HIGH_W-1:0] product_high_i;
+  logic signed [HIGH_W-1:0] product_high_q;
+  logic [LOW_W-1:0]         acc_low_i;
+  logic [LOW_W-1:0]         acc_low_q;
+  logic                     acc_carry_i;
+  logic                     acc_carry_q;
+  logic                     high_valid;
+  logic                     high_load;
+  logic [LOW_W:0]           low_next_i;
+  logic [LOW_W:0]           low_next_q;
 
-  logic signed [ACC_W-1:0] base_i;
-  logic signed [ACC_W-1:0] base_q;
-
-  assign base_i = product_load ? '0 : acc_i;
-  assign base_q = product_load ? '0 : acc_q;
+  assign low_next_i = {1'b0, low_load ? LOW_W'(0) : acc_low_i} + {1'b0, low_product_i[LOW_W-1:0]};
+  assign low_next_q = {1'b0, low_load ? LOW_W'(0) : acc_low_q} + {1'b0, low_product_q[LOW_W-1:0]};
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      acc_i <= base_i + ACC_W'(product_i);
-      acc_q <= base_q + ACC_W'(product_q);
+    product_high_i <= high_sum_i + high_carry_i + HIGH_W'(low_product_i[LOW_W]);
+    product_high_q <= high_sum_q + high_carry_q + HIGH_W'(low_product_q[LOW_W]);
+    acc_carry_i <= low_next_i[LOW_W];
+    acc_carry_q <= low_next_q[LOW_W];
+    if (low_valid) begin
+      acc_low_i <= low_next_i[LOW_W-1:0];
+      acc_low_q <= low_next_q[LOW_W-1:0];
     end
+    high_valid <= low_valid;
+    high_load <= low_load;
   end
+
+  // ---------------------------------------------------------------------------
+  // High accumulate
+  // ---------------------------------------------------------------------------
+
+  // An op presented in cycle t is in the accumulator from edge t + 6. The
+  // low half is read from a copy taken a cycle late, so that both halves
+  // show the same op while the next one is already in the low half.
+
+  logic signed [ACC_HIGH_W-1:0] acc_high_i;
+  logic signed [ACC_HIGH_W-1:0] acc_high_q;
+  logic [LOW_W-1:0]             acc_low_out_i;
+  logic [LOW_W-1:0]             acc_low_out_q;
+  logic signed [ACC_HIGH_W-1:0] base_high_i;
+  logic signed [ACC_HIGH_W-1:0] base_high_q;
+
+  assign base_high_i = high_load ? '0 : acc_high_i;
+  assign base_high_q = high_load ? '0 : acc_high_q;
+
+  always_ff @(posedge clk) begin
+    if (high_valid) begin
+      acc_high_i <= base_high_i + ACC_HIGH_W'(product_high_i) + ACC_HIGH_W'(acc_carry_i);
+      acc_high_q <= base_high_q + ACC_HIGH_W'(product_high_q) + ACC_HIGH_W'(acc_carry_q);
+    end
+    acc_low_out_i <= acc_low_i;
+    acc_low_out_q <= acc_low_q;
+  end
+
+  assign acc_i = {acc_high_i, acc_low_out_i};
+  assign acc_q = {acc_high_q, acc_low_out_q};
 
 endmodule

@@ -474,10 +474,10 @@ module srs_ldl_solver
   // Hazards
   // ---------------------------------------------------------------------------
 
-  // A result is stored seven cycles after its last term issues and the
+  // A result is stored eight cycles after its last term issues and the
   // operands are read one cycle after issue, so a source named by one of
-  // the first five of the six stages in flight is not ready.
-  localparam int STAGES = 6;
+  // the first six of the seven stages in flight is not ready.
+  localparam int STAGES = 7;
 
   logic         stage_store [1:STAGES];
   store_t       stage_kind [1:STAGES];

@@ -4,7 +4,7 @@
 
 module srs_cmac_tb;
 
-  localparam int LATENCY = 5;
+  localparam int LATENCY = 6;
 
   int unsigned cycles;
   int unsigned seed;
@@ -168,7 +168,7 @@ module srs_cmac_tb;
       #5 clk = 1;
       #5 clk = 0;
 
-      // after edge t + 1 the accumulators hold op t - 4
+      // after edge t + 1 the accumulators hold op t - 5
       if (t >= LATENCY - 1) begin
         compared++;
         if (acc_i !== history_i[LATENCY-1] || acc_q !== history_q[LATENCY-1]) begin

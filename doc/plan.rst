@@ -202,8 +202,26 @@ holds every step exactly. The multiply-accumulate unit takes a 24-bit and a
 32-bit signed complex operand, one operation per cycle. It forms the
 complex product from three real products, aI bI, aQ bQ and
 (aI + aQ)(bI + bQ), with aQ negated for a conjugate operand, so the third
-product is 25 x 33 bits. An operation presented to the unit in cycle t
-is in the accumulator from edge t + 5.
+product is 25 x 33 bits. Both parts of the product and the accumulate are
+resolved in two halves split at bit 29, the high half one edge after the
+low half. An operation presented to the unit in cycle t is in the
+accumulator from edge t + 6, with the stages listed in the following table.
+
+======  ===============================================================
+Edge    Stage
+======  ===============================================================
+t + 1   operand register
+t + 2   first and second products in carry-save, cross operand sums
+t + 3   real part and cross product in carry-save
+t + 4   low halves of both parts resolved
+t + 5   high halves of both parts resolved, low half of the accumulate
+t + 6   high half of the accumulate
+======  ===============================================================
+
+The solver registers each operation one cycle before its operands are read
+and narrows the accumulator in the cycle after edge t + 6. The result of a
+row is therefore stored eight cycles after its last term issues, and a term
+that reads it issues seven cycles after that last term at the earliest.
 
 G is badly conditioned for closely spaced delays (condition number near
 2,200 for six adjacent delays). How small D(j) becomes depends on the order
@@ -250,6 +268,9 @@ total (requirement 14,000 and 27,000)          13,040          25,712
 
 The workload run of the top testbench measures 12,843 cycles with four
 lanes and 25,515 with two, so the swap and sequencer overhead is 3 cycles.
+The two-lane figure is the same at commit e73e6e2, after the sixth stage of
+the solver's multiply-accumulate unit. The four-lane figure was not
+measured again.
 
 With two lanes each lane serves two antennas in turn. Every candidate and
 every update pass is then read twice, once for each antenna slot, and the
@@ -586,7 +607,12 @@ product from three real products with radix-4 Booth partial products. It
 was 22,321 cells with four multipliers and AND-gate partial products. Two
 multipliers over two cycles were not chosen, because a six-tap antenna
 takes 63 operations and would then need at least 126 cycles. The solver
-solves a six-tap port in about 3,080 cycles.
+takes 3,410 cycles for a six-tap port from the take of its record to its
+last estimate beat, at commit e73e6e2, and took 3,080 cycles with the
+five-stage unit at 16601be. Both figures come from the workload run of the
+top testbench, with a probe on the solver added outside the bench. The
+extra cycles are waits on results in flight. The port time stays at 25,515
+cycles, since the solve overlaps the search of the next port.
 
 Verification
 ============
@@ -625,3 +651,8 @@ synchronizer (fanout), and the three-product multiply-accumulate unit
 (size). Every later change to ``rtl/`` needs a reason from a report, a
 review finding or a failing test, named in its commit. Benches, checks,
 constraints and flow scripts are not frozen.
+
+The solver's multiply-accumulate unit took its sixth stage after the freeze
+(commit e73e6e2), for the routed top's timing report, in which the 58-bit
+add that resolves the cross product read -139.6 ps at SS with extracted
+parasitics.

@@ -62,6 +62,7 @@ module srs_chest
   logic                                 fill_take;
   logic                                 fill_full;
   logic                                 frame_error;
+  logic                                 fill_ready;
   logic                                 fill_valid;
   logic [2:0]                           fill_tile;
   logic [5:0]                           fill_group;
@@ -259,6 +260,7 @@ module srs_chest
     .fill_take     (fill_take),
     .fill_full     (fill_full),
     .frame_error   (frame_error),
+    .fill_ready    (fill_ready),
     .fill_valid    (fill_valid),
     .fill_tile     (fill_tile),
     .fill_group    (fill_group),
@@ -325,6 +327,7 @@ module srs_chest
     .fill_full        (fill_full),
     .fill_take        (fill_take),
     .writeback_window (writeback_window),
+    .fill_block       (fill_block),
     .work_half        (work_half),
     .taps             (taps),
     .threshold        (threshold),
@@ -353,9 +356,6 @@ module srs_chest
     .rec_base         (rec_base),
     .ring_hold        (ring_hold)
   );
-
-  // The write-back window also blocks the fill beats that would meet it
-  assign fill_block = writeback_window;
 
   srs_basis_gen u_basis_gen (
     .clk          (clk_core),
@@ -549,6 +549,7 @@ module srs_chest
     .half          (mux_half[0]),
     .wr_data       (tile_wr_data[0]),
     .wr_valid      (tile_wr_valid[0]),
+    .fill_ready    (fill_ready),
     .fill_valid    (fill_valid),
     .fill_tile     (fill_tile),
     .fill_group    (fill_group),
@@ -657,6 +658,7 @@ module srs_chest
     .half          (mux_half[1]),
     .wr_data       (tile_wr_data[1]),
     .wr_valid      (tile_wr_valid[1]),
+    .fill_ready    (fill_ready),
     .fill_valid    (fill_valid),
     .fill_tile     (fill_tile),
     .fill_group    (fill_group),
@@ -765,6 +767,7 @@ module srs_chest
     .half          (mux_half[2]),
     .wr_data       (tile_wr_data[2]),
     .wr_valid      (tile_wr_valid[2]),
+    .fill_ready    (fill_ready),
     .fill_valid    (fill_valid),
     .fill_tile     (fill_tile),
     .fill_group    (fill_group),
@@ -873,6 +876,7 @@ module srs_chest
     .half          (mux_half[3]),
     .wr_data       (tile_wr_data[3]),
     .wr_valid      (tile_wr_valid[3]),
+    .fill_ready    (fill_ready),
     .fill_valid    (fill_valid),
     .fill_tile     (fill_tile),
     .fill_group    (fill_group),
@@ -981,6 +985,7 @@ module srs_chest
     .half          (mux_half[4]),
     .wr_data       (tile_wr_data[4]),
     .wr_valid      (tile_wr_valid[4]),
+    .fill_ready    (fill_ready),
     .fill_valid    (fill_valid),
     .fill_tile     (fill_tile),
     .fill_group    (fill_group),
@@ -1089,6 +1094,7 @@ module srs_chest
     .half          (mux_half[5]),
     .wr_data       (tile_wr_data[5]),
     .wr_valid      (tile_wr_valid[5]),
+    .fill_ready    (fill_ready),
     .fill_valid    (fill_valid),
     .fill_tile     (fill_tile),
     .fill_group    (fill_group),
@@ -1197,6 +1203,7 @@ module srs_chest
     .half          (mux_half[6]),
     .wr_data       (tile_wr_data[6]),
     .wr_valid      (tile_wr_valid[6]),
+    .fill_ready    (fill_ready),
     .fill_valid    (fill_valid),
     .fill_tile     (fill_tile),
     .fill_group    (fill_group),
@@ -1305,6 +1312,7 @@ module srs_chest
     .half          (mux_half[7]),
     .wr_data       (tile_wr_data[7]),
     .wr_valid      (tile_wr_valid[7]),
+    .fill_ready    (fill_ready),
     .fill_valid    (fill_valid),
     .fill_tile     (fill_tile),
     .fill_group    (fill_group),

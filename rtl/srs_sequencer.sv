@@ -13,6 +13,7 @@ module srs_sequencer
   input  logic                          fill_full,
   output logic                          fill_take,
   output logic                          writeback_window,
+  output logic                          fill_block,
   output logic                          work_half,
 
   // registers
@@ -72,9 +73,12 @@ module srs_sequencer
   // The next search reads one cycle after the last write-back write
   localparam int DRAIN_LAST  = WRITE_LATENCY - 1;
 
-  // The write-back window leads the write port by two cycles, exactly the
-  // lead that fill_block needs on s_axis_tready
+  // The write-back window reaches the write port's select two cycles later.
+  // A fill beat reaches the staged hit three cycles after the fill_block
+  // that stops it (s_axis_tready, the fill bus and the stage), so fill_block
+  // is taken one cycle earlier from the same line.
   localparam int WINDOW_DELAY = 6;
+  localparam int BLOCK_DELAY  = WINDOW_DELAY - 1;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -401,5 +405,6 @@ module srs_sequencer
   end
 
   assign writeback_window = window_line[WINDOW_DELAY-1];
+  assign fill_block       = window_line[BLOCK_DELAY-1];
 
 endmodule

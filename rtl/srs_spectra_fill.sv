@@ -22,6 +22,7 @@ module srs_spectra_fill
   output logic          frame_error,
 
   // fill write
+  output logic          fill_ready,
   output logic          fill_valid,
   output logic [2:0]    fill_tile,
   output logic [5:0]    fill_group,
@@ -78,6 +79,7 @@ module srs_spectra_fill
   end
 
   assign s_axis_tready = ready & rst_state_n;
+  assign fill_ready    = ready;
 
   // Input register, which is also the fill write
   always_ff @(posedge clk) begin

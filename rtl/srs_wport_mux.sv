@@ -20,6 +20,7 @@ module srs_wport_mux
   input  logic          wr_valid,
 
   // fill bus
+  input  logic          fill_ready,
   input  logic          fill_valid,
   input  logic [2:0]    fill_tile,
   input  logic [5:0]    fill_group,
@@ -44,8 +45,43 @@ module srs_wport_mux
   logic                 write_next;
   logic                 data_clk;
   logic [127:0]         data_q;
+  logic                 stage_ready;
+  logic                 stage_clk;
+  logic                 stage_valid;
+  logic [2:0]           stage_tile;
+  logic [5:0]           stage_group;
+  logic [127:0]         stage_data;
 
-  assign fill_hit   = fill_valid & (fill_tile == 3'(TILE));
+  // Fill stage
+  // The fill bus takes a full cycle to cross the die into these flops, and
+  // the hit decode and the data mux start from them.
+  always_ff @(posedge clk) begin
+    stage_ready <= fill_ready;
+  end
+
+  // Gated by a local copy of ready, because an enable from fill_valid would cross the die
+  srs_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_ready),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= fill_valid;
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    stage_tile  <= fill_tile;
+    stage_group <= fill_group;
+    stage_data  <= fill_data;
+  end
+
+  assign fill_hit   = stage_valid & (stage_tile == 3'(TILE));
   assign write_next = count_select | fill_hit;
 
   // Write-back window
@@ -93,7 +129,7 @@ module srs_wport_mux
     if (address_select) begin
       write_address <= {half, count[5:0]};
     end else begin
-      write_address <= {~half, fill_group};
+      write_address <= {~half, stage_group};
     end
   end
 
@@ -106,7 +142,7 @@ module srs_wport_mux
 
   always_ff @(posedge data_clk) begin
     for (int i = 0; i < 8; i++) begin
-      data_q[16*i +: 16] <= data_select[i] ? wr_data[16*i +: 16] : fill_data[16*i +: 16];
+      data_q[16*i +: 16] <= data_select[i] ? wr_data[16*i +: 16] : stage_data[16*i +: 16];
     end
   end
 
@@ -148,12 +184,14 @@ module srs_wport_mux
     end
   end
 
-  // The schedule keeps fill beats out of the write-back window, and the
-  // tile's update samples must land exactly in it
+  // The schedule keeps staged fill beats out of the write-back window, the
+  // tile's update samples must land exactly in it, and a beat on the fill
+  // bus always finds the stage's gate open
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed) begin
       assert (!(fill_hit && count_select));
       assert (wr_valid == count_select);
+      assert (!fill_valid || stage_ready);
     end
   end
 

@@ -107,6 +107,9 @@ module srs_sequencer
   logic                       blocked;
   logic                       write_now;
   logic                       record_load;
+  logic                       record_next;
+  logic                       record_enable;
+  logic                       finish_next;
   logic                       record_clk;
 
   logic                       issue_update;
@@ -330,9 +333,29 @@ module srs_sequencer
     end
   end
 
+  // Record gate enable
+  // The gate's enable is a flop that loads, one cycle early, the condition
+  // that record_load will hold, so that it can be placed beside the gate
+  // wherever the clock tree puts it. The FINISH entries repeat the state
+  // machine's, and the assertion at the end compares the two every cycle.
+  assign finish_next = ((state == START) & (tap_limit == '0))
+                     | ((state == DECIDE) & (step == STEP_W'(DECIDE_LAST)) & ~threshold_met)
+                     | ((state == DRAIN) & (step == STEP_W'(DRAIN_LAST)) & (support_count >= tap_limit))
+                     | ((state == FINISH) & rec_valid);
+
+  assign record_next = finish_next & (~rec_valid | rec_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_enable <= 1'b0;
+    end else begin
+      record_enable <= record_next;
+    end
+  end
+
   srs_clock_gate u_record_gate (
     .clk         (clk),
-    .enable      (record_load),
+    .enable      (record_enable),
     .test_enable (scan_en),
     .gated_clk   (record_clk)
   );
@@ -406,5 +429,29 @@ module srs_sequencer
 
   assign writeback_window = window_line[WINDOW_DELAY-1];
   assign fill_block       = window_line[BLOCK_DELAY-1];
+
+  // ---------------------------------------------------------------------------
+  // Assertion guard
+  // ---------------------------------------------------------------------------
+
+  // The check starts once a reset has been seen, so that a random start
+  // state before the first reset is not judged. The flop drives only the
+  // assertion and is removed in synthesis.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // The registered record gate enable follows record_load in every cycle
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
+      assert (record_enable == record_load);
+    end
+  end
 
 endmodule

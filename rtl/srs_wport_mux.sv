@@ -125,6 +125,8 @@ module srs_wport_mux
     end
   end
 
+  // A port's last beat takes half one cycle before the swap reaches it, so
+  // the fill path to this register has no cycle to spare.
   always_ff @(posedge clk) begin
     if (address_select) begin
       write_address <= {half, count[5:0]};

@@ -27,11 +27,16 @@ that covers it. A run that is not yet possible is marked open.
        beats accepted at U + 64 to U + 69 meet the write-back and are lost,
        six times a port.
      - serious
-     - ``s_axis_tready`` is low for exactly the 64 cycles U + 6 to U + 69 whose
-       beats would reach the write port inside the write-back window.
+     - ``s_axis_tready`` is low for exactly the 64 cycles U + 5 to U + 68
+       (128 cycles, to U + 132, with two lanes) whose beats would reach the
+       write port inside the write-back window. The fill latency is 4 since
+       each write port has a fill stage (commit 3d2ed9c).
      - Top bench run ``test=continuous`` (spectra offered every cycle, window
        lengths counted, next port's estimates bit-exact); assertion in
-       ``srs_wport_mux`` that no fill write is pending during a write-back.
+       ``srs_wport_mux`` that no staged fill write is pending during a
+       write-back. At commit 04e932f the run counts 12 windows of 128 cycles
+       and passes. With the window one cycle later (U + 6) or earlier
+       (U + 4) it stops on that assertion.
    * - R2
      - The decision loop could not be checked: a loop of 21 cycles still gave
        bit-exact results.

@@ -336,6 +336,33 @@ eight ``best_ack`` returns. It keeps the last count in STATUS.LOOP_COUNT
 and sets STATUS.LOOP_ERROR when an acknowledge arrives at any other count
 than 17, or when the eight tiles disagree.
 
+Fill path
+---------
+
+A spectra beat accepted in cycle c is written into its SRAM pair at edge
+c + 4. The stages are allocated as follows.
+
+=====  ======================================================
+Edge   Stage
+=====  ======================================================
+1      fill register at the spectra pins, drives the fill bus
+2      fill stage at each of the eight write ports
+3      return register at the SRAM, after the hit decode
+4      SRAM write
+=====  ======================================================
+
+The fill bus runs from the west end of the north band to all eight write
+ports and has the whole cycle to edge 2. The stage's data flops are gated
+by a copy of the fill's ready registered at each write port, because a
+beat can arrive only in the cycle after ready was high.
+
+An update pass writes back from U + 9 to U + 72 (U + 136 with two lanes).
+``s_axis_tready`` is therefore low for exactly the 64 cycles U + 5 to
+U + 68 (128 cycles, U + 5 to U + 132, with two lanes), and no fill beat
+reaches a write port in the write-back window. The sequencer takes both
+the write-back window and the fill block from one delay line of the
+update flag, the fill block one cycle earlier.
+
 Memories
 ========
 
@@ -454,7 +481,11 @@ srs_chest  17      chains 0 to 15 each pass two tile chains and part of the
 
 Clock gates are ICG cells behind the wrapper ``srs_clock_gate``, with
 ``scan_en`` on their test enable. They gate the hold, best-value, tap and
-gain registers of every antenna.
+gain registers of every antenna, and at the top the argmax's best value,
+the write ports' data registers and fill stages, the port configuration
+and the pending record. The pending record's gate takes its enable from a
+register that is loaded one cycle ahead of the record load, so that the
+register can stand beside the gate wherever the clock tree places it.
 
 Floorplan and power
 ===================

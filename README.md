@@ -34,6 +34,15 @@ mouth between tiles 1 and 2 (11 LVS shorts, 8 DRC markers), and the
 clocks check, whose clock pin slew at TT is 66.9 ps against 60 on 10
 pins. Every open item is in `signoff/pending` and listed below.
 
+Two RTL changes follow the freeze, for sign-off 3's two worst setup
+paths. Each write port now has a fill stage (commit 3d2ed9c), so the fill
+latency is 4 cycles and `s_axis_tready` is low for the 128 cycles
+U + 5 to U + 132 of each update pass with two lanes. The record clock gate takes its enable from a register
+(commit 67528e5). The top bench passes all its runs on commit 04e932f
+with the same port time, and the top synthesizes to 50,749 cells there.
+No layout has been built from these changes, so every layout figure
+below is of the frozen RTL.
+
 The machine was replaced after sign-off 3, and its build folder with it.
 `make` rebuilt both levels from the committed files: the tile came out as
 before (its whole run again OPEN with 26 checks passed, setup +27.9 ps,
@@ -62,17 +71,17 @@ Each figure names the run and the commit of its inputs.
 | Top clock tree, registers | within 30 ps of their mean (own check) | SS: furthest 150.1 ps, skew 212.2 ps; FF: 107.0 ps, 158.1 ps | clock tree check, top after the ECO, 530d3ef |
 | Top clock tree, tile clock pins | early by the tile's insertion delay, within 30 ps | SS worst 27.4 ps off (pass); FF 31.5 ps (1 of 8 over) | clock tree check, top after the ECO, 530d3ef |
 | Top clock tree, register file clock pins | 50 ps early, within 30 ps | SS worst 42.8 ps off (4 of 32 over); FF 54.6 ps (4 over) | clock tree check, top after the ECO, 530d3ef |
-| Port time, six taps | 27,000 cycles with two lanes (14,000 with four) | 25,515 cycles (12,843 with four) | bench workload, 8bf6ed4 |
+| Port time, six taps | 27,000 cycles with two lanes (14,000 with four) | 25,515 cycles (12,843 with four) | bench workload, 8bf6ed4; two lanes again 25,515, 04e932f |
 | Tile residual path | 7 cycles, every lane | 7 cycles | tile bench, 8bf6ed4 |
 | Decision loop | at most 20 cycles | 17 cycles (STATUS.LOOP_COUNT) | top bench workload, 8bf6ed4 |
-| Estimates | bit-exact against the model | 19 vector ports bit-exact | top bench, 8bf6ed4 |
+| Estimates | bit-exact against the model | 19 vector ports bit-exact | top bench, 8bf6ed4 and 04e932f |
 | SLVT share | at most 32% of cells | tile 17.3%, top 18.1% (routed) | tile route 3 f640b9a, top sign-off 3 530d3ef |
 | Tile starting utilization | 58% | 58.6% | tile floorplan, f640b9a |
 | Channels between tiles | at most 12 um | 11.988 um (222 sites) | top floorplan, 8df1768 |
 | Fanout of registers | at most 16 leaf sinks after route | tile 0 of 4,188 over; top 0 of 8,267 over (worst 16); passed again on the top after the ECO stage | fanout check, f640b9a and 27871ef; `make signoff`, 530d3ef |
 | Scan shift, routed netlists | every chain shifts | 4 tile chains and 17 top chains pass | scan shift check, 27871ef; `make signoff`, 530d3ef |
 | Static IR drop | at most 3% per rail | tile and top pass `ir` | tile sign-off f640b9a, top sign-off 676bdf5 |
-| Top synthesized cells | at most 54,000 (1.5 x 36,000) | 49,533 | top synthesis, b058160 |
+| Top synthesized cells | at most 54,000 (1.5 x 36,000) | 50,749 (49,533 before the fill stage) | top synthesis, 04e932f (b058160) |
 | Cells | about 226,000 placed | 8 x 31,149 (tile) + top 64,070 (routed) = 313,262 | tile route 3, top sign-off 3 530d3ef |
 | Branch and line coverage | 90% | tile and top pass, tile with one written exclusion | CI, d076759 |
 
@@ -97,7 +106,9 @@ Open, each with its figure in `signoff/pending`:
   pin hangs on the macro tree and is clocked 179 ps before the register
   that launches its enable, and the repair stopped at -79.4 ps; next come the stream fill registers
   into the write ports' data registers (-109.7 ps) and the solver's
-  multiply-accumulate (-84.9 ps). Hold -10.2 ps at FF (40 endpoints),
+  multiply-accumulate (-84.9 ps). The RTL now registers the record
+  gate's enable and stages the fill at each write port (commits 67528e5
+  and 3d2ed9c), and no layout has been built from it yet. Hold -10.2 ps at FF (40 endpoints),
   func and shift alike. 78 pins over the slew limit at SS, worst 605 ps,
   on wire buffers of long nets. Flat timing: see `runs/top_signoff.rst`.
 - **The top's detailed route**: the ECO stage's route left 45 markers

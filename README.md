@@ -37,8 +37,8 @@ pins. Every open item is in `signoff/pending` and listed below.
 Two RTL changes follow the freeze, for sign-off 3's two worst setup
 paths. Each write port now has a fill stage (commit 3d2ed9c), so the fill
 latency is 4 cycles and `s_axis_tready` is low for the 128 cycles
-U + 5 to U + 132 of each update pass with two lanes. The record clock gate takes its enable from a register
-(commit 67528e5). The top bench passes all its runs on commit 04e932f
+U + 5 to U + 132 of each update pass with two lanes. The record clock
+gate takes its enable from a register (commit 67528e5). The top bench passes all its runs on commit 04e932f
 with the same port time, and the top synthesizes to 50,749 cells there.
 No layout has been built from these changes, so every layout figure
 below is of the frozen RTL.
@@ -81,7 +81,7 @@ Each figure names the run and the commit of its inputs.
 | Fanout of registers | at most 16 leaf sinks after route | tile 0 of 4,188 over; top 0 of 8,267 over (worst 16); passed again on the top after the ECO stage | fanout check, f640b9a and 27871ef; `make signoff`, 530d3ef |
 | Scan shift, routed netlists | every chain shifts | 4 tile chains and 17 top chains pass | scan shift check, 27871ef; `make signoff`, 530d3ef |
 | Static IR drop | at most 3% per rail | tile and top pass `ir` | tile sign-off f640b9a, top sign-off 676bdf5 |
-| Top synthesized cells | at most 54,000 (1.5 x 36,000) | 50,749 (49,533 before the fill stage) | top synthesis, 04e932f (b058160) |
+| Top synthesized cells | at most 54,000 (1.5 x 36,000) | 50,749 (49,533 at b058160) | top synthesis, 04e932f |
 | Cells | about 226,000 placed | 8 x 31,149 (tile) + top 64,070 (routed) = 313,262 | tile route 3, top sign-off 3 530d3ef |
 | Branch and line coverage | 90% | tile and top pass, tile with one written exclusion | CI, d076759 |
 
@@ -108,8 +108,8 @@ Open, each with its figure in `signoff/pending`:
   into the write ports' data registers (-109.7 ps) and the solver's
   multiply-accumulate (-84.9 ps). The RTL now registers the record
   gate's enable and stages the fill at each write port (commits 67528e5
-  and 3d2ed9c), and no layout has been built from it yet. Hold -10.2 ps at FF (40 endpoints),
-  func and shift alike. 78 pins over the slew limit at SS, worst 605 ps,
+  and 3d2ed9c), and no layout has been built from it yet. Hold -10.2 ps
+  at FF (40 endpoints), func and shift alike. 78 pins over the slew limit at SS, worst 605 ps,
   on wire buffers of long nets. Flat timing: see `runs/top_signoff.rst`.
 - **The top's detailed route**: the ECO stage's route left 45 markers
   after 13 iterations (11 LVS shorts, 8 DRC markers in the deck's

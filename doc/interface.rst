@@ -63,9 +63,8 @@ every cycle. ``s_axis_tready`` is low in three cases:
    into work.
 2. In the 64 cycles of each update pass (128 with two lanes) whose beats
    would reach the SRAM write ports while the write-back holds them. These
-   are cycles U + 5 to U + 68 (U + 5 to U + 132 with two lanes) of section
-   3.3 of the plan, six times in a
-   six-tap port. No accepted beat ever waits for a write port.
+   are cycles U + 5 to U + 68 (U + 5 to U + 132 with two lanes) of
+   section 3.3 of the plan, six times in a six-tap port. No accepted beat ever waits for a write port.
 3. While the core is in reset, from the moment ``rst_core_n`` falls.
 
 Framing

@@ -7,7 +7,11 @@ source flow/srs_chest/stage.tcl
 set build  $::env(BUILD_DIR)
 set corner $::env(VIEW_CORNER)
 set role   [dict get {SS slow TT typical FF fast} $corner]
-set views  $build/views
+if {[info exists ::env(VIEWS_DIR)]} {
+  set views $::env(VIEWS_DIR)
+} else {
+  set views $build/views
+}
 file mkdir $views
 
 read_db $build/final.odb
@@ -18,15 +22,12 @@ foreach file [kit_liberty $corner] {
 read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
 read_liberty $tile_routed_views/srs_tile_$role.lib
 
-# The SDC's driving cell is kept off the clock ports, because it would enter
-# every arc of the model. write_timing_model sets port delays, loads and
-# derates aside itself.
+# The SDC's driving cells are left out, because a driving cell on a clock
+# port enters every arc of the model, and the integrator's drivers are not
+# the sign-off's. write_timing_model sets port delays, loads and derates
+# aside itself.
 rename ::sta::set_drive_cell_cmd ::sta::sdc_drive_cell_cmd
-proc ::sta::set_drive_cell_cmd {library cell port args} {
-  if {[get_full_name $port] ni {clk_core clk_cfg}} {
-    ::sta::sdc_drive_cell_cmd $library $cell $port {*}$args
-  }
-}
+proc ::sta::set_drive_cell_cmd {args} {}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 read_spef $build/final.spef

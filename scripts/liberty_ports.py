@@ -65,9 +65,12 @@ def read_liberty(path):
                 match = re.match(r'(related_pin|timing_type)\s*:\s*"?([\w\[\]]+)"?\s*;', text)
                 if match:
                     timing[match.group(1)] = match.group(2)
-                match = re.match(r"(rise_constraint|fall_constraint|cell_rise|cell_fall)\s*\(", text)
+                # Transition tables follow the delay tables and are not read
+                match = re.match(r"(\w+)\s*\([^)]*\)\s*\{", text)
                 if match:
-                    table = timing["tables"].setdefault(match.group(1), {})
+                    name = match.group(1)
+                    wanted = name in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall")
+                    table = timing["tables"].setdefault(name, {}) if wanted else None
                 match = re.match(r'(index_1|values)\s*\(\s*"([^"]*)"', text)
                 if match and table is not None:
                     table[match.group(1)] = [float(value) for value in match.group(2).split(",")]

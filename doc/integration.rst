@@ -35,7 +35,8 @@ Core                               320.976 um x 281.340 um (90,303.4 um2),      
                                    margins 0.864 um (x) and 1.080 um (y)
 Tile                               66.096 um x 105.840 um                          tile route 3, f640b9a
 Cells, top's own                   64,070 (9,168.6 um2 of cell area)               sign-off 3, 530d3ef
-Cells, with eight tiles            313,262                                         sign-off 3, 530d3ef
+Cells, with eight tiles            8 x 31,149 + 64,070 = 313,262                   tile route 3, f640b9a;
+                                                                                   sign-off 3, 530d3ef
 =================================  ==============================================  =========================
 
 Pins
@@ -79,10 +80,15 @@ orientation of the macro has been routed or checked.
 Keep-outs and routing layers
 ============================
 
-The abstract LEF is written with every layer that the macro uses
-obstructed over its whole area, so the chip places no cell and routes no
-wire over the die, and reaches the signal pins from outside its edge.
-The layers are used as listed in the following table.
+The abstract LEF obstructs every layer that the macro uses over the span
+of its rows, not over the whole die. In the tile's abstract (rebuild of
+16601be) the obstructions run from y = 0.043 um to 104.891 um of the
+105.840 um die, and the top blocks the strip left at the far edge in its
+own detailed route stage (run record "top clock tree and route", section
+"Detailed route"). The top's abstract has not been read for such strips,
+so the chip should block the whole die of the macro on M1 to M9, place no
+cell over it and reach the signal pins from outside its edge. The layers
+are used as listed in the following table.
 
 ==========  =================================================================
 Layer       Use inside the macro
@@ -155,7 +161,7 @@ will come from the next run.
 Sinks                         SS         TT         FF         Run, commit
 ============================  =========  =========  =========  ===========================================
 ``clk_core``, top registers   594.6 ps   --         --         own clock tree check, run 5 routed, 27871ef
-``clk_core``, tile registers  226.8 ps   --         139.3 ps   tile route 3 final stage, f640b9a
+``clk_core``, tile registers  226.8 ps   170.5 ps   139.3 ps   tile timing run, rebuild of 16601be
 ``clk_cfg``, top registers    --         --         --         not recorded on a routed top
 ============================  =========  =========  =========  ===========================================
 
@@ -316,12 +322,28 @@ DRC                             8 markers of M4.AUX.3, M4.S.1 and M6.S.1 at x 14
 Register clock tree (own)       skew 212.2 ps at SS, 158.1 ps at FF                           sign-off 3, 530d3ef
 Flat timing (own)               hold top to tile -12.3 ps and tile to top -8.2 ps at FF;      run 5, 27871ef
                                 not run after the ECO stage
-Port time, six taps             25,515 cycles against the locked goal of 14,000               top bench, 8bf6ed4
+Port time, six taps             25,515 cycles, within the locked goal of 27,000 (16601be);    top bench, 8bf6ed4
+                                the pending row still names the former goal of 14,000
 Tile ``rtl`` check              a tool row: random runs differ at a register clone            tile rebuild, 0bc67cf
 ==============================  ============================================================  ====================
 
 The register files have no layout in the kit, so their cells in the top's
 GDS are empty, and the chip's layout checks see no shapes there.
+
+The Liberty views keep the SDC's driving cell on the data inputs. On the
+tile rebuilt at commit 16601be, views written with and without it differ
+as given in the following table, for all 190 tile inputs with arcs. The
+top's views were not compared.
+
+======  ================================  ================================  ==================
+Corner  Setup arcs with the driving cell  Hold arcs with the driving cell   Clock to output
+======  ================================  ================================  ==================
+SS      4.9 to 7.8 ps larger              4.2 to 6.2 ps smaller             unchanged
+FF      2.2 to 3.3 ps larger              1.9 to 3.1 ps smaller             unchanged
+======  ================================  ================================  ==================
+
+The hold arcs are therefore optimistic by up to 6.2 ps, which the top's
+sign-off, timing the tiles by these views, does not see.
 
 Hand-off files
 ==============
@@ -360,7 +382,8 @@ The constraints are written out by sign-off's timer, so they need none of
 the project's scripts. Their port delays count from a reference register
 clock pin, which sign-off picks at each corner as the one nearest the
 mean arrival, so each corner has a file of its own. ASAP7 has one set of
-extraction rules, so the three parasitics files come from one extraction.
+extraction rules, and on the tile's timing run (rebuild of 16601be) the
+three parasitics files were identical.
 
 Each Liberty view is written in a session with one corner loaded, with
 the SDC's driving cell kept off the clock pins, so that no arc carries a

@@ -68,7 +68,7 @@ Same, after extraction in the session             block pins                    
 Tile, block pins removed, ``BUMPS``               one 70 um bump at the centre     54.4 mW    70.3       11.17
 Top grid, as the final stage                      block pins, 30 M9 straps         97.3 mW    7.95       1.26
 Top grid, block pins removed, ``BUMPS``           one 70 um bump at (70, 70) um    97.3 mW    87.2       13.84
-Top grid, block pins removed, ``FULL``/``STRAPS``  every M9 node                    97.3 mW    7.95       1.26
+Top grid, block pins removed, FULL or STRAPS      every M9 node                    97.3 mW    7.95       1.26
 Top grid, files at 1.5 mW, tiles at 12.19 mW (1)  block pins                       121.5 mW   2.10       0.33
 ================================================  ===============================  =========  =========  =========
 

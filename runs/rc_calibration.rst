@@ -8,7 +8,7 @@ Run record: wire estimates against extraction
 The repair before detailed routing works on estimated parasitics, and on
 the top those estimates read over 100 ps better than extraction on the
 same paths (the run record of the top clock tree and route, section
-"Run 5", -14.7 ps estimated against -139.6 ps extracted). ``flow/common/rc_calibration.tcl`` (commit 53188d0, with
+"Run 5", -14.7 ps estimated against -139.6 ps extracted). ``scripts/rc_calibration.tcl`` (commit 53188d0, with
 ``scripts/rc_fit.py``) measures the estimates net by net against
 extraction on a routed database and fits new wire values by layer. It was
 run on the routed tile of the rebuild in the main worktree
@@ -17,7 +17,7 @@ in 1 minute 15 seconds::
 
     RC_LEVEL=srs_tile RC_INPUT=/work/main/build/srs_tile/10_drt.odb \
     RC_OUT=build/rc_calibration/srs_tile \
-      openroad -no_init -no_splash -threads 2 -exit flow/common/rc_calibration.tcl
+      openroad -no_init -no_splash -threads 2 -exit scripts/rc_calibration.tcl
 
 The session is opened as the stages open it at the slow corner: the
 stage's SDC, the platform's ``setRC.tcl``, clock wires estimated from M5

@@ -174,9 +174,18 @@ top-check: $(TOP_BUILD)/2_floorplan.odb
 top-early: $(TOP_BUILD)/7_dpl.odb
 	signoff run signoff/srs_chest.toml --early $(TOP_BUILD)/7_dpl.odb --out $(TOP_BUILD)/early
 
+# The routed tile's mean register latency at SS, which the top's tree
+# takes as the tiles' clock pin lead
+TILE_INSERTION := $(TILE_BUILD)/reports/insertion_SS.txt
+$(TILE_INSERTION): $(TILE_BUILD)/final.odb scripts/check_clock_tree.tcl
+	DATABASE=$< SDC=flow/srs_tile/srs_tile.sdc SPEF=$(TILE_BUILD)/final.spef CORNER=SS \
+	  $(CHECK_OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $@.log
+	grep '^FIGURE insertion_mean_ps clk_core ' $@.log > $@
+
 # Back end on eight threads, from the placed top to the GDS and the views.
 # From the clock tree on, the stages time the routed tile.
-TOP_BACKEND    := BUILD_DIR=$(TOP_BUILD) TILE_ROUTED_VIEWS=$(TILE_VIEWS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+TOP_BACKEND    := BUILD_DIR=$(TOP_BUILD) TILE_ROUTED_VIEWS=$(TILE_VIEWS) TILE_INSERTION_REPORT=$(TILE_INSERTION) \
+                  DONT_USE_CELLS='$(DONT_USE_CELLS)' \
                     openroad -no_init -no_splash -threads 8 -exit
 TOP_ROUTE_BACKEND := $(subst -threads 8,-threads 14,$(TOP_BACKEND))
 ROUTED_TILE    := $(TILE_VIEWS)/srs_tile.lef $(TILE_VIEWS)/srs_tile_slow.lib $(TILE_VIEWS)/srs_tile_typical.lib \
@@ -196,7 +205,9 @@ top-image: doc/images/srs_chest.png
 $(TOP_BUILD)/8_cts.odb $(TOP_BUILD)/9_grt.odb: private TOP_STAGE = $(TOP_BACKEND)
 # The top's detailed routes run on fourteen threads, nothing else running
 $(TOP_BUILD)/10_drt.odb $(TOP_BUILD)/10_eco.odb: private TOP_STAGE = $(TOP_ROUTE_BACKEND)
-$(TOP_BUILD)/8_cts.odb:  $(TOP_BUILD)/7_dpl.odb $(ROUTED_TILE) flow/srs_chest/clock_balance.tcl
+$(TOP_BUILD)/8_cts.odb:  $(TOP_BUILD)/7_dpl.odb $(ROUTED_TILE) flow/srs_chest/clock_balance.tcl flow/srs_chest/clock_trunk.tcl \
+                         $(TILE_INSERTION)
+
 $(TOP_BUILD)/9_grt.odb:  $(TOP_BUILD)/8_cts.odb flow/srs_chest/scan_hold.tcl
 $(TOP_BUILD)/10_drt.odb: $(TOP_BUILD)/9_grt.odb
 # Repair on the routed top with extracted parasitics, and routing again
@@ -300,3 +311,5 @@ ci:
 # =============================================================================
 
 include flow/common/signoff.mk
+include flow/common/views.mk
+include flow/common/netlist.mk

@@ -162,6 +162,11 @@ if {[info exists ::env(TILE_ROUTED_VIEWS)]} {
 set clock_wire_layer     M5
 set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer    BUFx16f_ASAP7_75t_L
+# Trunk buffers, and a root buffer behind each clock gate. The builder
+# skips a net whose driver is one of its own buffers (CTS-0105), so the
+# gate's root buffer is not in its list.
+set clock_trunk_buffer   BUFx16f_ASAP7_75t_L
+set clock_gate_root      BUFx10_ASAP7_75t_L
 set clock_wire_limit     100
 
 # The tree builder would put the register files on the tiles' macro tree, so

@@ -77,6 +77,35 @@ report_top_clocks $build/reports/11_final_clocks.txt
 foreach {layer resistance} $supply_layer_rc {
   set_layer_rc -layer $layer -resistance $resistance
 }
+
+# The analysis is fed over the block pins on M9, as sign-off feeds it. On
+# a net without them it makes up its own bump pattern, which on this die
+# is one 70 um bump at (70, 70) um (runs/ir_drop.rst), so the stage stops
+# instead.
 foreach net {VDD VSS} {
-  analyze_power_grid -net $net -corner slow -source_type BUMPS
+  set pins 0
+  foreach bterm [[$block findNet $net] getBTerms] {
+    incr pins [llength [$bterm getBPins]]
+  }
+  if {$pins == 0} {
+    error "11_final: $net has no block pins to feed the drop analysis"
+  }
+}
+
+# Register files at the specification's 1.5 mW, tiles at their own
+# sign-off run's power. set_pdnsim_inst_power adds to the Liberty's power
+# (6.08 mW for a register file at SS, none for a tile), so each file gets
+# the difference.
+set sram_power 1.5e-3
+set tile_power 12.19e-3
+set scene [sta::find_scene slow]
+foreach inst [get_cells -filter "ref_name == $sram_master"] {
+  set liberty [lindex [sta::instance_power $inst $scene] 3]
+  set_pdnsim_inst_power -inst [get_full_name $inst] -power [expr {$sram_power - $liberty}]
+}
+foreach inst [get_cells -filter "ref_name == srs_tile"] {
+  set_pdnsim_inst_power -inst [get_full_name $inst] -power $tile_power
+}
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner slow
 }

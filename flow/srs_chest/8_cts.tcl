@@ -210,6 +210,7 @@ foreach entry $attached {
   set worst [expr {max($worst, abs($arrival - $target))}]
 }
 puts [format "cts: tile and register file clock pins, worst %.1f ps off" $worst]
+clock_trunk::prune
 foreach net [$block getNets] {
   if {[string match *_clock_delay* [$net getName]]} {
     $net setSigType CLOCK

@@ -39,13 +39,14 @@ proc clock_trunk::geometry {} {
   set south_bottom [um [tcl::mathfunc::min {*}[lmap box $south_boxes {$box yMin}]]]
   set south_top    [um [tcl::mathfunc::max {*}[lmap box $south_boxes {$box yMax}]]]
   set strips [lmap box $north_boxes {expr {[um [$box xMin]] - 1.8}}]
+  set east_edge [um [tcl::mathfunc::max {*}[lmap box $north_boxes {$box xMax}]]]
   dict create \
     x0 [um [$core xMin]] x1 [um [$core xMax]] \
     north_y [expr {($north_top + [um [$core yMax]]) / 2.0}] \
     south_y [expr {([um [$core yMin]] + $south_bottom) / 2.0}] \
     gap_y [expr {($south_top + $north_bottom) / 2.0}] \
     north_bottom $north_bottom north_top $north_top south_bottom $south_bottom south_top $south_top \
-    strips $strips
+    strips $strips east_edge $east_edge
 }
 
 # -----------------------------------------------------------------------------
@@ -79,8 +80,8 @@ proc clock_trunk::node {name parent x y master_name} {
 }
 
 # The trunk from the root net: a south spine with four taps, a riser up the
-# channel nearest the clock entry with a tap at every channel in the row
-# gap, and a north spine with eight taps. Returns the tap nets by region:
+# channel nearest the clock entry with three taps along every channel and
+# the east strip, fed in the row gap, and a north spine with eight taps. Returns the tap nets by region:
 # north, south and channel.
 proc clock_trunk::build {root_net master} {
   variable nodes
@@ -111,15 +112,25 @@ proc clock_trunk::build {root_net master} {
 
   # Riser, in the free part of the channel above and below the register files
   set tile_height [expr {$south_top - $south_bottom}]
+  set east_x [expr {($east_edge + $x1) / 2.0}]
   node trunk_riser_0 $root_net $riser_x [expr {$south_bottom + 0.2 * $tile_height}] $master
   node trunk_riser_1 trunk_riser_0 $riser_x $gap_y $master
   node trunk_riser_2 trunk_riser_1 $riser_x [expr {$north_top - 0.2 * $tile_height}] $master
 
-  # Channel taps in the row gap, for the register files and channel cells
+  # Channel taps, for the register files and channel cells: one column a
+  # channel and one in the east strip, each fed in the row gap, with taps
+  # there and at the middle of each register file pair. With one tap a
+  # channel in the row gap, 90 um leaf wires along the channel left
+  # register clones at up to 92 ps of clock pin slew at SS.
   set channel {}
   set index 0
-  foreach strip $strips {
-    lappend channel [node tap_channel_$index trunk_riser_1 $strip $gap_y $master]
+  set reach [expr {0.45 * $tile_height}]
+  foreach strip [concat $strips [list $east_x]] {
+    node trunk_channel_$index trunk_riser_1 $strip $gap_y $master
+    foreach {part offset} [list south [expr {-$reach}] gap 0.0 north $reach] {
+      lappend channel [node tap_channel_${index}_$part trunk_channel_$index \
+                         [expr {$strip + 0.5}] [expr {$gap_y + $offset}] $master]
+    }
     incr index
   }
 
@@ -284,12 +295,15 @@ proc clock_trunk::feeds {} {
   return $feeds
 }
 
-# A buffer for the given pins, fed from the nearest trunk net that reaches
-# them before the target with the buffer's delay and 0.15 ps/um of wire.
-# The buffer stands at the trunk buffer and drives the long wire itself,
-# so that the trunk net only gains a short stub: with the buffers beside
-# the pins, their wires slowed the trunk nets' other branches by up to
-# 60 ps. Returns the buffer's name.
+# Two buffers for the given pins, fed from the nearest trunk net that
+# reaches them before the target with two buffers' delay and 0.6 ps/um of
+# wire (at 0.15 ps/um, register files 80 to 100 um from their feed came 33
+# to 66 ps late). The first stands at the trunk buffer and drives the long
+# wire, so that the trunk net only gains a short stub: with one buffer
+# beside the pins, its wire slowed the trunk net's other branches by up to
+# 60 ps. The second drives the pins from beside them: with the first alone,
+# register file clock pins 80 to 150 um away read up to 326 ps of slew.
+# Returns the second buffer's name.
 proc clock_trunk::attach {iterms name master_name target} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -313,7 +327,7 @@ proc clock_trunk::attach {iterms name master_name target} {
     if {$earliest eq "" || $arrival < [lindex $earliest 1]} {
       set earliest $feed
     }
-    if {$arrival + 25.0 + 0.15 * $distance > $target} continue
+    if {$arrival + 50.0 + 0.6 * $distance > $target} continue
     if {$distance < $best_distance} {
       set best $feed
       set best_distance $distance
@@ -324,8 +338,18 @@ proc clock_trunk::attach {iterms name master_name target} {
   }
   lassign $best feed_net arrival feed_x feed_y
 
+  # One buffer at the feed and one beside the pins, with the long wire
+  # between them
+  set link [odb::dbInst_create $block $master ${name}_link]
+  $link setLocation [expr {round($feed_x * $dbu)}] [expr {round(($feed_y + 0.27) * $dbu)}]
+  $link setPlacementStatus PLACED
+  set link_net [odb::dbNet_create $block ${name}_link]
+  $link_net setSigType CLOCK
+  [$link findITerm A] connect $feed_net
+  [$link findITerm Y] connect $link_net
+
   set buffer [odb::dbInst_create $block $master $name]
-  $buffer setLocation [expr {round($feed_x * $dbu)}] [expr {round(($feed_y + 0.27) * $dbu)}]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
@@ -336,7 +360,7 @@ proc clock_trunk::attach {iterms name master_name target} {
     }
     $iterm connect $net
   }
-  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm A] connect $link_net
   puts [format "clock_trunk: %-28s from %s" $name [$feed_net getName]]
   return $name
 }
@@ -355,3 +379,26 @@ proc clock_trunk::delay {name pin_name target delay_cell unit} {
   return $arrival
 }
 
+
+# Trunk buffers left without a load once every sink is hung are removed,
+# leaves first
+proc clock_trunk::prune {} {
+  variable nodes
+  set block [ord::get_db_block]
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {name net} $nodes {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+      set inst [$block findInst $name]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      dict unset nodes $name
+      incr removed
+      set changed 1
+    }
+  }
+  puts "clock_trunk: $removed trunk buffers without a load removed"
+  return $removed
+}

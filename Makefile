@@ -222,9 +222,12 @@ $(TOP_BUILD)/10_eco_2.odb: $(TOP_BUILD)/10_eco.odb flow/srs_chest/scan_hold.tcl 
                            flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl \
                            flow/srs_chest/eco_clock_nets.tcl
 
-# Fill, final database, DEF, netlist and parasitics
-$(TOP_BUILD)/final.odb: flow/srs_chest/11_final.tcl $(TOP_BUILD)/10_eco.odb $(TOP_SETTINGS)
-	STAGE_LOG=$(TOP_BUILD)/logs/11_final.log scripts/stage.sh $@ $^ -- env $(TOP_BACKEND) $<
+# Fill, final database, DEF, netlist and parasitics, from the ECO stage.
+# TOP_ROUTED=10_drt takes the detailed route stage's database instead, for
+# a run whose record says that the ECO stage was left out.
+TOP_ROUTED     ?= 10_eco
+$(TOP_BUILD)/final.odb: flow/srs_chest/11_final.tcl $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_SETTINGS)
+	STAGE_LOG=$(TOP_BUILD)/logs/11_final.log scripts/stage.sh $@ $^ -- env TOP_ROUTED=$(TOP_ROUTED) $(TOP_BACKEND) $<
 
 # The technology file names its LEFs from the DEF's folder, or the GDS
 # loses its vias with only a warning.

@@ -435,6 +435,64 @@ variation, 27 ps setup uncertainty and 8 ps hold uncertainty. Hold closes at
 the slow and the fast corner. The SRAMs take a 10% derate because they have
 a typical view only.
 
+Clock distribution
+------------------
+
+``clk_core`` enters on the south edge at 0.49 of the die's width and
+drives one root buffer beside the port, so that every branch shares a pin.
+A trunk of BUFx16f buffers, placed by the clock tree stage from the
+floorplan, runs from the root to fixed taps by region, and the tree
+builder grows only each tap's subtree and each gated net's. The taps are
+listed in the following table.
+
+==============  =====  ===========================================================
+Region          Taps   Place
+==============  =====  ===========================================================
+South band      4      band centre, at 1/8, 3/8, 5/8 and 7/8 of the width, fed by
+                       a two-level spine from the root
+Channels        12     three in each channel and in the east strip: in the row
+                       gap and 0.45 of a tile height above and below it, each
+                       column fed in the row gap from the riser
+North band      8      band centre, at every 1/16 odd fraction of the width, fed
+                       by a three-level spine at the riser's top
+==============  =====  ===========================================================
+
+The riser climbs the channel nearest the entry (between tiles 1 and 2) in
+three buffers, in the channel's free part below the south register files,
+in the row gap and in the free part above the north ones. Every register
+sink goes to the nearest tap of its region. A clock gate goes to the trunk
+net that feeds its tap, one buffer earlier for the gate's own delay, and
+drives its gated net through a root buffer of its own, so the builder
+never sees or clones a gate. The register clones of the scan stitch are
+sinks like any register.
+
+The paths differ in length, so the early branches are delayed: after the
+builder, each buffer or gate whose branch comes earlier than the latest
+register gets a chain of BUFx2 delay buffers ahead of its input. The south
+spine, whose taps come about 180 ps before the north ones, takes most of
+them. The tiles and the register files are then hung on the trunk, each by
+one buffer at the trunk net that reaches it in time (so that the trunk net
+gains only a short stub) and one beside its pins, with delay buffers to
+its lead. The leads are derived in the following table, at SS on the
+clock tree stage's placement estimates of run ``top 8_cts`` at commit
+9527022.
+
+==================  ==============================  ===========  ============
+Sink                Intended arrival                Lead (ps)    Arrival (ps)
+==================  ==============================  ===========  ============
+Registers           the mean                        0            490 to 532,
+                                                                 mean 517
+Tile clock pins     the mean less the tile's own    226.8        265 to 287
+                    insertion delay (its clock
+                    tree check at SS)
+Register files      the mean less the file's 50 ps  50           444 to 466
+                    of hold
+==================  ==============================  ===========  ============
+
+The trunk delivers the north taps' inputs at about 390 to 420 ps (late
+arrival at SS), and their subtrees of 420 to 1,140 registers add about
+95 ps.
+
 The register port crosses between the clocks by a four-phase level
 handshake. Each level passes through a two-stage synchronizer, and the
 address, write enable and data cross as held buses that are stable while the

@@ -126,3 +126,68 @@ follows the new mean; the tile clock pins then need the same treatment
 against their own target. The trials were not carried into a stage or a
 route in this run: the routed top of this record's commit uses the tree
 of run ``top 8_cts``.
+
+Own trunk and region taps
+=========================
+
+The stock builder was replaced in the clock tree stage by a trunk placed
+from the floorplan (``flow/srs_chest/clock_trunk.tcl``, the plan's
+section "Clock distribution"). Six trials on the placed top of 16601be
+(old RTL, ``build/trial_top``, four threads) shaped it before the stage
+was run on the placed top of the new RTL. Each trial found one cause:
+
+==========  ==============================================================  ===========================================
+Trial       What it showed                                                  Change
+==========  ==============================================================  ===========================================
+1           the builder cloned the record clock gate and a tap buffer       gates moved off the taps onto the trunk net
+            whose sinks held clock gates (``clone_1_u_sequencer/...``)      above them
+2           the builder skips a net driven by one of its own buffers        gate root buffer (BUFx10) outside its list
+            (CTS-0105), so gated nets behind a BUFx12f got no tree
+3           south taps 200 ps before north ones; 321 delay buffers          tiles and files hung after the balance
+            balance them; tile pins at up to 3 ns on the placed tile's
+            view (its clock pin carries the whole unbuilt net)
+4           with the real views, tap means within 15 ps, but the            hang buffers at the feed, not at the pins
+            hangs' long wires slowed their trunk nets by up to 60 ps
+5, 6        90 um leaf wires along the channels left register clones       leaf clusters of at most 40 um, three taps
+            at up to 96 ps of clock pin slew; files fed from one buffer     in every channel, a second hang buffer
+            at the trunk read up to 326 ps of slew and came 33 to 66 ps     beside the pins, 0.6 ps/um in the feed
+            late                                                            choice
+==========  ==============================================================  ===========================================
+
+The stage on the placed top of the new RTL (``top 8_cts``, commit
+9527022, eight threads) then gave, at SS on placement estimates:
+
+::
+
+    cts: 19 gated clock nets
+    clock_balance: 278 delay buffers under clock_root20537
+    cts: register mean 505.9 ps
+    cts: tile insertion 226.8 ps, tile pins at 279.1 ps, register files at 455.9 ps
+    cts: tile and register file clock pins, worst 14.1 ps off
+    clock_trunk: 6 trunk buffers without a load removed
+    slow   registers  mean  517.3  min  490.1  5%  502.4  95%  526.0  max  531.9  (9480)
+
+The stage's figures compare with the stock builder's (the trial
+``stage`` above and run ``top 8_cts``, both of 8df1768, old RTL) as
+follows.
+
+==========================  ======================  =======================
+Figure (SS, placement)      Stock builder           Trunk, 8_cts of 9527022
+==========================  ======================  =======================
+Registers, 5% to 95%        513.0 to 601.1 ps       502.4 to 526.0 ps
+Leaf net means              461.3 to 608.7 ps       --
+Registers, min to max       --                      490.1 to 531.9 ps
+Skew (max less min)         147.5 ps                41.8 ps
+Tile and file pins, worst   --                      14.1 ps off their lead
+Clock pin slew, worst       134.1 ps                59.0 ps
+Setup WNS after repair      +3.8 ps (top 8_cts)     +2.0 ps
+Hold WNS before repair      -95.6 ps (top 8_cts)    -84.1 ps
+Cloned clock gates          1, on the macro tree    0
+==========================  ======================  =======================
+
+The builder still clones the record gate's root buffer
+(``clone_1_..._u_icg_root20557``), since the gate's 52 registers lie in
+both bands; the clone shares the gate and its enable. The insertion delay
+stays about 517 ps, set by the riser and the north spine (eight buffer
+levels to the north taps); a shorter trunk needs fewer, larger stages.
+The routed and extracted figures are in ``runs/top_route.rst``.

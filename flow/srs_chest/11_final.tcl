@@ -8,8 +8,9 @@ source flow/common/reports.tcl
 set build $::env(BUILD_DIR)
 set ::clock_tree_built 1
 # From the ECO stage, which repaired the routed top on its extracted
-# parasitics and routed the repaired nets again
-open_top_corners $build/10_eco.odb {slow fast}
+# parasitics and routed the repaired nets again, or from the detailed
+# route stage where the run leaves the ECO stage out (TOP_ROUTED)
+open_top_corners $build/$::env(TOP_ROUTED).odb {slow fast}
 
 # -----------------------------------------------------------------------------
 # Fill

@@ -257,3 +257,216 @@ directed test.
      - Top bench run ``test=config``: writes during continuous traffic,
        estimates bit-exact against the model with one configuration per
        port.
+
+Findings on the first full pass
+===============================
+
+A reading of the records, scripts and reports of the first full pass
+(commit 7eb6166) gave the findings below. Nothing was run for them before
+the fixes. Each row names the run that covers it, or says that it is
+still open and where it is listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - A rebuild from the same committed inputs gave a global route stage
+       one hold buffer apart from run 5's (4,449 against 4,450), so a
+       release run could not reproduce the README.
+     - serious
+     - None needed in the flow: every stage tried repeats exactly at its
+       pinned thread count. The cause of the old difference is not known,
+       since run 5's databases were lost with the old machine.
+       ``scripts/db_digest.tcl`` finds the first stage that differs.
+     - ``runs/reproducibility.rst``: tile views and the tile's global route
+       stage run twice (equal), the top's global placement run twice
+       (byte-equal) and its global route stage run twice from one clock
+       tree database at commit 9527022 (equal digests, 70,785 cells, setup
+       -8.1 ps, hold +10.1 ps at SS and +9.7 ps at FF in both).
+   * - F2
+     - The stock tree spread the top's leaf nets from 461 to 609 ps, hung
+       the clock gates and a clone of the record gate on the macro tree,
+       and left the tiles and register files off their leads.
+     - serious
+     - An own trunk from the clock entry to taps by region (four in the
+       south band, eight in the north band, three along every channel and
+       the east strip), the builder growing only the taps' and gated nets'
+       subtrees,
+       gates on the trunk net above their tap behind root buffers of their
+       own, early branches delayed, tiles and files hung at their leads
+       (plan, section "Clock distribution").
+     - Clock tree stage ``top 8_cts`` at 9527022 (``runs/top_clock.rst``):
+       registers 490.1 to 531.9 ps at SS, tile and file pins within
+       14.1 ps of their leads, clock pin slew 59.0 ps, no cloned gate. The
+       routed and extracted figures are in ``runs/top_route.rst``.
+   * - F3
+     - The record clock gate's enable ran from ``u_sequencer/rec_valid``
+       across the die to a cloned gate (654 ps, slack -95.7 ps), which
+       sizing could not mend.
+     - serious
+     - The enable is a register loaded one cycle early with what the old
+       enable would be (commit 67528e5), so it can stand beside the gate.
+     - An assertion in ``srs_sequencer`` checks the registered enable
+       against the old one in every cycle of every top bench run (16 of 16
+       at 04e932f). The routed timing is in ``runs/top_route.rst``.
+   * - F4
+     - The solver's 58-bit resolving add read -139.6 ps extracted, and the
+       fill into the write ports' data registers -109.7 ps.
+     - serious
+     - Products and accumulate resolved in two halves over one more stage
+       (commit e73e6e2), the solver's scoreboard one stage longer; a fill
+       stage at each write port with ``s_axis_tready``'s window one cycle
+       earlier (commit 3d2ed9c).
+     - Unit bench (3 seeds, planted fault caught), top bench 16 of 16,
+       mutants as recorded; six-tap solve 3,410 cycles against 3,080,
+       port time 25,515 cycles unchanged; R1's run ``test=continuous``
+       passes on the new window and fails with it one cycle off.
+   * - F5
+     - The repair before detailed routing works on estimates that read
+       over 100 ps better than extraction on the same paths.
+     - serious
+     - A study that fits the estimates' resistance and capacitance by
+       layer against extraction (``scripts/rc_calibration.tcl``).
+     - ``runs/rc_calibration.rst``: on the routed tile the estimates are
+       pessimistic, not optimistic, and the fit is within 3% of the
+       extraction rules. Still open: the study on the routed top, and its
+       values in the top's stages.
+   * - F6
+     - The ECO stage routes every net anew, which took the repair's
+       -20.0 ps back to -189.3 ps.
+     - moderate
+     - Not changed. The ECO stage keeps its full route.
+     - Still open. The run of this change leaves the ECO stage out and
+       says so (``runs/top_route.rst``).
+   * - F7
+     - Route markers at the mouth between tiles 1 and 2 (45 after the ECO
+       stage, 11 LVS shorts).
+     - serious
+     - Not changed in this pass.
+     - The new route's markers are in ``runs/top_route.rst``; still open
+       while any remain, listed in ``signoff/pending``.
+   * - F8
+     - The final stage's drop analysis read 46.9% on VDD while sign-off's
+       ``ir`` passed.
+     - moderate
+     - The analysis is fed over the M9 block pins as sign-off is (the
+       stage now stops where a supply has none), with the register files
+       at the specification's 1.5 mW and the tiles at their own run's
+       power (commit 9527022).
+     - ``runs/ir_drop.rst``: on the top's grid the fixed analysis reads
+       0.33% on VDD; a net without block pins makes the analysis invent one
+       bump, 13.84%. The 46.9% itself was not reproduced, since that
+       database is lost.
+   * - F9
+     - Boundary hold in flat timing at FF: top to tile -12.3 ps and tile
+       to top -8.2 ps on run 5.
+     - serious
+     - ``scripts/flat_timing.tcl`` runs in ``make signoff`` on every final
+       layout (``check-flat``).
+     - The flat run of this change is in ``runs/top_signoff.rst``.
+
+Review of the clock distribution
+================================
+
+The plan's section "Clock distribution" (commit 46ae243) was given to a
+reviewer who had only the requirements and the plan. The findings below
+are the reviewer's own arithmetic, not measured results; the last column
+names the run that measures each one, and the fix column says what was
+done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - On-chip variation on the uncommon path (about 270 to 300 ps each
+       side to the tiles, 500 ps between the bands, which share only the
+       root) costs 28 to 50 ps, against the 30 ps of skew in the tile port
+       budgets; ``tile_sum`` into the band registers could miss setup by
+       about 22 ps, feeder to tile hold about as much.
+     - serious
+     - Not changed. The split at the die centre with matched stages that
+       the reviewer proposes is the next trunk.
+     - Sign-off's port budgets and flat timing of this change
+       (``runs/top_signoff.rst``, sign-off 4).
+   * - C2
+     - 517 ps of insertion (57% of the period) leaves the stream ports'
+       budgets, which count from the registers' mean, at the tree's mercy,
+       and the integrator needs the latency at each corner.
+     - serious
+     - The port budgets already count from the registers' mean arrival
+       (``at_mean_arrival``), so the chip's tree must match it; the
+       integration notes give the insertion delay at each corner.
+     - Sign-off 4's port checks; ``doc/integration.rst``, section
+       "Clocks".
+   * - C3
+     - The register files' 50 ps lead is derived at SS; at FF it shrinks to
+       about 23 ps while the file's hold stays, so 2,304 file input pins
+       could miss hold by 30 to 40 ps.
+     - serious
+     - Not changed; hold repair in the global route and ECO stages covers
+       the file inputs at SS and FF.
+     - Hold at FF on the file inputs in sign-off 4.
+   * - C4
+     - The tile lead of 226.8 ps is one corner's; with the trunk's wire
+       scaling less than its cells, tile flops at FF run 20 to 40 ps early
+       against the band registers.
+     - moderate
+     - Not changed.
+     - Flat timing at SS and FF in sign-off 4 (``check-flat``), and the own
+       clock tree check at FF.
+   * - C5
+     - The hangs load balanced trunk nets after the balance, and a gate
+       plus its root buffer is one stage longer than its tap's registers.
+     - moderate
+     - The hangs take a short stub at the trunk (two buffers); a gate sits
+       on the trunk net above its tap. The stage's final report shows the
+       result.
+     - Clock tree stage ``top 8_cts`` at 9527022: registers 490.1 to
+       531.9 ps after the hangs, every one within 27.2 ps of the mean.
+   * - C6
+     - Scan shift links across branches have no lock-up latch, with about
+       52 ps of skew between branches.
+     - moderate
+     - Not changed; shift hold is repaired in the flow with the scan enable
+       left free.
+     - Sign-off 4's hold in ``shift`` at SS and FF, and the scan shift
+       simulation of every chain.
+   * - C7
+     - No stage length is set for the trunk, the row-gap nets and the hang
+       buffers, against 60 ps of clock pin slew at every corner.
+     - moderate
+     - Leaf clusters of at most 40 um, three taps a channel, a second hang
+       buffer beside the pins, wire repair over 100 um.
+     - Sign-off 4's clocks check at TT and the own clock slew check at
+       every corner.
+   * - C8
+     - The trunk's routing is left to the router, beside the residual
+       returns, the fill bus and the register files' straps.
+     - moderate
+     - Not changed.
+     - Still open: no layer or shielding rule is set for the trunk.
+   * - C9
+     - The plan's tap table said 12 channel taps for five columns.
+     - minor
+     - The table now gives 15, and says that taps left without a sink are
+       removed (six in this run).
+     - ``doc/plan.rst``, section "Clock distribution".
+   * - C10
+     - The delay chains (278 buffers) toggle every cycle; the solver is
+       busy only about a quarter of the time but ungated; no ``clk_cfg``
+       section.
+     - minor
+     - Not changed.
+     - Still open; power is read in sign-off 4 (``power``).

@@ -445,17 +445,17 @@ floorplan, runs from the root to fixed taps by region, and the tree
 builder grows only each tap's subtree and each gated net's. The taps are
 listed in the following table.
 
-==============  =====  ===========================================================
+==============  =====  ==================================================================
 Region          Taps   Place
-==============  =====  ===========================================================
+==============  =====  ==================================================================
 South band      4      band centre, at 1/8, 3/8, 5/8 and 7/8 of the width, fed by
                        a two-level spine from the root
-Channels        12     three in each channel and in the east strip: in the row
+Channels        15     three in each of the four channels and in the east strip: in the row
                        gap and 0.45 of a tile height above and below it, each
                        column fed in the row gap from the riser
 North band      8      band centre, at every 1/16 odd fraction of the width, fed
                        by a three-level spine at the riser's top
-==============  =====  ===========================================================
+==============  =====  ==================================================================
 
 The riser climbs the channel nearest the entry (between tiles 1 and 2) in
 three buffers, in the channel's free part below the south register files,
@@ -473,9 +473,11 @@ spine, whose taps come about 180 ps before the north ones, takes most of
 them. The tiles and the register files are then hung on the trunk, each by
 one buffer at the trunk net that reaches it in time (so that the trunk net
 gains only a short stub) and one beside its pins, with delay buffers to
-its lead. The leads are derived in the following table, at SS on the
-clock tree stage's placement estimates of run ``top 8_cts`` at commit
-9527022.
+its lead. Taps that are left without a sink are removed. The leads are
+derived in the following table, at SS on the clock tree stage's placement
+estimates of run ``top 8_cts`` at commit 9527022. An arrival is the
+midpoint of the early and late arrival with the 5% derate, as the port
+budgets take it, at the end of the stage.
 
 ==================  ==============================  ===========  ============
 Sink                Intended arrival                Lead (ps)    Arrival (ps)

@@ -15,7 +15,7 @@ run on the routed tile of the rebuild in the main worktree
 (``build/srs_tile/10_drt.odb``, flow scripts of 097256c) on two threads
 in 1 minute 15 seconds::
 
-    RC_LEVEL=srs_tile RC_INPUT=/work/main/build/srs_tile/10_drt.odb \
+    RC_LEVEL=srs_tile RC_INPUT=build/srs_tile/10_drt.odb \
     RC_OUT=build/rc_calibration/srs_tile \
       openroad -no_init -no_splash -threads 2 -exit scripts/rc_calibration.tcl
 
@@ -158,7 +158,69 @@ no routed wire, it ended with exit code 1::
 The helper stops on an input it cannot read (an empty slack file gave
 ``FAIL  /tmp/rc/empty.txt: no endpoint``, exit code 1).
 
-Not run: the routed top, whose routed database does not exist yet; hold
-and the fast corner; the clock nets, which stay out of the fit (their
+Not run: hold and the fast corner; the clock nets, which stay out of the fit (their
 estimate takes M5's values); a fit of M1, M6 and M7. The global route's
 own length by layer was not compared with the detailed route's.
+
+7. The routed top
+=================
+
+The study then ran on the top's detailed route stage of commit 9527022
+(``build/srs_chest/10_drt.odb``, 69 markers, no ECO stage), on two
+threads::
+
+    RC_LEVEL=srs_chest RC_INPUT=build/srs_chest/10_drt.odb RC_OUT=build/rc_calibration/srs_chest \
+    BUILD_DIR=build/srs_chest TILE_ROUTED_VIEWS=build/srs_tile/views DONT_USE_CELLS='...' \
+      openroad -no_init -no_splash -threads 2 -exit scripts/rc_calibration.tcl
+
+On the top the estimates are optimistic, as the finding said, and the
+capacitance is the cause: the global route estimate carries 0.869 of the
+extracted capacitance and the placement estimate 0.768, while resistance
+is within 8%. The fit by layer is given in the following table (R in
+kohm/um, C in fF/um).
+
+=====  =========  =======  =======  ======  ======  ======
+Layer  Wire (um)  R fit    R flow   C fit   C flow  C/flow
+=====  =========  =======  =======  ======  ======  ======
+M2     93,592     0.02987  0.04623  0.1715  0.1845  0.93
+M3     180,690    0.03129  0.03633  0.1792  0.1540  1.16
+M4     206,178    0.01778  0.02031  0.2144  0.1894  1.13
+M5     106,747    0.01841  0.01930  0.1935  0.1716  1.13
+M6     131,110    0.01138  0.01186  0.2305  0.1761  1.31
+M7     81,528     0.01180  0.01253  0.2111  0.1470  1.44
+=====  =========  =======  =======  ======  ======  ======
+
+The top's M6 and M7 carry the long nets between the bands and the
+channels, with neighbours on both sides, which the platform's values do
+not count. The 1,000 worst setup endpoints at SS compare as follows
+(estimated less extracted slack; positive is optimistic).
+
+===================  ==========  =========  ==========  =================
+Estimate             Mean (ps)   Max (ps)   Over 20 ps  WNS est / ext
+===================  ==========  =========  ==========  =================
+Global route         +33.2       +173.3     736         -17.3 / -137.9
+Placement            +52.9       +182.5     887         -92.7 / -137.9
+Global route, fit    +10.2       +153.8     280         -59.2 / -137.9
+Placement, fit       -18.6       +111.3     57          -206.1 / -137.9
+===================  ==========  =========  ==========  =================
+
+The endpoints furthest from extraction are tile outputs into top
+registers (``u_tile_7/gain_data`` into ``tap_data``, ``u_tile_3/tile_sum``
+into ``u_argmax/band_sum``), whose long nets the global route estimates
+short. The study's extracted WNS (-137.9 ps) is not the final stage's
+(-62.0 ps at SS on the same route, ``runs/top_route.rst``); the two
+sessions differ in how they read the tile's views and constraints, and
+the cause was not found. The fitted lines for the top
+(``build/rc_calibration/srs_chest/fitted_rc.tcl``)::
+
+    set_layer_rc -layer M2 -resistance 2.98739e-02 -capacitance 1.71470e-01
+    set_layer_rc -layer M3 -resistance 3.12867e-02 -capacitance 1.79245e-01
+    set_layer_rc -layer M4 -resistance 1.77752e-02 -capacitance 2.14387e-01
+    set_layer_rc -layer M5 -resistance 1.84102e-02 -capacitance 1.93509e-01
+    set_layer_rc -layer M6 -resistance 1.13834e-02 -capacitance 2.30533e-01
+    set_layer_rc -layer M7 -resistance 1.17969e-02 -capacitance 2.11052e-01
+    set_wire_rc -signal -resistance 3.24918e-02 -capacitance 2.25657e-01
+
+They are not yet in the top's stages: applied in the top's stage
+session, they redo every top stage from placement, which is the next
+run. Until then the finding stays open.

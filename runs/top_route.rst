@@ -452,6 +452,69 @@ the cloned gate on the register tree, moving it next to its enable's
 source, or holding the tree builder from cloning it is left to the next
 run.
 
+Run 7: new RTL and the own clock trunk
+======================================
+
+Run 7 is the first layout of the RTL after its three changes (the
+multiply-accumulate split over one more stage, e73e6e2; the fill stage at
+each write port, 3d2ed9c; the record gate's registered enable, 67528e5),
+with the trunk of ``runs/top_clock.rst`` in the clock tree stage (commit
+9527022). The tile was rebuilt from its unchanged RTL on this machine and
+came out as tile route 3 (sign-off OPEN, 27 checks passed with the new
+``die_area_um2`` goal at 6,995.6 um2, setup +27.9 ps, hold +7.8 ps).
+
+The stages gave the following figures, at SS unless stated, on placement
+or global route estimates up to the detailed route and on the final
+stage's extraction after it.
+
+===============  ==========  ==========  ==========  ==========  ========  =======
+Stage            Setup WNS   Setup TNS   Hold SS     Hold FF     Overflow  Markers
+===============  ==========  ==========  ==========  ==========  ========  =======
+8_cts            +2.0 ps     0           -84.1 ps    --          --        --
+9_grt            -8.1 ps     -8.1 ps     +10.1 ps    +9.7 ps     0         --
+10_drt           --          --          --          --          0         69
+final (from      -62.0 ps    -1,809 ps   -5.8 ps     -36.7 ps    --        --
+10_drt)
+===============  ==========  ==========  ==========  ==========  ========  =======
+
+The global route stage inserted 3,431 hold buffers on 2,446 endpoints in
+its first repair and 258 on 235 in its second, 3,689 in all, against
+4,449 and more in the rebuild's stage and about 6,700 across the global
+route and ECO stages of the last runs. Its slew repair buffered 127 nets,
+and setup repair found 134 endpoints. The detailed route ended its eight
+iterations with 69 markers (26 end-of-line keep-out, 21 shorts, 9 metal
+spacing, 6 end-of-line spacing, 6 cut spacing, 1 cut) against 177 in the
+rebuild and 138 in run 5, with no overflow in global routing (M2 to M7 at
+26.43%).
+
+The ECO stage was not run: its repair and full new route take about two
+hours on this machine, and the session's sign-off run was made on the
+detailed route stage's database instead (``make signoff-top
+TOP_ROUTED=10_drt``), so that the new tree is judged routed and
+extracted. The final stage's own report on that route::
+
+    slow          -62.0    -1809.3       -5.8      -10.0      549.7
+    fast          149.7        0.0      -36.7    -2574.3      340.1
+    Clock-pin slew  59.3 ps
+    -62.0      1  u_spectra_fill/fill_data[29]$_DFF_P_/QN   u_wport_7/stage_data[29]$_DFF_P_/D
+    slow   registers  mean  549.7  min  487.0  5%  499.9  95%  576.6  max  583.9  (9480)
+
+The worst setup path is now the fill broadcast into the new stage
+registers at the far write port (one level, the wire alone), which the
+global route estimate read as met: the finding on estimates against
+extraction (``runs/rc_calibration.rst``) names the same cause. The
+solver's multiply-accumulate and the record gate's enable are no longer
+among the worst paths. After routing, the registers spread from 487.0 to
+583.9 ps (5% to 95%: 499.9 to 576.6 ps), against 490.1 to 531.9 ps on the
+clock tree stage's estimates; the register files' leads read 97 to 98 ps
+at SS for the 50 ps intended, and at FF from 6 to 93 ps.
+
+The final stage's drop analysis, now fed over the M9 block pins with the
+register files at 1.5 mW and the tiles at 12.19 mW, read 277 mW at the
+default activity and a worst drop of 39.3% on VDD and 50.9% on VSS, with
+an average drop of 15 mV (2.4%) and 17 mV. So the worst drop is local,
+not the grid's, and its place was not read in this run.
+
 Not run
 =======
 

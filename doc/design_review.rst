@@ -46,7 +46,13 @@ that covers it. A run that is not yet possible is marked open.
      - Tile bench ``test=datapath`` measures the tile's share at its ports
        (tile sum 8 cycles, ``best_ack`` 2 cycles) and the 7-cycle residual
        path; top bench ``test=workload`` reads LOOP_COUNT = 17 and
-       LOOP_ERROR = 0. Netlist runs: open until gate simulation runs.
+       LOOP_ERROR = 0. On netlists: sign-off's ``gatesim`` runs every
+       bench run on each level's synthesized and final netlist (tile
+       sign-off at 886c608, top sign-off 4 at 07ab003, each with the tile
+       as RTL at the top), and ``make netlist-latency-synth`` runs the
+       top's workload with the tile's netlist in every tile (LOOP_COUNT
+       17 on the synthesized netlists of 16601be; the tile's
+       ``best_ack`` one register late reads 18 and fails).
    * - R3
      - ``rst_core_n`` falls 300 ps after edge N, the registered
        ``s_axis_tready`` stays high until N + 1, and the beat accepted at
@@ -303,8 +309,11 @@ still open and where it is listed.
        (plan, section "Clock distribution").
      - Clock tree stage ``top 8_cts`` at 9527022 (``runs/top_clock.rst``):
        registers 490.1 to 531.9 ps at SS, tile and file pins within
-       14.1 ps of their leads, clock pin slew 59.0 ps, no cloned gate. The
-       routed and extracted figures are in ``runs/top_route.rst``.
+       14.1 ps of their leads, clock pin slew 59.0 ps, no cloned gate.
+       Routed and extracted (sign-off 4, ``runs/top_signoff.rst``): clock
+       pin slew passes at every corner, but registers spread to 62.7 ps
+       from the mean at SS and leads to 65.2 ps off, so the own check
+       still fails and is listed.
    * - F3
      - The record clock gate's enable ran from ``u_sequencer/rec_valid``
        across the die to a cloned gate (654 ps, slack -95.7 ps), which
@@ -314,7 +323,8 @@ still open and where it is listed.
        enable would be (commit 67528e5), so it can stand beside the gate.
      - An assertion in ``srs_sequencer`` checks the registered enable
        against the old one in every cycle of every top bench run (16 of 16
-       at 04e932f). The routed timing is in ``runs/top_route.rst``.
+       at 04e932f, again in sign-off 4). The enable is no longer among the
+       worst paths of run 7 (``runs/top_route.rst``).
    * - F4
      - The solver's 58-bit resolving add read -139.6 ps extracted, and the
        fill into the write ports' data registers -109.7 ps.
@@ -349,8 +359,9 @@ still open and where it is listed.
        stage, 11 LVS shorts).
      - serious
      - Not changed in this pass.
-     - The new route's markers are in ``runs/top_route.rst``; still open
-       while any remain, listed in ``signoff/pending``.
+     - Run 7's route left 69 markers, most now at the west edge channel's
+       mouths and a few at the mouth between tiles 1 and 2; still open,
+       listed in ``signoff/pending``.
    * - F8
      - The final stage's drop analysis read 46.9% on VDD while sign-off's
        ``ir`` passed.
@@ -369,7 +380,9 @@ still open and where it is listed.
      - serious
      - ``scripts/flat_timing.tcl`` runs in ``make signoff`` on every final
        layout (``check-flat``).
-     - The flat run of this change is in ``runs/top_signoff.rst``.
+     - Sign-off 4's ``check-flat`` (``runs/top_signoff.rst``): still
+       open, tile to top -1.4 ps at SS, top to tile -20.9 ps and tile to
+       top -17.3 ps at FF; listed in ``signoff/pending``.
 
 Review of the clock distribution
 ================================
@@ -398,8 +411,9 @@ done.
      - serious
      - Not changed. The split at the die centre with matched stages that
        the reviewer proposes is the next trunk.
-     - Sign-off's port budgets and flat timing of this change
-       (``runs/top_signoff.rst``, sign-off 4).
+     - Sign-off 4's flat timing: the setup boundaries pass (tile to top
+       +79.4 ps at SS), and boundary hold fails by up to 20.9 ps at FF, as
+       the case foresaw; still open.
    * - C2
      - 517 ps of insertion (57% of the period) leaves the stream ports'
        budgets, which count from the registers' mean, at the tree's mercy,
@@ -417,15 +431,18 @@ done.
      - serious
      - Not changed; hold repair in the global route and ECO stages covers
        the file inputs at SS and FF.
-     - Hold at FF on the file inputs in sign-off 4.
+     - Sign-off 4: hold at FF fails on 281 endpoints, most of them into
+       the register files (worst -36.7 ps into ``u_ram_b_0``), with the
+       files' leads at 6 to 93 ps at FF; still open.
    * - C4
      - The tile lead of 226.8 ps is one corner's; with the trunk's wire
        scaling less than its cells, tile flops at FF run 20 to 40 ps early
        against the band registers.
      - moderate
      - Not changed.
-     - Flat timing at SS and FF in sign-off 4 (``check-flat``), and the own
-       clock tree check at FF.
+     - Sign-off 4: the tile leads read 146 to 191 ps at FF against the
+       tile's own 139.3 ps, and flat timing fails on boundary hold at FF;
+       still open.
    * - C5
      - The hangs load balanced trunk nets after the balance, and a gate
        plus its root buffer is one stage longer than its tap's registers.
@@ -441,16 +458,16 @@ done.
      - moderate
      - Not changed; shift hold is repaired in the flow with the scan enable
        left free.
-     - Sign-off 4's hold in ``shift`` at SS and FF, and the scan shift
-       simulation of every chain.
+     - Sign-off 4: shift hold fails at SS on one scan input (-28.8 ps) and
+       at FF as in func; every chain shifts in the own simulation.
    * - C7
      - No stage length is set for the trunk, the row-gap nets and the hang
        buffers, against 60 ps of clock pin slew at every corner.
      - moderate
      - Leaf clusters of at most 40 um, three taps a channel, a second hang
        buffer beside the pins, wire repair over 100 um.
-     - Sign-off 4's clocks check at TT and the own clock slew check at
-       every corner.
+     - Sign-off 4: clock pin slew passes at SS, TT and FF in sign-off's
+       ``clocks`` and in the own clock slew check.
    * - C8
      - The trunk's routing is left to the router, beside the residual
        returns, the fill bus and the register files' straps.
@@ -469,4 +486,5 @@ done.
        section.
      - minor
      - Not changed.
-     - Still open; power is read in sign-off 4 (``power``).
+     - Still open; sign-off 4 reads 220.4 mW on the workload, 7.9 mW of
+       it clock power of the top's own cells.

@@ -49,6 +49,14 @@ eco 2 trial       6883bfd  eco          -79.4     --         met         --     
 ci trial          aa11424  ci           --        --         --          --        --     --          ci.rst
 ci trial          6883bfd  ci           --        --         --          --        --     --          ci.rst
 ci trial          6765661  ci           --        --         --          --        --     --          ci.rst
+tile rebuild 2    886c608  sign-off     +27.9     0          +7.8 (FF)   0         0      4,390       top_signoff.rst
+trunk trials      16601be  clock tree   --        --         --          --        --     --          top_clock.rst
+top 8_cts 7       9527022  clock tree   +2.0      0          -84.1       --        --     --          top_clock.rst
+top 9_grt 7       9527022  global rt    -8.1      -8.1       +9.7 (FF)   0         --     --          top_route.rst
+repeats           9527022  several      --        --         --          --        --     --          reproducibility.rst
+top route 7 (5)   9527022  route        -62.0     -1,809     -36.7 (FF)  0         69     9,196       top_route.rst
+rc study top      9527022  route        --        --         --          --        --     --          rc_calibration.rst
+top sign-off 4    07ab003  sign-off     -62.0     -1,809     -36.7 (FF)  --        --     9,196       top_signoff.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional
@@ -64,3 +72,7 @@ and markers). Sign-off 3 reads the same layout after that route.
 (4) The rebuild on a replaced machine; hold -23.6 ps at FF. The ECO
 stage on it was killed for memory in its route. The ECO 2 trial's
 figures are its repair's, on the rebuilt route; its route did not run.
+
+(5) Run 7's route figures are the final stage's, extracted, on the
+detailed route stage's database with the ECO stage left out; sign-off 4
+read the same layout.

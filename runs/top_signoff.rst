@@ -324,3 +324,92 @@ every corner and fail at the end. The machine was replaced while the
 flat timing, clone and bad-input steps of that command were still
 running, so their results on this layout were lost with the build
 folder. The rebuild that followed is in ``runs/top_route.rst``.
+
+Sign-off 4: run 7, the new RTL and the own clock trunk
+======================================================
+
+Run 7 (``runs/top_route.rst``) routed the new RTL with the own clock trunk
+(commit 9527022). Its ECO stage was left out for time, so the final stage
+took the detailed route stage's database (``make signoff-top
+TOP_ROUTED=10_drt``), and the own checks ran one by one with the same
+databases (``build/signoff_run/checks_summary.txt``), not through ``make
+signoff`` as one command.
+
+The tile's run (inputs unchanged since 886c608, run twice) was ``SIGNOFF
+OPEN srs_tile (not signed off): 27 passed; open: rtl``, with the new
+``die_area_um2`` goal passed at 6,995.6 um2 and the ``tool:`` row's 179
+differences again.
+
+The top's first run read ``SIGNOFF FAIL srs_chest (not signed off): 20
+passed; failed: power, ir, slack, clocks, levels; open: routing, drc,
+lvs, electrical``. Three of those failures belonged to the run, not the
+layout: a stopped ``make signoff`` had emptied the tile's report folder,
+so ``power``, ``ir`` and ``levels`` could not read the tile's report, and
+``clocks`` failed only on its stale pending row (the clock pin slew now
+passes at every corner). ``power`` and ``ir`` then passed in a run of
+their own once the tile's report was back (``--only power,ir``), and
+``levels`` read OPEN. The checks against sign-off 3 are given in the
+following table; sign-off 3's figures stand in brackets.
+
+===========  ======  =========================================================
+Check        Result  Figure or first failing item
+===========  ======  =========================================================
+slack        fail    setup func -62.0 ps at SS (102 of 22,967 endpoints,
+                     -1.81 ns), the fill broadcast into u_wport_7's stage
+                     register (-189.3 ps, 44 endpoints, the cloned record
+                     gate's enable); output setup ``s_axis_tready`` -26.8 ps
+                     (new: no pending row); hold func -5.8 ps SS, -11.4 ps TT,
+                     -36.7 ps FF (281 endpoints), shift -28.8 ps SS (-10.2 ps
+                     FF, 40 endpoints)
+electrical   open    309 pins over 320 ps at SS, 59 at TT, 105 at FF, worst
+                     ``u_ram_a_7/wire16154/A`` at 596 ps (78, 605 ps)
+lvs          open    12 shorts (11)
+routing      open    20 of 24 items fail on the detailed route's 69 markers,
+                     most at the west edge channel's mouths (15 of 19, 45)
+drc          open    2 of 5 items fail in 192 of 957 windows: M4.AUX.3 (2 at
+                     the mouth between tiles 1 and 2), V4.S.1-2-3 (1 at the
+                     west channel's north mouth) (3 of 6, 8 markers)
+clocks       fail    only the stale pending row; clock pin slew passes at SS,
+                     TT and FF (66.9 ps at TT on 10 pins)
+power        pass    220.4 mW on the workload (run of its own), of which
+                     195.0 mW in the macros (tiles at 12.19 mW each, register
+                     files at their Liberty's power)
+ir           pass    1.50% worst (10.5 mV), fed over the 30 M9 pins of each
+                     supply (run of its own; passed before)
+goals        pass    ``bench_port_cycles`` 25,515 (at most 27,000),
+                     ``die_area_um2`` 91,487 (at most 91,500)
+equiv, rtl,  pass    on the new RTL: equivalence, the netlist against the
+gatesim,             RTL, gate simulation of every bench run from three random
+mutants,             starts and all ones, mutants, coverage and the bench
+coverage,
+bench
+===========  ======  =========================================================
+
+The own checks on the same databases:
+
+::
+
+    check-slvt-tile      PASS  PASS SLVT share 22.9% (limit 32%)
+    tile-check           PASS  CHECK_FLOORPLAN PASS
+    top-check            PASS  CHECK_FLOORPLAN PASS
+    fanout-tile          PASS  CHECK_FANOUT PASS
+    fanout-top           PASS  CHECK_FANOUT PASS
+    scan-shift           PASS
+    four-state           PASS
+    check-clock          FAIL  CHECK_CLOCK_TREE FAIL (3 items)
+    check-slew           PASS  CHECK_CLOCK_SLEW PASS
+    check-congestion     PASS  CHECK_CONGESTION PASS
+    check-flat           FAIL  CHECK_FLAT_TIMING FAIL (2 items)
+    check-clones         PASS  CHECK_CLONES PASS
+
+The own clock tree check on the extracted top read, at SS, registers
+furthest 62.7 ps from their mean of 549.7 ps (skew 96.9 ps; 150.1 ps and
+212.2 ps in sign-off 3), register file pins up to 52.4 ps off their lead
+(18 of 32 over 30 ps) and tile pins up to 65.2 ps off (4 of 8); at FF
+74.4 ps (107.1 ps), files 43.8 ps (18 over), tiles 51.3 ps (1 over). On
+the clock tree stage's estimates every register was within 27.2 ps and
+every lead within 14.1 ps, so the routed wires spread the tree: the
+stage balances on placement estimates with M5's resistance, which the
+routed trunk does not match. Flat timing failed on boundary hold: tile
+to top -1.4 ps at SS, and at FF top to tile -20.9 ps and tile to top
+-17.3 ps (-12.3 ps and -8.2 ps on run 5).

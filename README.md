@@ -11,133 +11,138 @@ holds sixteen `fakeregfile_128x64` residual SRAMs, the basis generator, the
 cross-tile argmax, the solver, the sequencer, both AXI4-Stream ports and the
 register port.
 
-![The routed top (run 5's route after the ECO stage, 530d3ef), drawn from its GDS by `flow/srs_chest/image.py`: two rows of four tiles with the M7 grid over them, each register file pair in the channel west of its tile, the north band with the solver and the south band with the sequencer](doc/images/srs_chest.png)
+![The routed top of run 7 (commit 9527022, the detailed route stage's database through the final stage), drawn from its GDS by `flow/srs_chest/image.py`: two rows of four tiles with the M7 grid over them, each register file pair in the channel west of its tile, the north band with the solver and the south band with the sequencer](doc/images/srs_chest.png)
 
-![The routed tile (run tile route 3, f640b9a), drawn from its GDS by `flow/srs_tile/image.py`](doc/images/srs_tile.png)
+![The routed tile (run tile route 3, f640b9a; rebuilt unchanged since), drawn from its GDS by `flow/srs_tile/image.py`](doc/images/srs_tile.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
-`doc/interface.rst`, and the design review table is `doc/design_review.rst`.
+`doc/interface.rst`, the integration datasheet is `doc/integration.rst`,
+and the design review table is `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size
-after the RTL freeze (commit 8bf6ed4) and routed to GDS with views. The
-tile's whole sign-off run is OPEN, with every check passed but one, which
-is a fault of the command's random runs and stands as a `tool:` row. The
-top is run 5's route (commit 27871ef) after the ECO stage (commit
-530d3ef): repair with extracted parasitics, then the repaired placement
-routed anew. Its third whole sign-off run, the first made by `make
-signoff` as one command, passes 21 checks; its open items are timing
-(setup -189.3 ps at SS on 44 endpoints, hold -10.2 ps at FF), slew on
-long wires (78 pins at SS), the 45 markers that the route left beside the
-mouth between tiles 1 and 2 (11 LVS shorts, 8 DRC markers), and the
-clocks check, whose clock pin slew at TT is 66.9 ps against 60 on 10
-pins. Every open item is in `signoff/pending` and listed below.
+The design is **not signed off**. The tile's whole sign-off run is OPEN,
+with every check passed but `rtl`, a fault of the command's random runs
+that stands as a `tool:` row. The top's latest layout is run 7 (commit
+9527022): the RTL after three changes that the last timing reports asked
+for, and the top's own clock trunk in place of the stock tree builder.
+Its ECO stage was left out for time, so sign-off 4 judged the detailed
+route stage's database through the final stage (`make signoff-top
+TOP_ROUTED=10_drt`). The top fails on timing (setup -62.0 ps at SS,
+hold -36.7 ps at FF), slew on long wires into the register files (309
+pins at SS), 69 route markers at the west edge channel's mouths (12 LVS
+shorts, 3 DRC markers), and in the own checks on its routed clock tree
+and boundary hold in flat timing. Every open item is in
+`signoff/pending` and listed below.
 
-Two RTL changes follow the freeze, for sign-off 3's two worst setup
-paths. Each write port now has a fill stage (commit 3d2ed9c), so the fill
-latency is 4 cycles and `s_axis_tready` is low for the 128 cycles
-U + 5 to U + 132 of each update pass with two lanes. The record clock
-gate takes its enable from a register (commit 67528e5). The top bench passes all its runs on commit 04e932f
-with the same port time, and the top synthesizes to 50,749 cells there.
-No layout has been built from these changes, so every layout figure
-below is of the frozen RTL.
+What changed since sign-off 3:
 
-The machine was replaced after sign-off 3, and its build folder with it.
-`make` rebuilt both levels from the committed files: the tile came out as
-before (its whole run again OPEN with 26 checks passed, setup +27.9 ps,
-hold +7.8 ps), and the top's placement and clock tree stages too, but
-the top's global route stage differed from run 5's by one hold buffer
-in its first repair and more after it, so the rebuilt top is a new
-layout (177 markers after its detailed route). Its ECO stage was killed
-for memory while a trial ran beside it, and its second start was still
-routing at the end of the session, so the rebuilt top has no final
-stage or sign-off; sign-off 3's figures below stand for run 5's layout
-(`runs/top_route.rst`).
+- **RTL, after the freeze, for the timing reports.** The solver's
+  multiply-accumulate resolves its products and accumulate in two halves
+  over one more stage (e73e6e2; a six-tap solve takes 3,410 cycles
+  against 3,080); each write port has a fill stage (3d2ed9c; fill latency
+  4 cycles, `s_axis_tready` low for U + 5 to U + 132 with two lanes); the
+  record clock gate takes its enable from a register (67528e5). Bench,
+  coverage, mutants, gate simulation, equivalence and the netlist's proof
+  against the RTL all pass on it in sign-off 4.
+- **The top's clock.** A trunk placed by script from the clock entry to
+  taps by region, the builder growing only the taps' and gated nets'
+  subtrees, no clock gate on the builder's nets or cloned, the tiles and
+  register files hung at their leads (`flow/srs_chest/clock_trunk.tcl`,
+  the plan's section "Clock distribution", `runs/top_clock.rst`). On the
+  clock tree stage's estimates every register lies within 27.2 ps of the
+  mean and every lead within 14.1 ps (the stock tree's leaf nets spread
+  over 147 ps). The global route stage needs 3,689 hold buffers (4,449
+  and more before), and the clock pin slew check passes at every corner.
+  Routed and extracted, the spread is 96.9 ps at SS: the routed trunk
+  does not match the estimate that the stage balances on.
+- **Stages repeat exactly** at their pinned thread counts: the tile's
+  views, the tile's and the top's global route stages and the top's
+  placement, each run twice (`runs/reproducibility.rst`,
+  `scripts/db_digest.tcl`).
+- **Estimates against extraction** on the routed top: global route
+  estimates carry 0.87 of the extracted capacitance; a fit by layer takes
+  the mean error on the 1,000 worst endpoints from +33.2 to +10.2 ps, and
+  is not yet in the stages (`runs/rc_calibration.rst`).
+- **IR drop.** Sign-off's `ir` reads 1.50% on the workload; the final
+  stage's own analysis now feeds the grid over the M9 pins as sign-off
+  does, but charges OpenSTA's default activity at SS, and reads a local
+  39.3% in the solver's corner of the north band (`runs/ir_drop.rst`).
+- **Hand-off.** `make views` collects each level's GDS, LEF, Liberty at
+  three corners (from constraints without driving cells), netlist, SPEF
+  and constraints by mode; `doc/integration.rst` is the integrator's
+  datasheet; `make netlist-latency` runs the top's workload bench with
+  the tile's netlist in every tile.
 
 The targets against measured results are given in the following table.
 Each figure names the run and the commit of its inputs.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Tile, setup at SS, routed and extracted | 904 ps, slack >= 0 | +27.9 ps | tile sign-off, f640b9a |
-| Tile, hold at FF, routed and extracted | slack >= 0 | +7.8 ps | tile sign-off, f640b9a |
-| Tile, whole sign-off run | SIGNOFF PASS | OPEN: 26 checks pass (25 before the rebuild), `rtl` open (tool row) | tile sign-off, f640b9a; tile rebuild, 0bc67cf |
-| Top, setup at SS, routed and extracted | 904 ps, slack >= 0 | -189.3 ps (44 of 20,338 endpoints, TNS -1.29 ns); TT -11.9 ps (1 endpoint) | top sign-off 3, 530d3ef |
-| Top, hold at SS / FF, routed and extracted | slack >= 0 | -6.2 ps (9 endpoints) / -10.2 ps (40 endpoints), func and shift alike; the scan input ports' shift hold is met | top sign-off 3, 530d3ef |
-| Top, whole sign-off run | SIGNOFF PASS | FAIL: 21 checks pass; clocks failed on clock pin slew at TT (66.9 ps against 60 on 10 pins, pending); routing, drc, lvs, slack, electrical, levels and goals open (pending) | top sign-off 3, 530d3ef (`runs/top_signoff.rst`) |
-| Top, detailed route | no markers | 45 markers after 13 iterations (138 in run 5, 2,046 in run 4), 40 of them beside the mouth between tiles 1 and 2 | top ECO, 530d3ef |
-| Top, global route | no overflow | 0 overflow on M2 to M7, in run 5's stage and in the ECO stage's route | top route 5, 27871ef; top ECO, 530d3ef |
-| Top clock tree, registers | within 30 ps of their mean (own check) | SS: furthest 150.1 ps, skew 212.2 ps; FF: 107.0 ps, 158.1 ps | clock tree check, top after the ECO, 530d3ef |
-| Top clock tree, tile clock pins | early by the tile's insertion delay, within 30 ps | SS worst 27.4 ps off (pass); FF 31.5 ps (1 of 8 over) | clock tree check, top after the ECO, 530d3ef |
-| Top clock tree, register file clock pins | 50 ps early, within 30 ps | SS worst 42.8 ps off (4 of 32 over); FF 54.6 ps (4 over) | clock tree check, top after the ECO, 530d3ef |
-| Port time, six taps | 27,000 cycles with two lanes (14,000 with four) | 25,515 cycles (12,843 with four) | bench workload, 8bf6ed4; two lanes again 25,515, 04e932f |
-| Tile residual path | 7 cycles, every lane | 7 cycles | tile bench, 8bf6ed4 |
-| Decision loop | at most 20 cycles | 17 cycles (STATUS.LOOP_COUNT) | top bench workload, 8bf6ed4 |
-| Estimates | bit-exact against the model | 19 vector ports bit-exact | top bench, 8bf6ed4 and 04e932f |
-| SLVT share | at most 32% of cells | tile 17.3%, top 18.1% (routed) | tile route 3 f640b9a, top sign-off 3 530d3ef |
-| Tile starting utilization | 58% | 58.6% | tile floorplan, f640b9a |
+| Tile, setup at SS, routed and extracted | 904 ps, slack >= 0 | +27.9 ps | tile sign-off, f640b9a (again at 886c608) |
+| Tile, hold at FF, routed and extracted | slack >= 0 | +7.8 ps | tile sign-off, f640b9a (again at 886c608) |
+| Tile, whole sign-off run | SIGNOFF PASS | OPEN: 27 checks pass, `rtl` open (tool row) | tile sign-off, 886c608 inputs, run at 9527022 |
+| Tile outline | at most 7,000 um2 | 6,995.6 um2 | tile sign-off, 886c608 |
+| Top, setup at SS, routed and extracted | 904 ps, slack >= 0 | -62.0 ps (102 of 22,967 endpoints, TNS -1.81 ns); output `s_axis_tready` -26.8 ps | top sign-off 4, run 7 at 9527022, no ECO stage |
+| Top, hold at SS / TT / FF | slack >= 0 | func -5.8 / -11.4 / -36.7 ps (281 endpoints at FF); shift -28.8 ps at SS | top sign-off 4, 9527022 |
+| Top, whole sign-off run | SIGNOFF PASS | FAIL: 20 checks pass; power and ir pass in a run of their own; slack fails; routing, drc, lvs, electrical open | top sign-off 4, 07ab003 (`runs/top_signoff.rst`) |
+| Top outline | at most 91,500 um2 | 91,487 um2 | top sign-off 4 |
+| Top, detailed route | no markers | 69 markers after 8 iterations (138 in run 5, 177 in the rebuild), most at the west edge channel's mouths | top route 7, 9527022 |
+| Top, global route | no overflow | 0 overflow on M2 to M7 (26.4%) | top route 7, 9527022 |
+| Top clock tree, registers | within 30 ps of their mean (own check) | SS furthest 62.7 ps, skew 96.9 ps; FF 74.4 ps, 107.1 ps (150.1 and 107.0 ps in sign-off 3); 27.2 ps on the clock tree stage's estimates | clock tree check, run 7, 9527022 |
+| Top clock tree, tile clock pins | early by the tile's insertion delay, within 30 ps | SS worst 65.2 ps off (4 of 8 over); FF 51.3 ps (1 over) | clock tree check, run 7 |
+| Top clock tree, register file clock pins | 50 ps early, within 30 ps | SS worst 52.4 ps off (18 of 32 over); FF 43.8 ps (18 over) | clock tree check, run 7 |
+| Clock pin slew | at most 60 ps at every corner | passes at SS, TT and FF (sign-off `clocks`; own check passes) | top sign-off 4 |
+| Port time, six taps | 27,000 cycles with two lanes | 25,515 cycles (`bench_port_cycles`, goal passed) | top sign-off 4, 07ab003 |
+| Tile residual path | 7 cycles, every lane | 7 cycles | tile bench, 8bf6ed4; gate simulation in tile sign-off |
+| Decision loop | at most 20 cycles | 17 cycles (STATUS.LOOP_COUNT) | top bench workload; on the synthesized netlists of both levels together, `make netlist-latency-synth`, 16601be |
+| Estimates | bit-exact against the model | 19 vector ports bit-exact | top bench in sign-off 4, 07ab003 |
+| SLVT share | at most 32% of cells | tile 17.3%, top 15.8% (routed) | tile route 3, run 7 final stage |
 | Channels between tiles | at most 12 um | 11.988 um (222 sites) | top floorplan, 8df1768 |
-| Fanout of registers | at most 16 leaf sinks after route | tile 0 of 4,188 over; top 0 of 8,267 over (worst 16); passed again on the top after the ECO stage | fanout check, f640b9a and 27871ef; `make signoff`, 530d3ef |
-| Scan shift, routed netlists | every chain shifts | 4 tile chains and 17 top chains pass | scan shift check, 27871ef; `make signoff`, 530d3ef |
-| Static IR drop | at most 3% per rail | tile and top pass `ir` | tile sign-off f640b9a, top sign-off 676bdf5 |
-| Top synthesized cells | at most 54,000 (1.5 x 36,000) | 50,749 (49,533 at b058160) | top synthesis, 04e932f |
-| Cells | about 226,000 placed | 8 x 31,149 (tile) + top 64,070 (routed) = 313,262 | tile route 3, top sign-off 3 530d3ef |
-| Branch and line coverage | 90% | tile and top pass, tile with one written exclusion | CI, d076759 |
+| Fanout of registers | at most 16 leaf sinks after route | both levels pass | fanout check, run 7 |
+| Scan shift, routed netlists | every chain shifts | 4 tile chains and 17 top chains pass | scan shift check, run 7 |
+| Static IR drop | at most 3% per rail | tile passes; top 1.50% on the workload | tile sign-off; top sign-off 4 (`--only power,ir`) |
+| Power on the workload | reported | top 220.4 mW, of which 195.0 mW in the macros (tiles 12.19 mW each; register files at their Liberty's power, not the 1.5 mW of the specification) | top sign-off 4 |
+| Top synthesized cells | at most 54,000 (1.5 x 36,000) | 50,886 | top sign-off 4 (`size`) |
+| Cells | about 226,000 placed | 8 x 31,149 (tile) + top 60,677 (routed, no fill) = 309,869 | tile route 3, run 7 |
+| Branch and line coverage | 90% | tile and top pass | sign-off 4 and the tile's run |
 
-Closed at this milestone: the specification and the RTL freeze, the
-reference model and its vectors, the full RTL at LANES = 2, both benches
-with the latency checks and every review case, mutants and coverage on
-both levels in CI, the constraints of both levels in both modes, the
-crossings of the top, the top under its size limit, scan stitched and
-shifted at both levels on the routed netlists, both levels through
-routing, GDS and views, the tile's whole sign-off run, the top's first
-whole sign-off run, fanout after route at both levels, the ECO stage
-with extracted parasitics in the top's final chain, and `make signoff`
-as one command, with the project's own checks.
+Closed so far: the specification and the RTL with its changes after the
+freeze, the reference model and its vectors, both benches with the
+latency checks and every review case, mutants and coverage on both levels,
+the constraints of both levels in both modes, the crossings of the top,
+the top under its size limit, scan stitched and shifted at both levels on
+the routed netlists, both levels through routing, GDS and views, the
+tile's whole sign-off run, the top's clock pin slew, the goals of the
+lock (port time and both outlines), repeatable stages, and `make
+signoff` as one command with the project's own checks.
 
 Open, each with its figure in `signoff/pending`:
 
-- **The top's timing and slew** (sign-off 3): setup -189.3 ps at SS on
-  44 endpoints, worst on the enable of the clock gate that the clock tree
-  stage cloned far from its enable's source. The ECO's repair had brought
-  it to -20 ps on run 5's wires, and the new route of the repaired
-  placement took that back. On the rebuilt route the cloned gate's clock
-  pin hangs on the macro tree and is clocked 179 ps before the register
-  that launches its enable, and the repair stopped at -79.4 ps; next come the stream fill registers
-  into the write ports' data registers (-109.7 ps) and the solver's
-  multiply-accumulate (-84.9 ps). The RTL now registers the record
-  gate's enable and stages the fill at each write port (commits 67528e5
-  and 3d2ed9c), and no layout has been built from it yet. Hold -10.2 ps
-  at FF (40 endpoints), func and shift alike. 78 pins over the slew limit at SS, worst 605 ps,
-  on wire buffers of long nets. Flat timing: see `runs/top_signoff.rst`.
-- **The top's detailed route**: the ECO stage's route left 45 markers
-  after 13 iterations (11 LVS shorts, 8 DRC markers in the deck's
-  windows), 40 of them just west of the keep-out at the mouth between
-  tiles 1 and 2 (`runs/top_route.rst`).
-- **The clocks check**: clock pin slew at TT of 66.9 ps against 60 ps on
-  10 pins of the write ports' data registers, after the ECO stage routed
-  the clock nets anew (run 5's own route passed it). The project's own
-  clock slew check only reports clock path slew, because neither SDC
-  sets a clock slew limit; sign-off judges the 60 ps at clock pins.
-- **The top's register clock tree** in the own check: the furthest
-  register is 150.1 ps from the mean at SS, and register file clock pins
-  are up to 42.8 ps off their 50 ps lead at SS and 54.6 ps at FF (4 of 32
-  over 30 ps each). The tree builder balances the gated write-port
-  branches against the free tree coarsely (`runs/top_route.rst`, run 6).
-- **The next run's changes** (wider keep-outs and two more at the west
-  edge channel, tile pins to the tile's insertion delay, larger margins)
-  were tried in run 6, which was stopped in its global route stage. Its
-  second hold repair had not ended after 40 minutes with 20 ps of hold
-  margin, nor after 20 minutes with 10 ps (`runs/top_route.rst`). They
-  are not on the main line.
+- **The top's timing and slew** (sign-off 4, no ECO stage): setup
+  -62.0 ps at SS, the fill broadcast into the far write port's stage
+  registers, which the global route estimates read as met; output setup
+  of `s_axis_tready` -26.8 ps, since the fill's ready flop now also
+  drives the eight stages' gate enables; hold -36.7 ps at FF on 281
+  endpoints, mostly write mask clones into the register files, whose
+  leads spread from 6 to 93 ps at FF after routing; shift hold -28.8 ps
+  at SS on one scan input; 309 pins over the slew limit on wire buffers
+  into the register files. The ECO stage's repair on extracted parasitics
+  did not run on this route, and the estimates' calibration is not yet in
+  the stages.
+- **The top's detailed route**: 69 markers (12 LVS shorts, 3 DRC
+  markers), most at the west edge channel's mouths at x 12.8 to 14.3 um,
+  a few at the mouth between tiles 1 and 2 (`runs/top_route.rst`).
+- **The top's routed clock tree** in the own check: registers 62.7 ps
+  from their mean at SS, tile and file leads up to 65.2 and 52.4 ps off;
+  balanced on placement estimates, the trunk spreads once routed.
+- **Boundary hold in flat timing**: tile to top -1.4 ps at SS; at FF
+  top to tile -20.9 ps and tile to top -17.3 ps.
+- **The ECO stage** routes every net anew (the finding stands), and it
+  was not run on run 7.
 - **The tile's `rtl` check**, whose random runs appear to start each
-  register clone apart from its original (a `tool:` row, tried again
-  with signoff 1.6d). `scripts/check_clones.tcl` stands in and passes on
-  the routed tile.
-- **The locked throughput goal** of 14,000 cycles, which is the four-lane
-  figure, against 25,515 measured with the two lanes that the sizing rule
-  chose (the requirements allow 27,000 for two lanes).
+  register clone apart from its original (a `tool:` row, tried again in
+  this run). `scripts/check_clones.tcl` stands in and passes.
 
 ## Layout of the repository
 

@@ -438,7 +438,7 @@ a typical view only.
 Clock distribution
 ------------------
 
-``clk_core`` enters on the south edge at 0.49 of the die's width and
+``clk_core`` enters on the south edge at 0.42 of the die's width (x = 135.8 um) and
 drives one root buffer beside the port, so that every branch shares a pin.
 A trunk of BUFx16f buffers, placed by the clock tree stage from the
 floorplan, runs from the root to fixed taps by region, and the tree

@@ -83,7 +83,8 @@ proc gate_equal {clone original} {
 }
 
 # Planted faults: BROKEN moves a register clone's D, BROKEN=gate moves an
-# input of a cloned gate that clocks register clones
+# input of a cloned gate that clocks register clones, BROKEN=clock moves a
+# register clone's clock pin behind a clock gate
 set clones {}
 foreach inst [$block getInsts] {
   if {[regexp {^(.*)_clone_[0-9]+$} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
@@ -102,6 +103,24 @@ if {[info exists ::env(BROKEN)] && $::env(BROKEN) eq "gate"} {
   }
   if {!$planted} {
     puts "FAIL  planted     no cloned clock gate to plant a fault in"
+    exit 1
+  }
+} elseif {[info exists ::env(BROKEN)] && $::env(BROKEN) eq "clock"} {
+  # A register clone moved onto a clock gate's gated net, whose root is
+  # the gate rather than its original's
+  set planted 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set victim [lindex $clones 0]
+    [$victim findITerm CLK] connect $gated
+    puts "INFO  planted     CLK of [$victim getName] moved to [$gated getName]"
+    set planted 1
+    break
+  }
+  if {!$planted} {
+    puts "FAIL  planted     no clock gate to plant a fault behind"
     exit 1
   }
 } elseif {[info exists ::env(BROKEN)]} {

@@ -149,6 +149,9 @@ check-bad-inputs-2: $(TILE_BUILD)/final.odb $(TILE_BUILD)/9_grt.odb $(TOP_BUILD)
 	! BROKEN=1 DATABASE=$(TILE_BUILD)/final.odb $(CHECK_OPENROAD) scripts/check_clones.tcl 2>&1 \
 	  | tee $(CHECKS_BUILD)/clones_bad.txt
 	grep -q '^FAIL  clones      1 faults' $(CHECKS_BUILD)/clones_bad.txt
+	! BROKEN=clock DATABASE=$(TOP_BUILD)/final.odb $(CHECK_OPENROAD) scripts/check_clones.tcl 2>&1 \
+	  | tee $(CHECKS_BUILD)/clones_bad_clock.txt
+	grep -q '^FAIL  clone       .*: clock root' $(CHECKS_BUILD)/clones_bad_clock.txt
 	! BROKEN=gate DATABASE=$(TOP_BUILD)/final.odb $(CHECK_OPENROAD) scripts/check_clones.tcl 2>&1 \
 	  | tee $(CHECKS_BUILD)/clones_bad_gate.txt
 	grep -q '^FAIL  clone       .*: clock root {\?clone_[0-9]*_' $(CHECKS_BUILD)/clones_bad_gate.txt

@@ -15,55 +15,68 @@ tiles ``srs_tile`` and sixteen ``fakeregfile_128x64`` register files are
 placed in two rows, with the top's own logic in a north and a south band.
 
 The macro is not signed off. The figures in this datasheet come from the
-top's third whole sign-off run (sign-off 3: run 5's route after the ECO
-stage, commit 530d3ef) and the tile's run ``tile route 3`` (commit
-f640b9a), unless a row names another run. The top was rebuilt from
-commit 0bc67cf on, and that build has no final stage yet, so every
-layout figure of the top stands for run 5's layout until the next routed
-top replaces it.
+top's fourth sign-off run (sign-off 4, run at commit 07ab003) and the
+tile's run ``tile route 3`` (commit f640b9a), unless a row names another
+run. Sign-off 4 judged the routed top of run 7 (commit 9527022), which
+has the RTL with its three changes after the freeze and the top's own
+clock trunk. Run 7's final stage took the detailed route stage's database
+and left the ECO stage out, so no figure of the top carries a repair on
+extracted parasitics.
+
+The top's figures were read from run 7's final stage reports, its
+abstract and layout, sign-off 4's own checks and the separate sign-off
+run of its ``power`` and ``ir`` checks. Sign-off 4's report of its whole
+run was not read, since it was no longer in its output folder. The
+figures of the open items come from the pending list. A figure that none
+of these sources gives is kept from sign-off 3 (run 5's route after the
+ECO stage, commit 530d3ef) and marked as such.
 
 Outline
 =======
 
 The outline is given in the following table.
 
-=================================  ==============================================  =========================
+=================================  ==============================================  ==================================
 Item                               Value                                           Run, commit
-=================================  ==============================================  =========================
-Die                                322.704 um x 283.500 um (91,486.6 um2)          sign-off 3, 530d3ef
-Core                               320.976 um x 281.340 um (90,303.4 um2),         sign-off 3, 530d3ef
+=================================  ==============================================  ==================================
+Die                                322.704 um x 283.500 um (91,486.6 um2)          run 7, 9527022 (abstract, layout)
+Core                               320.976 um x 281.340 um (90,303.4 um2),         run 7, 9527022 (layout)
                                    margins 0.864 um (x) and 1.080 um (y)
 Tile                               66.096 um x 105.840 um                          tile route 3, f640b9a
-Cells, top's own                   64,070 (9,168.6 um2 of cell area)               sign-off 3, 530d3ef
-Cells, with eight tiles            8 x 31,149 + 64,070 = 313,262                   tile route 3, f640b9a;
-                                                                                   sign-off 3, 530d3ef
-=================================  ==============================================  =========================
+Cells, top's own                   60,677 in the final stage's report, without     run 7, 9527022
+                                   fill and tap cells
+Cell area, top's own               9,168.6 um2, not read for sign-off 4            sign-off 3, 530d3ef
+Cells, with eight tiles            8 x 31,149 + 60,677 = 309,869                   tile route 3, f640b9a;
+                                                                                   run 7, 9527022
+=================================  ==============================================  ==================================
 
 Pins
 ====
 
 Signal pins sit on the die edge, at least 0.288 um apart (six M4 or M5
 tracks). The stream pins lie on the west and east edges within the north
-band, which spans from the top of the north tile row (about y = 244.6 um)
+band, which spans from the top of the north tile row (about y = 244.7 um)
 to the core's top edge (y = 282.42 um). The south edge pins lie in three
-groups, given as fractions of the die width. The groups are listed in the
-following table, with the spans computed from the pin settings on the die
-of sign-off 3 (530d3ef). The exact positions are those of the abstract
-LEF.
+groups, each placed within a share of the die width that the pin settings
+give (0.06 to 0.36, 0.42 to 0.56 and 0.62 to 0.94 of the width, from west
+to east). The groups are listed in the following table. The spans are
+those of the pin shapes in the abstract LEF of run 7 (9527022), which
+also holds the exact positions.
 
 ==================  =========================================================  =====  =====  ======  ====================
 Group               Ports                                                      Pins   Edge   Layer   Span
 ==================  =========================================================  =====  =====  ======  ====================
-Spectra stream      ``s_axis_tdata[127:0]``, ``s_axis_tvalid``,                131    west   M4      y 244.6 to 282.4 um
+Spectra stream      ``s_axis_tdata[127:0]``, ``s_axis_tvalid``,                131    west   M4      y 244.7 to 282.1 um
                     ``s_axis_tlast``, ``s_axis_tready``
-Estimate stream     ``m_axis_tdata[63:0]``, ``m_axis_tvalid``,                 67     east   M4      y 244.6 to 282.4 um
+Estimate stream     ``m_axis_tdata[63:0]``, ``m_axis_tvalid``,                 67     east   M4      y 247.2 to 272.3 um
                     ``m_axis_tlast``, ``m_axis_tready``
-Test                ``scan_en``, ``test_mode``, ``scan_in[16:0]``,             36     south  M5      x 19.4 to 116.2 um
+Test                ``scan_en``, ``test_mode``, ``scan_in[16:0]``,             36     south  M5      x 19.4 to 115.9 um
                     ``scan_out[16:0]``
-Clocks and resets   ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``   4      south  M5      x 135.5 to 180.7 um
-Register port       ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``,                75     south  M5      x 200.1 to 303.3 um
+Clocks and resets   ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``   4      south  M5      x 135.8 to 171.0 um
+Register port       ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``,                75     south  M5      x 200.3 to 221.6 um
                     ``cfg_wdata[31:0]``, ``cfg_ack``, ``cfg_rdata[31:0]``
-Supplies            ``VDD``, ``VSS``                                           --     face   M9      every M9 strap
+Supplies            ``VDD``, ``VSS``                                           30     face   M9      every M9 strap
+                                                                               each
 ==================  =========================================================  =====  =====  ======  ====================
 
 The north edge carries no pin.
@@ -116,26 +129,30 @@ Power
 The macro has one supply pair, ``VDD`` and ``VSS``, whose pins are the M9
 straps. The grid runs from M9 and M8 down to the core rails through the M5
 straps, to the tiles' M6 straps through M7, and to the register files' M4
-pins through their own M5 straps. Sign-off's drop analysis fed each net
-over its pins on their highest layer, so the chip's grid must connect to
-every M9 strap of each net.
+pins through their own M5 straps. Sign-off 4's drop analysis fed each net
+over its 30 pin shapes on M9, so the chip's grid must connect to every M9
+strap of each net.
 
 The static drop limit is 3% of the supply per rail, from the M9 pins to
 the cells. It is shared as given in the following table.
 
-====================  ======  ===================================================  ============================
+====================  ======  ===================================================  ========================================
 Level                 Limit   Result                                               Run, commit
-====================  ======  ===================================================  ============================
+====================  ======  ===================================================  ========================================
 ``srs_tile``          1%      ``ir`` passed, drop not recorded in the run records  tile sign-off, f640b9a
-``srs_chest``         2%      ``ir`` passed, drop not recorded in the run records  sign-off 3, 530d3ef
-====================  ======  ===================================================  ============================
+``srs_chest``         2%      ``ir`` passed, 1.50% (10.5 mV) on ``VDD`` and        sign-off 4, power and drop run, 9527022
+                              1.09% (7.6 mV) on ``VSS``
+====================  ======  ===================================================  ========================================
 
 The plan budgets 1.5 mW for each register file. The top's sign-off
-configuration does not set that figure, and the register file power that
-the drop analysis used is not in the run records (see section 12). The
-power check of sign-off 3 (530d3ef) read 226.6 mW on the workload at
-904 ps, with each tile counted at its own run's 12.19 mW (tile sign-off,
-f640b9a).
+configuration does not set that figure, so sign-off takes each register
+file's power from its Liberty view. The ``power`` check of sign-off 4,
+run together with ``ir`` in a sign-off run of their own on run 7's
+routed top (9527022), read 220.4 mW on the workload at 904 ps at the
+typical corner. Of that, 195.0 mW is in the macros, with each tile
+counted at its own run's 12.19 mW (tile sign-off, f640b9a). The 97.4 mW
+left for the sixteen register files comes to about 6.1 mW each, about
+four times the plan's budget (section 12).
 
 Clocks
 ======
@@ -146,37 +163,71 @@ table.
 ============  =============  ==================  ===============================================
 Clock         func period    shift period        Tree
 ============  =============  ==================  ===============================================
-``clk_core``  904 ps         10 ns               port, then a macro tree to the eight tile clock
-                                                 pins and a register tree; each register file
-                                                 clock hangs on the register tree about 50 ps
-                                                 early
+``clk_core``  904 ps         10 ns               port, then a root buffer and the macro's own
+                                                 trunk to taps by region, each tap with its own
+                                                 subtree, and the tile and register file clock
+                                                 pins hung on the trunk early by their leads
 ``clk_cfg``   4.0 ns         10 ns               register port and chain 16 only
 ============  =============  ==================  ===============================================
 
-The clock insertion delays are given in the following table, as the mean
-clock arrival at the registers. The corners that no run has recorded
-will come from the next run.
+The ``clk_core`` tree is the one of the architecture plan (Acanthus-CE SRS
+Channel Estimator, section "Clock distribution"), and run 7 is its
+first routed layout. The port at x = 135.8 um drives one root buffer. A
+trunk of BUFx16f buffers, placed from the floorplan, runs from that buffer
+to fixed taps in the south band, in the channels between the tiles and
+the east strip, and in the north band. The tree builder grows only each
+tap's subtree and each gated net's. Each clock gate sits on the trunk net
+above its tap, so the builder never clones a gate. Chains of delay buffers
+hold the early branches back to the latest register. Each tile and
+register file clock pin hangs on the trunk by one buffer at the trunk and
+one beside its pins, ahead of the registers by its lead. The lead is the
+tile's own insertion delay for a tile and 50 ps for a register file.
 
-============================  =========  =========  =========  ===========================================
+The clock insertion delays are given in the following table, as the mean
+clock arrival at the registers. The top's figures at TT were not read,
+since run 7's final stage reports and the own clock tree check cover only
+SS and FF. The tile's own clock tree check in sign-off 4 read the tile's
+SS and FF figures again.
+
+============================  =========  =========  =========  ===================================================
 Sinks                         SS         TT         FF         Run, commit
-============================  =========  =========  =========  ===========================================
-``clk_core``, top registers   594.6 ps   --         --         own clock tree check, run 5 routed, 27871ef
+============================  =========  =========  =========  ===================================================
+``clk_core``, top registers   549.7 ps   not read   340.1 ps   run 7, 9527022 (final stage, own clock tree check)
 ``clk_core``, tile registers  226.8 ps   170.5 ps   139.3 ps   tile timing run, rebuild of 16601be
-``clk_cfg``, top registers    --         --         --         not recorded on a routed top
-============================  =========  =========  =========  ===========================================
+``clk_cfg``, top registers    97.1 ps    not read   55.2 ps    run 7, 9527022 (own clock tree check)
+============================  =========  =========  =========  ===================================================
+
+After routing, the top's ``clk_core`` registers arrive from 487.0 to
+583.9 ps at SS (skew 96.9 ps) and from 265.7 to 372.8 ps at FF (skew
+107.1 ps). The own check allows 30 ps about the mean and fails on this
+spread (section 12). The clock pins of the tiles and register files reached
+the leads given in the following table, read by the own clock tree check
+on run 7 (9527022).
+
+=========================  ============  ===============================  ===============================
+Clock pins                 Intended      Lead at SS                       Lead at FF
+=========================  ============  ===============================  ===============================
+8 tile pins                226.8 ps SS,  245.1 to 292.0 ps, 4 pins more   146.5 to 190.6 ps, 1 pin more
+                           139.3 ps FF   than 30 ps off                   than 30 ps off
+32 register file pins      50 ps         42.1 to 102.4 ps, 18 pins more   6.4 to 93.8 ps, 18 pins more
+                                         than 30 ps off                   than 30 ps off
+=========================  ============  ===============================  ===============================
 
 The port budgets of section 8 count from the mean clock arrival at the
 macro's registers. So the chip's registers at the stream ports must be
 clocked at that mean, and the chip's tree must reach the ``clk_core`` pin
-ahead of them by the macro's insertion delay (594.6 ps at SS in run 5,
-27871ef). The macro treats its tiles in the same way. The Liberty views
-time every arc from the ``clk_core`` and ``clk_cfg`` pins, with that
-insertion delay inside the arc, so a chip timed with them needs no
-latency setting for the macro.
+ahead of them by the macro's insertion delay (549.7 ps at SS and 340.1 ps
+at FF in run 7, 9527022). The macro treats its tiles in the same way. The
+Liberty views time every arc from the ``clk_core`` and ``clk_cfg`` pins,
+with that insertion delay inside the arc, so a chip timed with them needs
+no latency setting for the macro.
 
 Sign-off 3 (530d3ef) found the port registers within its window of the
-mean at every corner. Its clock pin slew at TT was 66.9 ps against 60 ps
-on 10 pins (pending, section 12).
+mean at every corner. That check of sign-off 4 was not read. Run 7's final
+stage read a worst register clock pin slew of 59.3 ps over SS and FF,
+within the 60 ps limit, and the pending list has held no clock pin slew
+item since sign-off 4. The clock pin slew at TT was not read for this
+datasheet.
 
 Port budgets
 ============
@@ -246,16 +297,17 @@ synchronizer's first stage. The chains are listed in the following table.
 =====================  ======  =============================================  ==============  ===================
 Chains                 Clock   Content                                        Length          Run, commit
 =====================  ======  =============================================  ==============  ===================
-top 0 to 15            core    two tile chains each, then part of the top's   about 2,600     run 5, 27871ef
-(``scan_in[c]`` to                ``clk_core`` flops                          flops each
+top 0 to 15            core    two tile chains each, then 592 of the top's    2,686 flops     run 7, 9527022
+(``scan_in[c]`` to             ``clk_core`` scan flops                        each
 ``scan_out[c]``)
-top 16                 cfg     the 77 ``clk_cfg`` flops                        77              run 5, 27871ef
+top 16                 cfg     the 92 ``clk_cfg`` scan flops                  92              run 7, 9527022
 tile 0 to 3, per tile  core    all tile flops, balanced by placement          1,047 each      tile route 3, f640b9a
 =====================  ======  =============================================  ==============  ===================
 
-All 41,757 flops of the top's chains were shifted through in run 5
-(27871ef). The length of chains 0 to 15 is derived from that total: each
-holds 2,094 tile flops and about 511 of the 8,176 top ``clk_core`` flops.
+All 43,068 flops of the top's chains were shifted through on run 7's
+routed netlist (9527022). Chains 0 to 15 each hold 2,094 tile flops and
+592 of the 9,472 top ``clk_core`` scan flops, as the scan shift check
+prints them. The 14 synchronizer flops stay outside the chains.
 
 Shift runs at 100 MHz on both clock ports, with ``scan_en`` and
 ``test_mode`` at 1. Only shift is specified and timed. No capture mode or
@@ -267,8 +319,9 @@ the database, and its netlist is simulated in Icarus with cell models from
 the kit's Liberty functions, the top with the tile's own stitched netlist
 in every tile. Random bits are shifted at 10 ns for the traced length plus
 256 cycles, and every output must repeat its input after exactly the
-traced length. Every chain of both levels passed in the ``make signoff``
-of sign-off 3 (530d3ef).
+traced length. Every chain of both levels passed in sign-off 4's scan
+shift check, which ran on its own on the databases of run 7 (9527022)
+and tile route 3.
 
 Register port and streams
 =========================
@@ -290,50 +343,63 @@ read delay and 50 ps of setup and hold on every input. Sign-off therefore
 derates them by 10% at every corner. The figures that rest on that view
 are given in the following table.
 
-===============================================  ==========================================  ===================
-Figure                                           Value                                       Run, commit
-===============================================  ==========================================  ===================
-Register file read and write timing, all         typical view with 10% derate                every run
+===============================================  ==============================================  ========================================
+Figure                                           Value                                           Run, commit
+===============================================  ==============================================  ========================================
+Register file read and write timing, all         typical view with 10% derate                    every run
 corners
-Register file clock lead on the register tree    50 ps intended; up to 42.8 ps off at SS     sign-off 3, 530d3ef
-                                                 and 54.6 ps at FF (4 of 32 over 30 ps)
-Register file power in the drop analysis         not set in the configuration (plan:         sign-off 3, 530d3ef
-                                                 1.5 mW each), not recorded
-Top power                                        226.6 mW                                    sign-off 3, 530d3ef
-===============================================  ==========================================  ===================
+Register file clock lead on the trunk            50 ps intended, 42.1 to 102.4 ps at SS and      run 7, 9527022 (own clock tree check)
+                                                 6.4 to 93.8 ps at FF (18 of 32 pins more than
+                                                 30 ps off at each corner)
+Register file power in the drop analysis         about 6.1 mW each from the Liberty view (plan   sign-off 4, power and drop run, 9527022
+                                                 1.5 mW), not set in the configuration
+Top power                                        220.4 mW on the workload at TT, of which        sign-off 4, power and drop run, 9527022
+                                                 195.0 mW in the macros
+===============================================  ==============================================  ========================================
 
 The items that stand open in the pending list are given in the following
-table.
+table. Every item of the top stands for run 7's route with the ECO stage
+left out.
 
-==============================  ============================================================  ====================
+==============================  ============================================================  ======================================
 Item                            Figure                                                        Run, commit
-==============================  ============================================================  ====================
-Setup                           -189.3 ps at SS in ``func`` (44 of 20,338 endpoints, TNS      sign-off 3, 530d3ef
-                                -1.29 ns), -11.9 ps at TT (1 endpoint)
-Hold                            -6.2 ps at SS, -2.4 ps at TT, -10.2 ps at FF (40 endpoints),  sign-off 3, 530d3ef
-                                ``func`` and ``shift`` alike
-Slew                            78 pins over 320 ps at SS (45 TT, 94 FF), worst 605 ps        sign-off 3, 530d3ef
-Clock pin slew                  66.9 ps at TT against 60 ps, 10 pins                          sign-off 3, 530d3ef
-Routing                         45 markers after 13 iterations, 40 of them beside the mouth   top ECO, 530d3ef
-                                between tiles 1 and 2
-LVS                             11 shorts                                                     sign-off 3, 530d3ef
-DRC                             8 markers of M4.AUX.3, M4.S.1 and M6.S.1 at x 147.5 to        sign-off 3, 530d3ef
-                                147.7 um, y 249 to 251 um
-Register clock tree (own)       skew 212.2 ps at SS, 158.1 ps at FF                           sign-off 3, 530d3ef
-Flat timing (own)               hold top to tile -12.3 ps and tile to top -8.2 ps at FF;      run 5, 27871ef
-                                not run after the ECO stage
-Port time, six taps             25,515 cycles, within the locked goal of 27,000 (16601be);    top bench, 8bf6ed4
-                                the pending row still names the former goal of 14,000
-Tile ``rtl`` check              a tool row: random runs differ at a register clone            tile rebuild, 0bc67cf
-==============================  ============================================================  ====================
+==============================  ============================================================  ======================================
+Setup                           -62.0 ps at SS in ``func`` (102 of 22,967 endpoints, TNS      sign-off 4, 9527022
+                                -1.81 ns), worst the fill broadcast into the far write
+                                port's stage register
+Output setup                    ``s_axis_tready`` -26.8 ps at SS in ``func``                  sign-off 4, 9527022
+Hold                            ``func`` -5.8 ps at SS (2 endpoints), -11.4 ps at TT (30),    sign-off 4, 9527022
+                                -36.7 ps at FF (281), ``shift`` -28.8 ps at SS and -36.7 ps
+                                at FF (169)
+Slew                            309 pins over 320 ps at SS (59 TT, 105 FF), worst 596 ps      sign-off 4, 9527022
+LVS                             12 shorts                                                     sign-off 4, 9527022
+Routing                         69 markers after 8 iterations (20 of 24 items fail), most at  sign-off 4, 9527022
+                                the west edge channel's mouths at x 12.8 to 14.3 um, a few
+                                at the mouth between tiles 1 and 2
+DRC                             2 of 5 items fail in 192 of 957 windows, M4.AUX.3 (2          sign-off 4, 9527022
+                                markers at x 147.7 um, y 249.2 um) and V4.S.1-2-3 (1 at
+                                x 12.80 um, y 245.05 um)
+Register clock tree (own)       at SS registers up to 62.7 ps from their mean (skew           sign-off 4 own check, run 7, 9527022
+                                96.9 ps), file pins 52.4 ps and tile pins 65.2 ps off their
+                                leads, at FF 74.4 ps (skew 107.1 ps), 43.8 ps and 51.3 ps
+Flat timing (own)               hold tile to top -1.4 ps at SS, top to tile -20.9 ps and      sign-off 4 own check, run 7, 9527022
+                                tile to top -17.3 ps at FF
+Tile ``rtl`` check              a tool row: random runs differ at a register clone (179       tile sign-off runs at 9527022
+                                differences)
+==============================  ============================================================  ======================================
+
+Sign-off 3 (530d3ef) also read -11.9 ps of setup at TT on 1 endpoint.
+The setup at TT of sign-off 4 was not read, and the pending list gives
+no figure for it.
 
 The register files have no layout in the kit, so their cells in the top's
 GDS are empty, and the chip's layout checks see no shapes there.
 
-The Liberty views keep the SDC's driving cell on the data inputs. On the
-tile rebuilt at commit 16601be, views written with and without it differ
-as given in the following table, for all 190 tile inputs with arcs. The
-top's views were not compared.
+The Liberty views are written from the constraints without any driving
+cell (commit 886c608). Before that change, the data inputs kept the SDC's
+driving cell, and on the tile rebuilt at commit 16601be views written with
+and without it differed as given in the following table, for all 190 tile
+inputs with arcs.
 
 ======  ================================  ================================  ==================
 Corner  Setup arcs with the driving cell  Hold arcs with the driving cell   Clock to output
@@ -342,8 +408,7 @@ SS      4.9 to 7.8 ps larger              4.2 to 6.2 ps smaller             unch
 FF      2.2 to 3.3 ps larger              1.9 to 3.1 ps smaller             unchanged
 ======  ================================  ================================  ==================
 
-The hold arcs are therefore optimistic by up to 6.2 ps, which the top's
-sign-off, timing the tiles by these views, does not see.
+Sign-off 4 timed the tiles by the views without driving cells.
 
 Hand-off files
 ==============

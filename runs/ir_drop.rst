@@ -138,7 +138,7 @@ file, the drop rose from 7.95 to 9.91 mV, while the printed total fell to
 5. Fix
 ======
 
-The proposed fix, not applied to the flow, keeps the analysis at the
+The proposed fix, applied in commit 9527022, keeps the analysis at the
 slow corner with the default activity, which stays above sign-off's
 current. It stops the stage when a supply net has no block pins, instead
 of letting the analysis generate one bump. It gives each register file
@@ -159,7 +159,40 @@ total is to be taken from the table above, not from that line.
 6. Not run
 ==========
 
-The top's final stage and its analysis on a routed top; the top's cells'
-power at either corner; sign-off's ``power`` and ``ir`` checks on either
-level in this session; a check of current density. The 46.9% report was
-not reproduced.
+The top's cells' power at either corner in this study; a check of
+current density. The 46.9% report was not reproduced on its own
+database, which is lost. Section 7 gives the run on run 7's routed top.
+
+7. On run 7's routed top
+========================
+
+With the fix in the final stage, run 7's top (commit 9527022, final stage
+from the detailed route stage) read, at SS with the default activity::
+
+    Net              : VDD
+    Total power      : 2.77e-01 W
+    Worstcase IR drop: 2.48e-01 V
+    Percentage drop  : 39.29 %
+    Average IR drop  : 1.50e-02 V
+
+and 50.86% on VSS, with an average drop of 17 mV. The same analysis,
+written to a voltage file in a session of its own, puts the worst nodes
+in the north band's top row at x 54 um, y 281 um, among the solver's
+multiply-accumulate cells (``u_solver/u_cmac``); 84,575 of the 718,734
+VDD nodes lie more than 3% down, nearly all in the north band's west
+half, where the solver sits, and 14,584 of them belong to the solver.
+
+Sign-off's ``ir`` on the same layout, fed the same way over the 30 M9
+pins of each supply but at the workload's activity and the typical
+corner, read 1.50% on VDD (10.5 mV) and passed, at 220.4 mW in all, of
+which 195.0 mW is in the macros and about 25 mW in the top's own cells
+(sign-off 4, run of its own). So the two analyses differ in the current
+that they charge the top's own cells: OpenSTA's default activity toggles
+every net of the solver, which the workload leaves idle most of the time,
+at the slow corner. The 46.9% of run 5 fits the same cause. Which is
+right for sign-off is sign-off's, on the workload; the final stage's
+figure is a worst case of default activity, and its local drop in the
+solver's corner says that the grid there has little margin if the solver
+ran flat out. Not run: the final stage's analysis with the workload's
+activity, and a check of the north band's strap density against the
+solver's own current.

@@ -189,10 +189,10 @@ which 195.0 mW is in the macros and about 25 mW in the top's own cells
 (sign-off 4, run of its own). So the two analyses differ in the current
 that they charge the top's own cells: OpenSTA's default activity toggles
 every net of the solver, which the workload leaves idle most of the time,
-at the slow corner. The 46.9% of run 5 fits the same cause. Which is
-right for sign-off is sign-off's, on the workload; the final stage's
-figure is a worst case of default activity, and its local drop in the
-solver's corner says that the grid there has little margin if the solver
-ran flat out. Not run: the final stage's analysis with the workload's
+at the slow corner. The 46.9% of run 5 fits the same cause. Sign-off's
+figure, on the workload, judges the requirement. The final stage's figure
+is a worst case of default activity, and its local drop in the solver's
+corner says that the grid there has little margin if the solver ran flat
+out. Not run: the final stage's analysis with the workload's
 activity, and a check of the north band's strap density against the
 solver's own current.

@@ -118,3 +118,14 @@ The same command on a fresh clone of commit 6765661, the last records of
 that session but one, passed in 12 minutes 10 seconds while the top's
 ECO stage ran: ``8 passed, 0 failed``. The later commits change only the
 README and records.
+
+Thirteenth trial
+================
+
+The same command on a fresh clone of commit 07ab003, the first landing of
+the new RTL (multiply-accumulate stage, fill stage, registered record gate
+enable) and of the own clock trunk, passed in 11 minutes 15 seconds while
+the top's sign-off ran on the same machine: ``8 passed, 0 failed``, with
+the top's bench 16 of 16 and its mutants passing. The commits after it
+change records, documents, the pending list and the clone check's
+planted faults, which CI does not run.

@@ -56,6 +56,7 @@ top 9_grt 7       9527022  global rt    -8.1      -8.1       +9.7 (FF)   0      
 repeats           9527022  several      --        --         --          --        --     --          reproducibility.rst
 top route 7 (5)   9527022  route        -62.0     -1,809     -36.7 (FF)  0         69     9,196       top_route.rst
 rc study top      9527022  route        --        --         --          --        --     --          rc_calibration.rst
+ci trial          07ab003  ci           --        --         --          --        --     --          ci.rst
 top sign-off 4    07ab003  sign-off     -62.0     -1,809     -36.7 (FF)  --        --     9,196       top_signoff.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 

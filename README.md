@@ -185,9 +185,14 @@ configurations, and then every own check, each with its bad input
 renews the top's figures in `runs/signoff.csv`. The top's final chain
 runs the ECO stage (`make top-eco`) between the detailed route and the
 final stage: repair with extracted parasitics on the routed database,
-then a new route of every signal net. `make top-eco-2` runs a second ECO
-round, a trial outside the final chain whose route has not run yet (its
-header says what has). Other targets: `make tile-place`, `make
-top-place`, `make checks`, `make check-flat`, `make check-clock`.
+then a new route of every signal net; `TOP_ROUTED=10_drt` makes the final
+stage take the detailed route stage's database instead, as sign-off 4
+did. `make top-eco-2` runs a second ECO round, a trial outside the final
+chain whose route has not run yet (its header says what has). `make
+views` collects the hand-off views of both levels after `make signoff`,
+and `make netlist-latency` (or `netlist-latency-synth`) runs the top's
+workload bench with the tile's netlist in every tile. Other targets:
+`make tile-place`, `make top-place`, `make checks`, `make check-flat`,
+`make check-clock`.
 Build products go to `build/`, which is not committed; a stage is redone
 only when the content of its inputs changes.

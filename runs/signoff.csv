@@ -8,6 +8,7 @@ srs_chest,exceptions,12
 srs_chest,hold_slack_ns,-0.036677
 srs_chest,max_delays_ns,16.104
 srs_chest,period_ns,0.904
+srs_chest,power_mw,220.388
 srs_chest,setup_slack_ns,-0.062021
 srs_chest,synth_cells,50886
 srs_chest,timed_endpoints,45956

@@ -413,3 +413,13 @@ stage balances on placement estimates with M5's resistance, which the
 routed trunk does not match. Flat timing failed on boundary hold: tile
 to top -1.4 ps at SS, and at FF top to tile -20.9 ps and tile to top
 -17.3 ps (-12.3 ps and -8.2 ps on run 5).
+
+The top's run was then made again whole, with the tile's report back and
+the pending list of 07ab003 (``make signoff-top TOP_ROUTED=10_drt
+SIGNOFF_FLAGS=--record``, 44 minutes on eight jobs beside a CI trial). It
+read ``SIGNOFF OPEN srs_chest (not signed off): 23 passed; open: routing,
+drc, lvs, slack, electrical, levels``, with the same figures as the first
+run: setup -62.0 ps at SS on 102 endpoints, output setup -26.8 ps, hold
+-36.7 ps at FF on 281 endpoints, 309 slew pins at SS, 12 shorts, and
+power (220.4 mW), ir, clocks and goals passing. Its figures are the
+latest in ``runs/signoff.csv``. The own checks were not run again.

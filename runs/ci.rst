@@ -129,3 +129,10 @@ the top's sign-off ran on the same machine: ``8 passed, 0 failed``, with
 the top's bench 16 of 16 and its mutants passing. The commits after it
 change records, documents, the pending list and the clone check's
 planted faults, which CI does not run.
+
+Fourteenth trial
+================
+
+The same command on a fresh clone of commit 6292138, the session's last
+change but this record, passed in 10 minutes 55 seconds: ``8 passed, 0
+failed``.

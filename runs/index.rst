@@ -58,6 +58,7 @@ top route 7 (5)   9527022  route        -62.0     -1,809     -36.7 (FF)  0      
 rc study top      9527022  route        --        --         --          --        --     --          rc_calibration.rst
 ci trial          07ab003  ci           --        --         --          --        --     --          ci.rst
 top sign-off 4    07ab003  sign-off     -62.0     -1,809     -36.7 (FF)  --        --     9,196       top_signoff.rst
+ci trial          6292138  ci           --        --         --          --        --     --          ci.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional

@@ -129,6 +129,13 @@ set place_density        0.65
 # the band at each mouth keeps cells out: it reaches this far west of the
 # channel, east of it and into the band, in um.
 set mouth_keepout        {6.0 6.0 6.0}
+# Run 7's detailed route (commit 9527022) left 48 of its 69 markers within
+# 2 um of the first tiles' west edges where the west edge channel meets the
+# bands (x 12.4 to 14.3 um, y near 20 and 245 um): the register file write
+# data and the tiles' basis nets turn there beside band cells. The same
+# keep-out stands at those two mouths, from the core's west edge to 6 um
+# east of the tile's edge.
+set mouth_keepout_west_edge 1
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -178,8 +185,11 @@ set sram_clock_pins      {rclk wclk}
 set sram_clock_buffer    BUFx12f_ASAP7_75t_L
 set sram_clock_lead      50
 
-# Hold keeps 10 ps for the step from estimated to extracted parasitics
-set setup_margin         0
+# Hold keeps 10 ps for the step from estimated to extracted parasitics.
+# Setup keeps 10 ps too: with the fitted wires (fitted_rc.tcl) the global
+# route estimate still reads the 1,000 worst setup endpoints of run 7 10.2 ps
+# better than extraction on average (runs/rc_calibration.rst).
+set setup_margin         10
 set hold_margin          10
 set slew_margin          10
 

@@ -666,36 +666,110 @@ SRAM.
 Units and sizes
 ===============
 
-The units, their level and their synthesized size are listed in the
-following table, from the runs of ``runs/sizing.rst`` and the top
-synthesis at commit 434972b.
+The units, their level and their size in standard cells are given in the
+following table. ``scripts/unit_cells.py`` made the counts from the gate
+netlists of the tile's build from the sources of commit 7d9d660, whose
+routed count of 31,149 cells is that of run tile route 3, of the top's
+synthesis of the same RTL, and of the top's routed run 7 at commit 9527022,
+whose RTL is the same. Each cell belongs to the unit that its instance path
+names at the top of its level, and the lanes and antenna registers are
+given per instance. Buffers that the flow adds have rows of their own
+wherever they sit in the hierarchy, and register clones and their inverters
+count with the unit of the register they copy. The eight tiles in the top
+and the 16 register files are macros and are not counted. The last column
+gives the synthesized counts of the first plan, from the first synthesis
+(Run record: first synthesis and lane count) and the top's synthesis at
+commit 434972b.
 
-=======================================  =======  ===================================================  ==========
-Unit                                     Level    Content                                              Cells
-=======================================  =======  ===================================================  ==========
-``srs_lane`` (x2)                        tile     complex multiplier 16 x 10 for search and update,    9,178 each
-                                                  accumulator, narrowing, magnitude squared
-``srs_antenna_regs`` (x4)                tile     hold, best-value, seven tap and gain registers       1,900 each
-                                                  behind clock gates
-tile control                             tile     input registers and clones, lane sum, read-out       about 800
-``srs_basis_gen``, ``srs_feeder`` (x8)   top      phase accumulator, quarter-wave table, feeders       1,532
-``srs_argmax``, ``srs_loop_monitor``     top      band and row sums, crossing register, argmax,        2,301
-                                                  support mask, best strobe, loop count
-``srs_ldl_solver``                       top      Gram table, multiply-accumulate, reciprocal, L, D,   35,514
-                                                  R and per-antenna storage, micro-sequence
-``srs_sequencer``                        top      schedule, addresses, half swap, ring pointers,       844
-                                                  interlocks
-``srs_spectra_fill``, ``srs_wport_mux``  top      unpack, framing, write-port mux, return registers    6,248
-(x8), ``srs_est_packer``                          estimate packer and FIFO                             1,683
-``srs_cfg_port``, ``srs_reg_bank``,      top      register port, crossings, register bank, reset       782
-reset synchronizers                               synchronizers
-=======================================  =======  ===================================================  ==========
+.. Counts made by the following command from the project's root
+   python3 scripts/unit_cells.py --netlist tile_synth=build/srs_tile/synth.v --netlist tile_routed=build/srs_tile/final.v --netlist top_synth=build/srs_chest/synth.v --netlist top_routed=build/srs_chest/final.v
+
+======================================================  =====  ==================================================  ===========  ===================  ============
+Unit                                                    Level  Content                                             Synthesized  Routed               First plan
+======================================================  =====  ==================================================  ===========  ===================  ============
+``srs_lane`` (x2)                                       tile   complex multiplier 16 x 10 for search and update,   8,996 each   8,774 to 8,780 each  9,178 each
+                                                               accumulator, narrowing, magnitude squared
+``srs_antenna_regs`` (x4)                               tile   hold, best-value, seven tap and gain registers      2,214 each   2,180 to 2,187 each  1,900 each
+                                                               behind clock gates
+tile control                                            tile   input registers and clones, lane sum, read-out      897          877                  about 800
+buffers added by the flow                               tile   hold, clock tree, port and repair buffers           0            3,986
+all of ``srs_tile``                                     tile                                                       27,745       31,149               about 26,800
+``srs_basis_gen``, ``srs_feeder`` (x8)                  top    phase accumulator, quarter-wave table, feeders      1,898        1,961                1,532
+``srs_argmax``, ``srs_loop_monitor``                    top    band and row sums, crossing register, argmax,       2,444        2,442                2,301
+                                                               support mask, best strobe, loop count
+``srs_ldl_solver``                                      top    Gram table, multiply-accumulate, reciprocal, L, D,  35,445       35,388               35,514
+                                                               R and per-antenna storage, micro-sequence
+``srs_sequencer``                                       top    schedule, addresses, half swap, ring pointers,      921          933                  844
+                                                               interlocks
+``srs_spectra_fill``, ``srs_wport_mux`` (x8)            top    unpack, framing, write-port mux, return registers   7,548        6,782                6,248
+``srs_est_packer``                                      top    estimate packer and FIFO                            1,375        1,352                1,683
+``srs_cfg_port``, ``srs_reg_bank``, ``srs_reset_sync``  top    register port, crossings, register bank, five       793          786                  782
+                                                               reset synchronizers
+top control                                             top    core reset tree registers, tile select and OR of    462          490
+                                                               the gain read-out
+buffers added by the flow                               top    hold, clock tree, port and repair buffers           0            10,519
+all of ``srs_chest``                                    top                                                        50,886       60,653               48,904
+======================================================  =====  ==================================================  ===========  ===================  ============
+
+Apart from one tie cell at each level, every unit has the same logic gates
+and registers in its synthesized and routed netlists, so the two counts
+differ only by buffers, inverters and register clones. These are given in
+the following table by the instance names that synthesis and the flow give
+them and by master, from the same runs and generator.
+
+===================  ============  ================  ===========  ===============  ==========
+Cells                Master        Tile synthesized  Tile routed  Top synthesized  Top routed
+===================  ============  ================  ===========  ===============  ==========
+synthesis buffers    BUF           1,578             64           4,825            1,939
+synthesis inverters  INV           3,525             3,186        5,802            5,449
+register clones      SDFH          0                 531          0                1,220
+clone inverters      INV, CKINVDC  0                 741          0                1,268
+hold buffers         BUF           0                 2,179        0                3,689
+clock tree cells     BUF           0                 671          0                1,333
+clock tree cells     INV           0                 178          0                99
+clock tree cells     CKINVDC       0                 13           0                12
+port buffers         BUF           0                 408          0                311
+repair buffers       BUF           0                 537          0                5,075
+===================  ============  ================  ===========  ===============  ==========
+
+Routing adds 3,404 cells to the tile (12%) and 9,767 to the top (19%). The
+flow adds 3,986 buffers to the tile and 10,519 to the top, and the clone
+step adds 1,272 clones and inverters to the tile and 2,488 to the top (Run
+record: register cloning by place). Against them, most synthesis buffers
+are gone from the routed netlists, where the tile keeps 64 of its 1,578 and
+the top 1,939 of its 4,825. The clone step takes out the buffer tree of
+each register it clones, and the tile's global placement log counts 1,510
+buffers removed by its timing-driven repair.
+
+Hold buffers are the largest group in the tile, 2,179 cells, and every hold
+buffer of both levels is a BUFx2_ASAP7_75t_R. Both levels repair hold at
+both corners with a margin of 10 ps, which keeps room for the step from
+estimated to extracted parasitics and, in the tile, for flat timing at the
+top. Repair buffers are the largest group in the top, 5,075 cells, of which
+the resizer named 4,156 for wire repair and 844 for slew repair. Of these,
+2,051 sit on nets inside the register file wrappers, which hold nothing but
+the register file. The top's clock tree cells are 773 buffers and 197 dummy
+loads of the tree builder, 278 balance buffers, 39 trunk and tap buffers,
+136 buffers that set the early arrival at the clock pins of the tiles and
+register files, 20 buffers at clock gate outputs and the root buffer. The
+tile's are 512 tree buffers, 341 dummy loads, 8 delay buffers and the root
+buffer.
+
+The basis generator and its feeders are 24% over the first plan after
+synthesis and 28% after routing. Since commit 8bf6ed4 each feeder registers
+a copy of the basis for each lane, four copies of ``update_mode`` and a
+reset of its own for its controls, which makes 24 more registers per
+feeder. Each feeder now has 69 registers and as many inverters, so the
+copies account for about 380 cells, against a growth of 366. Routing adds
+50 clones and 83 inverters to the group and takes out 70 of its synthesis
+buffers and inverters.
 
 The solver is five times the plan's 7,000 cells, because its
-multiply-accumulate unit takes a 24-bit and a 32-bit complex operand at
-one operation per cycle. The unit (14,841 cells) forms each complex
-product from three real products with radix-4 Booth partial products. It
-was 22,321 cells with four multipliers and AND-gate partial products. Two
+multiply-accumulate unit takes a 24-bit and a 32-bit complex operand at one
+operation per cycle. The unit forms each complex product from three real
+products with radix-4 Booth partial products, in 14,773 cells in the
+synthesis above and 14,841 with five stages at commit 8bf6ed4. It was
+22,321 cells with four multipliers and AND-gate partial products. Two
 multipliers over two cycles were not chosen, because a six-tap antenna
 takes 63 operations and would then need at least 126 cycles. The solver
 takes 3,410 cycles for a six-tap port from the take of its record to its
@@ -704,6 +778,18 @@ five-stage unit at 16601be. Both figures come from the workload run of the
 top testbench, with a probe on the solver added outside the bench. The
 extra cycles are waits on results in flight. The port time stays at 25,515
 cycles, since the solve overlaps the search of the next port.
+
+With eight tiles the design has 272,846 standard cells after synthesis and
+309,845 after routing, against the requirement of about 226,000 cells (Run
+record: first synthesis and lane count, Purpose). The first synthesis with
+two lanes already gave 271,054 cells, and that record chose two lanes as
+the count nearest the requirement. Routing adds 36,999 cells, which are
+42,407 buffers of the flow and 12,664 register clones and inverters, less
+18,072 synthesis buffers, inverters and tie cells. The routed netlists hold
+no tap or fill cells, because the final stage writes them without the
+well-tap and spacer masters. The layouts of the same runs hold 1,154 tap
+and end cells and 81,794 fill cells in the tile, and 10,108 tap and end
+cells and 647,949 fill cells in the top.
 
 Verification
 ============

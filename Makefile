@@ -204,7 +204,11 @@ top-image: doc/images/srs_chest.png
 
 $(TOP_BUILD)/8_cts.odb $(TOP_BUILD)/9_grt.odb: private TOP_STAGE = $(TOP_BACKEND)
 # The top's detailed routes run on fourteen threads, nothing else running
-$(TOP_BUILD)/10_drt.odb $(TOP_BUILD)/10_eco.odb: private TOP_STAGE = $(TOP_ROUTE_BACKEND)
+$(TOP_BUILD)/10_drt.odb: private TOP_STAGE = $(TOP_ROUTE_BACKEND)
+# ECO_ROUTE=full routes the whole top again after the ECO repair, the
+# fallback to the incremental route (flow/srs_chest/10_eco.tcl)
+ECO_ROUTE      ?= incremental
+$(TOP_BUILD)/10_eco.odb: private TOP_STAGE = ECO_ROUTE=$(ECO_ROUTE) $(TOP_ROUTE_BACKEND)
 $(TOP_BUILD)/8_cts.odb:  $(TOP_BUILD)/7_dpl.odb $(ROUTED_TILE) flow/srs_chest/clock_balance.tcl flow/srs_chest/clock_trunk.tcl \
                          $(TILE_INSERTION)
 
@@ -212,7 +216,8 @@ $(TOP_BUILD)/9_grt.odb:  $(TOP_BUILD)/8_cts.odb flow/srs_chest/scan_hold.tcl
 $(TOP_BUILD)/10_drt.odb: $(TOP_BUILD)/9_grt.odb
 # Repair on the routed top with extracted parasitics, and routing again
 $(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/10_drt.odb flow/srs_chest/scan_hold.tcl flow/srs_chest/scan_ports.tcl \
-                         flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl
+                         flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl \
+                         flow/srs_chest/eco_clock.tcl flow/srs_chest/clock_balance.tcl
 
 # A second ECO round, a trial outside the final chain (its header says what
 # has run)
@@ -226,7 +231,7 @@ $(TOP_BUILD)/10_eco_2.odb: $(TOP_BUILD)/10_eco.odb flow/srs_chest/scan_hold.tcl 
 # TOP_ROUTED=10_drt takes the detailed route stage's database instead, for
 # a run whose record says that the ECO stage was left out.
 TOP_ROUTED     ?= 10_eco
-$(TOP_BUILD)/final.odb: flow/srs_chest/11_final.tcl $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_SETTINGS)
+$(TOP_BUILD)/final.odb: flow/srs_chest/11_final.tcl $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_SETTINGS) flow/srs_chest/eco_names.tcl
 	STAGE_LOG=$(TOP_BUILD)/logs/11_final.log scripts/stage.sh $@ $^ -- env TOP_ROUTED=$(TOP_ROUTED) $(TOP_BACKEND) $<
 
 # The technology file names its LEFs from the DEF's folder, or the GDS

@@ -28,6 +28,7 @@ if {$level eq "srs_chest"} {
   source flow/srs_chest/eco_names.tcl
   open_top_corners $input {slow}
   escape_clone_names
+  separate_net_names
 } else {
   source flow/$level/settings.tcl
   open_stage $input $sdc_file

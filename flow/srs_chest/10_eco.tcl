@@ -5,8 +5,8 @@
 # The global route stage repairs on estimates. On the routed top, slew,
 # setup and hold are repaired again with the parasitics extracted from the
 # route, as an ECO: cells that the repair leaves alone keep their places,
-# the new and resized cells are legalized around them, and the repaired
-# placement is routed anew.
+# the new and resized cells are legalized around them, and only the nets
+# that the repair touched are routed again, around the kept wires.
 #
 # On the routed top of run 5 the first trial's repair worked (setup -139.0
 # to -20.0 ps at SS, hold met, 344 slew buffers; 1,420 cells changed,
@@ -20,6 +20,7 @@ source flow/srs_chest/scan_hold.tcl
 source flow/srs_chest/scan_ports.tcl
 source flow/srs_chest/eco_names.tcl
 source flow/srs_chest/eco_state.tcl
+source flow/srs_chest/eco_clock.tcl
 
 set build $::env(BUILD_DIR)
 set input $build/10_drt.odb
@@ -66,6 +67,7 @@ file mkdir $build/eco
 # 5's routed top, against 36 before. The repair below must leave the wires
 # of the nets it does not touch as routed.
 escape_clone_names
+separate_net_names
 exec openroad -no_init -no_splash -threads 4 -exit flow/srs_chest/eco_extract.tcl >@ stdout 2>@ stderr
 foreach scene [sta::scenes] {
   read_spef -corner $scene $build/eco/10_drt.spef
@@ -78,6 +80,14 @@ report_routed $build/reports/10_eco_before
 
 set instances_before [instance_state]
 set pins_before [net_pins]
+
+# -----------------------------------------------------------------------------
+# Clock balance (flow/srs_chest/eco_clock.tcl)
+# -----------------------------------------------------------------------------
+
+report_top_clocks $build/reports/10_eco_clocks_before.txt
+eco_clock_balance BUFx2_ASAP7_75t_R 30.0
+report_top_clocks $build/reports/10_eco_clocks_balanced.txt
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -104,7 +114,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+detailed_placement -max_displacement $dpl_max_displacement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -144,57 +154,202 @@ foreach net [$block getNets] {
 }
 puts [format "10_eco: %d cells new, resized or moved, %d nets to route again" [dict size $moved] $rerouted]
 
-# The repaired database, with the changed nets' wires removed, is kept so
-# that the routing below can be run again without the repair
+# The repaired database, with the changed nets' wires removed, and the list
+# of changed cells are kept so that the routing below can be run again
+# without the repair
 write_db $build/eco/10_eco_repaired.odb
+set handle [open $build/eco/10_eco_moved.txt w]
+puts $handle [lsort [dict keys $moved]]
+close $handle
+} else {
+  set handle [open [file join [file dirname $repaired] 10_eco_moved.txt]]
+  set moved [dict create]
+  foreach name [read $handle] {
+    dict set moved $name 1
+  }
+  close $handle
 }
 
 # -----------------------------------------------------------------------------
 # Route again
 # -----------------------------------------------------------------------------
 
-# The repaired placement is routed anew. Routing only the repaired nets
-# around the kept wires (on run 5's routed top: 2,701 nets, after the
-# router had stopped once on a pin of a cell that the repair left alone,
-# DRT-1231) went from 20,746 markers after the first iteration to 695
-# after the thirteenth and no further, most of them on kept wires beside
-# the new cells, against 138 for the detailed route stage's full route.
-# So every signal wire is removed, and the design is routed as the
-# detailed route stage routes it, with the tile edge strips that stage
-# blocked still in the database.
-set removed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  odb::dbWire_destroy $wire
-  incr removed
+# Only the nets that the repair touched are routed again; every other wire
+# is kept, so that the parasitics that the repair worked on stay as they
+# were. On run 5's routed top the touched nets alone (2,701) went from
+# 20,746 markers after the first iteration to 695 after the thirteenth,
+# most of them on kept wires beside the new cells. So the signal nets of
+# every cell within eco_neighbour_window of a new, resized or moved cell
+# lose their wires too (their short local wires are the ones that block
+# the new pins), and the nets of the markers that a route leaves are
+# routed again, in at most eco_route_rounds rounds. Clock nets keep their
+# wires unless the repair changed them.
+#
+# ECO_ROUTE=full removes every signal wire instead and routes the design as
+# the detailed route stage does: the fallback, whose timing is read in the
+# final stage's report before a run takes it.
+set eco_neighbour_window 1.0
+set eco_route_rounds     3
+set route_mode incremental
+if {[info exists ::env(ECO_ROUTE)]} {
+  set route_mode $::env(ECO_ROUTE)
 }
-puts "10_eco: wires of $removed more nets removed"
+if {$route_mode ni {incremental full}} {
+  error "10_eco: ECO_ROUTE is $route_mode, not incremental or full"
+}
 
-pin_access
-# Congestion is allowed, so that a few overflowing cells do not stop the
-# stage; the detailed route's markers, counted below, judge the result.
-global_route -congestion_report_file $build/reports/10_eco_congestion.rpt -verbose -allow_congestion
-
-# Capped as in the detailed route stage, with four more iterations: run
-# 5's route still lost 22 to 37 markers an iteration at its eighth. What
-# the route leaves is counted below.
-detailed_route \
-  -droute_end_iter 12 \
-  -output_drc $build/reports/10_eco_drc.rpt \
-  -drc_report_iter_step 4 \
-  -verbose 1
-
-set markers 0
-set report [open $build/reports/10_eco_drc.rpt]
-while {[gets $report line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
+set dbu [$block getDbUnitsPerMicron]
+set opened [dict create]
+set ::unfound_marker_nets {}
+proc open_net {net} {
+  global opened
+  if {[$net isSpecial]} return
+  set name [$net getName]
+  if {[dict exists $opened $name]} return
+  dict set opened $name 1
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
-close $report
-puts "10_eco: $markers router markers"
+
+# Markers in a router report, with their signal nets
+proc report_markers {file} {
+  set block [ord::get_db_block]
+  set count 0
+  set nets {}
+  set report [open $file]
+  while {[gets $report line] >= 0} {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      incr count
+    } elseif {[string match "srcs:*" $line]} {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+          lappend ::unfound_marker_nets $name
+          continue
+        }
+        if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        lappend nets $net
+      }
+    }
+  }
+  close $report
+  return [list $count $nets]
+}
+
+# A kept wire can leave a pin of an untouched cell beside a new one without
+# an access point (DRT-1231, seen on run 5's routed top). That cell's nets
+# then lose their wires too, and the route is started again.
+proc route_round {report iterations} {
+  global build
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    pin_access
+    # Congestion is allowed, so that a few overflowing cells do not stop the
+    # stage; the detailed route's markers, counted after it, judge the result.
+    global_route -congestion_report_file $build/reports/10_eco_congestion.rpt -verbose -allow_congestion
+    if {![catch {
+      detailed_route \
+        -droute_end_iter $iterations \
+        -output_drc $report \
+        -drc_report_iter_step 4 \
+        -verbose 1
+    } message]} {
+      return
+    }
+    if {$attempt >= 6 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      error "10_eco: detailed route stopped: $message"
+    }
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "10_eco: detailed route stopped on $pin, whose cell is not found"
+    }
+    puts "10_eco: no access point on $pin, the nets of [$inst getName] are routed again"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        open_net $net
+      }
+    }
+  }
+}
+
+if {$route_mode eq "full"} {
+  foreach net [$block getNets] {
+    open_net $net
+  }
+  puts "10_eco: full route, wires of [dict size $opened] nets removed"
+  route_round $build/reports/10_eco_drc.rpt 12
+  set markers [lindex [report_markers $build/reports/10_eco_drc.rpt] 0]
+} else {
+  # Cells by 2 um bins, for the neighbour search
+  set bin [expr {2 * $dbu}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+        dict lappend bins "$bx,$by" $inst
+      }
+    }
+  }
+  set window [expr {round($eco_neighbour_window * $dbu)}]
+  set neighbours [dict create]
+  dict for {name -} $moved {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $window}]; set x1 [expr {[$box xMax] + $window}]
+    set y0 [expr {[$box yMin] - $window}]; set y1 [expr {[$box yMax] + $window}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $bins "$bx,$by"]} continue
+        foreach other [dict get $bins "$bx,$by"] {
+          set obox [$other getBBox]
+          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+          dict set neighbours [$other getName] $other
+        }
+      }
+    }
+  }
+  set touched 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr touched
+    }
+  }
+  dict for {name inst} $neighbours {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      open_net $net
+    }
+  }
+  puts [format "10_eco: incremental route, %d nets without wires, %d more nets of %d cells within %.1f um of %d changed cells" \
+          $touched [dict size $opened] [dict size $neighbours] $eco_neighbour_window [dict size $moved]]
+
+  for {set round 1} {1} {incr round} {
+    set report $build/reports/10_eco_drc_$round.rpt
+    route_round $report 12
+    lassign [report_markers $report] markers nets
+    puts "10_eco: round $round, $markers router markers on [llength [lsort -unique $nets]] signal nets"
+    if {$markers == 0 || $round >= $eco_route_rounds} break
+    foreach net $nets {
+      open_net $net
+    }
+  }
+  file copy -force $report $build/reports/10_eco_drc.rpt
+}
+if {[llength $::unfound_marker_nets]} {
+  puts "10_eco: [llength $::unfound_marker_nets] nets of the markers not found in the database, not routed again: [lrange $::unfound_marker_nets 0 9]"
+}
+puts "10_eco: $markers router markers ($route_mode route, [dict size $opened] nets routed again)"
 
 check_antennas -report_file $build/reports/10_eco_antennas.txt
 save_stage $build/10_eco.odb

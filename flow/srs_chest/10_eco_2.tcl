@@ -68,6 +68,7 @@ set scan_hold_setup_room 100
 # In a session of its own, as in the ECO stage: the extraction rewrites the
 # wires of the database it runs on
 escape_clone_names
+separate_net_names
 exec env ECO_INPUT=$input BUILD_DIR=$work \
   openroad -no_init -no_splash -threads 4 -exit flow/srs_chest/eco_extract.tcl >@ stdout 2>@ stderr
 foreach scene [sta::scenes] {
@@ -173,7 +174,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+detailed_placement -max_displacement $dpl_max_displacement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

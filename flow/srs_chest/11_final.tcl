@@ -4,6 +4,7 @@
 
 source flow/srs_chest/stage.tcl
 source flow/common/reports.tcl
+source flow/srs_chest/eco_names.tcl
 
 set build $::env(BUILD_DIR)
 set ::clock_tree_built 1
@@ -23,21 +24,7 @@ check_placement -verbose
 # Names
 # -----------------------------------------------------------------------------
 
-# The clock tree stage named each register file's clock buffer and its
-# output net alike, which a Verilog netlist cannot hold (Yosys stops on the
-# second declaration). Such nets take a suffix.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} continue
-  if {[$block findNet ${name}_net] ne "NULL"} {
-    error "11_final: cannot rename net $name, ${name}_net exists"
-  }
-  $net rename ${name}_net
-  incr renamed
-}
-puts "11_final: $renamed nets renamed apart from their instances"
+separate_net_names
 
 # -----------------------------------------------------------------------------
 # Database, DEF and netlist

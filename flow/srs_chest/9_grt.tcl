@@ -22,7 +22,7 @@ set_propagated_clock [all_clocks]
 # legalized before the first route rather than pushed in around routed nets.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+detailed_placement -max_displacement $dpl_max_displacement
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
@@ -51,7 +51,7 @@ scan_hold_repair BUFx2_ASAP7_75t_R $hold_margin 100 8 grt
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $dpl_max_displacement
 global_route -end_incremental -congestion_report_file $build/reports/9_grt_congestion_repaired.rpt
 check_placement -verbose
 

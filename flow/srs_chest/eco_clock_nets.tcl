@@ -14,6 +14,7 @@ source flow/srs_chest/eco_names.tcl
 set ::clock_tree_built 1
 open_top_corners $::env(ECO_INPUT) {typical}
 escape_clone_names
+separate_net_names
 read_spef $::env(ECO_SPEF)
 set_propagated_clock [all_clocks]
 set target $::env(ECO_CLOCK_SLEW)

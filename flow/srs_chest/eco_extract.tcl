@@ -16,6 +16,7 @@ if {[info exists ::env(ECO_INPUT)]} {
 }
 read_db $input
 escape_clone_names
+separate_net_names
 file mkdir $build/eco
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules

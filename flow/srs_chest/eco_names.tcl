@@ -24,3 +24,26 @@ proc escape_clone_names {} {
   }
   return $renamed
 }
+
+# The clock tree stage names some buffers and their output nets alike
+# (trunk, tap and lead buffers, and the inserted balance buffers). A
+# Verilog netlist cannot hold both (Yosys stops on the second declaration),
+# and in parasitics a node such as u_tile_0_clock:15 then reads as a pin of
+# the instance, so the net's parasitics are dropped (STA-1652): the ECO
+# stage's first extraction of run 7 timed every trunk net without wire.
+# Such nets take a suffix.
+proc separate_net_names {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    if {[$block findNet ${name}_net] ne "NULL"} {
+      error "separate_net_names: cannot rename net $name, ${name}_net exists"
+    }
+    $net rename ${name}_net
+    incr renamed
+  }
+  puts "eco: $renamed nets renamed apart from their instances"
+  return $renamed
+}

@@ -121,6 +121,12 @@ set min_routing_layer    M2
 set max_routing_layer    M7
 set min_clock_layer      M4
 set place_density        0.65
+# Repair puts buffers on long wires at their Steiner points, some of them
+# over a tile, whose nearest row can lie 40 um away. The detailed placer's
+# default reach is 500 sites and 100 rows (27 um), and it stopped on such a
+# buffer over u_tile_4 once the wires carried the fitted capacitance
+# (DPL-0036). Its reach in um, x and y:
+set dpl_max_displacement {60 60}
 
 # Each tile's write data, sums and gain data leave its east edge near the
 # band and turn from the channel into the band. After the first top route,

@@ -217,7 +217,7 @@ $(TOP_BUILD)/10_drt.odb: $(TOP_BUILD)/9_grt.odb
 # Repair on the routed top with extracted parasitics, and routing again
 $(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/10_drt.odb flow/srs_chest/scan_hold.tcl flow/srs_chest/scan_ports.tcl \
                          flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl \
-                         flow/srs_chest/eco_clock.tcl flow/srs_chest/clock_balance.tcl
+                         flow/srs_chest/eco_clock.tcl
 
 # A second ECO round, a trial outside the final chain (its header says what
 # has run)

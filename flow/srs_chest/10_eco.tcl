@@ -86,7 +86,7 @@ set pins_before [net_pins]
 # -----------------------------------------------------------------------------
 
 report_top_clocks $build/reports/10_eco_clocks_before.txt
-eco_clock_balance BUFx2_ASAP7_75t_R 30.0
+eco_clock::balance BUFx2_ASAP7_75t_R 2
 report_top_clocks $build/reports/10_eco_clocks_balanced.txt
 
 # -----------------------------------------------------------------------------
@@ -253,19 +253,27 @@ proc route_round {report iterations} {
     # Congestion is allowed, so that a few overflowing cells do not stop the
     # stage; the detailed route's markers, counted after it, judge the result.
     global_route -congestion_report_file $build/reports/10_eco_congestion.rpt -verbose -allow_congestion
-    if {![catch {
+    # The error names only its code, so the router's log is kept to find the pin
+    utl::teeStringBegin
+    set failed [catch {
       detailed_route \
         -droute_end_iter $iterations \
         -output_drc $report \
         -drc_report_iter_step 4 \
         -verbose 1
-    } message]} {
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
-    if {$attempt >= 6 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    if {$attempt >= 6 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
       error "10_eco: detailed route stopped: $message"
     }
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
     if {$inst eq "NULL"} {
       error "10_eco: detailed route stopped on $pin, whose cell is not found"
     }

@@ -261,19 +261,27 @@ global_route -congestion_report_file $build/reports/10_eco_2_congestion.rpt -ver
 set attempt 0
 while {1} {
   incr attempt
-  if {![catch {
+  # The error names only its code, so the router's log is kept to find the pin
+  utl::teeStringBegin
+  set failed [catch {
     detailed_route \
       -droute_end_iter 12 \
       -output_drc $build/reports/10_eco_2_drc.rpt \
       -drc_report_iter_step 4 \
       -verbose 1
-  } message]} {
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  if {$attempt >= 6 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+  if {$attempt >= 6 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
     error "10_eco_2: detailed route stopped: $message"
   }
-  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
   if {$inst eq "NULL"} {
     error "10_eco_2: detailed route stopped on $pin, whose cell is not found"
   }

@@ -221,6 +221,16 @@ the cause was not found. The fitted lines for the top
     set_layer_rc -layer M7 -resistance 1.17969e-02 -capacitance 2.11052e-01
     set_wire_rc -signal -resistance 3.24918e-02 -capacitance 2.25657e-01
 
-They are not yet in the top's stages: applied in the top's stage
-session, they redo every top stage from placement, which is the next
-run. Until then the finding stays open.
+They are in the top's stages from commit 7d9d660 on
+(``flow/srs_chest/fitted_rc.tcl``, sourced after the platform's values in
+every top stage session), with a setup margin of 10 ps in the repairs
+before the route for the mean error that the fit leaves. Run 8 is the
+first top built with them (``runs/top_route.rst``).
+
+The study's extraction read the clock tree without the wires of the
+trunk, tap, lead and balance nets, whose names equal their buffers' names
+(STA-1652, ``runs/top_clock.rst``, section "Balance on extracted
+parasitics"). That changes every endpoint's clock arrival and is the
+likely cause of the difference between the study's extracted WNS and the
+final stage's. The names are now separated before the study's extraction
+too. The study has not been run again since.

@@ -191,3 +191,47 @@ both bands; the clone shares the gate and its enable. The insertion delay
 stays about 517 ps, set by the riser and the north spine (eight buffer
 levels to the north taps); a shorter trunk needs fewer, larger stages.
 The routed and extracted figures are in ``runs/top_route.rst``.
+
+Balance on extracted parasitics
+===============================
+
+The ECO stage's first extraction of run 7's routed top (commit 9527022)
+read the clock tree about 145 ps faster than the final stage's own check
+on the same route (register mean 403.9 ps against 549.7 ps at SS). Its
+session warned on every trunk, tap, lead and balance net::
+
+    [WARNING STA-1652] .../eco/10_drt.spef line 143495, pin trunk_riser_2:28 not found.
+
+The clock tree stage names each of those buffers and its output net alike
+(``u_tile_0_clock``), so a parasitic node such as ``u_tile_0_clock:15``
+reads as a pin of the instance and the net is timed without its wire. The
+final stage already renamed such nets for the netlist; the rename is now
+done before every extraction (``separate_net_names`` in
+``flow/srs_chest/eco_names.tcl``), in the ECO stages, the clock net
+listing and the wire RC study. With it, the same route reads the final
+stage's figures exactly (mean 549.7, min 487.0, max 583.9 ps at SS).
+
+The extracted tree was then balanced again in a trial session on run 7's
+routed database (``/tmp`` script outside the flow, two threads, no repair
+or route after it). The earliest leaf nets are the gated branches, about
+40 ps early at SS and 60 ps at FF, because the clock gate and the delay
+buffers in front of them shrink more from SS to FF than the trunk's wire.
+Three forms were tried, each with the leads of the tiles and register
+files set again at SS afterwards.
+
+=============================================  ===============  ===============  =======
+Balance (run 7 route, extracted)               SS min to max    FF min to max    Buffers
+=============================================  ===============  ===============  =======
+None                                           487.0 to 583.9   265.7 to 372.8   0
+SS alone, to the latest register               540.2 to 583.7   291.2 to 372.6   313
+SS and FF, target raised by every round        552.6 to 626.8   317.5 to 382.9   1,197
+SS and FF, target of the first round kept      560.9 to 615.3   314.4 to 380.3   968
+=============================================  ===============  ===============  =======
+
+The last form is the ECO stage's (``flow/srs_chest/eco_clock.tcl``): the
+furthest register is 32.4 ps from the mean at SS and 40.2 ps at FF,
+against 62.7 ps and 74.4 ps before. A leaf that is early at FF by more
+than 0.62 of its SS deficit cannot be met at both corners by buffers
+alone, so the 30 ps window of the clock tree check is not expected to be
+met by this step. The lasting fix is in the tree itself, with gated
+branches built of the same stages as the free ones (review row C1).

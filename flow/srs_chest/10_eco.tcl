@@ -97,6 +97,14 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 # No gate clones, because each adds a leaf sink to the register that feeds
 # it, against the limit of 16
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+# The routed tile's Liberty views carry no OCV derate, so their hold checks
+# at the tile's inputs read 24 ps (FF) to 45 ps (SS) less than sign-off's
+# own timing of the tile implies (runs/liberty_ports.rst), and flat timing
+# read -20.9 ps at FF from top to tile on sign-off 4. Hold into the tiles
+# is repaired with 40 ps more than the constraints' 8 ps of uncertainty at
+# their clock pins.
+set tile_hold_uncertainty 48
+set_clock_uncertainty -hold $tile_hold_uncertainty [get_pins u_tile_*/clk_core]
 repair_timing -hold -hold_margin $hold_margin
 
 # Scan inputs that keep their miss get delay buffers of their own

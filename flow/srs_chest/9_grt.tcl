@@ -41,7 +41,7 @@ report_routed $build/reports/9_grt_unrepaired
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 # No gate clones, because each adds a leaf sink to the register that feeds
 # it, against the limit of 16
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+repair_timing -setup -setup_margin $route_setup_margin -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 # Scan inputs that keep their miss get delay buffers of their own, where
 # their setup slack leaves 100 ps (flow/srs_chest/scan_hold.tcl)

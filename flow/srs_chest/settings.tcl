@@ -191,11 +191,13 @@ set sram_clock_pins      {rclk wclk}
 set sram_clock_buffer    BUFx12f_ASAP7_75t_L
 set sram_clock_lead      50
 
-# Hold keeps 10 ps for the step from estimated to extracted parasitics.
-# Setup keeps 10 ps too: with the fitted wires (fitted_rc.tcl) the global
-# route estimate still reads the 1,000 worst setup endpoints of run 7 10.2 ps
-# better than extraction on average (runs/rc_calibration.rst).
+# Hold keeps 10 ps for the step from estimated to extracted parasitics, and
+# setup 10 ps where the fitted placement estimate or extraction is timed.
+# The global route stage times the platform's layer values, which read the
+# 1,000 worst setup endpoints of run 7 33.2 ps better than extraction on
+# average (runs/rc_calibration.rst), so its setup repair keeps 30 ps.
 set setup_margin         10
+set route_setup_margin   30
 set hold_margin          10
 set slew_margin          10
 

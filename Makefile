@@ -205,9 +205,11 @@ top-image: doc/images/srs_chest.png
 $(TOP_BUILD)/8_cts.odb $(TOP_BUILD)/9_grt.odb: private TOP_STAGE = $(TOP_BACKEND)
 # The top's detailed routes run on fourteen threads, nothing else running
 $(TOP_BUILD)/10_drt.odb: private TOP_STAGE = $(TOP_ROUTE_BACKEND)
-# ECO_ROUTE=full routes the whole top again after the ECO repair, the
-# fallback to the incremental route (flow/srs_chest/10_eco.tcl)
-ECO_ROUTE      ?= incremental
+# The ECO stage routes the whole top again after its repair. On run 7's
+# routed top the incremental route (ECO_ROUTE=incremental) ended its first
+# iteration with 54,554 markers against the full route's 29,772, after
+# 70 minutes on six threads (runs/top_route.rst, section "Run 8").
+ECO_ROUTE      ?= full
 $(TOP_BUILD)/10_eco.odb: private TOP_STAGE = ECO_ROUTE=$(ECO_ROUTE) $(TOP_ROUTE_BACKEND)
 $(TOP_BUILD)/8_cts.odb:  $(TOP_BUILD)/7_dpl.odb $(ROUTED_TILE) flow/srs_chest/clock_balance.tcl flow/srs_chest/clock_trunk.tcl \
                          $(TILE_INSERTION)

@@ -495,6 +495,14 @@ The trunk delivers the north taps' inputs at about 390 to 420 ps (late
 arrival at SS), and their subtrees of 420 to 1,140 registers add about
 95 ps.
 
+Routed and extracted, the tree spreads wider than on the clock tree
+stage's estimates, and the gated branches come early by more at FF than
+at SS. The ECO stage therefore balances the tree again on the extracted
+parasitics at SS and FF together, with the same delay buffer, and then
+sets each tile and register file lead again at SS
+(``flow/srs_chest/eco_clock.tcl``). Its trials are recorded in the run
+record "top clock tree trials", section "Balance on extracted parasitics".
+
 The register port crosses between the clocks by a four-phase level
 handshake. Each level passes through a two-stage synchronizer, and the
 address, write enable and data cross as held buses that are stable while the

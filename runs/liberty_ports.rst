@@ -1,5 +1,6 @@
-Liberty views against sign-off's port timing
-============================================
+=========================================================
+Run record: Liberty views against sign-off's port timing
+=========================================================
 
 ``scripts/liberty_ports.py`` reads a few port arcs of each interface from a
 level's Liberty views and sets them against the arcs that the level's own

@@ -182,23 +182,20 @@ close $handle
 # Route again
 # -----------------------------------------------------------------------------
 
-# Only the nets that the repair touched are routed again; every other wire
-# is kept, so that the parasitics that the repair worked on stay as they
-# were. On run 5's routed top the touched nets alone (2,701) went from
-# 20,746 markers after the first iteration to 695 after the thirteenth,
-# most of them on kept wires beside the new cells. So the signal nets of
-# every cell within eco_neighbour_window of a new, resized or moved cell
-# lose their wires too (their short local wires are the ones that block
-# the new pins), and the nets of the markers that a route leaves are
-# routed again, in at most eco_route_rounds rounds. Clock nets keep their
-# wires unless the repair changed them.
-#
-# ECO_ROUTE=full removes every signal wire instead and routes the design as
-# the detailed route stage does: the fallback, whose timing is read in the
-# final stage's report before a run takes it.
+# ECO_ROUTE=full (the default) removes every signal wire and routes the
+# design as the detailed route stage does. ECO_ROUTE=incremental routes
+# again only the nets that the repair touched, around the kept wires. On
+# run 5's routed top the touched nets alone (2,701) went from 20,746
+# markers after the first iteration to 695 after the thirteenth, most of
+# them on kept wires beside the new cells, so the incremental route also
+# opens the signal nets of every cell within eco_neighbour_window of a new,
+# resized or moved cell, and the nets of the markers that a round leaves,
+# in at most eco_route_rounds rounds; clock nets keep their wires unless
+# the repair changed them. On run 7's routed top it still ended its first
+# iteration with 54,554 markers, against 29,772 for the full route.
 set eco_neighbour_window 1.0
 set eco_route_rounds     3
-set route_mode incremental
+set route_mode full
 if {[info exists ::env(ECO_ROUTE)]} {
   set route_mode $::env(ECO_ROUTE)
 }

@@ -117,7 +117,7 @@ doc/images/srs_tile.png: $(TILE_BUILD)/final.gds flow/srs_tile/image.py
 TOP_BUILD      ?= build/srs_chest
 TOP_RESULTS    := $(TOP_BUILD)/orfs/results/asap7/srs_chest/base
 TOP_SOURCES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/srs_chest.json"))["files"]))')
-TOP_SETTINGS   := flow/srs_chest/settings.tcl flow/srs_chest/stage.tcl flow/srs_chest/fitted_rc.tcl flow/srs_chest/pins.tcl \
+TOP_SETTINGS   := flow/srs_chest/settings.tcl flow/srs_chest/stage.tcl flow/srs_chest/pins.tcl \
                   flow/srs_chest/bands.tcl flow/srs_chest/srs_chest.sdc $(wildcard flow/common/*.tcl)
 TOP_VIEWS      ?= $(TOP_BUILD)/tile
 TILE_LEF       := $(TOP_VIEWS)/srs_tile.lef

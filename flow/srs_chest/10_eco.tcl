@@ -122,6 +122,11 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+# Repair buffers on long wires can land over a tile, whose nearest row can
+# lie 40 um away, beyond the detailed placer's default reach of 27 um
+# (DPL-0036 on a buffer over u_tile_4 in a trial with the fitted placement
+# estimate). Its reach in um, x and y:
+set dpl_max_displacement {60 60}
 detailed_placement -max_displacement $dpl_max_displacement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

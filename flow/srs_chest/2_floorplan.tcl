@@ -183,18 +183,11 @@ foreach {row tiles tile_orient sram_orient row_y} [list \
 lassign $mouth_keepout keep_west keep_east keep_depth
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth]}]
 set mouths {}
-# The west edge channel, between the core's west edge and the first tile of
-# each row, has mouths of its own (settings: mouth_keepout_west_edge).
 foreach row [list $north_tiles $south_tiles] side {north south} {
-  for {set i [expr {$mouth_keepout_west_edge ? -1 : 0}]} {$i + 1 < [llength $row]} {incr i} {
+  for {set i 0} {$i + 1 < [llength $row]} {incr i} {
+    set west [[$block findInst [format $tile_instance [lindex $row $i]]] getBBox]
     set east [[$block findInst [format $tile_instance [lindex $row [expr {$i + 1}]]]] getBBox]
-    if {$i < 0} {
-      set west $east
-      set x1 [[$block getCoreArea] xMin]
-    } else {
-      set west [[$block findInst [format $tile_instance [lindex $row $i]]] getBBox]
-      set x1 [expr {[$west xMax] - [dbu $keep_west]}]
-    }
+    set x1 [expr {[$west xMax] - [dbu $keep_west]}]
     set x2 [expr {[$east xMin] + [dbu $keep_east]}]
     if {$side eq "north"} {
       set y1 [$west yMax]
@@ -208,9 +201,8 @@ foreach row [list $north_tiles $south_tiles] side {north south} {
     puts [format "floorplan: mouth keep-out %.3f %.3f %.3f %.3f" [um $x1] [um $y1] [um $x2] [um $y2]]
   }
 }
-set mouths_expected [expr {$mouth_keepout_west_edge ? 8 : 6}]
-if {[llength $mouths] != $mouths_expected} {
-  error "floorplan: [llength $mouths] channel mouths found, $mouths_expected expected"
+if {[llength $mouths] != 6} {
+  error "floorplan: [llength $mouths] channel mouths found, six expected"
 }
 set cut 0
 foreach mouth $mouths {

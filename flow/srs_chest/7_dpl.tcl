@@ -15,11 +15,11 @@ buffer_ports -inputs -outputs
 repair_design
 
 # Legalize, then repair setup on the placed cells and legalize again
-detailed_placement -max_displacement $dpl_max_displacement
+detailed_placement
 estimate_parasitics -placement
 puts "dpl: setup WNS before timing repair [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 repair_timing -setup
-detailed_placement -max_displacement $dpl_max_displacement
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

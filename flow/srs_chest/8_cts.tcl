@@ -99,7 +99,7 @@ set root_name [$root_net getName]
 
 source flow/srs_chest/clock_trunk.tcl
 set taps [clock_trunk::build $root_name $clock_trunk_buffer]
-detailed_placement -max_displacement $dpl_max_displacement
+detailed_placement
 dict for {name count} [clock_trunk::assign $root_name $taps] {
   puts [format "cts: %-16s %5d sinks" $name $count]
 }
@@ -125,7 +125,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 40 \
   -repair_clock_nets
 repair_clock_nets -max_wire_length $clock_wire_limit
-detailed_placement -max_displacement $dpl_max_displacement
+detailed_placement
 
 # The builder clones a root whose sinks lie apart. A clone of a gate's
 # root buffer shares the gate; a cloned gate would split its enable.
@@ -154,7 +154,7 @@ source flow/srs_chest/clock_balance.tcl
 set balance_cell  BUFx2_ASAP7_75t_R
 set balance_unit  30.0
 clock_balance::run $root_name $balance_cell 4 $balance_unit
-detailed_placement -max_displacement $dpl_max_displacement
+detailed_placement
 estimate_parasitics -placement
 clock_trunk::report $register_taps balanced
 set register_mean [mean_clock_arrival clk_core]
@@ -199,7 +199,7 @@ foreach entry $early_pins {
   clock_trunk::attach $iterms $name $sram_clock_buffer $target
   lappend attached [list $name [[$first getInst] getName]/[[$first getMTerm] getName] $target]
 }
-detailed_placement -max_displacement $dpl_max_displacement
+detailed_placement
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $clock_wire_limit
 estimate_parasitics -placement
@@ -216,11 +216,11 @@ foreach net [$block getNets] {
     $net setSigType CLOCK
   }
 }
-detailed_placement -max_displacement $dpl_max_displacement
+detailed_placement
 estimate_parasitics -placement
 
 report_cts
-detailed_placement -max_displacement $dpl_max_displacement
+detailed_placement
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -235,7 +235,7 @@ estimate_parasitics -placement
 # No gate clones, because each adds a leaf sink to the register that feeds
 # it, against the limit of 16
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
-detailed_placement -max_displacement $dpl_max_displacement
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

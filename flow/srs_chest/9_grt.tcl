@@ -22,7 +22,7 @@ set_propagated_clock [all_clocks]
 # legalized before the first route rather than pushed in around routed nets.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement -max_displacement $dpl_max_displacement
+detailed_placement
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
@@ -41,7 +41,7 @@ report_routed $build/reports/9_grt_unrepaired
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 # No gate clones, because each adds a leaf sink to the register that feeds
 # it, against the limit of 16
-repair_timing -setup -setup_margin $route_setup_margin -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 # Scan inputs that keep their miss get delay buffers of their own, where
 # their setup slack leaves 100 ps (flow/srs_chest/scan_hold.tcl)
@@ -51,7 +51,7 @@ scan_hold_repair BUFx2_ASAP7_75t_R $hold_margin 100 8 grt
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
 global_route -start_incremental
-detailed_placement -max_displacement $dpl_max_displacement
+detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/9_grt_congestion_repaired.rpt
 check_placement -verbose
 

@@ -12,9 +12,6 @@
 
 namespace eval clock_balance {
   variable pin_names {BUF {A Y} INV {A Y} ICG {CLK GCLK}}
-  # On a routed database the extracted parasitics stay loaded, and the
-  # inserted buffers' nets are timed without wire until the next extraction
-  variable estimate 1
 }
 
 # Input and output pin of a tree cell, or "" for a sink
@@ -136,9 +133,7 @@ proc clock_balance::run {root_name cell rounds unit} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set inserted [round $root $target $cell $unit]
     incr total $inserted
-    if {$clock_balance::estimate} {
-      estimate_parasitics -placement
-    }
+    estimate_parasitics -placement
     puts [format "clock_balance: round %d, %d delay buffers, latest register now %.1f ps (target %.1f)" \
             $round $inserted [latest $root latest children fixed] $target]
     if {!$inserted} break

@@ -372,9 +372,7 @@ proc clock_trunk::delay {name pin_name target delay_cell unit} {
     if {[arrival $pin_name] >= $target - $unit / 2.0} break
     insert_buffer -buffer_cell $delay_cell -load_pins [list [get_pins $name/A]] \
       -buffer_name ${name}_delay -net_name ${name}_delay
-    if {![info exists ::clock_balance::estimate] || $::clock_balance::estimate} {
-      estimate_parasitics -placement
-    }
+    estimate_parasitics -placement
   }
   set arrival [arrival $pin_name]
   puts [format "clock_trunk: %-28s %2d delay buffers, %6.1f ps against %6.1f ps" $name $count $arrival $target]

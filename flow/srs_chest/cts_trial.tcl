@@ -63,7 +63,7 @@ if {[info exists ::env(BALANCE)] && $::env(BALANCE) ne ""} {
   clock_balance::run clk_core {*}$::env(BALANCE)
 }
 if {$::env(LEGALIZE)} {
-  detailed_placement -max_displacement $dpl_max_displacement
+  detailed_placement
 }
 estimate_parasitics -placement
 

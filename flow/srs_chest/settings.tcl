@@ -121,12 +121,6 @@ set min_routing_layer    M2
 set max_routing_layer    M7
 set min_clock_layer      M4
 set place_density        0.65
-# Repair puts buffers on long wires at their Steiner points, some of them
-# over a tile, whose nearest row can lie 40 um away. The detailed placer's
-# default reach is 500 sites and 100 rows (27 um), and it stopped on such a
-# buffer over u_tile_4 once the wires carried the fitted capacitance
-# (DPL-0036). Its reach in um, x and y:
-set dpl_max_displacement {60 60}
 
 # Each tile's write data, sums and gain data leave its east edge near the
 # band and turn from the channel into the band. After the first top route,
@@ -135,13 +129,6 @@ set dpl_max_displacement {60 60}
 # the band at each mouth keeps cells out: it reaches this far west of the
 # channel, east of it and into the band, in um.
 set mouth_keepout        {6.0 6.0 6.0}
-# Run 7's detailed route (commit 9527022) left 48 of its 69 markers within
-# 2 um of the first tiles' west edges where the west edge channel meets the
-# bands (x 12.4 to 14.3 um, y near 20 and 245 um): the register file write
-# data and the tiles' basis nets turn there beside band cells. The same
-# keep-out stands at those two mouths, from the core's west edge to 6 um
-# east of the tile's edge.
-set mouth_keepout_west_edge 1
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -191,13 +178,8 @@ set sram_clock_pins      {rclk wclk}
 set sram_clock_buffer    BUFx12f_ASAP7_75t_L
 set sram_clock_lead      50
 
-# Hold keeps 10 ps for the step from estimated to extracted parasitics, and
-# setup 10 ps where the fitted placement estimate or extraction is timed.
-# The global route stage times the platform's layer values, which read the
-# 1,000 worst setup endpoints of run 7 33.2 ps better than extraction on
-# average (runs/rc_calibration.rst), so its setup repair keeps 30 ps.
-set setup_margin         10
-set route_setup_margin   30
+# Hold keeps 10 ps for the step from estimated to extracted parasitics
+set setup_margin         0
 set hold_margin          10
 set slew_margin          10
 

@@ -22,7 +22,6 @@ proc open_top_stage {database} {
   set_dont_use $::env(DONT_USE_CELLS)
   read_sdc $sdc_file
   source $platform_dir/setRC.tcl
-  source flow/srs_chest/fitted_rc.tcl
 }
 
 # -----------------------------------------------------------------------------
@@ -55,7 +54,6 @@ proc open_top_corners {database corners} {
   set_dont_use $::env(DONT_USE_CELLS)
   read_top_sdc
   source $platform_dir/setRC.tcl
-  source flow/srs_chest/fitted_rc.tcl
 }
 
 # Clock arrivals at each loaded corner, in ps: the registers' mean and

@@ -136,3 +136,14 @@ Fourteenth trial
 The same command on a fresh clone of commit 6292138, the session's last
 change but this record, passed in 10 minutes 55 seconds: ``8 passed, 0
 failed``.
+
+Fifteenth trial
+===============
+
+The same command on a fresh clone of commit e273681 (fitted estimates in
+the top's stages, the ECO stage's clock balance and route modes) passed in
+10 minutes 41 seconds while the top's global route stage ran on the same
+machine: ``8 passed, 0 failed``. The commits after it set the top's stages
+before the detailed route back to commit 9527022's content, which CI runs
+only through the floorplan check and top synthesis; a trial on the
+landing commit follows in its own section.

@@ -59,6 +59,10 @@ rc study top      9527022  route        --        --         --          --     
 ci trial          07ab003  ci           --        --         --          --        --     --          ci.rst
 top sign-off 4    07ab003  sign-off     -62.0     -1,809     -36.7 (FF)  --        --     9,196       top_signoff.rst
 ci trial          6292138  ci           --        --         --          --        --     --          ci.rst
+top run 8 (6)     7d9d660  global rt    -363.2    -45,823    -237.6 (FF)  0         --     --          top_route.rst
+ci trial          e273681  ci           --        --         --          --        --     --          ci.rst
+eco route trial   c1f0c38  eco          --        --         --          --        --     --          top_route.rst
+eco clock trial   17fb3c7  eco          --        --         --          --        --     --          top_clock.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional
@@ -78,3 +82,7 @@ figures are its repair's, on the rebuilt route; its route did not run.
 (5) Run 7's route figures are the final stage's, extracted, on the
 detailed route stage's database with the ECO stage left out; sign-off 4
 read the same layout.
+
+(6) The second of two attempts with the fitted placement estimate and the
+west edge keep-outs, stopped in its global route stage; routed estimates
+before repair. The stages up to the detailed route went back to run 7's.

@@ -221,11 +221,12 @@ the cause was not found. The fitted lines for the top
     set_layer_rc -layer M7 -resistance 1.17969e-02 -capacitance 2.11052e-01
     set_wire_rc -signal -resistance 3.24918e-02 -capacitance 2.25657e-01
 
-They are in the top's stages from commit 7d9d660 on
-(``flow/srs_chest/fitted_rc.tcl``, sourced after the platform's values in
-every top stage session), with a setup margin of 10 ps in the repairs
-before the route for the mean error that the fit leaves. Run 8 is the
-first top built with them (``runs/top_route.rst``).
+Run 8 put them in every top stage session (commits 7d9d660 to 4ca9318),
+first all of them and then the placement line alone. Both attempts were
+stopped at the global route stage, whose estimate read the clock tree far
+slower than run 7's (``runs/top_route.rst``, section "Run 8"), for a cause
+that was not found, so the fit is not in the flow and the finding stays
+open.
 
 The study's extraction read the clock tree without the wires of the
 trunk, tap, lead and balance nets, whose names equal their buffers' names

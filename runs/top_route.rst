@@ -515,6 +515,64 @@ default activity and a worst drop of 39.3% on VDD and 50.9% on VSS, with
 an average drop of 15 mV (2.4%) and 17 mV. So the worst drop is local,
 not the grid's, and its place was not read in this run.
 
+Run 8: fitted estimates and west edge keep-outs, stopped
+=======================================================
+
+Run 8 rebuilt the top from its floorplan with three changes: the fitted
+wire resistance and capacitance of ``runs/rc_calibration.rst`` in every
+stage session, the mouth keep-outs at the west edge channel's two mouths
+(48 of run 7's 69 markers lay within 2 um of them), and a setup margin of
+10 ps. Its placement stopped at once on a repair buffer over ``u_tile_4``
+(``[ERROR DPL-0036] Detailed placement failed``, ``wire24105`` at 38.4,
+60.9 um, 40 um from the nearest row), so the detailed placer's reach was
+raised to 60 um and the run was started again. Two attempts reached the
+global route stage, and both were stopped there:
+
+=====================================  ==========  ==============  ===============  =================
+Global route stage, before its repair  Insertion   Clock pin slew  Setup WNS (SS)   Hold WNS (SS/FF)
+=====================================  ==========  ==============  ===============  =================
+Run 7 (platform values)                533.6 ps    67.3 ps         -96.7 ps         -10.1 / -15.6 ps
+Run 8, fitted layer and placement      715.1 ps    161.4 ps        -332.2 ps        -114.1 / -122.8 ps
+Run 8, fitted placement only           681.8 ps    162.1 ps        -363.2 ps        -208.6 / -237.6 ps
+=====================================  ==========  ==============  ===============  =================
+
+The first attempt was stopped on the reading that the fitted layer values,
+taken from signal nets, slowed the clock tree's estimate. The second,
+with the platform's layer values and a 30 ps setup margin in the global
+route stage's repair instead, read the clock tree as slowly, so that
+reading was wrong. On the clock tree stage's placement estimates the
+tree of run 8 already came out slower than run 7's (register mean 597.1
+against 517.3 ps, clock pin slew 77.7 against 59.0 ps, on 59,201 cells
+against 56,737), but only 34 register clock pins were over 60 ps there.
+The cause of the jump at global route was not found in this session.
+Both attempts' worst paths start at ``u_spectra_fill/fill_full`` and end
+in the sequencer's support registers, which points at clock skew in the
+estimate rather than at the logic.
+
+The stages up to the detailed route were therefore set back to run 7's
+(commit 2523844 restores commit 9527022's content), and the fitted values
+and the west edge keep-outs are not in the flow. The fit stays in
+``build/rc_calibration/srs_chest/fitted_rc.tcl`` and in the run record.
+
+Incremental route in the ECO stage
+----------------------------------
+
+The ECO stage's incremental route (``ECO_ROUTE=incremental``: the
+repaired nets, the signal nets of every cell within 1 um of a new,
+resized or moved cell, and the nets of a round's markers) was tried on
+run 7's routed top, with the repair of a first ECO attempt (1,409 cells
+changed, 2,486 nets without wires, 22,383 more nets opened around them),
+on six threads. The router stopped once on a pin without an access point
+(``[ERROR DRT-1231] Pin u_solver/u_cmac/acc_low_out_q\[1\]$_DFF_P_/SE does
+not have access point``), whose cell's nets the stage then opened, and it
+ended its first iteration with 54,554 markers, against 29,772 for run 7's
+full route of the whole top. The incremental route is not faster either,
+since the first iteration still visits the whole die, so the ECO stage
+keeps the full route as its default (``ECO_ROUTE=full``). That attempt's
+repair was also made on broken clock parasitics (section "Balance on
+extracted parasitics" of ``runs/top_clock.rst``), so its timing was not
+read.
+
 Not run
 =======
 

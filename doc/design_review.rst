@@ -344,21 +344,39 @@ still open and where it is listed.
      - A study that fits the estimates' resistance and capacitance by
        layer against extraction (``scripts/rc_calibration.tcl``).
      - ``runs/rc_calibration.rst``: on the routed tile the estimates are
-       pessimistic, not optimistic, and the fit is within 3% of the
-       extraction rules. Still open: the study on the routed top, and its
-       values in the top's stages.
+       pessimistic and the fit is within 3% of the extraction rules; on
+       run 7's routed top the global route estimate carries 0.869 of the
+       extracted capacitance, and the fit takes the mean error on the
+       1,000 worst endpoints from +33.2 to +10.2 ps. Run 8 put the fit in
+       the top's stages and was stopped twice at global route, whose
+       estimate then read the clock tree at 682 to 715 ps of insertion and
+       162 ps of clock pin slew against run 7's 534 and 67 ps, for a cause
+       not found (``runs/top_route.rst``, section "Run 8"). The stages went
+       back to run 7's; still open, and the ECO stage repairs on
+       extraction instead. The study's extraction had also dropped the
+       trunk nets' parasitics (net and buffer named alike), now renamed
+       apart before every extraction.
    * - F6
      - The ECO stage routes every net anew, which took the repair's
        -20.0 ps back to -189.3 ps.
      - moderate
-     - Not changed. The ECO stage keeps its full route.
-     - Still open. The run of this change leaves the ECO stage out and
-       says so (``runs/top_route.rst``).
+     - An incremental route (``ECO_ROUTE=incremental``): the repaired nets,
+       the nets of every cell within 1 um of a changed cell and the nets of
+       each round's markers lose their wires, the rest are kept. The ECO
+       stage's repair also had the trunk nets' parasitics dropped, which
+       misled it on run 5 (net and buffer named alike, STA-1652); the names
+       are now separated before extraction.
+     - Tried on run 7's route (``runs/top_route.rst``, section "Run 8"):
+       54,554 markers after the first iteration against 29,772 for the full
+       route, and no faster, so the full route stays the default and the
+       finding stays open. Sign-off 5 judges the full route after the ECO
+       repair on correct parasitics.
    * - F7
      - Route markers at the mouth between tiles 1 and 2 (45 after the ECO
        stage, 11 LVS shorts).
      - serious
-     - Not changed in this pass.
+     - Keep-outs at the west edge channel's two mouths were tried in run 8
+       and went out with its other changes.
      - Run 7's route left 69 markers, most now at the west edge channel's
        mouths and a few at the mouth between tiles 1 and 2; still open,
        listed in ``signoff/pending``.

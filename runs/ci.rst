@@ -147,3 +147,11 @@ machine: ``8 passed, 0 failed``. The commits after it set the top's stages
 before the detailed route back to commit 9527022's content, which CI runs
 only through the floorplan check and top synthesis; a trial on the
 landing commit follows in its own section.
+
+Sixteenth trial
+===============
+
+The same command on a fresh clone of commit 05e9f65, with the top's stages
+before the detailed route at commit 9527022's content again, passed in
+19 minutes 24 seconds while the top's ECO stage routed on fourteen threads
+on the same machine: ``8 passed, 0 failed``.

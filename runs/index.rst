@@ -63,6 +63,7 @@ top run 8 (6)     7d9d660  global rt    -363.2    -45,823    -237.6 (FF)  0     
 ci trial          e273681  ci           --        --         --          --        --     --          ci.rst
 eco route trial   c1f0c38  eco          --        --         --          --        --     --          top_route.rst
 eco clock trial   17fb3c7  eco          --        --         --          --        --     --          top_clock.rst
+ci trial          05e9f65  ci           --        --         --          --        --     --          ci.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional

@@ -63,8 +63,24 @@ What changed since sign-off 3:
   `scripts/db_digest.tcl`).
 - **Estimates against extraction** on the routed top: global route
   estimates carry 0.87 of the extracted capacitance; a fit by layer takes
-  the mean error on the 1,000 worst endpoints from +33.2 to +10.2 ps, and
-  is not yet in the stages (`runs/rc_calibration.rst`).
+  the mean error on the 1,000 worst endpoints from +33.2 to +10.2 ps
+  (`runs/rc_calibration.rst`). Run 8 put the fit in the top's stages and
+  was stopped twice at global route, whose estimate then read the clock
+  tree at 682 to 715 ps of insertion and 162 ps of clock pin slew against
+  run 7's 534 and 67 ps, for a cause not found; the stages up to the
+  detailed route are run 7's again (`runs/top_route.rst`, "Run 8").
+- **ECO stage.** Nets that the clock tree stage named like their buffers
+  lost their parasitics in every extraction before the final stage
+  (STA-1652), so the ECO stage and the estimate study timed the trunk
+  without wire; they are renamed apart before extraction now. The ECO
+  stage balances the extracted clock tree at SS and FF together and sets
+  the tile and register file leads again (run 7 trial: registers from
+  487.0-583.9 to 560.9-615.3 ps at SS and from 265.7-372.8 to
+  314.4-380.3 ps at FF, `runs/top_clock.rst`), repairs hold into the
+  tiles with 40 ps more uncertainty because the tile's Liberty views read
+  hold 24 to 45 ps short of its sign-off (`runs/liberty_ports.rst`), and
+  routes the whole top again: an incremental route was tried and ended
+  its first iteration with 54,554 markers against 29,772.
 - **IR drop.** Sign-off's `ir` reads 1.50% on the workload; the final
   stage's own analysis now feeds the grid over the M9 pins as sign-off
   does, but charges OpenSTA's default activity at SS, and reads a local

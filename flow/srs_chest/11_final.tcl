@@ -25,6 +25,7 @@ check_placement -verbose
 # -----------------------------------------------------------------------------
 
 separate_net_names
+set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
 # Database, DEF and netlist

@@ -312,8 +312,13 @@ still open and where it is listed.
        14.1 ps of their leads, clock pin slew 59.0 ps, no cloned gate.
        Routed and extracted (sign-off 4, ``runs/top_signoff.rst``): clock
        pin slew passes at every corner, but registers spread to 62.7 ps
-       from the mean at SS and leads to 65.2 ps off, so the own check
-       still fails and is listed.
+       from the mean at SS and leads to 65.2 ps off. With the ECO stage's
+       balance on extracted parasitics at SS and FF (sign-off 5, commit
+       2523844) the own check reads registers 50.0 ps from the mean at SS
+       and 40.4 ps at FF, file leads 35.6 and 29.6 ps off (2 over at SS),
+       tile leads 33.3 and 29.0 ps off (1 over at SS); still open and
+       listed. Gated branches come early by more at FF than delay buffers
+       can mend, so the lasting fix is in the tree (row C1).
    * - F3
      - The record clock gate's enable ran from ``u_sequencer/rec_valid``
        across the die to a cloned gate (654 ps, slack -95.7 ps), which

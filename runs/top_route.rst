@@ -573,6 +573,52 @@ repair was also made on broken clock parasitics (section "Balance on
 extracted parasitics" of ``runs/top_clock.rst``), so its timing was not
 read.
 
+Run 7 through the ECO stage (sign-off 5)
+=========================================
+
+The ECO stage of commit 2523844 ran on run 7's detailed route database
+(``make top-eco`` inputs, fourteen threads, ``ECO_ROUTE=full``). Its
+extraction now reads the same clock as the final stage (register mean
+549.7 ps, setup -62.0 ps, hold -36.7 ps at FF before the repair). The
+stage's steps gave:
+
+=================================  ===================================================
+Step                               Result
+=================================  ===================================================
+Clock balance, SS and FF           968 delay buffers (501 and 402 in two rounds, 65 on
+                                   leads); registers 560.9 to 615.3 ps at SS and 314.4
+                                   to 380.3 ps at FF, timed without the new wires
+Slew repair                        341 buffers on 340 nets, 113 cells resized
+Setup repair                       8 buffers, 66 cells resized, WNS 0.0 ps
+Hold repair                        1,312 endpoints, 1,621 hold buffers
+Route of the whole top             66,350 nets, 31,529 markers after the first
+                                   iteration, 57 after the twelfth
+=================================  ===================================================
+
+The 57 markers are 21 end-of-line keep-out, 19 shorts, 8 metal spacing,
+7 end-of-line spacing and 2 cut spacing markers, and 55 of them lie
+within x 10 to 15 um and y 15 to 25 um, at the west edge channel's south
+mouth. The final stage's own report on the new route::
+
+    slow         -107.9    -3863.6        2.0        0.0      592.2
+    fast          194.7        0.0      -10.8      -96.0      361.7
+    Clock-pin slew  73.8 ps
+    -107.9      6  u_solver/phase[6]$_DFF_P_/QN     u_solver/_36673__clone_10/D
+    -77.7      3  u_sequencer/rec_valid$_SDFFE_PN0P_/QN  u_sequencer/rec_valid$_SDFFE_PN0P__clone_1/D
+    slow   registers  mean  592.2  min  558.6  5%  566.6  95%  626.8  max  642.2  (9480)
+    fast   registers  mean  361.7  min  321.3  5%  332.7  95%  378.0  max  381.6  (9480)
+
+The repair met setup on the old wires, and the new route of every net
+took it to -107.9 ps, on the solver's register clones that feed its
+multiply-accumulate operands from ``phase`` (six levels), so finding F6
+stands as before: the full route undoes the repair, and the incremental
+route leaves more markers. Hold improved to -10.8 ps at FF (-36.7 ps
+before) and +2.0 ps at SS. The registers' spread narrowed from 96.9 to
+83.6 ps at SS and from 107.1 to 60.3 ps at FF, and the register files'
+leads now read 38.4 to 85.6 ps at SS against 50 ps intended (97 to 98 ps
+before). The clock pin slew rose to 73.8 ps at SS from 59.3 ps; which
+pins carry it was not read in this session.
+
 Not run
 =======
 

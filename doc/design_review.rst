@@ -403,9 +403,16 @@ still open and where it is listed.
      - serious
      - ``scripts/flat_timing.tcl`` runs in ``make signoff`` on every final
        layout (``check-flat``).
-     - Sign-off 4's ``check-flat`` (``runs/top_signoff.rst``): still
-       open, tile to top -1.4 ps at SS, top to tile -20.9 ps and tile to
-       top -17.3 ps at FF; listed in ``signoff/pending``.
+     - Sign-off 4's ``check-flat`` (``runs/top_signoff.rst``): tile to
+       top -1.4 ps at SS, top to tile -20.9 ps and tile to top -17.3 ps at
+       FF. ``scripts/liberty_ports.py`` then showed the cause of the top to
+       tile miss: the tile's Liberty views carry no OCV derate and read
+       input hold 24 to 45 ps short of its sign-off
+       (``runs/liberty_ports.rst``), so the ECO stage repairs hold into the
+       tiles with 40 ps more uncertainty at their clock pins. Sign-off 5:
+       top to tile passes (+35.6 ps at SS, +3.5 ps at FF), tile to top
+       -4.1 ps at SS and -2.3 ps at FF; still open and listed. Derated
+       views would fix it at the source.
 
 Review of the clock distribution
 ================================

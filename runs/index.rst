@@ -64,6 +64,8 @@ ci trial          e273681  ci           --        --         --          --     
 eco route trial   c1f0c38  eco          --        --         --          --        --     --          top_route.rst
 eco clock trial   17fb3c7  eco          --        --         --          --        --     --          top_clock.rst
 ci trial          05e9f65  ci           --        --         --          --        --     --          ci.rst
+top ECO 7 (7)     2523844  eco, route   -107.9    -3,864     -10.8 (FF)  --        57     --          top_route.rst
+top sign-off 5    becf843  sign-off     -107.9    -3,864     -12.2 (FF)  --        --     9,415       top_signoff.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional
@@ -87,3 +89,6 @@ read the same layout.
 (6) The second of two attempts with the fitted placement estimate and the
 west edge keep-outs, stopped in its global route stage; routed estimates
 before repair. The stages up to the detailed route went back to run 7's.
+
+(7) The ECO stage of commit 2523844 on run 7's detailed route database;
+figures from the final stage's extraction on its new route.

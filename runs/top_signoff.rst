@@ -423,3 +423,60 @@ run: setup -62.0 ps at SS on 102 endpoints, output setup -26.8 ps, hold
 -36.7 ps at FF on 281 endpoints, 309 slew pins at SS, 12 shorts, and
 power (220.4 mW), ir, clocks and goals passing. Its figures are the
 latest in ``runs/signoff.csv``. The own checks were not run again.
+
+Sign-off 5
+==========
+
+Sign-off 5 judges run 7's route (commit 9527022) through the ECO stage of
+commit 2523844: the clock balanced again on extracted parasitics at SS
+and FF, slew, setup and hold repaired on them with 40 ps more hold
+uncertainty at the tile clock pins, and the whole top routed again (57
+markers, ``runs/top_route.rst``). The stages before the detailed route
+were first set back to commit 9527022's content, and placement rebuilt
+from them came out at run 7's size. The final stage, GDS and views then
+ran (``make top-final top-views``), and the top's whole run
+(``make signoff-top``, eight jobs, 40 minutes beside the own checks) read::
+
+    SIGNOFF FAIL srs_chest (not signed off): 22 passed; failed: drc, slack, clocks, record;
+    open: routing, lvs, electrical, levels
+
+Three of the four failures were the pending list's, not the layout's: DRC
+and the output setup of ``s_axis_tready`` now pass, so their rows had to
+go, and the figures differ from the recorded ones (``record``). The
+fourth is new: the register clock pin slew reads 68.2 ps at TT against
+60 ps on 8 of 9,578 pins (sign-off 4's route passed). The figures
+against sign-off 4 are given in the following table.
+
+==================================  ===========================  ===========================
+Figure                              Sign-off 4 (run 7, no ECO)   Sign-off 5 (run 7 + ECO)
+==================================  ===========================  ===========================
+Setup WNS at SS, func               -62.0 ps (102 endpoints)     -107.9 ps (182 endpoints)
+Output setup, ``s_axis_tready``     -26.8 ps                     passes
+Hold WNS func, SS / TT / FF         -5.8 / -11.4 / -36.7 ps      passes / -6.3 / -12.2 ps
+Hold WNS shift, SS                  -28.8 ps                     -19.6 ps
+Slew, pins over at SS               309                          155
+Register clock pin slew at TT       passes                       68.2 ps (8 pins)
+LVS shorts                          12                           9
+DRC                                 3 markers                    passes
+Route markers                       69                           57
+==================================  ===========================  ===========================
+
+The own checks on the new layout (run one by one beside the sign-off,
+``make CHECK_TOP_DB=build/srs_chest/final.odb STEP``) read:
+
+::
+
+    top-check            PASS
+    fanout-top           PASS
+    check-clock          FAIL  registers 50.0 ps from the mean at SS (62.7 before), 40.4 ps at FF
+                               (74.4); files 35.6 / 29.6 ps, tiles 33.3 / 29.0 ps off their leads
+    check-slew           PASS
+    check-clones         PASS
+    check-flat           FAIL  hold tile to top -4.1 ps at SS, -2.3 ps at FF; top to tile passes
+                               (+35.6 / +3.5 ps, -20.9 ps at FF before)
+    check-bad-inputs-2   FAIL  the cloned-gate fault cannot be planted (pending row)
+    scan-shift           PASS  every chain of both levels shifts on the routed netlists
+
+The tile's run and the other own checks (four-state, congestion, the
+first bad-input step) were not run again on this layout; the tile and
+the RTL are unchanged.

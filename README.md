@@ -23,18 +23,20 @@ and the design review table is `doc/design_review.rst`.
 
 The design is **not signed off**. The tile's whole sign-off run is OPEN,
 with every check passed but `rtl`, a fault of the command's random runs
-that stands as a `tool:` row. The top's latest layout is run 7 (commit
-9527022): the RTL after three changes that the last timing reports asked
-for, and the top's own clock trunk in place of the stock tree builder.
-Its ECO stage was left out for time, so sign-off 4 judged the detailed
-route stage's database through the final stage (`make signoff-top
-TOP_ROUTED=10_drt`), which read SIGNOFF OPEN with 23 checks passed. The
-top misses on timing (setup -62.0 ps at SS,
-hold -36.7 ps at FF), slew on long wires into the register files (309
-pins at SS), 69 route markers at the west edge channel's mouths (12 LVS
-shorts, 3 DRC markers), and in the own checks on its routed clock tree
-and boundary hold in flat timing. Every open item is in
-`signoff/pending` and listed below.
+that stands as a `tool:` row. The top's latest layout is sign-off 5:
+run 7's route (commit 9527022, the RTL after its three timing changes and
+the top's own clock trunk) through the reworked ECO stage of commit
+2523844, which balances the clock tree again on extracted parasitics,
+repairs on them and routes the whole top again. Its whole run
+(`make signoff-top SIGNOFF_FLAGS=--record`, commit becf843) is given in
+`runs/top_signoff.rst`, section "Sign-off 5". The top misses on setup
+(-107.9 ps at SS, the solver's operand clones after the new route), hold
+(-12.2 ps at FF), slew on long wires into the register files (155 pins
+at SS), register clock pin slew at TT (68.2 ps on 8 pins), 57 route
+markers at the west edge channel's south mouth (9 LVS shorts), and in the
+own checks on its routed clock tree and boundary hold in flat timing.
+Output setup, DRC and the top-to-tile hold in flat timing now pass. Every
+open item is in `signoff/pending` and listed below.
 
 What changed since sign-off 3:
 
@@ -100,28 +102,28 @@ Each figure names the run and the commit of its inputs.
 | Tile, hold at FF, routed and extracted | slack >= 0 | +7.8 ps | tile sign-off, f640b9a (again at 886c608) |
 | Tile, whole sign-off run | SIGNOFF PASS | OPEN: 27 checks pass, `rtl` open (tool row) | tile sign-off, 886c608 inputs, run at 9527022 |
 | Tile outline | at most 7,000 um2 | 6,995.6 um2 | tile sign-off, 886c608 |
-| Top, setup at SS, routed and extracted | 904 ps, slack >= 0 | -62.0 ps (102 of 22,967 endpoints, TNS -1.81 ns); output `s_axis_tready` -26.8 ps | top sign-off 4, run 7 at 9527022, no ECO stage |
-| Top, hold at SS / TT / FF | slack >= 0 | func -5.8 / -11.4 / -36.7 ps (281 endpoints at FF); shift -28.8 ps at SS | top sign-off 4, 9527022 |
+| Top, setup at SS, routed and extracted | 904 ps, slack >= 0 | -107.9 ps (182 of 22,967 endpoints, TNS -3.86 ns); output setup passes | top sign-off 5, run 7's route through the ECO stage of 2523844 |
+| Top, hold at SS / TT / FF | slack >= 0 | func passes / -6.3 / -12.2 ps (54 endpoints at FF); shift -19.6 ps at SS | top sign-off 5 |
 | Top, whole sign-off run | SIGNOFF PASS | OPEN: 23 checks pass; routing, drc, lvs, slack, electrical and levels open, each on a pending row | top sign-off 4, second run at 07ab003 (`runs/top_signoff.rst`) |
 | Top outline | at most 91,500 um2 | 91,487 um2 | top sign-off 4 |
-| Top, detailed route | no markers | 69 markers after 8 iterations (138 in run 5, 177 in the rebuild), most at the west edge channel's mouths | top route 7, 9527022 |
+| Top, detailed route | no markers | 57 markers after the ECO stage's 12 iterations (69 on run 7's own route), 55 at the west edge channel's south mouth | top ECO 7, 2523844 |
 | Top, global route | no overflow | 0 overflow on M2 to M7 (26.4%) | top route 7, 9527022 |
-| Top clock tree, registers | within 30 ps of their mean (own check) | SS furthest 62.7 ps, skew 96.9 ps; FF 74.4 ps, 107.1 ps (150.1 and 107.0 ps in sign-off 3); 27.2 ps on the clock tree stage's estimates | clock tree check, run 7, 9527022 |
-| Top clock tree, tile clock pins | early by the tile's insertion delay, within 30 ps | SS worst 65.2 ps off (4 of 8 over); FF 51.3 ps (1 over) | clock tree check, run 7 |
-| Top clock tree, register file clock pins | 50 ps early, within 30 ps | SS worst 52.4 ps off (18 of 32 over); FF 43.8 ps (18 over) | clock tree check, run 7 |
-| Clock pin slew | at most 60 ps at every corner | passes at SS, TT and FF (sign-off `clocks`; own check passes) | top sign-off 4 |
+| Top clock tree, registers | within 30 ps of their mean (own check) | SS furthest 50.0 ps, skew 83.6 ps; FF 40.4 ps, 60.3 ps (62.7 and 74.4 ps in sign-off 4) | clock tree check, sign-off 5 |
+| Top clock tree, tile clock pins | early by the tile's insertion delay, within 30 ps | SS worst 33.3 ps off (1 of 8 over); FF 29.0 ps (none over) | clock tree check, sign-off 5 |
+| Top clock tree, register file clock pins | 50 ps early, within 30 ps | SS worst 35.6 ps off (2 of 32 over); FF 29.6 ps (none over) | clock tree check, sign-off 5 |
+| Clock pin slew | at most 60 ps at every corner | 68.2 ps at TT on 8 of 9,578 pins (sign-off 4's route passed at every corner) | top sign-off 5 (`clocks`) |
 | Port time, six taps | 27,000 cycles with two lanes | 25,515 cycles (`bench_port_cycles`, goal passed) | top sign-off 4, 07ab003 |
 | Tile residual path | 7 cycles, every lane | 7 cycles | tile bench, 8bf6ed4; gate simulation in tile sign-off |
 | Decision loop | at most 20 cycles | 17 cycles (STATUS.LOOP_COUNT) | top bench workload; on the synthesized netlists of both levels together, `make netlist-latency-synth`, 16601be |
 | Estimates | bit-exact against the model | 19 vector ports bit-exact | top bench in sign-off 4, 07ab003 |
-| SLVT share | at most 32% of cells | tile 17.3%, top 15.8% (routed) | tile route 3, run 7 final stage |
+| SLVT share | at most 32% of cells | tile 17.3%, top 15.2% (routed) | tile route 3, sign-off 5 final stage |
 | Channels between tiles | at most 12 um | 11.988 um (222 sites) | top floorplan, 8df1768 |
-| Fanout of registers | at most 16 leaf sinks after route | both levels pass | fanout check, run 7 |
-| Scan shift, routed netlists | every chain shifts | 4 tile chains and 17 top chains pass | scan shift check, run 7 |
+| Fanout of registers | at most 16 leaf sinks after route | both levels pass | fanout check, sign-off 5 |
+| Scan shift, routed netlists | every chain shifts | 4 tile chains and 17 top chains pass | scan shift check, sign-off 5 |
 | Static IR drop | at most 3% per rail | tile passes; top 1.50% on the workload | tile sign-off; top sign-off 4 (`--only power,ir`) |
 | Power on the workload | reported | top 220.4 mW, of which 195.0 mW in the macros (tiles 12.19 mW each; register files at their Liberty's power, not the 1.5 mW of the specification) | top sign-off 4 |
 | Top synthesized cells | at most 54,000 (1.5 x 36,000) | 50,886 | top sign-off 4 (`size`) |
-| Cells | about 226,000 placed | 8 x 31,149 (tile) + top 60,677 (routed, no fill) = 309,869 | tile route 3, run 7 |
+| Cells | about 226,000 placed | 8 x 31,149 (tile) + top 63,615 (routed, no fill) = 312,807; by unit in the plan, section "Units and sizes" | tile route 3, sign-off 5 |
 | Branch and line coverage | 90% | tile and top pass | sign-off 4 and the tile's run |
 
 Closed so far: the specification and the RTL with its changes after the
@@ -130,36 +132,39 @@ latency checks and every review case, mutants and coverage on both levels,
 the constraints of both levels in both modes, the crossings of the top,
 the top under its size limit, scan stitched and shifted at both levels on
 the routed netlists, both levels through routing, GDS and views, the
-tile's whole sign-off run, the top's clock pin slew, the goals of the
-lock (port time and both outlines), repeatable stages, and `make
+tile's whole sign-off run, the top's DRC and port budgets, the goals of
+the lock (port time and both outlines), repeatable stages, and `make
 signoff` as one command with the project's own checks.
 
 Open, each with its figure in `signoff/pending`:
 
-- **The top's timing and slew** (sign-off 4, no ECO stage): setup
-  -62.0 ps at SS, the fill broadcast into the far write port's stage
-  registers, which the global route estimates read as met; output setup
-  of `s_axis_tready` -26.8 ps, since the fill's ready flop now also
-  drives the eight stages' gate enables; hold -36.7 ps at FF on 281
-  endpoints, mostly write mask clones into the register files, whose
-  leads spread from 6 to 93 ps at FF after routing; shift hold -28.8 ps
-  at SS on one scan input; 309 pins over the slew limit on wire buffers
-  into the register files. The ECO stage's repair on extracted parasitics
-  did not run on this route, and the estimates' calibration is not yet in
-  the stages.
-- **The top's detailed route**: 69 markers (12 LVS shorts, 3 DRC
-  markers), most at the west edge channel's mouths at x 12.8 to 14.3 um,
-  a few at the mouth between tiles 1 and 2 (`runs/top_route.rst`).
-- **The top's routed clock tree** in the own check: registers 62.7 ps
-  from their mean at SS, tile and file leads up to 65.2 and 52.4 ps off;
-  balanced on placement estimates, the trunk spreads once routed.
-- **Boundary hold in flat timing**: tile to top -1.4 ps at SS; at FF
-  top to tile -20.9 ps and tile to top -17.3 ps.
-- **The ECO stage** routes every net anew (the finding stands), and it
-  was not run on run 7.
+- **The top's timing and slew** (sign-off 5): setup -107.9 ps at SS on the
+  solver's operand register clones. The ECO stage's repair met setup on
+  the old wires and the new route of every net moved it back, so the
+  ECO stage's route (finding F6) is still the limit. An incremental route
+  left more markers (54,554 against 29,772 after one iteration). Hold
+  -12.2 ps at FF and -6.3 ps at TT, shift hold -19.6 ps at SS, 155 pins
+  over the slew limit on wire buffers into the register files, and the
+  register clock pin slew at 68.2 ps at TT on 8 pins.
+- **Estimates against extraction** (finding F5): the fit is not in the
+  flow, since run 8 with it read the clock tree at global route far
+  slower than run 7, for a cause not yet found.
+- **The top's detailed route**: 57 markers (9 LVS shorts), 55 of them at
+  the west edge channel's south mouth, where keep-outs were tried in run
+  8 only.
+- **The top's routed clock tree** in the own check: registers 50.0 ps
+  from their mean at SS and 40.4 ps at FF, a few leads up to 35.6 ps off.
+  The gated branches come early by more at FF than delay buffers can
+  mend, so the tree itself must change (review row C1).
+- **Boundary hold in flat timing**: tile to top -4.1 ps at SS and -2.3 ps
+  at FF. The tile's Liberty views carry no OCV derate
+  (`runs/liberty_ports.rst`); derated views are not made yet.
 - **The tile's `rtl` check**, whose random runs appear to start each
-  register clone apart from its original (a `tool:` row, tried again in
-  this run). `scripts/check_clones.tcl` stands in and passes.
+  register clone apart from its original (a `tool:` row).
+  `scripts/check_clones.tcl` stands in and passes.
+- **Release 1.0** (`doc/release.rst`, `signoff run --release`) has not
+  been made, since closure has not ended and a clean-checkout `make
+  signoff` takes about seven hours on this machine.
 
 ## Layout of the repository
 
@@ -201,10 +206,11 @@ configurations, and then every own check, each with its bad input
 `build/signoff_run/summary.txt`. `make signoff-top SIGNOFF_FLAGS=--record`
 renews the top's figures in `runs/signoff.csv`. The top's final chain
 runs the ECO stage (`make top-eco`) between the detailed route and the
-final stage: repair with extracted parasitics on the routed database,
-then a new route of every signal net; `TOP_ROUTED=10_drt` makes the final
-stage take the detailed route stage's database instead, as sign-off 4
-did. `make top-eco-2` runs a second ECO round, a trial outside the final
+final stage: clock balance, slew, setup and hold repair with extracted
+parasitics on the routed database, then a new route of every signal net
+(`ECO_ROUTE=incremental` routes only the touched nets and their
+neighbours); `TOP_ROUTED=10_drt` makes the final stage take the detailed
+route stage's database instead, as sign-off 4 did. `make top-eco-2` runs a second ECO round, a trial outside the final
 chain whose route has not run yet (its header says what has). `make
 views` collects the hand-off views of both levels after `make signoff`,
 and `make netlist-latency` (or `netlist-latency-synth`) runs the top's

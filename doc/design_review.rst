@@ -463,7 +463,10 @@ done.
        the file inputs at SS and FF.
      - Sign-off 4: hold at FF fails on 281 endpoints, most of them into
        the register files (worst -36.7 ps into ``u_ram_b_0``), with the
-       files' leads at 6 to 93 ps at FF; still open.
+       files' leads at 6 to 93 ps at FF. Sign-off 5, after the ECO stage's
+       repair on extracted parasitics: hold at FF -12.2 ps on 54
+       endpoints, the worst from ``m_axis_tready``, and every file lead
+       within 29.6 ps of 50 ps at FF; still open on the remaining hold.
    * - C4
      - The tile lead of 226.8 ps is one corner's; with the trunk's wire
        scaling less than its cells, tile flops at FF run 20 to 40 ps early
@@ -471,8 +474,10 @@ done.
      - moderate
      - Not changed.
      - Sign-off 4: the tile leads read 146 to 191 ps at FF against the
-       tile's own 139.3 ps, and flat timing fails on boundary hold at FF;
-       still open.
+       tile's own 139.3 ps, and flat timing fails on boundary hold at FF.
+       Sign-off 5: every tile lead within 29.0 ps of its target at FF
+       (33.3 ps at SS, one over), and flat timing's top to tile hold
+       passes; tile to top still misses by 2.3 ps at FF, so still open.
    * - C5
      - The hangs load balanced trunk nets after the balance, and a gate
        plus its root buffer is one stage longer than its tap's registers.

@@ -43,3 +43,39 @@ FF from top to tile on sign-off 4 (``runs/top_signoff.rst``). The top's
 ECO stage now repairs hold into the tiles with 40 ps more uncertainty at
 their clock pins; derated views would be the fix at the source, and are
 not made yet, since they rebuild the top from its clock tree stage.
+
+2. The top
+----------
+
+Run on the top's views of sign-off 5 (``build/srs_chest/views``, from
+``make top-views`` on the final database of run 7's route through the
+ECO stage of commit 2523844) and the timing of the record run of sign-off
+5, from the project's root::
+
+    python3 scripts/liberty_ports.py --level srs_chest --views build/srs_chest/views
+
+It compares 69 arcs and reads ``LIBERTY_PORTS FAIL (9 problems, 69 arcs
+compared)``. The nine are setup arcs from ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata``, which sign-off times only for hold, since those buses
+cross from ``clk_cfg`` as held data under ``set_max_delay``. A few lines
+(ps):
+
+::
+
+    Corner Interface  Port                Arc        Liberty   Implied     Diff     Slack
+    SS     spectra    s_axis_tdata[0]     setup       -328.6    -251.1     77.5     130.8
+    SS     spectra    s_axis_tdata[0]     hold         391.6     482.0     90.4     102.2
+    SS     spectra    s_axis_tready       output      1015.9    1041.0     25.2      23.2
+    FF     estimate   m_axis_tready       hold         313.6     366.0     52.4     -12.2
+    FF     register   cfg_addr[0]         hold           6.1      23.1     17.0      22.9
+    FF     estimate   m_axis_tdata[0]     output       439.2     443.8      4.7     434.9
+
+As in the tile, every arc of the views reads short of sign-off's, because
+the views carry no OCV derate. At the top the clock insertion is about
+590 ps at SS, so the stream input hold arcs are short by 86.8 to 90.4 ps
+at SS, 63.6 to 67.3 ps at TT and 50.8 to 52.9 ps at FF, the setup arcs by
+up to 80.2 ps, and the output arcs by 4.7 to 33.4 ps. An integrator who
+times the macro with these views sees its input hold needs that much
+smaller than sign-off does; ``doc/integration.rst`` gives the port budgets
+that sign-off holds, which are the ones to meet. Views with the derate
+applied are not made yet.

@@ -155,3 +155,12 @@ The same command on a fresh clone of commit 05e9f65, with the top's stages
 before the detailed route at commit 9527022's content again, passed in
 19 minutes 24 seconds while the top's ECO stage routed on fourteen threads
 on the same machine: ``8 passed, 0 failed``.
+
+Seventeenth trial
+=================
+
+The same command on a fresh clone of commit dece413, with sign-off 5's
+pending list and records, passed in 10 minutes 22 seconds while the top's
+sign-off ran on the same machine: ``8 passed, 0 failed``. The commits
+after it add records and the renewed figures of ``runs/signoff.csv``,
+which CI does not run.

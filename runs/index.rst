@@ -66,6 +66,7 @@ eco clock trial   17fb3c7  eco          --        --         --          --     
 ci trial          05e9f65  ci           --        --         --          --        --     --          ci.rst
 top ECO 7 (7)     2523844  eco, route   -107.9    -3,864     -10.8 (FF)  --        57     --          top_route.rst
 top sign-off 5    becf843  sign-off     -107.9    -3,864     -12.2 (FF)  --        --     9,415       top_signoff.rst
+ci trial          dece413  ci           --        --         --          --        --     --          ci.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional

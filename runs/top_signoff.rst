@@ -480,3 +480,12 @@ The own checks on the new layout (run one by one beside the sign-off,
 The tile's run and the other own checks (four-state, congestion, the
 first bad-input step) were not run again on this layout; the tile and
 the RTL are unchanged.
+
+The top's run was then made again whole with the new pending list and
+``--record`` (``make signoff-top SIGNOFF_FLAGS=--record`` at commit
+becf843, 38 minutes on eight jobs beside a CI trial). It read
+``SIGNOFF OPEN srs_chest (not signed off): 23 passed; open: routing, lvs,
+slack, clocks, electrical, levels``, with the figures of the first run,
+power 221.4 mW (195.0 mW in the macros), IR drop 1.50%, clock latency
+592.2 ps and cell area 9,414.6 um2. Its figures are the latest in
+``runs/signoff.csv``.

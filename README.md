@@ -28,8 +28,8 @@ run 7's route (commit 9527022, the RTL after its three timing changes and
 the top's own clock trunk) through the reworked ECO stage of commit
 2523844, which balances the clock tree again on extracted parasitics,
 repairs on them and routes the whole top again. Its whole run
-(`make signoff-top SIGNOFF_FLAGS=--record`, commit becf843) is given in
-`runs/top_signoff.rst`, section "Sign-off 5". The top misses on setup
+(`make signoff-top SIGNOFF_FLAGS=--record`, commit becf843) read SIGNOFF
+OPEN with 23 checks passed (`runs/top_signoff.rst`, section "Sign-off 5"). The top misses on setup
 (-107.9 ps at SS, the solver's operand clones after the new route), hold
 (-12.2 ps at FF), slew on long wires into the register files (155 pins
 at SS), register clock pin slew at TT (68.2 ps on 8 pins), 57 route
@@ -104,7 +104,7 @@ Each figure names the run and the commit of its inputs.
 | Tile outline | at most 7,000 um2 | 6,995.6 um2 | tile sign-off, 886c608 |
 | Top, setup at SS, routed and extracted | 904 ps, slack >= 0 | -107.9 ps (182 of 22,967 endpoints, TNS -3.86 ns); output setup passes | top sign-off 5, run 7's route through the ECO stage of 2523844 |
 | Top, hold at SS / TT / FF | slack >= 0 | func passes / -6.3 / -12.2 ps (54 endpoints at FF); shift -19.6 ps at SS | top sign-off 5 |
-| Top, whole sign-off run | SIGNOFF PASS | OPEN: 23 checks pass; routing, drc, lvs, slack, electrical and levels open, each on a pending row | top sign-off 4, second run at 07ab003 (`runs/top_signoff.rst`) |
+| Top, whole sign-off run | SIGNOFF PASS | OPEN: 23 checks pass; routing, lvs, slack, clocks, electrical and levels open, each on a pending row | top sign-off 5, record run at becf843 (`runs/top_signoff.rst`) |
 | Top outline | at most 91,500 um2 | 91,487 um2 | top sign-off 4 |
 | Top, detailed route | no markers | 57 markers after the ECO stage's 12 iterations (69 on run 7's own route), 55 at the west edge channel's south mouth | top ECO 7, 2523844 |
 | Top, global route | no overflow | 0 overflow on M2 to M7 (26.4%) | top route 7, 9527022 |
@@ -112,7 +112,7 @@ Each figure names the run and the commit of its inputs.
 | Top clock tree, tile clock pins | early by the tile's insertion delay, within 30 ps | SS worst 33.3 ps off (1 of 8 over); FF 29.0 ps (none over) | clock tree check, sign-off 5 |
 | Top clock tree, register file clock pins | 50 ps early, within 30 ps | SS worst 35.6 ps off (2 of 32 over); FF 29.6 ps (none over) | clock tree check, sign-off 5 |
 | Clock pin slew | at most 60 ps at every corner | 68.2 ps at TT on 8 of 9,578 pins (sign-off 4's route passed at every corner) | top sign-off 5 (`clocks`) |
-| Port time, six taps | 27,000 cycles with two lanes | 25,515 cycles (`bench_port_cycles`, goal passed) | top sign-off 4, 07ab003 |
+| Port time, six taps | 27,000 cycles with two lanes | 25,515 cycles (`bench_port_cycles`, goal passed) | top sign-off 5, becf843 |
 | Tile residual path | 7 cycles, every lane | 7 cycles | tile bench, 8bf6ed4; gate simulation in tile sign-off |
 | Decision loop | at most 20 cycles | 17 cycles (STATUS.LOOP_COUNT) | top bench workload; on the synthesized netlists of both levels together, `make netlist-latency-synth`, 16601be |
 | Estimates | bit-exact against the model | 19 vector ports bit-exact | top bench in sign-off 4, 07ab003 |
@@ -120,8 +120,8 @@ Each figure names the run and the commit of its inputs.
 | Channels between tiles | at most 12 um | 11.988 um (222 sites) | top floorplan, 8df1768 |
 | Fanout of registers | at most 16 leaf sinks after route | both levels pass | fanout check, sign-off 5 |
 | Scan shift, routed netlists | every chain shifts | 4 tile chains and 17 top chains pass | scan shift check, sign-off 5 |
-| Static IR drop | at most 3% per rail | tile passes; top 1.50% on the workload | tile sign-off; top sign-off 4 (`--only power,ir`) |
-| Power on the workload | reported | top 220.4 mW, of which 195.0 mW in the macros (tiles 12.19 mW each; register files at their Liberty's power, not the 1.5 mW of the specification) | top sign-off 4 |
+| Static IR drop | at most 3% per rail | tile passes; top 1.50% on the workload | tile sign-off; top sign-off 5 |
+| Power on the workload | reported | top 221.4 mW, of which 195.0 mW in the macros (tiles 12.19 mW each; register files at their Liberty's power, not the 1.5 mW of the specification) | top sign-off 5 |
 | Top synthesized cells | at most 54,000 (1.5 x 36,000) | 50,886 | top sign-off 4 (`size`) |
 | Cells | about 226,000 placed | 8 x 31,149 (tile) + top 63,615 (routed, no fill) = 312,807; by unit in the plan, section "Units and sizes" | tile route 3, sign-off 5 |
 | Branch and line coverage | 90% | tile and top pass | sign-off 4 and the tile's run |

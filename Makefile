@@ -193,7 +193,7 @@ ROUTED_TILE    := $(TILE_VIEWS)/srs_tile.lef $(TILE_VIEWS)/srs_tile_slow.lib $(T
 TOP_KIT_LEFS   := $(TILE_KIT_LEFS) $(TILE_KIT)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/srs_tile.lef
 TOP_OUTPUT     := $(TOP_BUILD)/views
 
-.PHONY: top-cts top-route top-eco top-eco-2 top-final top-views top-image
+.PHONY: top-cts top-route top-eco top-eco-2 top-eco-3 top-final top-views top-image
 
 top-cts:   $(TOP_BUILD)/8_cts.odb
 top-route: $(TOP_BUILD)/10_drt.odb
@@ -231,12 +231,23 @@ $(TOP_BUILD)/10_eco_2.odb: private TOP_STAGE = ECO_2_ROUTE=$(ECO_2_ROUTE) $(TOP_
 $(TOP_BUILD)/10_eco_2.odb: $(TOP_BUILD)/10_eco.odb flow/srs_chest/scan_hold.tcl flow/srs_chest/scan_ports.tcl \
                            flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl \
                            flow/srs_chest/eco_clock_nets.tcl flow/srs_chest/eco_boundary.tcl \
-                           flow/srs_chest/eco_estimates.tcl
+                           flow/srs_chest/eco_estimates.tcl flow/srs_chest/eco_round.tcl
 
-# Fill, final database, DEF, netlist and parasitics, from the second ECO
-# round. TOP_ROUTED=10_eco or 10_drt takes an earlier stage's database
-# instead, for a run whose record says which.
-TOP_ROUTED     ?= 10_eco_2
+# A third ECO round on the second round's route: the far clones' cones,
+# the west edge channel's mouths, and the hold of the input ports
+top-eco-3: $(TOP_BUILD)/10_eco_3.odb
+ECO_3_ROUTE    ?= full
+$(TOP_BUILD)/10_eco_3.odb: private TOP_STAGE = ECO_3_ROUTE=$(ECO_3_ROUTE) $(TOP_ROUTE_BACKEND)
+$(TOP_BUILD)/10_eco_3.odb: $(TOP_BUILD)/10_eco_2.odb flow/srs_chest/scan_hold.tcl flow/srs_chest/scan_ports.tcl \
+                           flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl \
+                           flow/srs_chest/eco_clock_nets.tcl flow/srs_chest/eco_boundary.tcl \
+                           flow/srs_chest/eco_estimates.tcl flow/srs_chest/eco_round.tcl \
+                           flow/srs_chest/eco_cones.tcl flow/srs_chest/eco_mouths.tcl
+
+# Fill, final database, DEF, netlist and parasitics, from the third ECO
+# round. TOP_ROUTED=10_eco_2, 10_eco or 10_drt takes an earlier stage's
+# database instead, for a run whose record says which.
+TOP_ROUTED     ?= 10_eco_3
 $(TOP_BUILD)/final.odb: flow/srs_chest/11_final.tcl $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_SETTINGS) flow/srs_chest/eco_names.tcl
 	STAGE_LOG=$(TOP_BUILD)/logs/11_final.log scripts/stage.sh $@ $^ -- env TOP_ROUTED=$(TOP_ROUTED) $(TOP_BACKEND) $<
 

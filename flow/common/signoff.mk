@@ -160,24 +160,50 @@ check-bad-inputs-2: $(TILE_BUILD)/final.odb $(TILE_BUILD)/9_grt.odb $(TOP_BUILD)
 # make signoff
 # =============================================================================
 
-# Both levels built to GDS and views, then every step in turn, each logged.
-# A step that fails does not stop the others. The summary gives each step's
-# last verdict line, and make signoff fails if any step failed.
+# Both levels built to GDS and views, then every step, each logged. The
+# two sign-off runs go in turn in one lane and the own checks in turn in
+# another, the lanes side by side: the runs take eight jobs, the checks one
+# or two threads, and the checks share work folders, so they do not run
+# beside each other. A step that fails does not stop the others. The
+# summary gives each step's last verdict line in the order below, and
+# make signoff fails if any step failed or left no result.
 SIGNOFF_DATABASES := CHECK_TILE_DB=$(TILE_BUILD)/final.odb CHECK_TOP_DB=$(TOP_BUILD)/final.odb
-SIGNOFF_STEPS     := signoff-tile signoff-top check-slvt-tile tile-check top-check fanout-tile fanout-top \
+SIGNOFF_RUN_STEPS := signoff-tile signoff-top
+SIGNOFF_OWN_STEPS := check-slvt-tile tile-check top-check fanout-tile fanout-top \
                      scan-shift four-state check-clock check-slew check-congestion check-flat check-clones \
                      checks-bad-inputs check-bad-inputs-2
+SIGNOFF_STEPS     := $(SIGNOFF_RUN_STEPS) $(SIGNOFF_OWN_STEPS)
 
-signoff: tile-final tile-views top-final top-views
-	mkdir -p $(SIGNOFF_RUNS)
-	rm -f $(SIGNOFF_SUMMARY)
-	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $(SIGNOFF_DATABASES) $$step > $(SIGNOFF_RUNS)/$$step.log 2>&1; then \
+# One lane: each step in turn, its result line in $(SIGNOFF_RUNS)/STEP.result
+define SIGNOFF_LANE
+	for step in $(1); do \
+	  rm -f $(SIGNOFF_RUNS)/$$step.result; \
+	  if $(MAKE) --no-print-directory -j 1 $(SIGNOFF_DATABASES) $$step > $(SIGNOFF_RUNS)/$$step.log 2>&1; then \
 	    result=PASS; \
 	  else \
 	    result=FAIL; \
 	  fi; \
 	  verdict=$$(grep -E '^(CHECK_[A-Z_]+ |SIGNOFF |PASS SLVT|FAIL SLVT)' $(SIGNOFF_RUNS)/$$step.log | tail -1); \
-	  printf '%-20s %-5s %s\n' $$step $$result "$$verdict" | tee -a $(SIGNOFF_SUMMARY); \
+	  printf '%-20s %-5s %s\n' $$step $$result "$$verdict" > $(SIGNOFF_RUNS)/$$step.result; \
+	  cat $(SIGNOFF_RUNS)/$$step.result; \
 	done
+endef
+
+.PHONY: signoff-lane-runs signoff-lane-checks
+signoff-lane-runs:
+	$(call SIGNOFF_LANE,$(SIGNOFF_RUN_STEPS))
+signoff-lane-checks:
+	$(call SIGNOFF_LANE,$(SIGNOFF_OWN_STEPS))
+
+signoff: tile-final tile-views top-final top-views
+	mkdir -p $(SIGNOFF_RUNS)
+	rm -f $(SIGNOFF_SUMMARY) $(foreach step,$(SIGNOFF_STEPS),$(SIGNOFF_RUNS)/$(step).result)
+	$(MAKE) --no-print-directory -j 2 signoff-lane-runs signoff-lane-checks
+	for step in $(SIGNOFF_STEPS); do \
+	  if [ -f $(SIGNOFF_RUNS)/$$step.result ]; then \
+	    cat $(SIGNOFF_RUNS)/$$step.result; \
+	  else \
+	    printf '%-20s %-5s %s\n' $$step FAIL "no result"; \
+	  fi; \
+	done | tee $(SIGNOFF_SUMMARY)
 	! grep -q '^[a-z0-9-]* *FAIL ' $(SIGNOFF_SUMMARY)

@@ -51,3 +51,26 @@ proc eco_boundary_hold {tile_input_hold tile_output_hold} {
           $tile_input_hold [llength [get_pins u_tile_*/clk_core]] $tile_output_hold [llength $clock_pins] \
           [llength $outputs] $other]
 }
+
+# The port budgets' input delays count from a reference register's clock
+# pin (at_mean_arrival in the constraints). With the slow and the fast
+# corner loaded together, the fast corner's reference arrival reads late:
+# on the second ECO round's route, m_axis_tready's hold paths started at
+# 351.3 ps at FF in the ECO session against 337.0 ps in sign-off, which
+# loads one corner, so sign-off read -5.4 ps where the session read
+# +8.8 ps (runs/top_route.rst, "Third ECO round"). The repair therefore
+# takes the data inputs' minimum delays this many ps earlier than the
+# constraints. Uses the constraints' own port lists and references.
+proc eco_input_hold {input_hold} {
+  foreach name {spectra_inputs estimate_inputs register_inputs core_outside cfg_outside} {
+    if {![info exists ::$name]} {
+      error "eco_boundary: the constraints did not set $name"
+    }
+  }
+  set delay [expr {-double($input_hold)}]
+  set_input_delay {*}$::core_outside -min $delay $::spectra_inputs
+  set_input_delay {*}$::core_outside -min $delay $::estimate_inputs
+  set_input_delay {*}$::cfg_outside  -min $delay $::register_inputs
+  puts [format "eco_boundary: minimum input delay %.0f ps on %d data input ports" \
+          $delay [expr {[llength $::spectra_inputs] + [llength $::estimate_inputs] + [llength $::register_inputs]}]]
+}

@@ -331,14 +331,17 @@ still open and where it is listed.
      - An assertion in ``srs_sequencer`` checks the registered enable
        against the old one in every cycle of every top bench run (16 of 16
        at 04e932f, again in sign-off 4). The enable is no longer among the
-       worst paths of run 7 (``runs/top_route.rst``). It is again from
-       sign-off 5 on, and the worst path of sign-off 6 (-216.2 ps): the
-       register beside the gate is fed by next-state logic in the south
-       band, which reads ``rec_ready`` from the north band, so the path
-       from ``u_solver/rec_ready`` to the register crosses the die twice
-       in one cycle. The register stands where the finding asked, but its
-       input does not; generating the early enable beside the gate, or a
-       register stage at the south band's side, is the change left open.
+       worst paths of run 7 (``runs/top_route.rst``). Sign-off 6's worst
+       path (-216.2 ps) was read at first as this enable; it is not. It
+       ends at a register clone of the handshake's ``rec_valid``, which
+       the scan stitch stage's cloning put beside the solver while the
+       clone's next-state logic stayed beside the original in the south
+       band; that logic reads ``rec_ready`` from the north band, so the
+       path crossed the die twice in one cycle. The enable register and
+       its gate both stand in the south band. The third ECO round copies
+       the next-state logic of such a clone beside it
+       (``flow/srs_chest/eco_cones.tcl``, ``runs/top_route.rst``, section
+       "Third ECO round"); its result is in that section.
    * - F4
      - The solver's 58-bit resolving add read -139.6 ps extracted, and the
        fill into the write ports' data registers -109.7 ps.

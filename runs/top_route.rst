@@ -748,6 +748,113 @@ the 51 signal nets of the markers. Its route ended the first iteration
 with 4,683 markers and was stopped in the second, to leave the machine to
 the sign-off run; its timing was not read.
 
+Third ECO round on sign-off 6's route (run 10)
+==============================================
+
+The causes sign-off 6 left
+--------------------------
+
+Read on the second round's database and its extraction in sessions of
+one to four threads (commit ed0b35d's scripts; the probes outside the
+flow, not committed). The session's timing equals sign-off's on the worst
+path (-216.24 ps at SS on ``u_sequencer/rec_valid`` clone 1).
+
+- **The record enable.** ``u_sequencer/rec_valid`` has a register clone
+  made by the scan stitch stage's cloning (``flow/common/clone.tcl``) at
+  x 287.3, y 252.2 um, beside the solver that reads it. A clone shares its
+  original's D net, so its next-state logic (``_1426_``, ``_1427_``,
+  ``_1428_``) stayed beside the original at x 231.6, y 10.8 um in the
+  south band. That logic reads ``rec_ready`` (its clone at x 279.0, y
+  245.2 um), so the path went south through ``wire19026`` and back north
+  through eight wire buffers: twice across the die in one cycle. The
+  enable register of finding F3 (``record_enable``) sits beside its gate
+  in the south band and is not on this path.
+- **Other far clones.** Of the register clones whose D logic lies more
+  than 60 um away, only this one misses setup; the others (the basis
+  generator's, the solver's operand clones ``_36673_``, the reset and tap
+  select clones) meet it, and most have cones over 24 cells.
+- **Input hold.** The port budgets' input delays count from a reference
+  register's clock pin (``at_mean_arrival``). With the slow and fast
+  corners loaded together, as in every ECO session, the reference's
+  arrival at FF reads 351.25 ps against 337.0 ps in sign-off, which loads
+  one corner: ``m_axis_tready`` into ``u_est_packer`` read +8.8 ps in the
+  session and -5.4 ps in sign-off.
+- **Markers.** The west edge channel's two mouths (x 0.86 to 12.85 um,
+  the channel, meeting the bands at y 244.66 and 21.10 um) have no
+  keep-out, while the six mouths between tiles do; 1,089 cells stood in
+  18 by 6 um at each.
+
+The round
+---------
+
+``flow/srs_chest/10_eco_3.tcl`` on ``10_eco_2.odb`` (commit 711a459,
+``make top-eco-3``, fourteen threads):
+
+- ``eco_cones.tcl``: a register clone that misses setup by more than
+  50 ps, with D logic over 60 um away in a cone of at most 24 cells, gets
+  a copy of that cone beside it; each copy reads the nets that its
+  original reads, so the clone's D function is unchanged. The wire
+  buffers that fed only the clone's old D pin go. Here: 5 cells copied, 8
+  buffers removed.
+- The nets that gained or lost a pin are renamed (``_eco``), every net is
+  estimated from placement, and the extraction is read again, so that
+  only those five nets keep placement estimates. Without this, a first
+  attempt's repair read ``rec_valid``'s output net at its extracted 8.5 fF
+  (its south band pins only) through the setup repair and at 59.8 fF after
+  the hold repair, and left the path at -192.5 ps on estimates; that
+  attempt was stopped in its route's second iteration.
+- ``eco_mouths.tcl``: a hard placement blockage from the core's west edge
+  to 6 um east of the first tile and 6 um into the band at both mouths,
+  the 1,089 cells inside legalized out of it with every other cell
+  locked, the blockages kept for the legalization of the repair's cells
+  and then removed (the end caps of those rows stand in them).
+- one clock leaf driver sized up (69.1 ps at TT);
+- slew repair, setup repair at a 40 ps margin, the boundary hold margins,
+  the data inputs' minimum delays 20 ps earlier, hold repair;
+- the top routed anew.
+
+In a trial of these steps to the legalization (one thread), the clone's
+path read +310.7 ps on estimates, setup met the 40 ps margin and hold the
+10 ps margin.
+
+The run
+-------
+
+The first attempt stopped on ``EST-0104`` (inconsistent parasitics state)
+in the slew repair, since the mouths' legalization and the clock driver
+came after the estimate; they now come before it. The run then repaired:
+
+- slew: 113 nets, 65 buffers, 7 cells resized;
+- setup at the 40 ps margin: 648 endpoints, 86 buffers, 136 cells
+  resized (68 to a faster threshold voltage), 20 pin swaps, WNS +40.0 ps
+  on estimates;
+- hold: 330 endpoints under the margins, 8 delay buffers;
+- 1,634 cells new, resized or moved (1,089 of them out of the mouths),
+  2,556 nets touched.
+
+After the legalization, on estimates: setup +16.3 ps at SS (the
+``m_axis_tready`` paths; the clone's path meets it), hold +13.7 ps at SS
+and +10.0 ps at FF. The full route of 70,476 nets, with no global route
+overflow (27.4% usage, 1,031,466 um), read 35,072, 6,825, 5,564, 393, 75,
+31, 23, 23 and 0 markers after its nine iterations (about 85 minutes on
+fourteen threads, 27.5 GB). No marker is left at the west edge channel's
+mouths or anywhere else.
+
+The final stage on that route (``TOP_ROUTED=10_eco_3``, now the
+default; two corners loaded, extracted)::
+
+    Corner    Setup WNS  Setup TNS   Hold WNS   Hold TNS    Latency
+    slow            9.7        0.0       13.7        0.0      596.9
+    fast          210.9        0.0        3.9        0.0      366.0
+    Clock-pin slew  75.0 ps
+    Cells           67741
+    slow   registers  mean  596.9  min  566.0  5%  571.4  95%  626.6  max  648.3  (9480)
+
+The worst setup paths are the multiply-accumulate's (+9.7 ps into
+``pair_sum[0][45]``); the record handshake's clone no longer appears
+among the hundred worst. Sign-off's figures on this layout are in
+``runs/top_signoff.rst``.
+
 Not run
 =======
 

@@ -87,15 +87,20 @@ set pins_before [net_pins]
 # Cones of far clones, the west mouths, clock drivers
 # -----------------------------------------------------------------------------
 
-if {[eco_localize_clone_cones $cone_slack $cone_distance $cone_limit]} {
+set cones [eco_localize_clone_cones $cone_slack $cone_distance $cone_limit]
+set mouth_blockages [eco_mouths_clear {30 30}]
+eco_size_clock_drivers 10_eco_3 $input $spef $clock_pin_slew_target
+
+# The estimate of the changed nets comes after every move and resize that
+# precedes the repair: the repair stopped on EST-0104 (inconsistent
+# parasitics state) when the mouths' legalization and the clock driver
+# came after it
+if {$cones} {
   eco_reannotate_changed_nets $pins_before $spef
 }
 
 # Nets that the repair changes from here on are estimated from placement
 set unrouted_net [eco_estimate_changed_nets]
-
-set mouth_blockages [eco_mouths_clear {30 30}]
-eco_size_clock_drivers 10_eco_3 $input $spef $clock_pin_slew_target
 
 # -----------------------------------------------------------------------------
 # Repair

@@ -395,19 +395,31 @@ still open and where it is listed.
        wire so that the database no longer reads as routed and estimates
        the changed nets from placement (trial: -107.9 to +20.2 ps with 48
        buffers). Its incremental route stopped on DRT-1231 in the third
-       iteration of each attempt, so it routes the top anew.
+       iteration of each attempt, so it routes the top anew. The third
+       round repairs the same way with a 40 ps setup margin and also
+       routes anew: setup +40.0 ps on estimates, +9.7 ps in the final
+       stage's extraction, and sign-off's setup passes (sign-off 7). The
+       full route stays, with its timing read before it is taken; the
+       incremental route is still blocked by DRT-1231.
    * - F7
      - Route markers at the mouth between tiles 1 and 2 (45 after the ECO
        stage, 11 LVS shorts).
      - serious
      - Keep-outs at the west edge channel's two mouths were tried in run 8
-       and went out with its other changes.
+       and went out with its other changes. The third ECO round clears
+       both mouths of cells on the routed top, as the floorplan does at
+       the six mouths between tiles (``flow/srs_chest/eco_mouths.tcl``:
+       1,089 cells moved out of 18 by 6 um at each), and routes anew.
      - Run 7's route left 69 markers, most now at the west edge channel's
        mouths and a few at the mouth between tiles 1 and 2. Sign-off 5's
        route left 57 (55 at the south mouth), and sign-off 6's (run 9)
        77, 60 at the north mouth, 12 at the south mouth and 5 at the
        mouth between tiles 1 and 2, with 16 LVS shorts and two M4.S.2
-       markers in the deck; still open, listed in ``signoff/pending``.
+       markers in the deck. Run 10 (the third ECO round, commit 05f2aa9)
+       routed with no marker after nine iterations and no global route
+       overflow; sign-off's ``routing``, ``lvs`` and ``drc`` pass on it
+       (``runs/top_signoff.rst``, section "Sign-off 7"). Fixed; the
+       keep-outs stand in an ECO step, not yet in the floorplan.
    * - F8
      - The final stage's drop analysis read 46.9% on VDD while sign-off's
        ``ir`` passed.

@@ -341,7 +341,11 @@ still open and where it is listed.
        its gate both stand in the south band. The third ECO round copies
        the next-state logic of such a clone beside it
        (``flow/srs_chest/eco_cones.tcl``, ``runs/top_route.rst``, section
-       "Third ECO round"); its result is in that section.
+       "Third ECO round"): on run 10 the path is gone from the worst
+       paths and sign-off 7's setup passes (+9.7 ps at SS). The copy
+       reads the original register, which now drives 17 leaf sinks, so
+       the own fanout and clone checks fail on it (pending rows
+       ``fanout_top`` and ``clones_top``).
    * - F4
      - The solver's 58-bit resolving add read -139.6 ps extracted, and the
        fill into the write ports' data registers -109.7 ps.
@@ -453,6 +457,13 @@ still open and where it is listed.
        ``check-flat`` passes at every boundary: tile to top +18.9 ps at
        SS and +18.7 ps at FF, top to tile +83.2 and +36.7 ps. Closed by
        margin; derated views would fix it at the source and are not made.
+       Sign-off 7 (run 10): tile to top +16.5 ps at SS and +13.2 ps at
+       FF, top to tile +95.7 and +43.3 ps. The input ports' hold, which
+       sign-off 6 read at -5.4 ps at FF while the ECO session read
+       +8.8 ps, came from the reference register of the port budgets
+       reading 14.2 ps late at FF with two corners loaded; the third
+       round repairs with the data inputs' minimum delays 20 ps earlier,
+       and sign-off 7's worst FF hold is +2.4 ps (``s_axis_tdata[79]``).
 
 Review of the clock distribution
 ================================

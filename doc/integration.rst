@@ -15,8 +15,8 @@ tiles ``srs_tile`` and sixteen ``fakeregfile_128x64`` register files are
 placed in two rows, with the top's own logic in a north and a south band.
 
 The macro is not signed off. The open items are those of the top's
-sixth sign-off run (sign-off 6, record run at commit 23f2699, section
-"Open and estimated figures" below). The other figures in this
+seventh sign-off run (sign-off 7, record runs at commit 79d6410 on run
+10, section "Open and estimated figures" below). The other figures in this
 datasheet come from the top's fourth sign-off run (sign-off 4, run at
 commit 07ab003) and the
 tile's run ``tile route 3`` (commit f640b9a), unless a row names another
@@ -361,39 +361,34 @@ Top power                                        220.4 mW on the workload at TT,
 ===============================================  ==============================================  ========================================
 
 The items that stand open in the pending list are given in the following
-table. Every item of the top stands for sign-off 6 (run 9: run 7's route
-through the ECO stage of commit 2523844 and the second ECO round of
-commit 3fe4e4d, record run at commit 23f2699).
+table. Every item of the top stands for sign-off 7 (run 10: run 7's route
+through the ECO stage of commit 2523844, the second ECO round of commit
+3fe4e4d and the third of commit 05f2aa9; record run at commit 79d6410).
+Setup (+9.7 ps at SS), hold (+2.4 ps at FF, +3.9 ps in shift), routing,
+LVS and DRC pass there.
 
 ==============================  ============================================================  ======================================
 Item                            Figure                                                        Run, commit
 ==============================  ============================================================  ======================================
-Setup                           -216.2 ps at SS in ``func`` on the record clock gate's        sign-off 6, 23f2699
-                                registered enable (71 of 22,967 endpoints, TNS -0.768 ns);
-                                every other endpoint within 20.1 ps
-Hold                            ``func`` -5.4 ps at FF (13 endpoints, from                     sign-off 6, 23f2699
-                                ``m_axis_tready``); ``shift`` passes
-Slew                            40 pins over 320 ps at SS (24 TT, 62 FF), worst 608.7 ps      sign-off 6, 23f2699
-Clock pin slew                  69.1 ps at TT on 4 of 9,578 register clock pins (60 ps        sign-off 6, 23f2699
+Slew                            151 pins over 320 ps at SS (147 TT, 215 FF), worst 553.0 ps   sign-off 7, 79d6410
+                                on ``u_ram_a_7``'s wire buffers
+Clock pin slew                  67.5 ps at TT on 16 of 9,578 register clock pins (60 ps       sign-off 7, 79d6410
                                 limit)
-LVS                             16 shorts                                                     sign-off 6, 23f2699
-Routing                         77 markers after 13 iterations (22 of 26 items fail), 72 at   sign-off 6, 23f2699
-                                the west edge channel's two mouths, 5 at the mouth between
-                                tiles 1 and 2
-DRC                             M4.S.2, 2 markers at x 12.99 and 13.02 um, y 245.68 um        sign-off 6, 23f2699
-Register clock tree (own)       at SS registers up to 52.7 ps from their mean (skew           sign-off 6 own check
-                                91.8 ps), file pins 34.0 ps and tile pins 37.6 ps off their
-                                leads, at FF 42.4 ps (skew 67.4 ps), 37.2 ps and 33.8 ps
+Register clock tree (own)       at SS registers up to 51.4 ps from their mean (skew           sign-off 7 own check
+                                82.4 ps), file pins 35.1 ps and tile pins 48.3 ps off their
+                                leads, at FF 40.5 ps (skew 66.0 ps), 34.4 ps and 42.2 ps
+Register fanout (own)           ``u_sequencer/rec_valid`` drives 17 leaf sinks (16 allowed)    sign-off 7 own check
+Register clones (own)           one clone's D comes from a copy of its original's logic       sign-off 7 own check
 Tile ``rtl`` check              a tool row: random runs differ at a register clone (179       tile sign-off runs at 9527022; alone at
-                                differences)                                                  e63f062
+                                differences)                                                  e63f062 and ed0b35d
 ==============================  ============================================================  ======================================
 
 Flat timing (own check, both levels' netlists and parasitics) passes at
-every boundary on sign-off 6: hold from the tiles into the top +18.9 ps
-at SS and +18.7 ps at FF, into the tiles +83.2 and +36.7 ps. Output
-setup, which sign-off 4 read at -26.8 ps on ``s_axis_tready``, passes
-since sign-off 5. Sign-off 3 (530d3ef) also read -11.9 ps of setup at TT
-on 1 endpoint; sign-off 6 passes setup at TT.
+every boundary on sign-off 7: hold from the tiles into the top +16.5 ps
+at SS and +13.2 ps at FF, into the tiles +95.7 and +43.3 ps. Power on
+the workload at TT is 221.9 mW and the static IR drop 1.52% on VDD and
+1.10% on VSS (sign-off 7); the power and drop rows above that name
+sign-off 4 keep its figures.
 
 The register files have no layout in the kit, so their cells in the top's
 GDS are empty, and the chip's layout checks see no shapes there.

@@ -173,3 +173,12 @@ round in the top's chain and sign-off 6's pending list, passed in 10
 minutes 35 seconds while the top's sign-off ran on the same machine:
 ``8 passed, 0 failed``. The commits after it add records, which CI does
 not run.
+
+Nineteenth trial
+================
+
+The same command on a fresh clone of commit 7dedf0f, with the third ECO
+round in the top's chain, ``make signoff`` in two lanes and run 10's
+pending list, passed in 12 minutes 4 seconds while the own checks and the
+top's record run of sign-off 7 ran on the same machine: ``8 passed, 0
+failed``. The commits after it add records, which CI does not run.

@@ -72,6 +72,9 @@ top run 9 (9)     3fe4e4d  eco, route   -216.2    -768       +0.4 (FF)   --     
 top sign-off 6    23f2699  sign-off     -216.2    -768       -5.4 (FF)   --        --     9,696       top_signoff.rst
 ci trial          e76349a  ci           --        --         --          --        --     --          ci.rst
 top sign-off 6    e76349a  sign-off     -216.2    -768       -5.4 (FF)   --        --     9,696       top_signoff.rst
+top run 10 (10)   05f2aa9  eco, route   +9.7      0          +3.9 (FF)   0         0      --          top_route.rst
+ci trial          7dedf0f  ci           --        --         --          --        --     --          ci.rst
+top sign-off 7    79d6410  sign-off     +9.7      0          +2.4 (FF)   --        0      9,734       top_signoff.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional
@@ -106,3 +109,6 @@ route then stopped on DRT-1231 twice.
 
 (9) The second ECO round (``10_eco_2``) on the ECO stage's route, routed
 anew; figures of the final stage on its route.
+
+(10) The third ECO round (``10_eco_3``) on run 9's route, routed anew;
+figures of the final stage on its route, two corners loaded.

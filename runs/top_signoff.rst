@@ -568,3 +568,90 @@ the workload at TT (194.96 mW in the macros, clock 8.7 mW, leakage
 2.2 mW), and the IR drop 1.54% on VDD and 1.12% on VSS, both worst in
 the north band's west end (x about 45 um, y about 246.5 um).
 
+
+Sign-off 7
+==========
+
+Sign-off 7 judges run 10: sign-off 6's route through the third ECO round
+of commit 05f2aa9 (``runs/top_route.rst``, section "Third ECO round on
+sign-off 6's route"), whose full route left no marker.
+
+First, a run of the groups that sign-off 6 had open (``signoff run
+signoff/srs_chest.toml --only parasitics,slack,clocks,electrical,routing,lvs,drc``,
+its own output folder, commit 05f2aa9) read setup, hold, routing, LVS and
+the deck passing, so their pending rows had nothing left under them and
+were removed (commit 79d6410).
+
+Then ``make signoff SIGNOFF_FLAGS="--release --record"`` ran on a fresh
+clone of commit 79d6410 whose build folder was the machine's build cache:
+every stage of both levels was up to date by its inputs' content, so the
+make went straight to the checks. Both sign-off runs stopped at once with
+``SIGNOFF ERROR: CI and releases compare figures with the record; write it
+in a run of your own``: the command takes ``--release`` and ``--record``
+only in separate runs. The own checks ran on in their lane. The record
+runs were then made on the same clone (``make signoff-tile
+SIGNOFF_FLAGS=--record``, then ``make signoff-top
+SIGNOFF_FLAGS=--record``, eight jobs each, 18:09 to 19:02 UTC) and read::
+
+    SIGNOFF OPEN srs_tile (not signed off): 25 passed; open: rtl
+    SIGNOFF OPEN srs_chest (not signed off): 25 passed; open: clocks, electrical, levels
+
+The top's ``levels`` is open only because the tile's run is. The release
+run (``--release``) has not been made.
+
+==================================  ===========================  ===========================
+Figure                              Sign-off 6 (run 9)           Sign-off 7 (run 10)
+==================================  ===========================  ===========================
+Setup WNS at SS, func               -216.2 ps (71 endpoints)     +9.7 ps (multiply-accumulate)
+Setup at TT / FF                    passes                       +138.2 / +215.0 ps
+Hold WNS func, SS / TT / FF         passes / passes / -5.4 ps    +13.7 / +10.9 / +2.4 ps
+Hold WNS shift, SS / FF             passes                       +9.2 / +3.9 ps
+Output setup / hold at SS           passes                       +88.1 / +96.7 ps
+Slew, pins over at SS / TT / FF     40 / 24 / 62                 151 / 147 / 215
+Register clock pin slew at TT       69.1 ps (4 pins)             67.5 ps (16 pins)
+Route markers                       77                           0
+LVS shorts                          16                           0 (no open of 70,478 nets)
+DRC                                 2 markers (M4.S.2)           passes (258 rules)
+Power on the workload at TT         221.8 mW                     221.9 mW
+IR drop VDD / VSS                   1.54% / 1.12%                1.52% / 1.10%
+Cell area                           9,695.7 um2                  9,733.6 um2
+Wire length                         905,878 um                   915,408 um
+==================================  ===========================  ===========================
+
+The worst setup path is now the multiply-accumulate's
+(``u_solver/u_cmac/operand_a_i[18]`` to ``pair_sum[0][45]``), and the
+worst hold at FF is an input port's (``s_axis_tdata[79]`` into
+``u_spectra_fill``). The slew misses grew from 40 to 151 pins at SS, the
+worst on the wire buffers inside ``u_ram_a_7`` (553.0 ps against 320 ps);
+the round's slew repair worked on the second round's extraction and its
+new route left more pins over, for a cause not traced. The register
+clock pin slew at TT is 67.5 ps on 16 pins, the widest on a
+``u_wport_7/write_mask_b[48]`` clone.
+
+The own checks ran in ``make signoff``'s second lane on the same layouts
+(``build/signoff_run/summary.txt``)::
+
+    check-slvt-tile      PASS  SLVT share 22.9% (limit 32%)
+    tile-check           PASS
+    top-check            PASS
+    fanout-tile          PASS
+    fanout-top           FAIL  u_sequencer/rec_valid's register drives 17 leaf sinks (16 allowed)
+    scan-shift           PASS  every chain of both levels shifts on the routed netlists
+    four-state           PASS
+    check-clock          FAIL  SS registers 51.4 ps from the mean of 596.9 ps (skew 82.4),
+                               files 35.1 ps (2 over), tiles 48.3 ps (1 over); FF 40.5 ps
+                               (skew 66.0), files 34.4 ps (4 over), tiles 42.2 ps (2 over)
+    check-slew           PASS
+    check-congestion     PASS
+    check-flat           PASS  hold tile to top +16.5 ps at SS, +13.2 ps at FF; top to
+                               tile +95.7 / +43.3 ps; setup tile to top +46.9 ps at SS
+    check-clones         FAIL  rec_valid clone 1: D from the copied cone, not from _1428_
+    checks-bad-inputs    PASS  each planted fault fails its check
+    check-bad-inputs-2   FAIL  the cloned-gate fault cannot be planted (pending row)
+
+Two own checks fail because of the third ECO round's copy of the
+``rec_valid`` clone's next-state logic: the copy reads the original
+register, which now drives 17 leaf sinks, and the clone check asks a
+clone's D to come from its original's D driver, which the copy replaces.
+Sign-off's ``rtl`` check passes on this netlist. Both are listed in
+``signoff/pending`` with the change that would close them.

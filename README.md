@@ -11,7 +11,7 @@ holds sixteen `fakeregfile_128x64` residual SRAMs, the basis generator, the
 cross-tile argmax, the solver, the sequencer, both AXI4-Stream ports and the
 register port.
 
-![The routed top of sign-off 6 (run 9: run 7's route of commit 9527022 through the ECO stage of commit 2523844 and the second ECO round of commit 3fe4e4d), drawn from its GDS by `flow/srs_chest/image.py`: two rows of four tiles with the M7 grid over them, each register file pair in the channel west of its tile, the north band with the solver and the south band with the sequencer](doc/images/srs_chest.png)
+![The routed top of sign-off 7 (run 10: run 7's route of commit 9527022 through the ECO stage of commit 2523844, the second ECO round of commit 3fe4e4d and the third of commit 05f2aa9), drawn from its GDS by `flow/srs_chest/image.py`: two rows of four tiles with the M7 grid over them, each register file pair in the channel west of its tile, the north band with the solver and the south band with the sequencer](doc/images/srs_chest.png)
 
 ![The routed tile (run tile route 3, f640b9a; rebuilt unchanged since), drawn from its GDS by `flow/srs_tile/image.py`](doc/images/srs_tile.png)
 
@@ -21,28 +21,38 @@ and the design review table is `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. The tile's whole sign-off run is OPEN,
-with every check passed but `rtl`, a fault of the command's random runs
-that stands as a `tool:` row (tried again alone at commit e63f062, same
-result). The top's latest layout is sign-off 6 (run 9): run 7's route
-(commit 9527022) through the ECO stage of commit 2523844 and the second
-ECO round of commit 3fe4e4d, which repairs with the extraction on the
-nets it keeps and placement estimates on the nets it changes, adds hold
-margin at both sides of the tiles' boundary, and routes the top anew.
-Its whole run (`make signoff-top SIGNOFF_FLAGS=--record`, commit
-23f2699) read SIGNOFF FAIL with 22 checks passed: the deck's M4.S.2 at
-two places at the west edge channel's north mouth, where the route left
-its markers, had no pending row. With that row, the run made again at
-commit e76349a read SIGNOFF OPEN with 23 checks passed
-(`runs/top_signoff.rst`, section "Sign-off 6"). The top misses on setup
-(-216.2 ps at SS on one path, the record clock gate's registered enable,
-which crosses the die twice; every other endpoint within 20.1 ps, TNS
--0.768 ns against -3.86 ns), hold on one input port (-5.4 ps at FF),
-slew on long wires (40 pins at SS), register clock pin slew at TT
-(69.1 ps on 4 pins), 77 route markers (16 LVS shorts, 2 DRC markers) at
-the west edge channel's mouths, and in the own check on its routed clock
-tree. Shift hold, TT hold and the boundary hold in flat timing now pass.
-Every open item is in `signoff/pending` and listed below.
+The design is **not signed off**, and release 1.0 has not been made. The
+latest runs are sign-off 7, the record runs of both levels on a fresh
+clone of commit 79d6410 (`runs/top_signoff.rst`, section "Sign-off 7";
+figures in `runs/signoff.csv`):
+
+    SIGNOFF OPEN srs_tile (not signed off): 25 passed; open: rtl
+    SIGNOFF OPEN srs_chest (not signed off): 25 passed; open: clocks, electrical, levels
+
+The tile is open only on `rtl`, a fault of the command's random runs that
+stands as a `tool:` row (tried again alone at commit ed0b35d, same 179
+differences). The top's layout is run 10: run 7's route (commit 9527022)
+through the ECO stage of commit 2523844, the second ECO round of commit
+3fe4e4d and the third ECO round of commit 05f2aa9. The third round copied
+the next-state logic of the `rec_valid` register clone beside it (the
+clone sat in the north band, its logic in the south band, and sign-off
+6's -216.2 ps path crossed the die twice), cleared the west edge
+channel's two mouths of cells as the floorplan does at the other six,
+took the data inputs' hold 20 ps earlier in its repair, and routed the
+top anew with no marker. Setup (+9.7 ps at SS), hold (+2.4 ps at FF),
+routing, LVS and DRC now pass. The top stays open on slew (151 pins over
+at SS, on wire buffers of long nets), register clock pin slew at TT
+(67.5 ps on 16 pins against 60 ps), and on `levels`, which follows the
+tile. Of the own checks, the routed clock tree check fails (registers
+51.4 ps from their mean at SS), and the fanout and clone checks fail on
+the one register clone whose logic the third round copied. Every open
+item is in `signoff/pending` and listed below.
+
+`signoff run --release` refuses `--record` in the same run, so the
+release run that `make signoff SIGNOFF_FLAGS="--release --record"` was
+meant to be stopped at once on both levels; the record runs were made
+apart, and the release run is the next step (`doc/release.rst` is not
+written yet).
 
 What changed since sign-off 3:
 
@@ -102,6 +112,16 @@ What changed since sign-off 3:
   tile outputs reach (`eco_boundary.tcl`), and routes the top anew, since
   its incremental route stopped on DRT-1231 in the third iteration of
   each attempt (`runs/top_route.rst`, section "Second ECO round").
+- **Third ECO round** (`flow/srs_chest/10_eco_3.tcl`, the final stage's
+  input now; run 10). It copies the next-state logic of a register clone
+  that misses setup by over 50 ps and lies far from that logic beside the
+  clone (`eco_cones.tcl`; one clone, 5 cells), re-estimates the nets that
+  this changes, clears the west edge channel's two mouths of cells
+  (`eco_mouths.tcl`; 1,089 cells moved out), repairs setup at a 40 ps
+  margin and hold with the data inputs' minimum delays 20 ps earlier,
+  since with two corners loaded the port budgets' reference reads 14.2 ps
+  late at FF (`eco_boundary.tcl`), and routes anew: no marker after nine
+  iterations (`runs/top_route.rst`, section "Third ECO round").
 - **IR drop.** Sign-off's `ir` reads 1.50% on the workload; the final
   stage's own analysis now feeds the grid over the M9 pins as sign-off
   does, but charges OpenSTA's default activity at SS, and reads a local
@@ -119,30 +139,30 @@ Each figure names the run and the commit of its inputs.
 |---|---|---|---|
 | Tile, setup at SS, routed and extracted | 904 ps, slack >= 0 | +27.9 ps | tile sign-off, f640b9a (again at 886c608) |
 | Tile, hold at FF, routed and extracted | slack >= 0 | +7.8 ps | tile sign-off, f640b9a (again at 886c608) |
-| Tile, whole sign-off run | SIGNOFF PASS | OPEN: 27 checks pass, `rtl` open (tool row) | tile sign-off, 886c608 inputs, run at 9527022 |
+| Tile, whole sign-off run | SIGNOFF PASS | OPEN: 25 checks pass, `rtl` open (tool row) | tile sign-off 7, record run at 79d6410 (tile inputs of 886c608) |
 | Tile outline | at most 7,000 um2 | 6,995.6 um2 | tile sign-off, 886c608 |
-| Top, setup at SS, routed and extracted | 904 ps, slack >= 0 | -216.2 ps on the record gate's enable (71 of 22,967 endpoints, TNS -0.768 ns; next path -20.1 ps); output setup passes | top sign-off 6, run 9 (second ECO round of 3fe4e4d) |
-| Top, hold at SS / TT / FF | slack >= 0 | func passes / passes / -5.4 ps (13 endpoints at FF, from `m_axis_tready`); shift passes | top sign-off 6 |
-| Top, whole sign-off run | SIGNOFF PASS | OPEN: 23 checks pass; routing, drc, lvs, slack, clocks, electrical and levels open, each on a pending row (the record run at 23f2699 read FAIL on `drc` before its row) | top sign-off 6, run again at e76349a (`runs/top_signoff.rst`) |
-| Top outline | at most 91,500 um2 | 91,487 um2 | top sign-off 4 |
-| Top, detailed route | no markers | 77 markers after the second ECO round's 13 iterations (57 on sign-off 5's route), 72 at the west edge channel's two mouths | top run 9, 3fe4e4d |
-| Top, global route | no overflow | 0 overflow on M2 to M7 (26.4%) | top route 7, 9527022 |
-| Top clock tree, registers | within 30 ps of their mean (own check) | SS furthest 52.7 ps, skew 91.8 ps; FF 42.4 ps, 67.4 ps (50.0 and 40.4 ps in sign-off 5) | clock tree check, sign-off 6 |
-| Top clock tree, tile clock pins | early by the tile's insertion delay, within 30 ps | SS worst 37.6 ps off (1 of 8 over); FF 33.8 ps (1 over) | clock tree check, sign-off 6 |
-| Top clock tree, register file clock pins | 50 ps early, within 30 ps | SS worst 34.0 ps off (2 of 32 over); FF 37.2 ps (6 over) | clock tree check, sign-off 6 |
-| Clock pin slew | at most 60 ps at every corner | 69.1 ps at TT on 4 of 9,578 pins (68.2 ps on 8 in sign-off 5) | top sign-off 6 (`clocks`) |
-| Port time, six taps | 27,000 cycles with two lanes | 25,515 cycles (`bench_port_cycles`, goal passed) | top sign-off 6, 23f2699 |
+| Top, setup at SS, routed and extracted | 904 ps, slack >= 0 | +9.7 ps (multiply-accumulate); output setup +88.1 ps | top sign-off 7, run 10 (third ECO round of 05f2aa9), record run at 79d6410 |
+| Top, hold at SS / TT / FF | slack >= 0 | func +13.7 / +10.9 / +2.4 ps; shift +9.2 ps (SS) / +3.9 ps (FF) | top sign-off 7 |
+| Top, whole sign-off run | SIGNOFF PASS | OPEN: 25 checks pass; clocks, electrical and levels open, each on a pending row | top sign-off 7, record run at 79d6410 (`runs/top_signoff.rst`) |
+| Top outline | at most 91,500 um2 | 91,487 um2 | top sign-off 7 |
+| Top, detailed route | no markers | 0 markers after the third ECO round's 9 iterations; sign-off's routing, LVS (0 shorts, 0 opens) and DRC (258 rules) pass | top run 10, 05f2aa9; top sign-off 7 |
+| Top, global route | no overflow | 0 overflow on M2 to M7 (27.4%) | top run 10, 05f2aa9 |
+| Top clock tree, registers | within 30 ps of their mean (own check) | SS furthest 51.4 ps, skew 82.4 ps; FF 40.5 ps, 66.0 ps (52.7 and 42.4 ps in sign-off 6) | clock tree check, sign-off 7 |
+| Top clock tree, tile clock pins | early by the tile's insertion delay, within 30 ps | SS worst 48.3 ps off (1 of 8 over); FF 42.2 ps (2 over) | clock tree check, sign-off 7 |
+| Top clock tree, register file clock pins | 50 ps early, within 30 ps | SS worst 35.1 ps off (2 of 32 over); FF 34.4 ps (4 over) | clock tree check, sign-off 7 |
+| Clock pin slew | at most 60 ps at every corner | 67.5 ps at TT on 16 of 9,578 pins (69.1 ps on 4 in sign-off 6) | top sign-off 7 (`clocks`) |
+| Port time, six taps | 27,000 cycles with two lanes | 25,515 cycles (`bench_port_cycles`, goal passed) | top sign-off 7, 79d6410 |
 | Tile residual path | 7 cycles, every lane | 7 cycles | tile bench, 8bf6ed4; gate simulation in tile sign-off |
 | Decision loop | at most 20 cycles | 17 cycles (STATUS.LOOP_COUNT) | top bench workload; on the synthesized netlists of both levels together, `make netlist-latency-synth`, 16601be |
 | Estimates | bit-exact against the model | 19 vector ports bit-exact | top bench in sign-off 4, 07ab003 |
-| SLVT share | at most 32% of cells | tile 17.3%, top 14.4% (routed) | tile route 3, sign-off 6 final stage |
+| SLVT share | at most 32% of cells | tile 17.3% (routed), 22.9% (synthesized, own check); top 14.3% (routed) | tile route 3, run 10 final stage |
 | Channels between tiles | at most 12 um | 11.988 um (222 sites) | top floorplan, 8df1768 |
-| Fanout of registers | at most 16 leaf sinks after route | both levels pass | fanout check, sign-off 6 |
-| Scan shift, routed netlists | every chain shifts | 4 tile chains and 17 top chains pass | scan shift check, sign-off 6 |
-| Static IR drop | at most 3% per rail | tile passes; top 1.54% on VDD, 1.12% on VSS on the workload | tile sign-off; top sign-off 6 |
-| Power on the workload | reported | top 221.8 mW, of which 195.0 mW in the macros (tiles 12.19 mW each; register files at their Liberty's power, not the 1.5 mW of the specification), clock 8.7 mW, leakage 2.2 mW | top sign-off 6 |
+| Fanout of registers | at most 16 leaf sinks after route | tile passes; top fails on one register, `u_sequencer/rec_valid` at 17 (the third ECO round's copied logic reads it) | fanout check, sign-off 7 |
+| Scan shift, routed netlists | every chain shifts | 4 tile chains and 17 top chains pass | scan shift check, sign-off 7 |
+| Static IR drop | at most 3% per rail | tile passes; top 1.52% on VDD, 1.10% on VSS on the workload | tile sign-off; top sign-off 7 |
+| Power on the workload | reported | top 221.9 mW at TT (tiles 12.19 mW each; register files at their Liberty's power, not the 1.5 mW of the specification) | top sign-off 7 |
 | Top synthesized cells | at most 54,000 (1.5 x 36,000) | 50,886 | top sign-off 4 (`size`) |
-| Cells | about 226,000 placed | 8 x 31,149 (tile) + top 67,330 (routed, no fill) = 316,522; by unit in the plan, section "Units and sizes" (sign-off 5's counts) | tile route 3, sign-off 6 |
+| Cells | about 226,000 placed | 8 x 31,149 (tile) + top 67,741 (routed, no fill) = 316,933; by unit in the plan, section "Units and sizes" (sign-off 5's counts) | tile route 3, run 10 final stage |
 | Branch and line coverage | 90% | tile and top pass | sign-off 4 and the tile's run |
 
 Closed so far: the specification and the RTL with its changes after the
@@ -151,42 +171,44 @@ latency checks and every review case, mutants and coverage on both levels,
 the constraints of both levels in both modes, the crossings of the top,
 the top under its size limit, scan stitched and shifted at both levels on
 the routed netlists, both levels through routing, GDS and views, the
-tile's whole sign-off run, the top's port budgets, the boundary hold and
-setup in flat timing (sign-off 6), the goals of
-the lock (port time and both outlines), repeatable stages, and `make
-signoff` as one command with the project's own checks.
+tile's whole sign-off run but its tool row, the top's setup and hold in
+both modes at every corner, its detailed route, LVS and DRC (sign-off 7),
+the top's port budgets, the boundary hold and setup in flat timing, IR
+drop and power, the goals of the lock (port time and both outlines),
+repeatable stages, and `make signoff` as one command with the project's
+own checks.
 
 Open, each with its figure in `signoff/pending`:
 
-- **The top's timing and slew** (sign-off 6): setup -216.2 ps at SS on
-  the record clock gate's registered enable, whose D logic sits in the
-  south band between `rec_ready` in the north band and the enable
-  register beside the gate, so the path crosses the die twice in a cycle;
-  the repair's placement estimate of one of its new nets read about
-  200 ps better than the route. Every other endpoint is within 20.1 ps.
-  Hold -5.4 ps at FF from the `m_axis_tready` input, 40 pins over the
-  slew limit on long wires, and the register clock pin slew at 69.1 ps
-  at TT on 4 pins.
+- **The top's slew** (sign-off 7): 151 pins over 320 ps at SS (147 at
+  TT, 215 at FF), the worst on the wire buffers inside `u_ram_a_7`
+  (553.0 ps). The third round's slew repair worked on the second round's
+  extraction, and its new route left more pins over than the second
+  round's (40), for a cause not traced.
+- **Register clock pin slew at TT**: 67.5 ps on 16 of 9,578 pins against
+  60 ps. Each ECO round sizes up the leaf drivers of the nets over 55 ps
+  on its input route, and each new route moves the widest elsewhere.
+- **The top's routed clock tree** in the own check: registers 51.4 ps
+  from their mean at SS and 40.5 ps at FF, tile leads up to 48.3 ps
+  off. The gated branches come early by more at FF than delay buffers
+  can mend, so the tree itself must change (review row C1).
+- **The third round's copied logic** breaks two own checks: the
+  `rec_valid` register now drives 17 leaf sinks (16 allowed), and the
+  clone check asks the clone's D to come from its original's driver.
+  Sign-off's `rtl` check passes on the netlist.
 - **The ECO stage's own repair** (`10_eco.tcl`) still times the nets it
-  changes without wire; the second round repairs its output again.
-  Changing the first stage would redo it, so it was left for the next
-  rebuild.
+  changes without wire; the later rounds repair its output again.
 - **Estimates against extraction** (finding F5): the fit is not in the
   flow, since run 8 with it read the clock tree at global route far
   slower than run 7, for a cause not yet found.
-- **The top's detailed route**: 77 markers (16 LVS shorts, 2 DRC markers),
-  72 of them at the west edge channel's two mouths, where keep-outs were
-  tried in run 8 only.
-- **The top's routed clock tree** in the own check: registers 52.7 ps
-  from their mean at SS and 42.4 ps at FF, a few leads up to 37.6 ps
-  off. The gated branches come early by more at FF than delay buffers
-  can mend, so the tree itself must change (review row C1).
+- **The west edge channel's mouth keep-outs** stand in an ECO step
+  (`eco_mouths.tcl`), not in the floorplan, where run 8 tried them.
 - **The tile's `rtl` check**, whose random runs appear to start each
   register clone apart from its original (a `tool:` row).
-  `scripts/check_clones.tcl` stands in and passes.
-- **Release 1.0** (`doc/release.rst`, `signoff run --release`) has not
-  been made, since closure has not ended and a clean-checkout `make
-  signoff` takes about seven hours on this machine.
+  `scripts/check_clones.tcl` stands in and passes on the tile.
+- **Release 1.0**: `signoff run --release` has not run; the record runs
+  of sign-off 7 came first, since the command will not record and
+  release in one run. `doc/release.rst` is not written.
 
 ## Layout of the repository
 
@@ -222,22 +244,25 @@ top floorplan check, and `signoff run --early` on both levels. It passes
 with an empty HOME.
 
 `make signoff` builds both levels to GDS and views (`tile-final`,
-`tile-views`, `top-final`, `top-views`), runs `signoff run` on both
-configurations, and then every own check, each with its bad input
-(`checks-bad-inputs`, `check-bad-inputs-2`), into
-`build/signoff_run/summary.txt`. `make signoff-top SIGNOFF_FLAGS=--record`
-renews the top's figures in `runs/signoff.csv`. The top's final chain
-runs the ECO stage (`make top-eco`) between the detailed route and the
-final stage: clock balance, slew, setup and hold repair with extracted
-parasitics on the routed database, then a new route of every signal net
-(`ECO_ROUTE=incremental` routes only the touched nets and their
-neighbours); `TOP_ROUTED=10_drt` makes the final stage take the detailed
-route stage's database instead, as sign-off 4 did. `make top-eco-2` runs a second ECO round, a trial outside the final
-chain whose route has not run yet (its header says what has). `make
-views` collects the hand-off views of both levels after `make signoff`,
-and `make netlist-latency` (or `netlist-latency-synth`) runs the top's
-workload bench with the tile's netlist in every tile. Other targets:
-`make tile-place`, `make top-place`, `make checks`, `make check-flat`,
-`make check-clock`.
+`tile-views`, `top-final`, `top-views`), then runs `signoff run` on both
+configurations in one lane and every own check, each with its bad input
+(`checks-bad-inputs`, `check-bad-inputs-2`), in turn in a second lane
+beside it, into `build/signoff_run/summary.txt`. `make signoff-top
+SIGNOFF_FLAGS=--record` renews the top's figures in `runs/signoff.csv`
+(the command takes `--record` and `--release` only in separate runs).
+The top's final chain runs three ECO stages between the detailed route
+and the final stage, each on the previous one's routed database: the ECO
+stage (`make top-eco`: clock balance, slew, setup and hold repair on
+extracted parasitics, a new route of every net), the second round (`make
+top-eco-2`: placement estimates on the nets the repair changes, hold
+margins at the tiles' boundary, a new route) and the third round (`make
+top-eco-3`: far clones' logic copied beside them, the west edge
+channel's mouths cleared, input hold margin, a new route).
+`TOP_ROUTED=10_eco_2` (or `10_eco`, `10_drt`) makes the final stage take
+an earlier database. `make views` collects the hand-off views of both
+levels after `make signoff`, and `make netlist-latency` (or
+`netlist-latency-synth`) runs the top's workload bench with the tile's
+netlist in every tile. Other targets: `make tile-place`, `make
+top-place`, `make checks`, `make check-flat`, `make check-clock`.
 Build products go to `build/`, which is not committed; a stage is redone
 only when the content of its inputs changes.

@@ -344,8 +344,10 @@ still open and where it is listed.
        "Third ECO round"): on run 10 the path is gone from the worst
        paths and sign-off 7's setup passes (+9.7 ps at SS). The copy
        reads the original register, which now drives 17 leaf sinks, so
-       the own fanout and clone checks fail on it (pending rows
-       ``fanout_top`` and ``clones_top``).
+       the own fanout check fails on it (pending row ``fanout_top``). The
+       own clone check judges the copy cell by cell against the
+       original's logic and passes; its planted fault in the copy
+       (``BROKEN=cone``) fails it.
    * - F4
      - The solver's 58-bit resolving add read -139.6 ps extracted, and the
        fill into the write ports' data registers -109.7 ps.

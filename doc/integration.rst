@@ -378,7 +378,6 @@ Register clock tree (own)       at SS registers up to 51.4 ps from their mean (s
                                 82.4 ps), file pins 35.1 ps and tile pins 48.3 ps off their
                                 leads, at FF 40.5 ps (skew 66.0 ps), 34.4 ps and 42.2 ps
 Register fanout (own)           ``u_sequencer/rec_valid`` drives 17 leaf sinks (16 allowed)    sign-off 7 own check
-Register clones (own)           one clone's D comes from a copy of its original's logic       sign-off 7 own check
 Tile ``rtl`` check              a tool row: random runs differ at a register clone (179       tile sign-off runs at 9527022; alone at
                                 differences)                                                  e63f062 and ed0b35d
 ==============================  ============================================================  ======================================

@@ -646,12 +646,24 @@ The own checks ran in ``make signoff``'s second lane on the same layouts
     check-flat           PASS  hold tile to top +16.5 ps at SS, +13.2 ps at FF; top to
                                tile +95.7 / +43.3 ps; setup tile to top +46.9 ps at SS
     check-clones         FAIL  rec_valid clone 1: D from the copied cone, not from _1428_
+                               (passes after the check was taught copied logic, below)
     checks-bad-inputs    PASS  each planted fault fails its check
     check-bad-inputs-2   FAIL  the cloned-gate fault cannot be planted (pending row)
 
-Two own checks fail because of the third ECO round's copy of the
+Two own checks failed because of the third ECO round's copy of the
 ``rec_valid`` clone's next-state logic: the copy reads the original
-register, which now drives 17 leaf sinks, and the clone check asks a
+register, which now drives 17 leaf sinks, and the clone check asked a
 clone's D to come from its original's D driver, which the copy replaces.
-Sign-off's ``rtl`` check passes on this netlist. Both are listed in
-``signoff/pending`` with the change that would close them.
+Sign-off's ``rtl`` check passes on this netlist. The fanout miss is
+listed in ``signoff/pending`` with the change that would close it.
+
+The clone check (``scripts/check_clones.tcl``) was then taught copied
+logic: a clone whose D comes from cells named ``CLONE_cone_N`` passes if
+they match the original's next-state logic cell by cell (the same master
+family, and on every input pin the same root through buffers and
+inverters, or a copied cell that matches in turn). Run again alone on
+the same layouts (``make check-clones``): both levels pass, the top with
+1,220 clones, one of them through the copy (3 cells matched, the copied
+inverter being transparent as every inverter is). Its new planted fault
+(``BROKEN=cone``, an input of a copied cell moved to another net) fails
+it, and ``check-bad-inputs-2`` runs that step.

@@ -5,8 +5,14 @@
 # Run in openroad from the project's root with DATABASE set. Every register
 # named ORIGINAL_clone_N must have its original, the same master family,
 # and the same D and clock roots and polarities through buffers and
-# inverters. With BROKEN set, one clone's D is moved to another net in memory
-# first, which must fail. Exits 1 unless every clone passes.
+# inverters. A clone whose D comes from a copy of its original's next-state
+# logic (cells named CLONE_cone_N, placed beside it by the third ECO round,
+# flow/srs_chest/eco_cones.tcl) passes if the copy matches the original's
+# logic cell by cell: the same master family on every cell, and on every
+# input pin the same root, or a copy that matches in turn. With BROKEN set,
+# one clone's D is moved to another net in memory first, which must fail;
+# BROKEN=cone moves an input of a copied cell instead. Exits 1 unless every
+# clone passes.
 
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
@@ -82,9 +88,72 @@ proc gate_equal {clone original} {
   return 1
 }
 
+# Driving cell of a net through buffers and inverters, with the inversions
+# on the way, or {NULL 0} for a port or an undriven net
+proc root_inst {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [list NULL $inversions]
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|CKINV|INV|HB)} $master]} {
+      return [list $driver $inversions]
+    }
+    if {[regexp {INV} $master]} {
+      incr inversions
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return [list NULL $inversions]
+}
+
+# A copied cell (CLONE_cone_N) against the original cell it stands for: the
+# same master family, and on each input pin the same root, or a copied cell
+# that matches the original's root in turn; $cells counts the cells matched
+proc copy_equal {copy original depth} {
+  upvar 1 cells cells
+  if {$depth > 32 || ![regexp {_cone_[0-9]+$} [$copy getName]]} {
+    return 0
+  }
+  set family {x[0-9p]+_ASAP7.*$}
+  if {[regsub $family [[$copy getMaster] getName] {}] ne [regsub $family [[$original getMaster] getName] {}]} {
+    return 0
+  }
+  incr cells
+  foreach iterm [$copy getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set other [$original findITerm [[$iterm getMTerm] getName]]
+    if {$other eq "NULL" || [$iterm getNet] eq "NULL" || [$other getNet] eq "NULL"} {
+      return 0
+    }
+    if {[net_root [$iterm getNet]] eq [net_root [$other getNet]]} continue
+    lassign [root_inst [$iterm getNet]] copy_root copy_inversions
+    lassign [root_inst [$other getNet]] original_root original_inversions
+    if {$copy_root eq "NULL" || $original_root eq "NULL" || $copy_inversions != $original_inversions} {
+      return 0
+    }
+    if {![copy_equal $copy_root $original_root [expr {$depth + 1}]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Planted faults: BROKEN moves a register clone's D, BROKEN=gate moves an
 # input of a cloned gate that clocks register clones, BROKEN=clock moves a
-# register clone's clock pin behind a clock gate
+# register clone's clock pin behind a clock gate, BROKEN=cone moves an
+# input of a copied cell of a clone's next-state logic
 set clones {}
 foreach inst [$block getInsts] {
   if {[regexp {^(.*)_clone_[0-9]+$} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
@@ -123,6 +192,24 @@ if {[info exists ::env(BROKEN)] && $::env(BROKEN) eq "gate"} {
     puts "FAIL  planted     no clock gate to plant a fault behind"
     exit 1
   }
+} elseif {[info exists ::env(BROKEN)] && $::env(BROKEN) eq "cone"} {
+  set planted 0
+  foreach inst [$block getInsts] {
+    if {![regexp {_cone_[0-9]+$} [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set other [[[lindex $clones 0] findITerm QN] getNet]
+      $iterm connect $other
+      puts "INFO  planted     [[$iterm getMTerm] getName] of [$inst getName] moved to [$other getName]"
+      set planted 1
+      break
+    }
+    if {$planted} break
+  }
+  if {!$planted} {
+    puts "FAIL  planted     no copied cell to plant a fault in"
+    exit 1
+  }
 } elseif {[info exists ::env(BROKEN)]} {
   set victim [lindex $clones 0]
   set other [[[lindex $clones 1] findITerm QN] getNet]
@@ -132,6 +219,7 @@ if {[info exists ::env(BROKEN)] && $::env(BROKEN) eq "gate"} {
 
 set failures 0
 set checked 0
+set copied 0
 foreach clone $clones {
   regexp {^(.*)_clone_[0-9]+$} [$clone getName] -> original_name
   set original [$block findInst $original_name]
@@ -151,8 +239,17 @@ foreach clone $clones {
   set clone_data [net_root [[$clone findITerm D] getNet]]
   set original_data [net_root [[$original findITerm D] getNet]]
   if {$clone_data ne $original_data} {
-    puts "FAIL  clone       $name: D from $clone_data against $original_data"
-    incr failures
+    lassign [root_inst [[$clone findITerm D] getNet]] copy copy_inversions
+    lassign [root_inst [[$original findITerm D] getNet]] logic logic_inversions
+    set cells 0
+    if {$copy ne "NULL" && $logic ne "NULL" && $copy_inversions == $logic_inversions
+        && [copy_equal $copy $logic 0]} {
+      puts "INFO  clone       $name: D from a copy of its original's next-state logic, $cells cells matched"
+      incr copied
+    } else {
+      puts "FAIL  clone       $name: D from $clone_data against $original_data"
+      incr failures
+    }
   }
   set clone_clock [net_root [[$clone findITerm CLK] getNet]]
   set original_clock [net_root [[$original findITerm CLK] getNet]]
@@ -167,7 +264,7 @@ if {$checked == 0} {
   incr failures
 }
 if {$failures == 0} {
-  puts "PASS  clones      $checked register clones with their original's master family, D root and clock root"
+  puts "PASS  clones      $checked register clones with their original's master family, D root and clock root ($copied through a copy of the original's logic)"
   puts "CHECK_CLONES PASS"
   exit 0
 }

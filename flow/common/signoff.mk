@@ -152,6 +152,9 @@ check-bad-inputs-2: $(TILE_BUILD)/final.odb $(TILE_BUILD)/9_grt.odb $(TOP_BUILD)
 	! BROKEN=clock DATABASE=$(TOP_BUILD)/final.odb $(CHECK_OPENROAD) scripts/check_clones.tcl 2>&1 \
 	  | tee $(CHECKS_BUILD)/clones_bad_clock.txt
 	grep -q '^FAIL  clone       .*: clock root' $(CHECKS_BUILD)/clones_bad_clock.txt
+	! BROKEN=cone DATABASE=$(TOP_BUILD)/final.odb $(CHECK_OPENROAD) scripts/check_clones.tcl 2>&1 \
+	  | tee $(CHECKS_BUILD)/clones_bad_cone.txt
+	grep -q '^FAIL  clone       .*: D from .*_cone_[0-9]' $(CHECKS_BUILD)/clones_bad_cone.txt
 	! BROKEN=gate DATABASE=$(TOP_BUILD)/final.odb $(CHECK_OPENROAD) scripts/check_clones.tcl 2>&1 \
 	  | tee $(CHECKS_BUILD)/clones_bad_gate.txt
 	grep -q '^FAIL  clone       .*: clock root {\?clone_[0-9]*_' $(CHECKS_BUILD)/clones_bad_gate.txt

@@ -44,8 +44,10 @@ routing, LVS and DRC now pass. The top stays open on slew (151 pins over
 at SS, on wire buffers of long nets), register clock pin slew at TT
 (67.5 ps on 16 pins against 60 ps), and on `levels`, which follows the
 tile. Of the own checks, the routed clock tree check fails (registers
-51.4 ps from their mean at SS), and the fanout and clone checks fail on
-the one register clone whose logic the third round copied. Every open
+51.4 ps from their mean at SS), and the fanout check fails on the one
+register whose clone's logic the third round copied (17 leaf sinks
+against 16). The clone check now judges a copied next-state logic cell
+by cell and passes (a planted fault in the copy fails it). Every open
 item is in `signoff/pending` and listed below.
 
 `signoff run --release` refuses `--record` in the same run, so the
@@ -192,10 +194,11 @@ Open, each with its figure in `signoff/pending`:
   from their mean at SS and 40.5 ps at FF, tile leads up to 48.3 ps
   off. The gated branches come early by more at FF than delay buffers
   can mend, so the tree itself must change (review row C1).
-- **The third round's copied logic** breaks two own checks: the
-  `rec_valid` register now drives 17 leaf sinks (16 allowed), and the
-  clone check asks the clone's D to come from its original's driver.
-  Sign-off's `rtl` check passes on the netlist.
+- **The third round's copied logic** reads the original `rec_valid`
+  register, which now drives 17 leaf sinks (16 allowed) in the own fanout
+  check. The copy should read the clone's own output, or the clone take
+  one of the original's solver sinks. Sign-off's `rtl` check and the own
+  clone check pass on the netlist.
 - **The ECO stage's own repair** (`10_eco.tcl`) still times the nets it
   changes without wire; the later rounds repair its output again.
 - **Estimates against extraction** (finding F5): the fit is not in the

@@ -182,3 +182,10 @@ round in the top's chain, ``make signoff`` in two lanes and run 10's
 pending list, passed in 12 minutes 4 seconds while the own checks and the
 top's record run of sign-off 7 ran on the same machine: ``8 passed, 0
 failed``. The commits after it add records, which CI does not run.
+
+Twentieth trial
+===============
+
+The same command on a fresh clone of commit 2bdb84b, with the clone
+check's copied-logic rule and its planted fault, passed in 12 minutes 12
+seconds: ``8 passed, 0 failed``. The commit after it adds this record.

@@ -75,6 +75,7 @@ top sign-off 6    e76349a  sign-off     -216.2    -768       -5.4 (FF)   --     
 top run 10 (10)   05f2aa9  eco, route   +9.7      0          +3.9 (FF)   0         0      --          top_route.rst
 ci trial          7dedf0f  ci           --        --         --          --        --     --          ci.rst
 top sign-off 7    79d6410  sign-off     +9.7      0          +2.4 (FF)   --        0      9,734       top_signoff.rst
+ci trial          2bdb84b  ci           --        --         --          --        --     --          ci.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional

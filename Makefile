@@ -193,7 +193,7 @@ ROUTED_TILE    := $(TILE_VIEWS)/srs_tile.lef $(TILE_VIEWS)/srs_tile_slow.lib $(T
 TOP_KIT_LEFS   := $(TILE_KIT_LEFS) $(TILE_KIT)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/srs_tile.lef
 TOP_OUTPUT     := $(TOP_BUILD)/views
 
-.PHONY: top-cts top-route top-eco top-eco-2 top-eco-3 top-final top-views top-image
+.PHONY: top-cts top-route top-eco top-eco-2 top-eco-3 top-eco-4 top-final top-views top-image
 
 top-cts:   $(TOP_BUILD)/8_cts.odb
 top-route: $(TOP_BUILD)/10_drt.odb
@@ -244,9 +244,20 @@ $(TOP_BUILD)/10_eco_3.odb: $(TOP_BUILD)/10_eco_2.odb flow/srs_chest/scan_hold.tc
                            flow/srs_chest/eco_estimates.tcl flow/srs_chest/eco_round.tcl \
                            flow/srs_chest/eco_cones.tcl flow/srs_chest/eco_mouths.tcl
 
+# A fourth ECO round on the third round's route: register fanout, clock
+# leaf drivers and slew with a margin for the next route
+top-eco-4: $(TOP_BUILD)/10_eco_4.odb
+ECO_4_ROUTE    ?= full
+$(TOP_BUILD)/10_eco_4.odb: private TOP_STAGE = ECO_4_ROUTE=$(ECO_4_ROUTE) $(TOP_ROUTE_BACKEND)
+$(TOP_BUILD)/10_eco_4.odb: $(TOP_BUILD)/10_eco_3.odb flow/srs_chest/scan_hold.tcl flow/srs_chest/scan_ports.tcl \
+                           flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl \
+                           flow/srs_chest/eco_clock_nets.tcl flow/srs_chest/eco_boundary.tcl \
+                           flow/srs_chest/eco_estimates.tcl flow/srs_chest/eco_round.tcl \
+                           flow/srs_chest/eco_cones.tcl flow/srs_chest/eco_mouths.tcl flow/srs_chest/eco_fanout.tcl
+
 # Fill, final database, DEF, netlist and parasitics, from the third ECO
-# round. TOP_ROUTED=10_eco_2, 10_eco or 10_drt takes an earlier stage's
-# database instead, for a run whose record says which.
+# round. TOP_ROUTED=10_eco_3, 10_eco_2, 10_eco or 10_drt takes an earlier
+# stage's database instead, for a run whose record says which.
 TOP_ROUTED     ?= 10_eco_3
 $(TOP_BUILD)/final.odb: flow/srs_chest/11_final.tcl $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_SETTINGS) flow/srs_chest/eco_names.tcl
 	STAGE_LOG=$(TOP_BUILD)/logs/11_final.log scripts/stage.sh $@ $^ -- env TOP_ROUTED=$(TOP_ROUTED) $(TOP_BACKEND) $<

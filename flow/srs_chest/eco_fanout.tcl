@@ -16,7 +16,7 @@
 # inputs the clone check matches against the original's logic.
 proc fanout_movable {leaf} {
   set pin [lindex $leaf 0]
-  if {[$pin getObjectType] ne "dbITerm"} {
+  if {![string match *_p_odb__dbITerm $pin]} {
     return 0
   }
   if {[[$pin getMTerm] getName] eq "SI"} {

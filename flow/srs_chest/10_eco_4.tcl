@@ -6,12 +6,13 @@
 # SS), hold (+2.4 ps at FF), routing, LVS and DRC, and left (runs/
 # top_signoff.rst, "Sign-off 7"; the cause of each read in runs/
 # top_route.rst, "Fourth ECO round"):
-# - 151 pins over the slew limit at SS: 129 scan enable pins on four
-#   distribution nets of 41 to 73 sinks, whose cells the third round's
-#   mouth clearing had moved, and 22 sinks of long wires, each of which its
-#   new route took far round (u_ram_a_7/net16158: 100 um between its pins,
-#   8.4 kOhm and 44.9 fF routed, 553 ps at the sink against 87 ps on the
-#   second round's route);
+# - 151 pins over the slew limit at SS: 112 on four scan enable
+#   distribution nets of 41 to 77 sinks behind BUFx16f and BUFx24 wire
+#   buffers, 33 far ends of single long wires between wire buffers
+#   (u_ram_a_7/net16158: 100 um between its pins, 8.4 kOhm and 44.9 fF
+#   routed, 553 ps at the sink against 87 ps on the second round's route
+#   with the same cells in the same places), 4 on one register output and
+#   2 on logic outputs;
 # - 67.5 ps of register clock pin slew at TT on the four write mask clones
 #   of u_wport_7 behind one BUFx8, and 61.3 ps on a 31-pin leaf beside the
 #   west edge channel's north mouth;
@@ -27,8 +28,8 @@
 # - repairs slew with a 25% margin and capacitance with 20% on the
 #   extracted route, since the new route of the third round moved the slews
 #   of unchanged nets by tens of percent (the 151 pins over read a median
-#   of 255 ps on the second round's route); at SS 2,036 pins lie within 20%
-#   of the limit and 4,434 within 30%;
+#   of 255 ps on the second round's route); at SS 2,036 pins read over 80%
+#   of the limit and 4,434 over 70%;
 # - repairs setup and hold with the third round's margins;
 # - routes the top anew, as the third round does.
 # The final stage takes this round's database with TOP_ROUTED=10_eco_4.

@@ -193,7 +193,7 @@ ROUTED_TILE    := $(TILE_VIEWS)/srs_tile.lef $(TILE_VIEWS)/srs_tile_slow.lib $(T
 TOP_KIT_LEFS   := $(TILE_KIT_LEFS) $(TILE_KIT)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/srs_tile.lef
 TOP_OUTPUT     := $(TOP_BUILD)/views
 
-.PHONY: top-cts top-route top-eco top-eco-2 top-eco-3 top-eco-4 top-final top-views top-image
+.PHONY: top-cts top-route top-eco top-eco-2 top-eco-3 top-eco-4 top-eco-5 top-final top-views top-image
 
 top-cts:   $(TOP_BUILD)/8_cts.odb
 top-route: $(TOP_BUILD)/10_drt.odb
@@ -254,6 +254,12 @@ $(TOP_BUILD)/10_eco_4.odb: $(TOP_BUILD)/10_eco_3.odb flow/srs_chest/scan_hold.tc
                            flow/srs_chest/eco_clock_nets.tcl flow/srs_chest/eco_boundary.tcl \
                            flow/srs_chest/eco_estimates.tcl flow/srs_chest/eco_round.tcl \
                            flow/srs_chest/eco_cones.tcl flow/srs_chest/eco_mouths.tcl flow/srs_chest/eco_fanout.tcl
+
+# The signal nets of the fourth round's last markers routed again around
+# every other net's wires; no cell changes
+top-eco-5: $(TOP_BUILD)/10_eco_5.odb
+$(TOP_BUILD)/10_eco_5.odb: private TOP_STAGE = $(TOP_ROUTE_BACKEND)
+$(TOP_BUILD)/10_eco_5.odb: $(TOP_BUILD)/10_eco_4.odb flow/srs_chest/eco_state.tcl flow/srs_chest/eco_round.tcl
 
 # Fill, final database, DEF, netlist and parasitics, from the third ECO
 # round. TOP_ROUTED=10_eco_3, 10_eco_2, 10_eco or 10_drt takes an earlier

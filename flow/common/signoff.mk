@@ -215,22 +215,12 @@ signoff: tile-final tile-views top-final top-views
 # Release
 # =============================================================================
 
-# The release bars of both levels (signoff run --release), each level in a
-# run of its own, after make signoff; the command refuses --record in the
-# same run, so the record runs are make signoff SIGNOFF_FLAGS=--record.
-# The final stages and views are prerequisites, as for make signoff; their
-# stages are redone only when their inputs' content changed.
+# make signoff with the release bars (signoff run --release on both levels)
+# and every own check, into its own folder. The command refuses --record in
+# the same run, so a change that moves the main figures is recorded first
+# with make signoff SIGNOFF_FLAGS=--record, and committed.
 RELEASE_RUNS   ?= build/release_run
 
-.PHONY: release release-tile release-top
-release: release-tile release-top
-	grep -h '^SIGNOFF ' $(RELEASE_RUNS)/srs_tile.log $(RELEASE_RUNS)/srs_chest.log | tee $(RELEASE_RUNS)/summary.txt
-	test "$$(grep -c '^SIGNOFF PASS' $(RELEASE_RUNS)/summary.txt)" -eq 2
-
-release-tile: tile-final tile-views
-	mkdir -p $(RELEASE_RUNS)
-	signoff run signoff/srs_tile.toml --release -j 8 --out $(RELEASE_RUNS)/srs_tile 2>&1 | tee $(RELEASE_RUNS)/srs_tile.log
-
-release-top: top-final top-views
-	mkdir -p $(RELEASE_RUNS)
-	signoff run signoff/srs_chest.toml --release -j 8 --out $(RELEASE_RUNS)/srs_chest 2>&1 | tee $(RELEASE_RUNS)/srs_chest.log
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_RUNS=$(RELEASE_RUNS)

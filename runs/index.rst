@@ -76,6 +76,8 @@ top run 10 (10)   05f2aa9  eco, route   +9.7      0          +3.9 (FF)   0      
 ci trial          7dedf0f  ci           --        --         --          --        --     --          ci.rst
 top sign-off 7    79d6410  sign-off     +9.7      0          +2.4 (FF)   --        0      9,734       top_signoff.rst
 ci trial          2bdb84b  ci           --        --         --          --        --     --          ci.rst
+top run 11 (11)   808fe50  eco, route   +3.6      0          +4.8 (FF)   0         16     --          top_route.rst
+route cleanup     754dcf4  route        --        --         --          --        --     --          top_route.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional
@@ -113,3 +115,9 @@ anew; figures of the final stage on its route.
 
 (10) The third ECO round (``10_eco_3``) on run 9's route, routed anew;
 figures of the final stage on its route, two corners loaded.
+
+(11) The fourth ECO round (``10_eco_4``) on run 10's route, routed
+anew, 16 markers left after twelve iterations; figures of the final
+stage on its route, two corners loaded. The route cleanup of its markers
+(``10_eco_5``) stopped twice on DRT-1231 and was stopped in its third
+attempt's first iteration; release 1.0 is made on run 10.

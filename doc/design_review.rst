@@ -406,7 +406,10 @@ still open and where it is listed.
        routes anew: setup +40.0 ps on estimates, +9.7 ps in the final
        stage's extraction, and sign-off's setup passes (sign-off 7). The
        full route stays, with its timing read before it is taken; the
-       incremental route is still blocked by DRT-1231.
+       incremental route is still blocked by DRT-1231: the route cleanup
+       of run 11's 16 markers (``10_eco_5``, 12 nets opened) stopped on it
+       twice in its first iteration (``runs/top_route.rst``, section
+       "Fourth ECO round"). Open for the incremental route.
    * - F7
      - Route markers at the mouth between tiles 1 and 2 (45 after the ECO
        stage, 11 LVS shorts).
@@ -424,8 +427,12 @@ still open and where it is listed.
        markers in the deck. Run 10 (the third ECO round, commit 05f2aa9)
        routed with no marker after nine iterations and no global route
        overflow; sign-off's ``routing``, ``lvs`` and ``drc`` pass on it
-       (``runs/top_signoff.rst``, section "Sign-off 7"). Fixed; the
-       keep-outs stand in an ECO step, not yet in the floorplan.
+       (``runs/top_signoff.rst``, section "Sign-off 7"). Fixed on run 10,
+       which release 1.0 takes; the keep-outs stand in an ECO step, not
+       yet in the floorplan. The fourth round's new route (run 11) left 16
+       markers after twelve iterations, 9 of them at the mouth north of
+       the channel between the first two tiles, so a full new route of
+       this top does not reach zero every time.
    * - F8
      - The final stage's drop analysis read 46.9% on VDD while sign-off's
        ``ir`` passed.

@@ -14,25 +14,43 @@ as one ASAP7 hard macro. It runs on the core clock ``clk_core`` at
 tiles ``srs_tile`` and sixteen ``fakeregfile_128x64`` register files are
 placed in two rows, with the top's own logic in a north and a south band.
 
-The macro is not signed off. The open items are those of the top's
-seventh sign-off run (sign-off 7, record runs at commit 79d6410 on run
-10, section "Open and estimated figures" below). The other figures in this
-datasheet come from the top's fourth sign-off run (sign-off 4, run at
-commit 07ab003) and the
-tile's run ``tile route 3`` (commit f640b9a), unless a row names another
-run. Sign-off 4 judged the routed top of run 7 (commit 9527022), which
-has the RTL with its three changes after the freeze and the top's own
-clock trunk. Run 7's final stage took the detailed route stage's database
-and left the ECO stage out, so no figure of the top carries a repair on
-extracted parasitics.
+This datasheet describes release 1.0 of the macro, made on the top's
+layout run 10 at commit 40c4509. Run 10 is run 7's route (commit 9527022)
+taken through the ECO stage of commit 2523844, the second ECO round of
+commit 3fe4e4d and the third ECO round of commit 05f2aa9, whose full
+route left no marker. The tiles are the layout of the tile's run ``tile
+route 3`` (commit f640b9a), which the release leaves unchanged.
 
-The top's figures were read from run 7's final stage reports, its
-abstract and layout, sign-off 4's own checks and the separate sign-off
-run of its ``power`` and ``ir`` checks. Sign-off 4's report of its whole
-run was not read, since it was no longer in its output folder. The
-figures of the open items come from the pending list. A figure that none
-of these sources gives is kept from sign-off 3 (run 5's route after the
-ECO stage, commit 530d3ef) and marked as such.
+The macro is not signed off. The release run (``make release``, which is
+``make signoff`` with ``signoff run --release`` on both levels and the
+project's own checks) ran from a fresh clone of commit 40c4509, and the
+sign-off runs of the two levels ended with the following verdict lines.
+
+::
+
+    SIGNOFF FAIL srs_tile (not signed off): 27 passed; failed: rtl; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL srs_chest (not signed off): 27 passed; failed: clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+The tile fails only on the random runs of its ``rtl`` check, a tool row of
+the pending list. With the release bars, a check whose misses stand in
+the pending list fails instead of standing open, so the groups that
+sign-off 7 left open fail here: the top's ``clocks`` (register clock pin
+slew) and ``electrical`` (slew), and the tile's ``rtl``. The top's
+``levels`` fails only because the tile report that it reads, sign-off
+7's, stands open on that ``rtl`` row. Every other check of both levels
+passes, among them setup (+9.7 ps at SS), hold (+2.4 ps at FF in
+``func``, +3.9 ps at FF in ``shift``), routing, LVS and DRC. Apart from
+run times, every figure in the two levels' reports equals sign-off 7's on
+the same layouts, and the top's ``record`` check passed on them.
+
+The top's figures come from the release run's report of its whole run
+and its log, from the own checks of the same release run, and from run
+10's final stage report. The tile's figures come from the release run's
+report of the tile. The release run gives every sign-off figure that this
+datasheet quotes, so none is taken from sign-off 7 (the record runs of
+the same run 10 layout at commit 79d6410). The figures that the layout
+does not move (pins, layers, port budgets, resets and scan chain lengths)
+name the run that read them.
 
 Outline
 =======
@@ -42,15 +60,18 @@ The outline is given in the following table.
 =================================  ==============================================  ==================================
 Item                               Value                                           Run, commit
 =================================  ==============================================  ==================================
-Die                                322.704 um x 283.500 um (91,486.6 um2)          run 7, 9527022 (abstract, layout)
-Core                               320.976 um x 281.340 um (90,303.4 um2),         run 7, 9527022 (layout)
+Die                                322.704 um x 283.500 um (91,486.6 um2)          release 1.0, 40c4509 (run 10),
+                                                                                   and run 10's abstract
+Core                               320.976 um x 281.340 um (90,303.4 um2),         release 1.0, 40c4509 (run 10)
                                    margins 0.864 um (x) and 1.080 um (y)
-Tile                               66.096 um x 105.840 um                          tile route 3, f640b9a
-Cells, top's own                   60,677 in the final stage's report, without     run 7, 9527022
+Tile                               66.096 um x 105.840 um                          release 1.0, 40c4509
+                                                                                   (tile route 3, f640b9a)
+Cells, top's own                   67,741 in the final stage's report, without     run 10, 05f2aa9 (final stage)
                                    fill and tap cells
-Cell area, top's own               9,168.6 um2, not read for sign-off 4            sign-off 3, 530d3ef
-Cells, with eight tiles            8 x 31,149 + 60,677 = 309,869                   tile route 3, f640b9a;
-                                                                                   run 7, 9527022
+Cells, top's own, in sign-off      67,717 (``placed_cells``)                       release 1.0, 40c4509 (run 10)
+Cell area, top's own               9,733.6 um2                                     release 1.0, 40c4509 (run 10)
+Cells, with eight tiles            8 x 31,149 + 67,741 = 316,933                   tile route 3, f640b9a;
+                                                                                   run 10, 05f2aa9 (final stage)
 =================================  ==============================================  ==================================
 
 Pins
@@ -63,8 +84,9 @@ to the core's top edge (y = 282.42 um). The south edge pins lie in three
 groups, each placed within a share of the die width that the pin settings
 give (0.06 to 0.36, 0.42 to 0.56 and 0.62 to 0.94 of the width, from west
 to east). The groups are listed in the following table. The spans are
-those of the pin shapes in the abstract LEF of run 7 (9527022), which
-also holds the exact positions.
+those of the pin shapes in the abstract LEF of run 7 (9527022), and run
+10's abstract LEF (``build/srs_chest/views``) gives the same spans. The
+abstract also holds the exact positions.
 
 ==================  =========================================================  =====  =====  ======  ====================
 Group               Ports                                                      Pins   Edge   Layer   Span
@@ -132,30 +154,34 @@ Power
 The macro has one supply pair, ``VDD`` and ``VSS``, whose pins are the M9
 straps. The grid runs from M9 and M8 down to the core rails through the M5
 straps, to the tiles' M6 straps through M7, and to the register files' M4
-pins through their own M5 straps. Sign-off 4's drop analysis fed each net
-over its 30 pin shapes on M9, so the chip's grid must connect to every M9
-strap of each net.
+pins through their own M5 straps. The release run's drop analysis fed
+each net over its 30 pin shapes on M9, so the chip's grid must connect to
+every M9 strap of each net.
 
 The static drop limit is 3% of the supply per rail, from the M9 pins to
 the cells. It is shared as given in the following table.
 
-====================  ======  ===================================================  ========================================
-Level                 Limit   Result                                               Run, commit
-====================  ======  ===================================================  ========================================
-``srs_tile``          1%      ``ir`` passed, drop not recorded in the run records  tile sign-off, f640b9a
-``srs_chest``         2%      ``ir`` passed, 1.50% (10.5 mV) on ``VDD`` and        sign-off 4, power and drop run, 9527022
-                              1.09% (7.6 mV) on ``VSS``
-====================  ======  ===================================================  ========================================
+====================  ======  ===============================================  ===================================
+Level                 Limit   Result                                           Run, commit
+====================  ======  ===============================================  ===================================
+``srs_tile``          1%      ``ir`` passed, 0.34% (2.36 mV) on ``VDD`` and    release 1.0, 40c4509
+                              0.30% (2.13 mV) on ``VSS``                       (tile route 3, f640b9a)
+``srs_chest``         2%      ``ir`` passed, 1.52% (10.6 mV) on ``VDD`` and    release 1.0, 40c4509 (run 10)
+                              1.10% (7.7 mV) on ``VSS``
+====================  ======  ===============================================  ===================================
+
+On both rails the top's worst node lies at the north band's west end,
+at (45.5, 248.1) um on ``VDD`` and (44.6, 246.8) um on ``VSS``.
 
 The plan budgets 1.5 mW for each register file. The top's sign-off
 configuration does not set that figure, so sign-off takes each register
-file's power from its Liberty view. The ``power`` check of sign-off 4,
-run together with ``ir`` in a sign-off run of their own on run 7's
-routed top (9527022), read 220.4 mW on the workload at 904 ps at the
-typical corner. Of that, 195.0 mW is in the macros, with each tile
-counted at its own run's 12.19 mW (tile sign-off, f640b9a). The 97.4 mW
-left for the sixteen register files comes to about 6.1 mW each, about
-four times the plan's budget (section 12).
+file's power from its Liberty view. The release run's ``power`` check
+read 221.9 mW on the workload at 904 ps at the typical corner. Of that,
+195.0 mW is in the macros, with each tile counted at its own run's
+12.19 mW (release 1.0, 40c4509, tile route 3). The 97.4 mW left for the
+sixteen register files comes to about 6.1 mW each, about four times the
+plan's budget (section 12). The remaining 27.0 mW is the top's own logic,
+8.8 mW of it in the clock network.
 
 Clocks
 ======
@@ -175,62 +201,78 @@ Clock         func period    shift period        Tree
 
 The ``clk_core`` tree is the one of the architecture plan (Acanthus-CE SRS
 Channel Estimator, section "Clock distribution"), and run 7 is its
-first routed layout. The port at x = 135.8 um drives one root buffer. A
-trunk of BUFx16f buffers, placed from the floorplan, runs from that buffer
-to fixed taps in the south band, in the channels between the tiles and
-the east strip, and in the north band. The tree builder grows only each
-tap's subtree and each gated net's. Each clock gate sits on the trunk net
-above its tap, so the builder never clones a gate. Chains of delay buffers
+first routed layout. Run 10 keeps that tree. Its ECO stage balanced the
+clock again on extracted parasitics at SS and FF, and the later rounds
+sized up the leaf drivers over 55 ps at TT by one size. The port at
+x = 135.8 um drives one root buffer. A trunk of BUFx16f buffers, placed
+from the floorplan, runs from that buffer to fixed taps in the south
+band, in the channels between the tiles and the east strip, and in the
+north band. The tree builder grows only each tap's subtree and each
+gated net's. Each clock gate sits on the trunk net above its tap, so the
+builder never clones a gate. Chains of delay buffers
 hold the early branches back to the latest register. Each tile and
 register file clock pin hangs on the trunk by one buffer at the trunk and
 one beside its pins, ahead of the registers by its lead. The lead is the
 tile's own insertion delay for a tile and 50 ps for a register file.
 
 The clock insertion delays are given in the following table, as the mean
-clock arrival at the registers. The top's figures at TT were not read,
-since run 7's final stage reports and the own clock tree check cover only
-SS and FF. The tile's own clock tree check in sign-off 4 read the tile's
-SS and FF figures again.
+clock arrival at the registers. The top's own clock tree check reads the
+same means at SS and FF.
 
 ============================  =========  =========  =========  ===================================================
 Sinks                         SS         TT         FF         Run, commit
 ============================  =========  =========  =========  ===================================================
-``clk_core``, top registers   549.7 ps   not read   340.1 ps   run 7, 9527022 (final stage, own clock tree check)
-``clk_core``, tile registers  226.8 ps   170.5 ps   139.3 ps   tile timing run, rebuild of 16601be
-``clk_cfg``, top registers    97.1 ps    not read   55.2 ps    run 7, 9527022 (own clock tree check)
+``clk_core``, top registers   596.9 ps   450.3 ps   366.0 ps   release 1.0, 40c4509 (run 10)
+``clk_core``, tile registers  226.8 ps   170.5 ps   139.3 ps   release 1.0, 40c4509 (tile route 3, f640b9a)
+``clk_cfg``, top registers    96.3 ps    69.3 ps    54.9 ps    release 1.0, 40c4509 (run 10)
 ============================  =========  =========  =========  ===================================================
 
-After routing, the top's ``clk_core`` registers arrive from 487.0 to
-583.9 ps at SS (skew 96.9 ps) and from 265.7 to 372.8 ps at FF (skew
-107.1 ps). The own check allows 30 ps about the mean and fails on this
-spread (section 12). The clock pins of the tiles and register files reached
-the leads given in the following table, read by the own clock tree check
-on run 7 (9527022).
+After routing, the top's ``clk_core`` registers arrive from 566.0 to
+648.3 ps at SS (skew 82.4 ps) and from 325.4 to 391.4 ps at FF (skew
+66.0 ps), in the release run's own clock tree check on run 10. The check
+allows 30 ps about the mean and fails on this spread, whose furthest
+register lies 51.4 ps from the mean at SS and 40.5 ps at FF (section
+12). The clock pins of the tiles and register files reached the leads
+given in the following table, read by the same check.
 
 =========================  ============  ===============================  ===============================
 Clock pins                 Intended      Lead at SS                       Lead at FF
 =========================  ============  ===============================  ===============================
-8 tile pins                226.8 ps SS,  245.1 to 292.0 ps, 4 pins more   146.5 to 190.6 ps, 1 pin more
+8 tile pins                226.8 ps SS,  178.5 to 252.4 ps, 1 pin more    97.1 to 169.5 ps, 2 pins more
                            139.3 ps FF   than 30 ps off                   than 30 ps off
-32 register file pins      50 ps         42.1 to 102.4 ps, 18 pins more   6.4 to 93.8 ps, 18 pins more
+32 register file pins      50 ps         41.7 to 85.1 ps, 2 pins more     15.6 to 82.0 ps, 4 pins more
                                          than 30 ps off                   than 30 ps off
 =========================  ============  ===============================  ===============================
 
 The port budgets of section 8 count from the mean clock arrival at the
 macro's registers. So the chip's registers at the stream ports must be
 clocked at that mean, and the chip's tree must reach the ``clk_core`` pin
-ahead of them by the macro's insertion delay (549.7 ps at SS and 340.1 ps
-at FF in run 7, 9527022). The macro treats its tiles in the same way. The
-Liberty views time every arc from the ``clk_core`` and ``clk_cfg`` pins,
-with that insertion delay inside the arc, so a chip timed with them needs
-no latency setting for the macro.
+ahead of them by the macro's insertion delay (596.9 ps at SS, 450.3 ps
+at TT and 366.0 ps at FF in release 1.0, 40c4509, on run 10). The macro
+treats its tiles in the same way. The Liberty views time every arc from
+the ``clk_core`` and ``clk_cfg`` pins, with that insertion delay inside
+the arc, so a chip timed with them needs no latency setting for the
+macro.
 
-Sign-off 3 (530d3ef) found the port registers within its window of the
-mean at every corner. That check of sign-off 4 was not read. Run 7's final
-stage read a worst register clock pin slew of 59.3 ps over SS and FF,
-within the 60 ps limit, and the pending list has held no clock pin slew
-item since sign-off 4. The clock pin slew at TT was not read for this
-datasheet.
+The release run's ``clocks`` check found every port register within its
+window of the mean at every corner, as given in the following table
+(release 1.0, 40c4509, run 10). Each corner's figure is the furthest port
+register's distance from the mean.
+
+======  ============  ==============  ========  =========  =========  =========
+Mode    Clock         Port registers  Window    SS         TT         FF
+======  ============  ==============  ========  =========  =========  =========
+func    ``clk_core``  231             45.2 ps   30.9 ps    17.8 ps    20.3 ps
+func    ``clk_cfg``   84              200 ps    4.3 ps     4.9 ps     5.4 ps
+shift   ``clk_core``  16              500 ps    31.9 ps    20.3 ps    37.1 ps
+shift   ``clk_cfg``   2               500 ps    4.1 ps     4.7 ps     5.2 ps
+======  ============  ==============  ========  =========  =========  =========
+
+The same check judges the register clock pin slew at TT against 60 ps
+and fails on it, with 67.5 ps on 16 of 9,578 register clock pins in both
+modes, the widest on a ``u_wport_7/write_mask_b[48]`` clone (section
+12). Run 10's final stage reads a widest register clock pin slew of
+75.0 ps with the slow and fast corners loaded.
 
 Port budgets
 ============
@@ -297,20 +339,21 @@ Scan is full scan with mux-D flops, stitched after placement. Every flop
 is in a chain except the synchronizer flops, and no chain ends on a
 synchronizer's first stage. The chains are listed in the following table.
 
-=====================  ======  =============================================  ==============  ===================
+=====================  ======  =============================================  ==============  =============================================
 Chains                 Clock   Content                                        Length          Run, commit
-=====================  ======  =============================================  ==============  ===================
-top 0 to 15            core    two tile chains each, then 592 of the top's    2,686 flops     run 7, 9527022
+=====================  ======  =============================================  ==============  =============================================
+top 0 to 15            core    two tile chains each, then 592 of the top's    2,686 flops     release 1.0, 40c4509 (run 10)
 (``scan_in[c]`` to             ``clk_core`` scan flops                        each
 ``scan_out[c]``)
-top 16                 cfg     the 92 ``clk_cfg`` scan flops                  92              run 7, 9527022
-tile 0 to 3, per tile  core    all tile flops, balanced by placement          1,047 each      tile route 3, f640b9a
-=====================  ======  =============================================  ==============  ===================
+top 16                 cfg     the 92 ``clk_cfg`` scan flops                  92              release 1.0, 40c4509 (run 10)
+tile 0 to 3, per tile  core    all tile flops, balanced by placement          1,047 each      release 1.0, 40c4509 (tile route 3, f640b9a)
+=====================  ======  =============================================  ==============  =============================================
 
-All 43,068 flops of the top's chains were shifted through on run 7's
-routed netlist (9527022). Chains 0 to 15 each hold 2,094 tile flops and
-592 of the 9,472 top ``clk_core`` scan flops, as the scan shift check
-prints them. The 14 synchronizer flops stay outside the chains.
+All 43,068 flops of the top's chains were shifted through on run 10's
+routed netlist in the release run (40c4509). Chains 0 to 15 each hold
+2,094 tile flops and 592 of the 9,472 top ``clk_core`` scan flops, as the
+scan shift check prints them. The 14 synchronizer flops stay outside the
+chains.
 
 Shift runs at 100 MHz on both clock ports, with ``scan_en`` and
 ``test_mode`` at 1. Only shift is specified and timed. No capture mode or
@@ -322,9 +365,8 @@ the database, and its netlist is simulated in Icarus with cell models from
 the kit's Liberty functions, the top with the tile's own stitched netlist
 in every tile. Random bits are shifted at 10 ns for the traced length plus
 256 cycles, and every output must repeat its input after exactly the
-traced length. Every chain of both levels passed in sign-off 4's scan
-shift check, which ran on its own on the databases of run 7 (9527022)
-and tile route 3.
+traced length. Every chain of both levels passed in the release run's
+scan shift check, on the databases of run 10 and tile route 3.
 
 Register port and streams
 =========================
@@ -346,48 +388,57 @@ read delay and 50 ps of setup and hold on every input. Sign-off therefore
 derates them by 10% at every corner. The figures that rest on that view
 are given in the following table.
 
-===============================================  ==============================================  ========================================
+===============================================  ==============================================  ===================================
 Figure                                           Value                                           Run, commit
-===============================================  ==============================================  ========================================
+===============================================  ==============================================  ===================================
 Register file read and write timing, all         typical view with 10% derate                    every run
 corners
-Register file clock lead on the trunk            50 ps intended, 42.1 to 102.4 ps at SS and      run 7, 9527022 (own clock tree check)
-                                                 6.4 to 93.8 ps at FF (18 of 32 pins more than
-                                                 30 ps off at each corner)
-Register file power in the drop analysis         about 6.1 mW each from the Liberty view (plan   sign-off 4, power and drop run, 9527022
+Register file clock lead on the trunk            50 ps intended, 41.7 to 85.1 ps at SS and       release 1.0, 40c4509 (run 10,
+                                                 15.6 to 82.0 ps at FF (2 of 32 pins more than   own clock tree check)
+                                                 30 ps off at SS, 4 at FF)
+Register file power in the drop analysis         about 6.1 mW each from the Liberty view (plan   release 1.0, 40c4509 (run 10)
                                                  1.5 mW), not set in the configuration
-Top power                                        220.4 mW on the workload at TT, of which        sign-off 4, power and drop run, 9527022
+Top power                                        221.9 mW on the workload at TT, of which        release 1.0, 40c4509 (run 10)
                                                  195.0 mW in the macros
-===============================================  ==============================================  ========================================
+===============================================  ==============================================  ===================================
 
 The items that stand open in the pending list are given in the following
-table. Every item of the top stands for sign-off 7 (run 10: run 7's route
-through the ECO stage of commit 2523844, the second ECO round of commit
-3fe4e4d and the third of commit 05f2aa9; record run at commit 79d6410).
-Setup (+9.7 ps at SS), hold (+2.4 ps at FF, +3.9 ps in shift), routing,
-LVS and DRC pass there.
+table, with the release run's figures. Each of them fails in the release
+run.
 
-==============================  ============================================================  ======================================
+==============================  ============================================================  ===================================
 Item                            Figure                                                        Run, commit
-==============================  ============================================================  ======================================
-Slew                            151 pins over 320 ps at SS (147 TT, 215 FF), worst 553.0 ps   sign-off 7, 79d6410
+==============================  ============================================================  ===================================
+Slew                            151 pins over 320 ps at SS (147 TT, 215 FF), worst 553.0 ps   release 1.0, 40c4509 (run 10)
                                 on ``u_ram_a_7``'s wire buffers
-Clock pin slew                  67.5 ps at TT on 16 of 9,578 register clock pins (60 ps       sign-off 7, 79d6410
+Clock pin slew                  67.5 ps at TT on 16 of 9,578 register clock pins (60 ps       release 1.0, 40c4509 (run 10)
                                 limit)
-Register clock tree (own)       at SS registers up to 51.4 ps from their mean (skew           sign-off 7 own check
-                                82.4 ps), file pins 35.1 ps and tile pins 48.3 ps off their
+Register clock tree (own)       at SS registers up to 51.4 ps from their mean (skew           release 1.0, 40c4509 (run 10,
+                                82.4 ps), file pins 35.1 ps and tile pins 48.3 ps off their   own check)
                                 leads, at FF 40.5 ps (skew 66.0 ps), 34.4 ps and 42.2 ps
-Register fanout (own)           ``u_sequencer/rec_valid`` drives 17 leaf sinks (16 allowed)    sign-off 7 own check
-Tile ``rtl`` check              a tool row: random runs differ at a register clone (179       tile sign-off runs at 9527022; alone at
-                                differences)                                                  e63f062 and ed0b35d
-==============================  ============================================================  ======================================
+Register fanout (own)           ``u_sequencer/rec_valid`` drives 17 leaf sinks (16 allowed)   release 1.0, 40c4509 (run 10,
+                                                                                              own check)
+Tile ``rtl`` check              a tool row: random runs differ at a register clone (179       release 1.0, 40c4509 (tile route
+                                differences)                                                  3), as in the tile's runs at
+                                                                                              9527022, e63f062, ed0b35d and
+                                                                                              dbbab30
+==============================  ============================================================  ===================================
+
+Of the release run's own checks, the clock tree check and the top's
+fanout check fail on the rows above. ``check-bad-inputs-2`` fails as well,
+because its planted fault on a cloned clock gate (``BROKEN=gate``) cannot
+be planted in a layout with no cloned gate, which is a row of the pending
+list. Its other planted faults fail their checks as meant. Every other
+own check passes, the clone check among them (1,220 register clones, one
+of them through the copy of its original's next-state logic). A fourth
+ECO round (run 11) read 79 slew pins at SS and 61.7 ps of clock pin slew
+at TT, and moved one of ``rec_valid``'s solver sinks onto its clone, but
+its route ended with 16 markers, so release 1.0 does not take it.
 
 Flat timing (own check, both levels' netlists and parasitics) passes at
-every boundary on sign-off 7: hold from the tiles into the top +16.5 ps
-at SS and +13.2 ps at FF, into the tiles +95.7 and +43.3 ps. Power on
-the workload at TT is 221.9 mW and the static IR drop 1.52% on VDD and
-1.10% on VSS (sign-off 7); the power and drop rows above that name
-sign-off 4 keep its figures.
+every boundary in the release run: hold from the tiles into the top
++16.5 ps at SS and +13.2 ps at FF, into the tiles +95.7 and +43.3 ps, and
+setup from the tiles into the top +46.9 ps at SS.
 
 The register files have no layout in the kit, so their cells in the top's
 GDS are empty, and the chip's layout checks see no shapes there.
@@ -405,7 +456,8 @@ SS      4.9 to 7.8 ps larger              4.2 to 6.2 ps smaller             unch
 FF      2.2 to 3.3 ps larger              1.9 to 3.1 ps smaller             unchanged
 ======  ================================  ================================  ==================
 
-Sign-off 4 timed the tiles by the views without driving cells.
+Sign-off 4 and the later sign-off runs, the release run among them, timed
+the tiles by the views without driving cells.
 
 Hand-off files
 ==============
@@ -448,7 +500,6 @@ extraction rules, and on the tile's timing run (rebuild of 16601be) the
 three parasitics files were identical.
 
 Each Liberty view is written in a session with one corner loaded, with
-the SDC's driving cell kept off the clock pins, so that no arc carries a
-driver's delay on the clock. The data inputs keep the SDC's
-``BUFx2_ASAP7_75t_R``, which enters their setup and hold arcs (section
-12).
+none of the SDC's driving cells, because a driving cell on a clock port
+would enter every arc of the model and the chip's drivers are not those
+of sign-off (section 12).

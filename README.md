@@ -11,50 +11,42 @@ holds sixteen `fakeregfile_128x64` residual SRAMs, the basis generator, the
 cross-tile argmax, the solver, the sequencer, both AXI4-Stream ports and the
 register port.
 
-![The routed top of sign-off 7 (run 10: run 7's route of commit 9527022 through the ECO stage of commit 2523844, the second ECO round of commit 3fe4e4d and the third of commit 05f2aa9), drawn from its GDS by `flow/srs_chest/image.py`: two rows of four tiles with the M7 grid over them, each register file pair in the channel west of its tile, the north band with the solver and the south band with the sequencer](doc/images/srs_chest.png)
+![The released top (release 1.0 and sign-off 7, run 10: run 7's route of commit 9527022 through the ECO stage of commit 2523844, the second ECO round of commit 3fe4e4d and the third of commit 05f2aa9), drawn from its GDS by `flow/srs_chest/image.py`: two rows of four tiles with the M7 grid over them, each register file pair in the channel west of its tile, the north band with the solver and the south band with the sequencer](doc/images/srs_chest.png)
 
 ![The routed tile (run tile route 3, f640b9a; rebuilt unchanged since), drawn from its GDS by `flow/srs_tile/image.py`](doc/images/srs_tile.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration datasheet is `doc/integration.rst`,
-and the design review table is `doc/design_review.rst`.
+the release record is `doc/release.rst`, and the design review table is
+`doc/design_review.rst`.
 
-## Status
+## Release 1.0
 
-The design is **not signed off**, and release 1.0 has not been made. The
-latest runs are sign-off 7, the record runs of both levels on a fresh
-clone of commit 79d6410 (`runs/top_signoff.rst`, section "Sign-off 7";
-figures in `runs/signoff.csv`):
+Release 1.0 is the macro at commit 40c4509: the tile of `tile route 3`
+(f640b9a) and the top of run 10 (run 7's route of commit 9527022 through
+the ECO stage of 2523844 and the ECO rounds of 3fe4e4d and 05f2aa9). **The
+design is not signed off.** The release run was `make release` (`make
+signoff` with `signoff run --release` on both levels, and every own
+check) on a fresh clone of 40c4509, 22:33 to 23:27 UTC on 26 December
+2026; every stage was up to date by content, so it judged the layouts of
+sign-off 7, and `record` passes on both levels (`doc/release.rst`):
 
-    SIGNOFF OPEN srs_tile (not signed off): 25 passed; open: rtl
-    SIGNOFF OPEN srs_chest (not signed off): 25 passed; open: clocks, electrical, levels
+    SIGNOFF FAIL srs_tile (not signed off): 27 passed; failed: rtl; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL srs_chest (not signed off): 27 passed; failed: clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
 
-The tile is open only on `rtl`, a fault of the command's random runs that
-stands as a `tool:` row (tried again alone at commit ed0b35d, same 179
-differences). The top's layout is run 10: run 7's route (commit 9527022)
-through the ECO stage of commit 2523844, the second ECO round of commit
-3fe4e4d and the third ECO round of commit 05f2aa9. The third round copied
-the next-state logic of the `rec_valid` register clone beside it (the
-clone sat in the north band, its logic in the south band, and sign-off
-6's -216.2 ps path crossed the die twice), cleared the west edge
-channel's two mouths of cells as the floorplan does at the other six,
-took the data inputs' hold 20 ps earlier in its repair, and routed the
-top anew with no marker. Setup (+9.7 ps at SS), hold (+2.4 ps at FF),
-routing, LVS and DRC now pass. The top stays open on slew (151 pins over
-at SS, on wire buffers of long nets), register clock pin slew at TT
-(67.5 ps on 16 pins against 60 ps), and on `levels`, which follows the
-tile. Of the own checks, the routed clock tree check fails (registers
-51.4 ps from their mean at SS), and the fanout check fails on the one
-register whose clone's logic the third round copied (17 leaf sinks
-against 16). The clone check now judges a copied next-state logic cell
-by cell and passes (a planted fault in the copy fails it). Every open
-item is in `signoff/pending` and listed below.
+Under the release bars nothing may stay open, so every pending item
+fails. The tile fails only on `rtl`, a fault of the command's random
+runs that stands as a `tool:` row. The top fails on slew (151 pins over
+at SS), register clock pin slew at TT (67.5 ps on 16 pins against 60 ps)
+and `levels`, which follows the tile. Of the own checks, the routed
+clock tree check, the top's fanout check (one register at 17 leaf pins)
+and `check-bad-inputs-2` (its cloned-gate fault cannot be planted) fail;
+every other passes.
 
-`signoff run --release` refuses `--record` in the same run, so the
-release run that `make signoff SIGNOFF_FLAGS="--release --record"` was
-meant to be stopped at once on both levels; the record runs were made
-apart, and the release run is the next step (`doc/release.rst` is not
-written yet).
+A fourth ECO round (run 11) read 79 slew pins, 61.7 ps of clock pin slew
+and passed the fanout count, but its route left 16 markers and the
+cleanup's incremental route stopped on DRT-1231, so the release stays on
+run 10 (`runs/top_route.rst`, section "Fourth ECO round").
 
 What changed since sign-off 3:
 
@@ -124,6 +116,16 @@ What changed since sign-off 3:
   since with two corners loaded the port budgets' reference reads 14.2 ps
   late at FF (`eco_boundary.tcl`), and routes anew: no marker after nine
   iterations (`runs/top_route.rst`, section "Third ECO round").
+- **Fourth ECO round and route cleanup** (`flow/srs_chest/10_eco_4.tcl`,
+  `10_eco_5.tcl`, run 11; not in the default chain). It hands leaf pins of
+  a register over the fanout limit to its clone (`eco_fanout.tcl`), sizes
+  the clock leaf drivers over 50 ps at TT to 1.5 times their drive, and
+  repairs slew at a 25% margin before routing anew. Run 11 read 79 slew
+  pins (151 on run 10), 61.7 ps of clock pin slew at TT (67.5 ps) and
+  +3.6 ps setup on the final stage's report, but its route left 16
+  markers, and the cleanup's incremental route of their nets stopped on
+  DRT-1231 twice, so release 1.0 is made on run 10 (`runs/top_route.rst`,
+  section "Fourth ECO round").
 - **IR drop.** Sign-off's `ir` reads 1.50% on the workload; the final
   stage's own analysis now feeds the grid over the M9 pins as sign-off
   does, but charges OpenSTA's default activity at SS, and reads a local
@@ -134,84 +136,93 @@ What changed since sign-off 3:
   datasheet; `make netlist-latency` runs the top's workload bench with
   the tile's netlist in every tile.
 
-The targets against measured results are given in the following table.
-Each figure names the run and the commit of its inputs.
+The targets against the release run's figures are given in the
+following table (release 1.0, commit 40c4509, unless a row names another
+run).
 
-| Target | Requirement | Measured | Run, commit |
+| Target | Requirement | Release 1.0 | Run, commit |
 |---|---|---|---|
-| Tile, setup at SS, routed and extracted | 904 ps, slack >= 0 | +27.9 ps | tile sign-off, f640b9a (again at 886c608) |
-| Tile, hold at FF, routed and extracted | slack >= 0 | +7.8 ps | tile sign-off, f640b9a (again at 886c608) |
-| Tile, whole sign-off run | SIGNOFF PASS | OPEN: 25 checks pass, `rtl` open (tool row) | tile sign-off 7, record run at 79d6410 (tile inputs of 886c608) |
-| Tile outline | at most 7,000 um2 | 6,995.6 um2 | tile sign-off, 886c608 |
-| Top, setup at SS, routed and extracted | 904 ps, slack >= 0 | +9.7 ps (multiply-accumulate); output setup +88.1 ps | top sign-off 7, run 10 (third ECO round of 05f2aa9), record run at 79d6410 |
-| Top, hold at SS / TT / FF | slack >= 0 | func +13.7 / +10.9 / +2.4 ps; shift +9.2 ps (SS) / +3.9 ps (FF) | top sign-off 7 |
-| Top, whole sign-off run | SIGNOFF PASS | OPEN: 25 checks pass; clocks, electrical and levels open, each on a pending row | top sign-off 7, record run at 79d6410 (`runs/top_signoff.rst`) |
-| Top outline | at most 91,500 um2 | 91,487 um2 | top sign-off 7 |
-| Top, detailed route | no markers | 0 markers after the third ECO round's 9 iterations; sign-off's routing, LVS (0 shorts, 0 opens) and DRC (258 rules) pass | top run 10, 05f2aa9; top sign-off 7 |
-| Top, global route | no overflow | 0 overflow on M2 to M7 (27.4%) | top run 10, 05f2aa9 |
-| Top clock tree, registers | within 30 ps of their mean (own check) | SS furthest 51.4 ps, skew 82.4 ps; FF 40.5 ps, 66.0 ps (52.7 and 42.4 ps in sign-off 6) | clock tree check, sign-off 7 |
-| Top clock tree, tile clock pins | early by the tile's insertion delay, within 30 ps | SS worst 48.3 ps off (1 of 8 over); FF 42.2 ps (2 over) | clock tree check, sign-off 7 |
-| Top clock tree, register file clock pins | 50 ps early, within 30 ps | SS worst 35.1 ps off (2 of 32 over); FF 34.4 ps (4 over) | clock tree check, sign-off 7 |
-| Clock pin slew | at most 60 ps at every corner | 67.5 ps at TT on 16 of 9,578 pins (69.1 ps on 4 in sign-off 6) | top sign-off 7 (`clocks`) |
-| Port time, six taps | 27,000 cycles with two lanes | 25,515 cycles (`bench_port_cycles`, goal passed) | top sign-off 7, 79d6410 |
-| Tile residual path | 7 cycles, every lane | 7 cycles | tile bench, 8bf6ed4; gate simulation in tile sign-off |
+| Tile, setup at SS, routed and extracted | 904 ps, slack >= 0 | +27.9 ps | release 1.0 (tile route 3, f640b9a) |
+| Tile, hold at SS / FF | slack >= 0 | +21.2 / +7.8 ps | release 1.0 |
+| Tile, whole sign-off run | SIGNOFF PASS | FAIL under the release bars: 27 checks pass, `rtl` fails (tool row) | release 1.0 |
+| Tile outline | at most 7,000 um2 | 6,995.6 um2 | release 1.0 |
+| Top, setup at SS, routed and extracted | 904 ps, slack >= 0 | +9.7 ps (multiply-accumulate) | release 1.0 (run 10, 05f2aa9) |
+| Top, hold at SS / FF | slack >= 0 | func +13.7 / +2.4 ps; shift +9.2 / +3.9 ps | release 1.0 |
+| Top, whole sign-off run | SIGNOFF PASS | FAIL under the release bars: 27 checks pass; `clocks`, `electrical` and `levels` fail | release 1.0 |
+| Top outline | at most 91,500 um2 | 91,486.6 um2 | release 1.0 |
+| Top, detailed route | no markers | 0 markers (run 10's 9 iterations); `routing`, `lvs` and `drc` pass | run 10, 05f2aa9; release 1.0 |
+| Top, global route | no overflow | 0 overflow on M2 to M7 (27.4%) | run 10, 05f2aa9 |
+| Top slew | at most 320 ps | 151 pins over at SS, worst 553.0 ps | release 1.0 (`electrical`) |
+| Clock pin slew | at most 60 ps at every corner | 67.5 ps at TT on 16 of 9,578 pins | release 1.0 (`clocks`) |
+| Top clock tree, registers | within 30 ps of their mean (own check) | SS furthest 51.4 ps (skew 82.4 ps); FF 40.5 ps (66.0 ps) | clock tree check, release 1.0 |
+| Top clock tree, tile clock pins | early by the tile's insertion delay, within 30 ps | SS worst 48.3 ps off (1 of 8 over); FF 42.2 ps (2 over) | clock tree check, release 1.0 |
+| Top clock tree, register file clock pins | 50 ps early, within 30 ps | SS worst 35.1 ps off (2 of 32 over); FF 34.4 ps (4 over) | clock tree check, release 1.0 |
+| Port time, six taps | 27,000 cycles with two lanes | 25,515 cycles (`bench_port_cycles`) | release 1.0 |
+| Tile residual path | 7 cycles, every lane | 7 cycles | tile bench, 8bf6ed4; gate simulation in the tile's runs |
 | Decision loop | at most 20 cycles | 17 cycles (STATUS.LOOP_COUNT) | top bench workload; on the synthesized netlists of both levels together, `make netlist-latency-synth`, 16601be |
-| Estimates | bit-exact against the model | 19 vector ports bit-exact | top bench in sign-off 4, 07ab003 |
-| SLVT share | at most 32% of cells | tile 17.3% (routed), 22.9% (synthesized, own check); top 14.3% (routed) | tile route 3, run 10 final stage |
+| Estimates | bit-exact against the model | 19 vector ports bit-exact | top bench (`bench` passes in release 1.0) |
+| SLVT share | at most 32% of cells | tile 22.9% (synthesized, own check), 17.3% routed; top 14.3% (routed) | release 1.0; tile route 3; run 10 final stage |
 | Channels between tiles | at most 12 um | 11.988 um (222 sites) | top floorplan, 8df1768 |
-| Fanout of registers | at most 16 leaf sinks after route | tile passes; top fails on one register, `u_sequencer/rec_valid` at 17 (the third ECO round's copied logic reads it) | fanout check, sign-off 7 |
-| Scan shift, routed netlists | every chain shifts | 4 tile chains and 17 top chains pass | scan shift check, sign-off 7 |
-| Static IR drop | at most 3% per rail | tile passes; top 1.52% on VDD, 1.10% on VSS on the workload | tile sign-off; top sign-off 7 |
-| Power on the workload | reported | top 221.9 mW at TT (tiles 12.19 mW each; register files at their Liberty's power, not the 1.5 mW of the specification) | top sign-off 7 |
-| Top synthesized cells | at most 54,000 (1.5 x 36,000) | 50,886 | top sign-off 4 (`size`) |
+| Fanout of registers | at most 16 leaf sinks after route | tile passes; top fails on `u_sequencer/rec_valid` at 17 | fanout check, release 1.0 |
+| Scan shift, routed netlists | every chain shifts | 4 tile chains and 17 top chains pass | scan shift check, release 1.0 |
+| Flat timing at the tiles' boundary | slack >= 0 | hold tile to top +16.5 ps (SS), +13.2 ps (FF); top to tile +95.7 / +43.3 ps | flat timing check, release 1.0 |
+| Static IR drop | at most 3% per rail | tile 0.34%; top 1.52% on VDD, 1.10% on VSS on the workload | release 1.0 |
+| Power on the workload | reported | top 221.9 mW at TT (tiles 12.19 mW each; register files at their Liberty's power, not the 1.5 mW of the specification) | release 1.0 |
+| Top synthesized cells | at most 54,000 (1.5 x 36,000) | 50,886 | release 1.0 (`size`) |
 | Cells | about 226,000 placed | 8 x 31,149 (tile) + top 67,741 (routed, no fill) = 316,933; by unit in the plan, section "Units and sizes" (sign-off 5's counts) | tile route 3, run 10 final stage |
-| Branch and line coverage | 90% | tile and top pass | sign-off 4 and the tile's run |
+| Branch and line coverage | 90% | tile 100% / 100%; top 99.5% lines, 98.9% branches | release 1.0 (`coverage`) |
 
-Closed so far: the specification and the RTL with its changes after the
+Closed: the specification and the RTL with its changes after the
 freeze, the reference model and its vectors, both benches with the
-latency checks and every review case, mutants and coverage on both levels,
-the constraints of both levels in both modes, the crossings of the top,
-the top under its size limit, scan stitched and shifted at both levels on
-the routed netlists, both levels through routing, GDS and views, the
-tile's whole sign-off run but its tool row, the top's setup and hold in
-both modes at every corner, its detailed route, LVS and DRC (sign-off 7),
-the top's port budgets, the boundary hold and setup in flat timing, IR
-drop and power, the goals of the lock (port time and both outlines),
-repeatable stages, and `make signoff` as one command with the project's
-own checks.
+latency checks and every review case, mutants and coverage on both
+levels, the constraints of both levels in both modes, the crossings of
+the top, the top under its size limit, scan stitched and shifted at both
+levels on the routed netlists, both levels through routing, GDS and
+views, the tile's whole sign-off run but its tool row, the top's setup
+and hold in both modes at every corner, its detailed route, LVS and DRC,
+the top's port budgets, the boundary in flat timing, IR drop and power,
+the goals of the lock (port time and both outlines), repeatable stages,
+`make signoff` and `make release` as one command each with the
+project's own checks, and release 1.0.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure and attempts in `signoff/pending` and
+`doc/release.rst`:
 
-- **The top's slew** (sign-off 7): 151 pins over 320 ps at SS (147 at
-  TT, 215 at FF), the worst on the wire buffers inside `u_ram_a_7`
-  (553.0 ps). The third round's slew repair worked on the second round's
-  extraction, and its new route left more pins over than the second
-  round's (40), for a cause not traced.
+- **The top's slew**: 151 pins over 320 ps at SS (147 at TT, 215 at
+  FF), worst 553.0 ps at `u_ram_a_7/wire16174/A`. 112 pins lie on four
+  scan enable distribution nets and 33 at the far ends of long wires
+  between wire buffers; every full new route moves the slews of nets it
+  does not change by tens of percent, and the fourth round's 25% margin
+  left 79 pins on run 11.
 - **Register clock pin slew at TT**: 67.5 ps on 16 of 9,578 pins against
-  60 ps. Each ECO round sizes up the leaf drivers of the nets over 55 ps
-  on its input route, and each new route moves the widest elsewhere.
+  60 ps. The worst four are write mask clones 65 to 72 um from their
+  leaf driver, so the slew is the wire's; a leaf buffer beside them is
+  the fix left.
 - **The top's routed clock tree** in the own check: registers 51.4 ps
   from their mean at SS and 40.5 ps at FF, tile leads up to 48.3 ps
   off. The gated branches come early by more at FF than delay buffers
   can mend, so the tree itself must change (review row C1).
-- **The third round's copied logic** reads the original `rec_valid`
-  register, which now drives 17 leaf sinks (16 allowed) in the own fanout
-  check. The copy should read the clone's own output, or the clone take
-  one of the original's solver sinks. Sign-off's `rtl` check and the own
-  clone check pass on the netlist.
+- **Register fanout**: the third round's copied logic reads the original
+  `rec_valid` register, which drives 17 leaf sinks (16 allowed). The
+  fourth round's hand-off of one sink to the clone is in run 11, which
+  the release does not take.
+- **The tile's `rtl` check**, whose random runs appear to start each
+  register clone apart from its original (a `tool:` row, tried again at
+  dbbab30 and in the release run). `scripts/check_clones.tcl` stands in
+  and passes on both levels.
+- **The cloned-gate fault** of `check-bad-inputs-2` cannot be planted in
+  a layout without a cloned clock gate; the clone check fails on its
+  other planted faults.
+- **The incremental ECO route** (finding F6) still stops on DRT-1231, so
+  each ECO round routes the whole top anew.
 - **The ECO stage's own repair** (`10_eco.tcl`) still times the nets it
   changes without wire; the later rounds repair its output again.
 - **Estimates against extraction** (finding F5): the fit is not in the
   flow, since run 8 with it read the clock tree at global route far
   slower than run 7, for a cause not yet found.
 - **The west edge channel's mouth keep-outs** stand in an ECO step
-  (`eco_mouths.tcl`), not in the floorplan, where run 8 tried them.
-- **The tile's `rtl` check**, whose random runs appear to start each
-  register clone apart from its original (a `tool:` row).
-  `scripts/check_clones.tcl` stands in and passes on the tile.
-- **Release 1.0**: `signoff run --release` has not run; the record runs
-  of sign-off 7 came first, since the command will not record and
-  release in one run. `doc/release.rst` is not written.
+  (`eco_mouths.tcl`), not in the floorplan.
+
 
 ## Layout of the repository
 
@@ -261,8 +272,15 @@ top-eco-2`: placement estimates on the nets the repair changes, hold
 margins at the tiles' boundary, a new route) and the third round (`make
 top-eco-3`: far clones' logic copied beside them, the west edge
 channel's mouths cleared, input hold margin, a new route).
-`TOP_ROUTED=10_eco_2` (or `10_eco`, `10_drt`) makes the final stage take
-an earlier database. `make views` collects the hand-off views of both
+`make top-eco-4` and `make top-eco-5` run the fourth round and the
+route cleanup of its markers on the third round's route; they are not
+in the default chain. `TOP_ROUTED=10_eco_5` (or `10_eco_4`, `10_eco_2`,
+`10_eco`, `10_drt`) makes the final stage take another database; in a
+checkout whose final stage already stands, make's date test keeps it,
+so `make -W build/srs_chest/TOP_ROUTED.odb top-final` is needed there
+(a clean checkout redoes it by the stage's content stamp). `make
+release` is `make signoff` with the release bars (`signoff run
+--release` on both levels) into `build/release_run`. `make views` collects the hand-off views of both
 levels after `make signoff`, and `make netlist-latency` (or
 `netlist-latency-synth`) runs the top's workload bench with the tile's
 netlist in every tile. Other targets: `make tile-place`, `make

@@ -667,3 +667,32 @@ the same layouts (``make check-clones``): both levels pass, the top with
 inverter being transparent as every inverter is). Its new planted fault
 (``BROKEN=cone``, an input of a copied cell moved to another net) fails
 it, and ``check-bad-inputs-2`` runs that step.
+
+Release 1.0
+===========
+
+The release run was ``make release`` (``make signoff`` with ``signoff run
+--release`` on both levels, eight jobs each, and every own check in the
+second lane) on a fresh clone of commit 40c4509 whose build folder was
+the machine's build cache, 22:33 to 23:27 UTC. The top's final stage had
+been made again on run 10 first (``runs/top_route.rst``, section "Fourth
+ECO round", Decision), and the clone found every stage of both levels up
+to date by content. The verdicts::
+
+    SIGNOFF FAIL srs_tile (not signed off): 27 passed; failed: rtl; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL srs_chest (not signed off): 27 passed; failed: clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+Under the release bars the pending items fail rather than stand open, so
+the groups that sign-off 7 left open are the failed ones, and ``record``
+and ``lock`` now run and pass (14 and 16 items), since the figures equal
+sign-off 7's record. The own checks read as in sign-off 7, with the clone
+check passing (``build/release_run/summary.txt``)::
+
+    fanout-top           FAIL  CHECK_FANOUT FAIL (1 items)
+    check-clock          FAIL  CHECK_CLOCK_TREE FAIL (3 items)
+    check-clones         PASS  CHECK_CLONES PASS
+    check-bad-inputs-2   FAIL  CHECK_CLONES FAIL
+
+Every other own check passes. ``make views SIGNOFF_RUNS=build/release_run``
+then linked the 30 hand-off files of both levels. The release record,
+with the figures by target and the open items, is ``doc/release.rst``.

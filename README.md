@@ -280,8 +280,9 @@ checkout whose final stage already stands, make's date test keeps it,
 so `make -W build/srs_chest/TOP_ROUTED.odb top-final` is needed there
 (a clean checkout redoes it by the stage's content stamp). `make
 release` is `make signoff` with the release bars (`signoff run
---release` on both levels) into `build/release_run`. `make views` collects the hand-off views of both
-levels after `make signoff`, and `make netlist-latency` (or
+--release` on both levels) into `build/release_run`. `make views`
+collects the hand-off views of both levels after `make signoff` (after
+`make release` with `SIGNOFF_RUNS=build/release_run`), and `make netlist-latency` (or
 `netlist-latency-synth`) runs the top's workload bench with the tile's
 netlist in every tile. Other targets: `make tile-place`, `make
 top-place`, `make checks`, `make check-flat`, `make check-clock`.

@@ -189,3 +189,12 @@ Twentieth trial
 The same command on a fresh clone of commit 2bdb84b, with the clone
 check's copied-logic rule and its planted fault, passed in 12 minutes 12
 seconds: ``8 passed, 0 failed``. The commit after it adds this record.
+
+Twenty-first trial
+==================
+
+The same command on a fresh clone of commit 5c9359b, with the fourth ECO
+round and route cleanup stages outside the default chain, ``make
+release`` and ``scripts/release_figures.py``, passed in 12 minutes 45
+seconds with an empty HOME: ``8 passed, 0 failed``. The commits after it
+change only the README and records, which CI does not run.

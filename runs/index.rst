@@ -79,6 +79,7 @@ ci trial          2bdb84b  ci           --        --         --          --     
 top run 11 (11)   808fe50  eco, route   +3.6      0          +4.8 (FF)   0         16     --          top_route.rst
 route cleanup     754dcf4  route        --        --         --          --        --     --          top_route.rst
 release 1.0       40c4509  release      +9.7      0          +2.4 (FF)   --        0      9,734       top_signoff.rst
+ci trial          5c9359b  ci           --        --         --          --        --     --          ci.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional

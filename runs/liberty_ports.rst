@@ -79,3 +79,48 @@ times the macro with these views sees its input hold needs that much
 smaller than sign-off does; ``doc/integration.rst`` gives the port budgets
 that sign-off holds, which are the ones to meet. Views with the derate
 applied are not made yet.
+
+3. Release 1.0
+--------------
+
+Run on the hand-off views of release 1.0 (``build/views``, linked by
+``make views SIGNOFF_RUNS=build/release_run`` in the release clone of
+commit 40c4509) against the release run's timing of each level::
+
+    python3 scripts/liberty_ports.py --level srs_chest --views build/views/srs_chest --signoff build/release_run/srs_chest
+    python3 scripts/liberty_ports.py --level srs_tile --views build/views/srs_tile --signoff build/release_run/srs_tile
+
+The tile reads ``LIBERTY_PORTS FAIL (7 problems, 44 arcs compared)``, the
+same seven ``rd_data`` arcs without a sign-off path as before, and the
+top ``LIBERTY_PORTS FAIL (11 problems, 67 arcs compared)``: the nine
+setup arcs of the register port's held data as before, and two hold arcs
+at SS (``s_axis_tlast`` and ``cfg_wdata[31]``) for which the release
+run's report lists no hold path; why it lists none at SS alone was not
+read. The amount by which each view's arc reads short of sign-off's
+(implied less Liberty, ps) is given in the following table.
+
+=========  ===================  ===============  ===============  ===============
+Level      Arcs                 SS               TT               FF
+=========  ===================  ===============  ===============  ===============
+tile       input setup          25.8 to 27.8     19.2 to 20.9     15.3 to 16.9
+tile       input hold           43.6 to 45.1     31.2 to 32.5     24.3 to 25.5
+tile       output               15.0 to 18.2     9.7 to 11.9      7.1 to 8.7
+top        spectra setup        69.1 to 78.5     25.1 to 62.3     -1.9 to 48.7
+top        spectra hold         88.0 to 91.4     65.0 to 68.9     51.1 to 53.6
+top        estimate hold        92.9             70.2             54.8
+top        register port hold   34.0 to 40.9     25.5 to 26.2     17.7 to 18.2
+top        outputs              9.3 to 34.6      5.5 to 21.9      4.8 to 15.2
+=========  ===================  ===============  ===============  ===============
+
+A few lines of the top's table::
+
+    Corner Interface  Port                Arc        Liberty   Implied     Diff     Slack
+    SS     spectra    s_axis_tdata[0]     setup       -343.6    -265.2     78.4     140.3
+    SS     spectra    s_axis_tdata[0]     hold         405.8     497.2     91.4      91.7
+    SS     spectra    s_axis_tready       output       958.9     980.8     21.9      88.1
+    FF     spectra    s_axis_tdata[0]     hold         289.9     343.5     53.6      14.5
+
+The views still carry no OCV derate, and the top's clock insertion of
+about 600 ps at SS makes its 5% larger than the tile's, so an integrator
+must add the margins of the table to the top's hold arcs or time the
+macro flat (``doc/integration.rst``).

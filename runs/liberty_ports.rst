@@ -120,7 +120,6 @@ A few lines of the top's table::
     SS     spectra    s_axis_tready       output       958.9     980.8     21.9      88.1
     FF     spectra    s_axis_tdata[0]     hold         289.9     343.5     53.6      14.5
 
-The views still carry no OCV derate, and the top's clock insertion of
-about 600 ps at SS makes its 5% larger than the tile's, so an integrator
-must add the margins of the table to the top's hold arcs or time the
-macro flat (``doc/integration.rst``).
+The views still carry no OCV derate, and the differences equal those of
+sign-off 5's views within 2 ps. The port budgets of the integration
+datasheet, which sign-off holds, stay the ones to meet.

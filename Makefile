@@ -255,11 +255,20 @@ $(TOP_BUILD)/10_eco_4.odb: $(TOP_BUILD)/10_eco_3.odb flow/srs_chest/scan_hold.tc
                            flow/srs_chest/eco_estimates.tcl flow/srs_chest/eco_round.tcl \
                            flow/srs_chest/eco_cones.tcl flow/srs_chest/eco_mouths.tcl flow/srs_chest/eco_fanout.tcl
 
-# The signal nets of the fourth round's last markers routed again around
-# every other net's wires; no cell changes
+# A fifth ECO round on the fourth round's route, in two stages: clock leaf
+# repeaters and repair on run 11's extraction, then a new route whose slew
+# is repaired on its global route before the detailed route
 top-eco-5: $(TOP_BUILD)/10_eco_5.odb
+$(TOP_BUILD)/10_eco_5_repair.odb: private TOP_STAGE = $(TOP_ROUTE_BACKEND)
+$(TOP_BUILD)/10_eco_5_repair.odb: $(TOP_BUILD)/10_eco_4.odb flow/srs_chest/scan_hold.tcl flow/srs_chest/scan_ports.tcl \
+                           flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl \
+                           flow/srs_chest/eco_clock_nets.tcl flow/srs_chest/eco_boundary.tcl \
+                           flow/srs_chest/eco_estimates.tcl flow/srs_chest/eco_round.tcl \
+                           flow/srs_chest/eco_cones.tcl flow/srs_chest/eco_mouths.tcl flow/srs_chest/eco_fanout.tcl \
+                           flow/srs_chest/eco_clock_leaf.tcl
 $(TOP_BUILD)/10_eco_5.odb: private TOP_STAGE = $(TOP_ROUTE_BACKEND)
-$(TOP_BUILD)/10_eco_5.odb: $(TOP_BUILD)/10_eco_4.odb flow/srs_chest/eco_state.tcl flow/srs_chest/eco_round.tcl
+$(TOP_BUILD)/10_eco_5.odb: $(TOP_BUILD)/10_eco_5_repair.odb flow/srs_chest/scan_ports.tcl flow/srs_chest/eco_state.tcl \
+                           flow/srs_chest/eco_round.tcl flow/srs_chest/eco_mouths.tcl
 
 # Fill, final database, DEF, netlist and parasitics, from the third ECO
 # round. TOP_ROUTED=10_eco_3, 10_eco_2, 10_eco or 10_drt takes an earlier

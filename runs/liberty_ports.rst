@@ -95,8 +95,16 @@ same seven ``rd_data`` arcs without a sign-off path as before, and the
 top ``LIBERTY_PORTS FAIL (11 problems, 67 arcs compared)``: the nine
 setup arcs of the register port's held data as before, and two hold arcs
 at SS (``s_axis_tlast`` and ``cfg_wdata[31]``) for which the release
-run's report lists no hold path; why it lists none at SS alone was not
-read. The amount by which each view's arc reads short of sign-off's
+run's report lists no hold path. The report (``sta.tsv`` of each corner)
+lists one worst path for each endpoint, and at SS the endpoints these two
+ports reach have a worse hold path from another start: the four
+``u_spectra_fill`` endpoints of ``s_axis_tlast`` (``fill_full``,
+``frame_error``, ``beat[8]``, ``beat[0]``) from ``s_axis_tvalid`` (+83.3
+to +91.8 ps), and ``u_cfg_port/wdata_held[31]`` from its own output
+through the enable's hold path (+85.0 ps); at FF the same endpoints list
+the ports (+19.9 to +26.7 ps and +34.9 ps). So at SS these two arcs have
+nothing of sign-off's to compare with; the arcs are not missing from the
+timing (read on the release run's reports, 27 December 2026). The amount by which each view's arc reads short of sign-off's
 (implied less Liberty, ps) is given in the following table.
 
 =========  ===================  ===============  ===============  ===============

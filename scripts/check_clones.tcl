@@ -150,8 +150,9 @@ proc copy_equal {copy original depth} {
   return 1
 }
 
-# Planted faults: BROKEN moves a register clone's D, BROKEN=gate moves an
-# input of a cloned gate that clocks register clones, BROKEN=clock moves a
+# Planted faults: BROKEN moves a register clone's D, BROKEN=gate puts a
+# copy of a clock gate with another ENA in front of a register clone (and
+# BROKEN=gate_same one with the gate's own inputs), BROKEN=clock moves a
 # register clone's clock pin behind a clock gate, BROKEN=cone moves an
 # input of a copied cell of a clone's next-state logic
 set clones {}
@@ -160,18 +161,52 @@ foreach inst [$block getInsts] {
     lappend clones $inst
   }
 }
-if {[info exists ::env(BROKEN)] && $::env(BROKEN) eq "gate"} {
+if {[info exists ::env(BROKEN)] && $::env(BROKEN) in {gate gate_same}} {
+  # A cloned clock gate in front of a register clone whose original sits
+  # behind the gate it copies. The layout has none since the clock tree
+  # stage stops on a cloned gate, so the plant makes one: a copy of the
+  # original's gate named as the resizer names its clones, on the same
+  # clock, driving the clone alone. BROKEN=gate connects the copy's ENA to
+  # another net, which must fail; BROKEN=gate_same keeps the gate's own
+  # ENA, which must pass, so that the failure is the copy's input and not
+  # the copy itself.
   set planted 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^clone_[0-9]+_} [$inst getName]] || [$inst findITerm ENA] eq "NULL"} continue
-    set other [[[lindex $clones 0] findITerm QN] getNet]
-    [$inst findITerm ENA] connect $other
-    puts "INFO  planted     ENA of [$inst getName] moved to [$other getName]"
+  foreach victim $clones {
+    regexp {^(.*)_clone_[0-9]+$} [$victim getName] -> original_name
+    set original [$block findInst $original_name]
+    if {$original eq "NULL"} continue
+    lassign [root_inst [[$original findITerm CLK] getNet]] gate inversions
+    if {$gate eq "NULL" || $inversions != 0 || ![string match ICG* [[$gate getMaster] getName]]} continue
+    lassign [root_inst [[$victim findITerm CLK] getNet]] victim_gate victim_inversions
+    if {$victim_gate ne $gate || $victim_inversions != 0} continue
+    set copy_name "clone_1_[$gate getName]"
+    if {[$block findInst $copy_name] ne "NULL"} {
+      puts "FAIL  planted     $copy_name exists already"
+      exit 1
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] $copy_name]
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+    set gated [odb::dbNet_create $block "${copy_name}_gclk"]
+    [$copy findITerm GCLK] connect $gated
+    [$victim findITerm CLK] connect $gated
+    if {$::env(BROKEN) eq "gate"} {
+      set other [[[lindex $clones 0] findITerm QN] getNet]
+      if {$other eq [[$gate findITerm ENA] getNet]} {
+        set other [[[lindex $clones 1] findITerm QN] getNet]
+      }
+      [$copy findITerm ENA] connect $other
+      puts "INFO  planted     $copy_name copies [$gate getName] with ENA on [$other getName], and clocks [$victim getName]"
+    } else {
+      puts "INFO  planted     $copy_name copies [$gate getName] with its own inputs, and clocks [$victim getName]"
+    }
     set planted 1
     break
   }
   if {!$planted} {
-    puts "FAIL  planted     no cloned clock gate to plant a fault in"
+    puts "FAIL  planted     no register clone whose original and itself sit behind one clock gate"
     exit 1
   }
 } elseif {[info exists ::env(BROKEN)] && $::env(BROKEN) eq "clock"} {

@@ -158,6 +158,11 @@ check-bad-inputs-2: $(TILE_BUILD)/final.odb $(TILE_BUILD)/9_grt.odb $(TOP_BUILD)
 	! BROKEN=gate DATABASE=$(TOP_BUILD)/final.odb $(CHECK_OPENROAD) scripts/check_clones.tcl 2>&1 \
 	  | tee $(CHECKS_BUILD)/clones_bad_gate.txt
 	grep -q '^FAIL  clone       .*: clock root {\?clone_[0-9]*_' $(CHECKS_BUILD)/clones_bad_gate.txt
+	# The same copied gate with the gate's own inputs passes, so the
+	# failure above is the copy's ENA
+	BROKEN=gate_same DATABASE=$(TOP_BUILD)/final.odb $(CHECK_OPENROAD) scripts/check_clones.tcl 2>&1 \
+	  | tee $(CHECKS_BUILD)/clones_gate_same.txt
+	grep -q '^INFO  planted     clone_[0-9]*_.* with its own inputs' $(CHECKS_BUILD)/clones_gate_same.txt
 
 # =============================================================================
 # make signoff

@@ -193,7 +193,7 @@ ROUTED_TILE    := $(TILE_VIEWS)/srs_tile.lef $(TILE_VIEWS)/srs_tile_slow.lib $(T
 TOP_KIT_LEFS   := $(TILE_KIT_LEFS) $(TILE_KIT)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/srs_tile.lef
 TOP_OUTPUT     := $(TOP_BUILD)/views
 
-.PHONY: top-cts top-route top-eco top-eco-2 top-eco-3 top-eco-4 top-eco-5 top-final top-views top-image
+.PHONY: top-cts top-route top-eco top-eco-2 top-eco-3 top-eco-4 top-eco-5 top-eco-6 top-final top-views top-image
 
 top-cts:   $(TOP_BUILD)/8_cts.odb
 top-route: $(TOP_BUILD)/10_drt.odb
@@ -270,10 +270,19 @@ $(TOP_BUILD)/10_eco_5.odb: private TOP_STAGE = $(TOP_ROUTE_BACKEND)
 $(TOP_BUILD)/10_eco_5.odb: $(TOP_BUILD)/10_eco_5_repair.odb flow/srs_chest/scan_ports.tcl flow/srs_chest/eco_state.tcl \
                            flow/srs_chest/eco_round.tcl flow/srs_chest/eco_mouths.tcl
 
-# Fill, final database, DEF, netlist and parasitics, from the third ECO
-# round. TOP_ROUTED=10_eco_3, 10_eco_2, 10_eco or 10_drt takes an earlier
-# stage's database instead, for a run whose record says which.
-TOP_ROUTED     ?= 10_eco_3
+# Setup on the fifth round's route by threshold voltage swaps that keep
+# every wire (cells of the same size and pin shapes)
+top-eco-6: $(TOP_BUILD)/10_eco_6.odb
+$(TOP_BUILD)/10_eco_6.odb: private TOP_STAGE = $(TOP_BACKEND)
+$(TOP_BUILD)/10_eco_6.odb: $(TOP_BUILD)/10_eco_5.odb flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl \
+                           flow/srs_chest/eco_round.tcl
+
+# Fill, final database, DEF, netlist and parasitics, from the threshold
+# voltage swaps on the fifth ECO round's route (run 12). TOP_ROUTED=10_eco_5,
+# 10_eco_4, 10_eco_3, 10_eco_2, 10_eco or 10_drt takes an earlier stage's
+# database instead, for a run whose record says which (release 1.0 is on
+# 10_eco_3).
+TOP_ROUTED     ?= 10_eco_6
 $(TOP_BUILD)/final.odb: flow/srs_chest/11_final.tcl $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_SETTINGS) flow/srs_chest/eco_names.tcl
 	STAGE_LOG=$(TOP_BUILD)/logs/11_final.log scripts/stage.sh $@ $^ -- env TOP_ROUTED=$(TOP_ROUTED) $(TOP_BACKEND) $<
 

@@ -13,8 +13,11 @@
 # to the next faster threshold voltage (R to L, L to SL) of the same
 # function and drive, whose cell has the same size and the same pin
 # shapes, so every wire still lands on its pin. A swap that leaves hold
-# below zero at a loaded corner is taken back. The final stage takes this
-# database with TOP_ROUTED=10_eco_6.
+# below zero at a loaded corner is taken back. Then the paths under 5 ps of
+# hold (+0.9 ps at FF, at u_ram_a_7's write mask pins) get cells one
+# threshold voltage slower, the launching register included, while setup
+# at SS stays at 10 ps or above. The final stage takes this database with
+# TOP_ROUTED=10_eco_6.
 
 source flow/srs_chest/stage.tcl
 source flow/common/reports.tcl
@@ -31,6 +34,11 @@ file mkdir $work
 set vt_setup_target 10.0
 set vt_rounds 12
 set vt_paths 100
+# Hold paths under this slack in ps at a loaded corner get a cell one
+# threshold voltage slower, while setup at SS stays at or above the floor.
+# Sign-off 7 read hold at FF 1.5 ps below its final stage's figure.
+set vt_hold_target 5.0
+set vt_setup_floor 10.0
 
 set ::clock_tree_built 1
 open_top_corners $input {slow fast}
@@ -41,18 +49,24 @@ report_routed $build/reports/10_eco_6_before
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The next faster threshold voltage of a master, or NULL
-proc vt_faster {master} {
+# The next faster (or, with step slower, slower) threshold voltage of a
+# master, or NULL
+proc vt_faster {master {step faster}} {
   set name [$master getName]
-  if {[regexp {^(.*_ASAP7_75t_)R$} $name -> base]} {
-    set next ${base}L
-  } elseif {[regexp {^(.*_ASAP7_75t_)L$} $name -> base]} {
-    set next ${base}SL
-  } else {
+  set order {R L SL}
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> base vt]} {
     return NULL
   }
+  set index [expr {[lsearch $order $vt] + ($step eq "faster" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return NULL
+  }
+  set next $base[lindex $order $index]
+  # A pattern of the flow's cells not to use bars the new master, unless it
+  # takes in the cell's own master as well: the scan flops (SDF*), which
+  # the scan swap stage places, change their threshold voltage only
   foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $next]} {
+    if {[string match $pattern $next] && ![string match $pattern $name]} {
       return NULL
     }
   }
@@ -83,16 +97,22 @@ proc same_footprint {a b} {
   return [expr {[master_pins $a] eq [master_pins $b]}]
 }
 
-# Logic cells of a path end, slowest stage first, as {delay inst}
-proc path_logic {path_end} {
+# Logic cells of a path end, slowest stage first, as {delay inst}. A path
+# starts at its launching register's output; with registers 1 that
+# register comes first, since slowing it moves only its own paths.
+proc path_logic {path_end {registers 0}} {
   set stages {}
   set previous ""
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
-    if {![$pin is_top_level_port] && [get_property $pin direction] eq "output" && $previous ne ""} {
+    if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
+      if {$previous eq ""} {
+        if {$registers} {
+          lappend stages [list 1e9 $inst]
+        }
+      } elseif {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
         lappend stages [list [expr {$arrival - $previous}] $inst]
       }
     }
@@ -143,10 +163,47 @@ for {set round 1} {$round <= $vt_rounds} {incr round} {
           [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
   if {!$changed} break
 }
+
+proc worst_setup {} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+}
+
+set setup_floor [expr {min($vt_setup_floor, [worst_setup])}]
+for {set round 1} {$round <= $vt_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max $vt_hold_target \
+              -group_path_count $vt_paths -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $ends]} break
+  set plans {}
+  foreach path_end $ends {
+    lappend plans [path_logic $path_end 1]
+  }
+  set changed 0
+  foreach stages $plans {
+    foreach stage $stages {
+      set inst [lindex $stage 1]
+      set old [$inst getMaster]
+      set new [vt_faster $old slower]
+      if {$new eq "NULL" || ![same_footprint $old $new]} continue
+      $inst swapMaster $new
+      if {[worst_setup] < $setup_floor} {
+        $inst swapMaster $old
+        puts [format "10_eco_6: %s back to %s, setup below %.1f ps" [$inst getName] [$old getName] $setup_floor]
+        continue
+      }
+      lappend swaps [list [$inst getName] [$old getName] [$new getName]]
+      incr changed
+      break
+    }
+  }
+  puts [format "10_eco_6: hold round %d, %d paths under %.1f ps, %d cells swapped, hold %.1f ps" \
+          $round [llength $ends] $vt_hold_target $changed [worst_hold]]
+  if {!$changed} break
+}
+
 foreach swap $swaps {
   puts "10_eco_6: swapped [join $swap { }]"
 }
-puts "10_eco_6: [llength $swaps] cells swapped to a faster threshold voltage"
+puts "10_eco_6: [llength $swaps] cells swapped to another threshold voltage"
 
 report_routed $build/reports/10_eco_6_swapped
 save_stage $build/10_eco_6.odb

@@ -275,7 +275,7 @@ $(TOP_BUILD)/10_eco_5.odb: $(TOP_BUILD)/10_eco_5_repair.odb flow/srs_chest/scan_
 top-eco-6: $(TOP_BUILD)/10_eco_6.odb
 $(TOP_BUILD)/10_eco_6.odb: private TOP_STAGE = $(TOP_BACKEND)
 $(TOP_BUILD)/10_eco_6.odb: $(TOP_BUILD)/10_eco_5.odb flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl \
-                           flow/srs_chest/eco_round.tcl
+                           flow/srs_chest/eco_round.tcl flow/srs_chest/scan_ports.tcl
 
 # Fill, final database, DEF, netlist and parasitics, from the threshold
 # voltage swaps on the fifth ECO round's route (run 12). TOP_ROUTED=10_eco_5,

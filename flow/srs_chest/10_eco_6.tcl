@@ -23,6 +23,7 @@ source flow/srs_chest/stage.tcl
 source flow/common/reports.tcl
 source flow/srs_chest/eco_names.tcl
 source flow/srs_chest/eco_round.tcl
+source flow/srs_chest/scan_ports.tcl
 
 set build $::env(BUILD_DIR)
 set input $build/10_eco_5.odb
@@ -42,6 +43,10 @@ set vt_setup_floor 10.0
 
 set ::clock_tree_built 1
 open_top_corners $input {slow fast}
+# The scan ports' hold paths, which shift mode times: the first record run
+# of this stage's database read scan_in[15] to u_basis_gen/phase[3] at
+# -2.6 ps of hold at SS in shift mode, a path this stage did not see
+scan_port_hold_paths
 set_propagated_clock [all_clocks]
 set spef [eco_read_route_parasitics $input $work]
 report_routed $build/reports/10_eco_6_before

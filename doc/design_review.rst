@@ -378,7 +378,12 @@ still open and where it is listed.
        back to run 7's; still open, and the ECO stage repairs on
        extraction instead. The study's extraction had also dropped the
        trunk nets' parasitics (net and buffer named alike), now renamed
-       apart before every extraction.
+       apart before every extraction. For slew, a trial on run 11's
+       netlist routed globally anew read its extracted slew pins 14 to
+       66% lower on the global route estimate; the fifth ECO round
+       therefore repairs slew on that estimate at a 40% margin before its
+       detailed route (``runs/top_route.rst``, section "Fifth ECO
+       round"). The fit itself is still not in the flow.
    * - F6
      - The ECO stage routes every net anew, which took the repair's
        -20.0 ps back to -189.3 ps.
@@ -409,7 +414,14 @@ still open and where it is listed.
        incremental route is still blocked by DRT-1231: the route cleanup
        of run 11's 16 markers (``10_eco_5``, 12 nets opened) stopped on it
        twice in its first iteration (``runs/top_route.rst``, section
-       "Fourth ECO round"). Open for the incremental route.
+       "Fourth ECO round"). The last setup and hold misses of run 12 (the
+       fifth round's route, -1.0 ps setup at SS and +0.9 ps hold at FF on
+       its final stage) were mended with no route at all: ``10_eco_6``
+       swaps cells to another threshold voltage of the same size and pin
+       shapes (3 for setup, 7 scan flops for hold), after which its final
+       stage reads +11.9 ps and +5.1 ps (``runs/top_route.rst``, section
+       "Threshold voltage swaps"). Open for the incremental route of
+       changes that need new wires.
    * - F7
      - Route markers at the mouth between tiles 1 and 2 (45 after the ECO
        stage, 11 LVS shorts).
@@ -432,7 +444,10 @@ still open and where it is listed.
        yet in the floorplan. The fourth round's new route (run 11) left 16
        markers after twelve iterations, 9 of them at the mouth north of
        the channel between the first two tiles, so a full new route of
-       this top does not reach zero every time.
+       this top does not reach zero every time. The fifth round's new
+       route (run 12) reached zero after twelve iterations (8 markers
+       over three of them in the north band above the tiles' top edge);
+       the router's iterations were raised from 12 to 20 for it.
    * - F8
      - The final stage's drop analysis read 46.9% on VDD while sign-off's
        ``ir`` passed.

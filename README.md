@@ -264,18 +264,24 @@ configurations in one lane and every own check, each with its bad input
 beside it, into `build/signoff_run/summary.txt`. `make signoff-top
 SIGNOFF_FLAGS=--record` renews the top's figures in `runs/signoff.csv`
 (the command takes `--record` and `--release` only in separate runs).
-The top's final chain runs three ECO stages between the detailed route
-and the final stage, each on the previous one's routed database: the ECO
+The top's final chain runs these stages between the detailed route and
+the final stage, each on the previous one's routed database: the ECO
 stage (`make top-eco`: clock balance, slew, setup and hold repair on
 extracted parasitics, a new route of every net), the second round (`make
 top-eco-2`: placement estimates on the nets the repair changes, hold
-margins at the tiles' boundary, a new route) and the third round (`make
+margins at the tiles' boundary, a new route), the third round (`make
 top-eco-3`: far clones' logic copied beside them, the west edge
-channel's mouths cleared, input hold margin, a new route).
-`make top-eco-4` and `make top-eco-5` run the fourth round and the
-route cleanup of its markers on the third round's route; they are not
-in the default chain. `TOP_ROUTED=10_eco_5` (or `10_eco_4`, `10_eco_2`,
-`10_eco`, `10_drt`) makes the final stage take another database; in a
+channel's mouths cleared, input hold margin, a new route), the fourth
+round (`make top-eco-4`: register fanout handed to clones, clock leaf
+drivers sized, slew at a 25% margin, a new route), the fifth round
+(`make top-eco-5`, two stages: clock leaf repeaters and repair on the
+extraction, then a new route whose slew is repaired on its global route
+at a 40% margin before the detailed route) and the threshold voltage
+swaps (`make top-eco-6`: setup and hold mended by swapping cells to
+another threshold voltage of the same size and pin shapes, no wire
+changed). The final stage takes `10_eco_6` by default; `TOP_ROUTED=10_eco_5`
+(or `10_eco_4`, `10_eco_3`, `10_eco_2`, `10_eco`, `10_drt`) makes it
+take another database (release 1.0 is on `10_eco_3`); in a
 checkout whose final stage already stands, make's date test keeps it,
 so `make -W build/srs_chest/TOP_ROUTED.odb top-final` is needed there
 (a clean checkout redoes it by the stage's content stamp). `make

@@ -198,3 +198,13 @@ round and route cleanup stages outside the default chain, ``make
 release`` and ``scripts/release_figures.py``, passed in 12 minutes 45
 seconds with an empty HOME: ``8 passed, 0 failed``. The commits after it
 change only the README and records, which CI does not run.
+
+Twenty-second trial
+===================
+
+The same command on a fresh clone of commit 71fc975, with the fifth ECO
+round's two stages, the threshold voltage swap stage and the clone
+check's new cloned-gate fault, passed in 13 minutes 56 seconds with an
+empty HOME, beside the final stage and the record run of run 12 on the
+same machine: ``8 passed, 0 failed``. The commits after it change only
+the README, records and the pending list, which CI does not run.

@@ -80,6 +80,10 @@ top run 11 (11)   808fe50  eco, route   +3.6      0          +4.8 (FF)   0      
 route cleanup     754dcf4  route        --        --         --          --        --     --          top_route.rst
 release 1.0       40c4509  release      +9.7      0          +2.4 (FF)   --        0      9,734       top_signoff.rst
 ci trial          5c9359b  ci           --        --         --          --        --     --          ci.rst
+top run 12 (12)   1ebb0bb  eco, route   -1.0      -1.0       +0.9 (FF)   0         0      --          top_route.rst
+top vt swaps (13) 0da42f3  eco          +11.9     0          +5.1 (FF)   --        0      --          top_route.rst
+ci trial          71fc975  ci           --        --         --          --        --     --          ci.rst
+SIGNOFF8_ROW
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional
@@ -123,3 +127,12 @@ anew, 16 markers left after twelve iterations; figures of the final
 stage on its route, two corners loaded. The route cleanup of its markers
 (``10_eco_5``) stopped twice on DRT-1231 and was stopped in its third
 attempt's first iteration; release 1.0 is made on run 10.
+
+(12) The fifth ECO round (``10_eco_5_repair`` and ``10_eco_5``) on run
+11's route: clock leaf repeaters and repair on the extraction, then a new
+route with slew repaired on its global route at a 40% margin; no marker
+after twelve iterations. Figures of the final stage on its route, two
+corners loaded.
+
+(13) Threshold voltage swaps on run 12's route (``10_eco_6``, no wire
+changed): eleven cells in its fifth attempt; figures of its final stage.

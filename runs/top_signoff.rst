@@ -696,3 +696,40 @@ check passing (``build/release_run/summary.txt``)::
 Every other own check passes. ``make views SIGNOFF_RUNS=build/release_run``
 then linked the 30 hand-off files of both levels. The release record,
 with the figures by target and the open items, is ``doc/release.rst``.
+
+Sign-off 8
+==========
+
+Sign-off 8 judges run 12 (``runs/top_route.rst``, section "Fifth ECO
+round on run 11's route"): the fifth ECO round's new route, which left
+no marker, and the threshold voltage swaps of ``10_eco_6``, which changed
+no wire. ``make signoff SIGNOFF_FLAGS=--record TOP_ROUTED=10_eco_6`` ran
+in the main checkout at commit 0da42f3's flow (the later commits change
+records only), 05:34 to SIGNOFF8_END UTC on 27 December 2026. The tile's
+stages were up to date by content, and its figures came out equal to
+the record. Read::
+
+SIGNOFF8_VERDICTS_RST
+
+A first record run on the fourth attempt of ``10_eco_6`` was stopped once
+the top's run had judged timing. It read hold in shift mode at SS -2.6
+ps on ``scan_in[15]`` to ``u_basis_gen/phase[3]``, clock pin slew
+passing, and the same 3 slew pins. The fifth attempt mended that path,
+and the row of the clock pin slew was taken out of ``signoff/pending``,
+since sign-off read nothing under it.
+
+SIGNOFF8_TABLE_RST
+
+The own checks ran in ``make signoff``'s second lane on the same
+layouts (``build/signoff_run/summary.txt``)::
+
+SIGNOFF8_CHECKS_RST
+
+The routed clock tree check fails as before. At SS its registers read
+57.4 ps from their mean of 591.6 ps (skew 94.9 ps), against 51.4 ps on
+run 10. At FF they read 34.4 ps (skew 57.1 ps), against 40.5 ps.
+The register files read 38.1 ps off their lead at SS (2 of 32 over 30
+ps) and 29.4 ps at FF (none over). One tile pin is over at each corner
+(51.0 and 42.8 ps). The fanout check passes with ``rec_valid`` and its
+clone at 16 leaf pins each.
+

@@ -11,7 +11,7 @@ holds sixteen `fakeregfile_128x64` residual SRAMs, the basis generator, the
 cross-tile argmax, the solver, the sequencer, both AXI4-Stream ports and the
 register port.
 
-![The released top (release 1.0 and sign-off 7, run 10: run 7's route of commit 9527022 through the ECO stage of commit 2523844, the second ECO round of commit 3fe4e4d and the third of commit 05f2aa9), drawn from its GDS by `flow/srs_chest/image.py`: two rows of four tiles with the M7 grid over them, each register file pair in the channel west of its tile, the north band with the solver and the south band with the sequencer](doc/images/srs_chest.png)
+![The top of sign-off 8 (run 12: run 11's route through the fifth ECO round of commit 1ebb0bb and the threshold voltage swaps of commit 0da42f3), drawn from its GDS by `flow/srs_chest/image.py`: two rows of four tiles with the M7 grid over them, each register file pair in the channel west of its tile, the north band with the solver and the south band with the sequencer](doc/images/srs_chest.png)
 
 ![The routed tile (run tile route 3, f640b9a; rebuilt unchanged since), drawn from its GDS by `flow/srs_tile/image.py`](doc/images/srs_tile.png)
 
@@ -19,6 +19,32 @@ The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration datasheet is `doc/integration.rst`,
 the release record is `doc/release.rst`, and the design review table is
 `doc/design_review.rst`.
+
+## Sign-off 8 (run 12), the layout the default chain builds
+
+The default chain's final stage now takes run 12: run 11's route through
+the fifth ECO round (commit 1ebb0bb: clock leaf repeaters, repair on the
+extraction, a new route whose slew is repaired on its global route at a
+40% margin, no marker after twelve iterations) and the threshold voltage
+swaps (commit 0da42f3: eleven cells swapped to another threshold voltage
+of the same size and pin shapes, no wire changed), `runs/top_route.rst`,
+section "Fifth ECO round". Sign-off 8 is the record run `make signoff
+SIGNOFF_FLAGS=--record` on it (commit 0da42f3's flow, 05:34 to SIGNOFF8_END UTC
+on 27 December 2026, `runs/top_signoff.rst`, section "Sign-off 8"):
+
+SIGNOFF8_VERDICTS
+
+**The design is not signed off.** The tile's run is open only on `rtl`,
+a fault of the command's random runs (a `tool:` row), and the top's
+`levels` follows the tile. The top's only other open group is
+`electrical`: 3 pins over the slew limit (151 on release 1.0), the worst
+`wire20409/A` at 498.7 ps at SS on a net that crosses two tiles where
+no buffer can stand. Setup, hold in both modes at every corner, clock
+pin slew, routing, LVS, DRC, IR drop and power pass. Of the own checks
+only the routed clock tree check fails (registers 57.4 ps from their mean
+at SS, 34.4 ps at FF).
+
+SIGNOFF8_TABLE
 
 ## Release 1.0
 

@@ -83,7 +83,7 @@ ci trial          5c9359b  ci           --        --         --          --     
 top run 12 (12)   1ebb0bb  eco, route   -1.0      -1.0       +0.9 (FF)   0         0      --          top_route.rst
 top vt swaps (13) 0da42f3  eco          +11.9     0          +5.1 (FF)   --        0      --          top_route.rst
 ci trial          71fc975  ci           --        --         --          --        --     --          ci.rst
-SIGNOFF8_ROW
+top sign-off 8    0da42f3  sign-off     +11.9     0          +5.1 (FF)   --        0      9,953       top_signoff.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional

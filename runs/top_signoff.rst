@@ -705,11 +705,18 @@ round on run 11's route"): the fifth ECO round's new route, which left
 no marker, and the threshold voltage swaps of ``10_eco_6``, which changed
 no wire. ``make signoff SIGNOFF_FLAGS=--record TOP_ROUTED=10_eco_6`` ran
 in the main checkout at commit 0da42f3's flow (the later commits change
-records only), 05:34 to SIGNOFF8_END UTC on 27 December 2026. The tile's
+records only), 05:34 to 06:45 UTC on 27 December 2026. The tile's
 stages were up to date by content, and its figures came out equal to
 the record. Read::
 
-SIGNOFF8_VERDICTS_RST
+    SIGNOFF OPEN srs_tile (not signed off): 26 passed; open: rtl; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN srs_chest (not signed off): 27 passed; open: electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's ``electrical`` is open on 3 slew pins at every corner and mode
+(worst ``wire20409/A`` 498.7 ps at SS, ``u_reset_core_packer/_4_/B``
+342.8 ps), and ``levels`` because the tile's run is open. ``slack``,
+``clocks`` (no pending row now), ``routing``, ``lvs`` and ``drc`` pass.
+The record run wrote the top's new figures to ``runs/signoff.csv``.
 
 A first record run on the fourth attempt of ``10_eco_6`` was stopped once
 the top's run had judged timing. It read hold in shift mode at SS -2.6
@@ -718,18 +725,46 @@ passing, and the same 3 slew pins. The fifth attempt mended that path,
 and the row of the clock pin slew was taken out of ``signoff/pending``,
 since sign-off read nothing under it.
 
-SIGNOFF8_TABLE_RST
+==================================  ===========================  ===========================
+Figure                              Sign-off 7 (run 10)          Sign-off 8 (run 12)
+==================================  ===========================  ===========================
+Setup WNS at SS, func               +9.7 ps                      +11.9 ps
+Setup at TT / FF                    +138.2 / +215.0 ps           +162.6 / +210.6 ps
+Hold WNS func, SS / FF              +13.7 / +2.4 ps              +9.5 / +5.1 ps
+Hold WNS shift, SS / FF             +9.2 / +3.9 ps               +7.8 / +5.1 ps
+Slew, pins over at SS / TT / FF     151 / 147 / 215              3 / 3 / 3
+Register clock pin slew             67.5 ps at TT (16 pins)      passes, 49.0 ps widest
+Route markers                       0                            0
+LVS, DRC                            pass                         pass
+Power on the workload at TT         221.9 mW                     222.1 mW
+IR drop                             1.52%                        1.50%
+Placed cells                        67,717                       69,139
+Cell area                           9,733.6 um2                  9,952.6 um2
+Wire length                         915,408 um                   917,232 um
+==================================  ===========================  ===========================
 
 The own checks ran in ``make signoff``'s second lane on the same
 layouts (``build/signoff_run/summary.txt``)::
 
-SIGNOFF8_CHECKS_RST
+    check-slvt-tile      PASS  SLVT share 22.9% (limit 32%)
+    tile-check           PASS
+    top-check            PASS
+    fanout-tile          PASS
+    fanout-top           PASS
+    scan-shift           PASS
+    four-state           PASS
+    check-clock          FAIL  CHECK_CLOCK_TREE FAIL (2 items)
+    check-slew           PASS
+    check-congestion     PASS
+    check-flat           PASS
+    check-clones         PASS
+    checks-bad-inputs    PASS  each planted fault fails its check
+    check-bad-inputs-2   BADINPUTS2
 
 The routed clock tree check fails as before. At SS its registers read
 57.4 ps from their mean of 591.6 ps (skew 94.9 ps), against 51.4 ps on
 run 10. At FF they read 34.4 ps (skew 57.1 ps), against 40.5 ps.
 The register files read 38.1 ps off their lead at SS (2 of 32 over 30
 ps) and 29.4 ps at FF (none over). One tile pin is over at each corner
-(51.0 and 42.8 ps). The fanout check passes with ``rec_valid`` and its
-clone at 16 leaf pins each.
+(51.0 and 42.8 ps). The top's fanout check passes.
 

@@ -29,10 +29,11 @@ extraction, a new route whose slew is repaired on its global route at a
 swaps (commit 0da42f3: eleven cells swapped to another threshold voltage
 of the same size and pin shapes, no wire changed), `runs/top_route.rst`,
 section "Fifth ECO round". Sign-off 8 is the record run `make signoff
-SIGNOFF_FLAGS=--record` on it (commit 0da42f3's flow, 05:34 to SIGNOFF8_END UTC
+SIGNOFF_FLAGS=--record` on it (commit 0da42f3's flow, 05:34 to 06:45 UTC
 on 27 December 2026, `runs/top_signoff.rst`, section "Sign-off 8"):
 
-SIGNOFF8_VERDICTS
+    SIGNOFF OPEN srs_tile (not signed off): 26 passed; open: rtl; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN srs_chest (not signed off): 27 passed; open: electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 **The design is not signed off.** The tile's run is open only on `rtl`,
 a fault of the command's random runs (a `tool:` row), and the top's
@@ -44,7 +45,33 @@ pin slew, routing, LVS, DRC, IR drop and power pass. Of the own checks
 only the routed clock tree check fails (registers 57.4 ps from their mean
 at SS, 34.4 ps at FF).
 
-SIGNOFF8_TABLE
+The targets against sign-off 8's figures:
+
+| Target | Requirement | Sign-off 8 | Run, commit |
+|---|---|---|---|
+| Tile, setup at SS, routed and extracted | 904 ps, slack >= 0 | +27.9 ps | sign-off 8 (tile route 3, f640b9a) |
+| Tile, hold at SS / FF | slack >= 0 | +21.2 / +7.8 ps | sign-off 8 |
+| Tile, whole sign-off run | SIGNOFF PASS | OPEN: 26 checks pass, `rtl` open (tool row) | sign-off 8 |
+| Tile outline | at most 7,000 um2 | 6,995.6 um2 | sign-off 8 |
+| Top, setup at SS, routed and extracted | 904 ps, slack >= 0 | +11.9 ps (TT +162.6, FF +210.6) | sign-off 8 (run 12, 0da42f3) |
+| Top, hold at SS / FF | slack >= 0 | func +9.5 / +5.1 ps; shift +7.8 / +5.1 ps | sign-off 8 |
+| Top, whole sign-off run | SIGNOFF PASS | OPEN: 27 checks pass; `electrical` and `levels` open | sign-off 8 |
+| Top outline | at most 91,500 um2 | 91,486.6 um2 | sign-off 8 |
+| Top, detailed route | no markers | 0 markers (run 12's 12 iterations); `routing`, `lvs` and `drc` pass | run 12, 1ebb0bb; sign-off 8 |
+| Top, global route | no overflow | 0 overflow on M2 to M7 (27.4%) | run 12, 1ebb0bb |
+| Top slew | at most 320 ps | 3 pins over at every corner, worst `wire20409/A` 498.7 ps at SS | sign-off 8 (`electrical`) |
+| Clock pin slew | at most 60 ps at every corner | passes (49.0 ps widest) | sign-off 8 (`clocks`) |
+| Top clock tree, registers | within 30 ps of their mean (own check) | SS furthest 57.4 ps (skew 94.9 ps); FF 34.4 ps (57.1 ps) | clock tree check, sign-off 8 |
+| Top clock tree, tile clock pins | early by the tile's insertion delay, within 30 ps | SS worst 51.0 ps off (1 of 8 over); FF 42.8 ps (1 over) | clock tree check, sign-off 8 |
+| Top clock tree, register file clock pins | 50 ps early, within 30 ps | SS worst 38.1 ps off (2 of 32 over); FF 29.4 ps (none over) | clock tree check, sign-off 8 |
+| Port time, six taps | 27,000 cycles with two lanes | 25,515 cycles (`bench_port_cycles`) | sign-off 8 |
+| Top, IR drop / power on the workload | at most 3% per rail; reported | 1.50%; 222.1 mW at TT | sign-off 8 (`ir`, `power`) |
+| Fanout of registers | at most 16 leaf sinks after route | both levels pass | fanout check, sign-off 8 |
+| Scan shift, routed netlists | every chain shifts | 4 tile chains and 17 top chains pass | scan shift check, sign-off 8 |
+| Flat timing at the tiles' boundary | slack >= 0 | passes | flat timing check, sign-off 8 |
+| Cells | about 226,000 placed | 8 x 31,149 (tile) + top 69,139 (routed, no fill) = 318,331 | tile route 3, sign-off 8 (`placed_cells`) |
+
+Rows release 1.0 judged and sign-off 8 did not move (residual path, decision loop, estimates against the model, SLVT share, channels, coverage, synthesized cells) stand in the release table below.
 
 ## Release 1.0
 
@@ -163,7 +190,7 @@ What changed since sign-off 3:
   the tile's netlist in every tile.
 
 The targets against the release run's figures are given in the
-following table (release 1.0, commit 40c4509, unless a row names another
+following table, kept as release 1.0 read them (release 1.0, commit 40c4509, unless a row names another
 run).
 
 | Target | Requirement | Release 1.0 | Run, commit |
@@ -211,44 +238,43 @@ the goals of the lock (port time and both outlines), repeatable stages,
 `make signoff` and `make release` as one command each with the
 project's own checks, and release 1.0.
 
-Open, each with its figure and attempts in `signoff/pending` and
-`doc/release.rst`:
+Open after sign-off 8, each with its figure and attempts in
+`signoff/pending` (release 1.0's open items and figures are in
+`doc/release.rst`):
 
-- **The top's slew**: 151 pins over 320 ps at SS (147 at TT, 215 at
-  FF), worst 553.0 ps at `u_ram_a_7/wire16174/A`. 112 pins lie on four
-  scan enable distribution nets and 33 at the far ends of long wires
-  between wire buffers; every full new route moves the slews of nets it
-  does not change by tens of percent, and the fourth round's 25% margin
-  left 79 pins on run 11.
-- **Register clock pin slew at TT**: 67.5 ps on 16 of 9,578 pins against
-  60 ps. The worst four are write mask clones 65 to 72 um from their
-  leaf driver, so the slew is the wire's; a leaf buffer beside them is
-  the fix left.
-- **The top's routed clock tree** in the own check: registers 51.4 ps
-  from their mean at SS and 40.5 ps at FF, tile leads up to 48.3 ps
-  off. The gated branches come early by more at FF than delay buffers
-  can mend, so the tree itself must change (review row C1).
-- **Register fanout**: the third round's copied logic reads the original
-  `rec_valid` register, which drives 17 leaf sinks (16 allowed). The
-  fourth round's hand-off of one sink to the clone is in run 11, which
-  the release does not take.
+- **The top's slew**: 3 pins over 320 ps at every corner (151 on release
+  1.0), worst `wire20409/A` at 498.7 ps at SS, on a net from the west
+  edge channel across `u_tile_0` and `u_tile_1` at y 212 um, where no
+  buffer can stand and only M7 crosses the tiles. Pin placement or a
+  routing layer over the tiles would shorten it; neither is in this
+  floorplan.
+- **The top's routed clock tree** in the own check: registers 57.4 ps
+  from their mean at SS and 34.4 ps at FF, one tile lead 51.0 ps off.
+  The gated branches come early by more at FF than delay buffers can
+  mend, so the tree itself must change (review row C1).
 - **The tile's `rtl` check**, whose random runs appear to start each
   register clone apart from its original (a `tool:` row, tried again at
-  dbbab30 and in the release run). `scripts/check_clones.tcl` stands in
-  and passes on both levels.
-- **The cloned-gate fault** of `check-bad-inputs-2` cannot be planted in
-  a layout without a cloned clock gate; the clone check fails on its
-  other planted faults.
+  7dbed80 and in sign-off 8). `scripts/check_clones.tcl` stands in and
+  passes on both levels. The top's `levels` follows it.
 - **The incremental ECO route** (finding F6) still stops on DRT-1231, so
-  each ECO round routes the whole top anew.
+  each ECO round that needs new wires routes the whole top anew; the last
+  setup and hold misses are now mended without a route
+  (`10_eco_6`).
 - **The ECO stage's own repair** (`10_eco.tcl`) still times the nets it
   changes without wire; the later rounds repair its output again.
 - **Estimates against extraction** (finding F5): the fit is not in the
-  flow, since run 8 with it read the clock tree at global route far
-  slower than run 7, for a cause not yet found.
+  flow; the fifth round repairs slew on the global route estimate with a
+  40% margin that covers its bias.
 - **The west edge channel's mouth keep-outs** stand in an ECO step
   (`eco_mouths.tcl`), not in the floorplan.
+- **Release 1.1**: no release run has been made on run 12, so the
+  hand-off record (`doc/release.rst`) and the integration datasheet's
+  figures are still release 1.0's (run 10).
 
+Closed since release 1.0: register clock pin slew (sign-off's `clocks`
+passes), the top's register fanout, the own check's cloned-gate fault
+(it now makes its own copied gate), and setup and hold at every corner
+on the new route.
 
 ## Layout of the repository
 

@@ -705,7 +705,7 @@ round on run 11's route"): the fifth ECO round's new route, which left
 no marker, and the threshold voltage swaps of ``10_eco_6``, which changed
 no wire. ``make signoff SIGNOFF_FLAGS=--record TOP_ROUTED=10_eco_6`` ran
 in the main checkout at commit 0da42f3's flow (the later commits change
-records only), 05:34 to 06:45 UTC on 27 December 2026. The tile's
+records only), 05:34 to 06:47 UTC on 27 December 2026. The tile's
 stages were up to date by content, and its figures came out equal to
 the record. Read::
 
@@ -759,7 +759,13 @@ layouts (``build/signoff_run/summary.txt``)::
     check-flat           PASS
     check-clones         PASS
     checks-bad-inputs    PASS  each planted fault fails its check
-    check-bad-inputs-2   BADINPUTS2
+    check-bad-inputs-2   PASS  the copied clock gate with another ENA fails the clone
+                               check; with the gate's own inputs it passes
+
+``make signoff`` ends with exit 2, since the clock tree check fails. The
+cloned-gate fault's row is taken out of ``signoff/pending``: the fault
+now makes its own copy of ``u_sequencer/u_record_gate/u_icg`` in front
+of ``u_sequencer/rec_taps[0]``'s clone (commit d43d0c1).
 
 The routed clock tree check fails as before. At SS its registers read
 57.4 ps from their mean of 591.6 ps (skew 94.9 ps), against 51.4 ps on

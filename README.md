@@ -29,7 +29,7 @@ extraction, a new route whose slew is repaired on its global route at a
 swaps (commit 0da42f3: eleven cells swapped to another threshold voltage
 of the same size and pin shapes, no wire changed), `runs/top_route.rst`,
 section "Fifth ECO round". Sign-off 8 is the record run `make signoff
-SIGNOFF_FLAGS=--record` on it (commit 0da42f3's flow, 05:34 to 06:45 UTC
+SIGNOFF_FLAGS=--record` on it (commit 0da42f3's flow, 05:34 to 06:47 UTC
 on 27 December 2026, `runs/top_signoff.rst`, section "Sign-off 8"):
 
     SIGNOFF OPEN srs_tile (not signed off): 26 passed; open: rtl; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record

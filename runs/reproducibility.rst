@@ -67,3 +67,31 @@ the two databases at each stage find the first one that differs.
 
 Not run: a repeat of the detailed route and ECO stages (about an hour
 each), and a repeat on another machine.
+
+The wires digest (27 December 2026)
+===================================
+
+The wires line of ``scripts/db_digest.tcl`` read each wire's
+``getLength``, which the Tcl binding returns as the text of a pointer to
+a 64-bit integer (``_608a91e9..._p_uint64_t``), different on every read.
+So until commit 1d4d09a two databases with wires never gave the same
+wires digest. The pairs in the table above are not touched: their stages
+(global route, placement) write no wires, so their wires lines were
+empty on both sides. The line now gives each wire's shape count, the
+length of its segments and a weighted sum of its shapes' corners, read
+through ``odb::dbWirePathItr``.
+
+Read with the new line (about 1.5 minutes a database on one thread):
+
+=================================================  =====================================================
+Databases                                          Result
+=================================================  =====================================================
+``10_eco_6.odb`` of run 12 (copy) and the same      cells, nets and wires equal (79,271 cells, 71,900 nets,
+stage run again by ``make`` at eight threads after  71,860 wires); the stage made the same eleven swaps
+its steps moved into ``eco_vt.tcl``
+``10_eco_5.odb`` and ``10_eco_6.odb``               nets and wires equal, cells differ: the swaps change
+                                                    masters and no wire
+``10_eco_4.odb`` and ``10_eco_5.odb``               all three differ (the fifth round's new route)
+=================================================  =====================================================
+
+The last row is the digest seen to tell two different routes apart.

@@ -15,6 +15,27 @@ if {![info exists ::env(DATABASE)] || ![file exists $::env(DATABASE)]} {
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
+proc wire_figures {wire} {
+  set itr [odb::dbWirePathItr]
+  $itr begin $wire
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set count 0
+  set length 0
+  set corners 0
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $shape]} {
+      set box [$shape cget -shape]
+      incr count
+      if {![$box isVia]} {
+        incr length [expr {max([$box getDX], [$box getDY])}]
+      }
+      incr corners [expr {[$box xMin] + 2 * [$box yMin] + 3 * [$box xMax] + 5 * [$box yMax]}]
+    }
+  }
+  return "$count $length $corners"
+}
+
 set cells {}
 foreach inst [$block getInsts] {
   lappend cells [format "%s %s %d %d %s %s" [$inst getName] [[$inst getMaster] getName] \
@@ -28,7 +49,11 @@ foreach net [$block getNets] {
   lappend nets "[$net getName] [lsort $pins]"
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    lappend wires "[$net getName] [$wire getLength]"
+    # dbWire getLength returns a uint64 that the Tcl binding gives as a
+    # pointer's text, which differs on every read (and getBBox an
+    # optional it cannot read), so a wire is its shape count, the length
+    # of its segments and a weighted sum of its shapes' corners
+    lappend wires "[$net getName] [wire_figures $wire]"
   }
 }
 

@@ -18,16 +18,28 @@
 # threshold voltage slower, the launching register included, while setup
 # at SS stays at 10 ps or above. The final stage takes this database with
 # TOP_ROUTED=10_eco_6.
+#
+# The same swaps run on a later route as a stage of their own:
+# ECO_VT_STAGE names the stage and its database, ECO_VT_INPUT the routed
+# database it starts from (10_eco_8 on 10_eco_7, the sixth round's route).
+# The steps are procedures in eco_vt.tcl.
 
 source flow/srs_chest/stage.tcl
 source flow/common/reports.tcl
 source flow/srs_chest/eco_names.tcl
 source flow/srs_chest/eco_round.tcl
 source flow/srs_chest/scan_ports.tcl
+source flow/srs_chest/eco_vt.tcl
 
 set build $::env(BUILD_DIR)
-set input $build/10_eco_5.odb
-set work  $build/eco_6
+set stage 10_eco_6
+set input 10_eco_5
+if {[info exists ::env(ECO_VT_STAGE)]} {
+  set stage $::env(ECO_VT_STAGE)
+  set input $::env(ECO_VT_INPUT)
+}
+set input $build/$input.odb
+set work  $build/[string map {10_ {}} $stage]
 file mkdir $work
 
 # Paths under this setup slack in ps at SS are worked on, each round one
@@ -49,166 +61,18 @@ open_top_corners $input {slow fast}
 scan_port_hold_paths
 set_propagated_clock [all_clocks]
 set spef [eco_read_route_parasitics $input $work]
-report_routed $build/reports/10_eco_6_before
+report_routed $build/reports/${stage}_before
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The next faster (or, with step slower, slower) threshold voltage of a
-# master, or NULL
-proc vt_faster {master {step faster}} {
-  set name [$master getName]
-  set order {R L SL}
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> base vt]} {
-    return NULL
-  }
-  set index [expr {[lsearch $order $vt] + ($step eq "faster" ? 1 : -1)}]
-  if {$index < 0 || $index >= [llength $order]} {
-    return NULL
-  }
-  set next $base[lindex $order $index]
-  # A pattern of the flow's cells not to use bars the new master, unless it
-  # takes in the cell's own master as well: the scan flops (SDF*), which
-  # the scan swap stage places, change their threshold voltage only
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $next] && ![string match $pattern $name]} {
-      return NULL
-    }
-  }
-  return [[ord::get_db] findMaster $next]
-}
-
-# Pin shapes of a master, as layer and box for each pin in name order
-proc master_pins {master} {
-  set pins {}
-  foreach mterm [$master getMTerms] {
-    set shapes {}
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        set layer [$box getTechLayer]
-        lappend shapes [list [expr {$layer eq "NULL" ? "-" : [$layer getName]}] \
-                          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    lappend pins [list [$mterm getName] [lsort $shapes]]
-  }
-  return [lsort -index 0 $pins]
-}
-
-proc same_footprint {a b} {
-  if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
-    return 0
-  }
-  return [expr {[master_pins $a] eq [master_pins $b]}]
-}
-
-# Logic cells of a path end, slowest stage first, as {delay inst}. A path
-# starts at its launching register's output; with registers 1 that
-# register comes first, since slowing it moves only its own paths.
-proc path_logic {path_end {registers 0}} {
-  set stages {}
-  set previous ""
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$previous eq ""} {
-        if {$registers} {
-          lappend stages [list 1e9 $inst]
-        }
-      } elseif {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
-        lappend stages [list [expr {$arrival - $previous}] $inst]
-      }
-    }
-    set previous $arrival
-  }
-  return [lsort -real -decreasing -index 0 $stages]
-}
-
-proc worst_hold {} {
-  set worst 1e9
-  foreach scene [sta::scenes] {
-    set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]])}]
-  }
-  return $worst
-}
-
-set hold_floor [expr {min(0.0, [worst_hold])}]
-set swaps {}
-for {set round 1} {$round <= $vt_rounds} {incr round} {
-  set ends [find_timing_paths -path_delay max -slack_max $vt_setup_target \
-              -group_path_count $vt_paths -endpoint_path_count 1 -sort_by_slack]
-  if {![llength $ends]} break
-  # A swap invalidates the path ends, so every path's cells are read first
-  set plans {}
-  foreach path_end $ends {
-    lappend plans [path_logic $path_end]
-  }
-  set changed 0
-  foreach stages $plans {
-    foreach stage $stages {
-      set inst [lindex $stage 1]
-      set old [$inst getMaster]
-      set new [vt_faster $old]
-      if {$new eq "NULL" || ![same_footprint $old $new]} continue
-      $inst swapMaster $new
-      if {[worst_hold] < $hold_floor} {
-        $inst swapMaster $old
-        puts [format "10_eco_6: %s back to %s, hold below %.1f ps" [$inst getName] [$old getName] $hold_floor]
-        continue
-      }
-      lappend swaps [list [$inst getName] [$old getName] [$new getName]]
-      incr changed
-      break
-    }
-  }
-  puts [format "10_eco_6: round %d, %d paths under %.1f ps, %d cells swapped, setup %.1f ps at SS" \
-          $round [llength $ends] $vt_setup_target $changed \
-          [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
-  if {!$changed} break
-}
-
-proc worst_setup {} {
-  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-}
-
-set setup_floor [expr {min($vt_setup_floor, [worst_setup])}]
-for {set round 1} {$round <= $vt_rounds} {incr round} {
-  set ends [find_timing_paths -path_delay min -slack_max $vt_hold_target \
-              -group_path_count $vt_paths -endpoint_path_count 1 -sort_by_slack]
-  if {![llength $ends]} break
-  set plans {}
-  foreach path_end $ends {
-    lappend plans [path_logic $path_end 1]
-  }
-  set changed 0
-  foreach stages $plans {
-    foreach stage $stages {
-      set inst [lindex $stage 1]
-      set old [$inst getMaster]
-      set new [vt_faster $old slower]
-      if {$new eq "NULL" || ![same_footprint $old $new]} continue
-      $inst swapMaster $new
-      if {[worst_setup] < $setup_floor} {
-        $inst swapMaster $old
-        puts [format "10_eco_6: %s back to %s, setup below %.1f ps" [$inst getName] [$old getName] $setup_floor]
-        continue
-      }
-      lappend swaps [list [$inst getName] [$old getName] [$new getName]]
-      incr changed
-      break
-    }
-  }
-  puts [format "10_eco_6: hold round %d, %d paths under %.1f ps, %d cells swapped, hold %.1f ps" \
-          $round [llength $ends] $vt_hold_target $changed [worst_hold]]
-  if {!$changed} break
-}
+set swaps [vt_swap_rounds $stage setup $vt_setup_target {} $vt_rounds $vt_paths]
+lappend swaps {*}[vt_swap_rounds $stage hold $vt_hold_target $vt_setup_floor $vt_rounds $vt_paths]
 
 foreach swap $swaps {
-  puts "10_eco_6: swapped [join $swap { }]"
+  puts "$stage: swapped [join $swap { }]"
 }
-puts "10_eco_6: [llength $swaps] cells swapped to another threshold voltage"
+puts "$stage: [llength $swaps] cells swapped to another threshold voltage"
 
-report_routed $build/reports/10_eco_6_swapped
-save_stage $build/10_eco_6.odb
+report_routed $build/reports/${stage}_swapped
+save_stage $build/$stage.odb

@@ -280,7 +280,7 @@ $(TOP_BUILD)/10_eco_6.odb: $(TOP_BUILD)/10_eco_5.odb flow/srs_chest/eco_names.tc
 # A sixth round on the swapped route (run 13): the north row's test_mode
 # distribution rebuilt as repeaters over the channel mouths, a new detailed
 # route on the kept guides, then the same threshold voltage swaps
-top-eco-7: $(TOP_BUILD)/10_eco_8.odb
+top-eco-7: $(TOP_BUILD)/10_eco_9.odb
 $(TOP_BUILD)/10_eco_7.odb: private TOP_STAGE = $(TOP_ROUTE_BACKEND)
 $(TOP_BUILD)/10_eco_7.odb: $(TOP_BUILD)/10_eco_6.odb flow/common/clone.tcl flow/srs_chest/scan_ports.tcl \
                            flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl \
@@ -290,6 +290,13 @@ $(TOP_BUILD)/10_eco_8.odb: flow/srs_chest/10_eco_6.tcl $(TOP_SETTINGS) $(TOP_BUI
                            flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_round.tcl \
                            flow/srs_chest/scan_ports.tcl flow/srs_chest/eco_vt.tcl
 	STAGE_LOG=$(TOP_BUILD)/logs/10_eco_8.log scripts/stage.sh $@ $^ -- env $(TOP_STAGE) $<
+# The last slew pin and router marker of that route, mended on the kept
+# wires: a repeater on the net, the marker's net without wires, and a
+# detailed route of those nets alone
+$(TOP_BUILD)/10_eco_9.odb: private TOP_STAGE = $(TOP_ROUTE_BACKEND)
+$(TOP_BUILD)/10_eco_9.odb: $(TOP_BUILD)/10_eco_8.odb flow/common/clone.tcl flow/srs_chest/scan_ports.tcl \
+                           flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl \
+                           flow/srs_chest/eco_round.tcl
 
 # Fill, final database, DEF, netlist and parasitics, from the threshold
 # voltage swaps on the fifth ECO round's route (run 12). TOP_ROUTED=10_eco_5,

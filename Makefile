@@ -290,13 +290,15 @@ $(TOP_BUILD)/10_eco_8.odb: flow/srs_chest/10_eco_6.tcl $(TOP_SETTINGS) $(TOP_BUI
                            flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_round.tcl \
                            flow/srs_chest/scan_ports.tcl flow/srs_chest/eco_vt.tcl
 	STAGE_LOG=$(TOP_BUILD)/logs/10_eco_8.log scripts/stage.sh $@ $^ -- env $(TOP_STAGE) $<
-# The last slew pin and router marker of that route, mended on the kept
-# wires: a repeater on the net, the marker's net without wires, and a
-# detailed route of those nets alone
-$(TOP_BUILD)/10_eco_9.odb: private TOP_STAGE = $(TOP_ROUTE_BACKEND)
-$(TOP_BUILD)/10_eco_9.odb: $(TOP_BUILD)/10_eco_8.odb flow/common/clone.tcl flow/srs_chest/scan_ports.tcl \
-                           flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl \
-                           flow/srs_chest/eco_round.tcl
+# The last slew pin and router marker of that route: repeaters on the
+# long two-pin nets, the cells beside the marker moved off the tile's
+# edge, and a new detailed route on the kept guides (ECO_9_ROUTE=full; the
+# incremental route around the kept wires was stopped, see the script)
+ECO_9_ROUTE    ?= full
+$(TOP_BUILD)/10_eco_9.odb: private TOP_STAGE = ECO_9_ROUTE=$(ECO_9_ROUTE) $(TOP_ROUTE_BACKEND)
+$(TOP_BUILD)/10_eco_9.odb: $(TOP_BUILD)/10_eco_8.odb $(TOP_BUILD)/reports/10_eco_7_drc.rpt flow/common/clone.tcl \
+                           flow/srs_chest/scan_ports.tcl flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl \
+                           flow/srs_chest/eco_state.tcl flow/srs_chest/eco_round.tcl flow/srs_chest/eco_mouths.tcl
 
 # Fill, final database, DEF, netlist and parasitics, from the threshold
 # voltage swaps on the fifth ECO round's route (run 12). TOP_ROUTED=10_eco_5,

@@ -26,9 +26,23 @@
 # The tightened limit also lists tile input pins (scan inputs of u_tile_4
 # and u_tile_5 at 538 to 701 ps), which have no limit in the tile's
 # Liberty and so no sign-off check; their two-pin nets are split as well.
-# The new cells are legalized alone, the changed nets get new guides from
-# the incremental global route (every other guide stays), and the
-# detailed route then routes the nets without wires around the kept ones.
+# The new cells are legalized alone, and the changed nets get new guides
+# from the incremental global route (every other guide stays).
+#
+# Route mode (ECO_9_ROUTE):
+#   - incremental, the first version: only the changed nets and the
+#     marker's net lose their wires, and the detailed route routes them
+#     around the kept ones. Run on run 13 (commit 12c311d) it read 1,584
+#     markers after its first iteration and about 18 minutes an iteration,
+#     and was stopped in its second (runs/top_route.rst, "Sixth ECO
+#     round");
+#   - full, the default since: every signal wire is removed and the
+#     detailed route runs anew on the kept guides, as in 10_eco_7. The
+#     cells within marker_reach of a marker against a tile's
+#     obstruction are first legalized out of a keep-out around it (the
+#     marker of run 13 stands 61 nm from u_tile_1's north-east corner, at
+#     the via up from u_argmax/wire20256, which stands 0.3 um from the
+#     tile), so that the route meets that corner with room. Not run yet.
 # The final stage takes this database with TOP_ROUTED=10_eco_9.
 
 source flow/srs_chest/stage.tcl
@@ -38,6 +52,7 @@ source flow/srs_chest/scan_ports.tcl
 source flow/srs_chest/eco_names.tcl
 source flow/srs_chest/eco_state.tcl
 source flow/srs_chest/eco_round.tcl
+source flow/srs_chest/eco_mouths.tcl
 
 set build $::env(BUILD_DIR)
 set input $build/10_eco_8.odb
@@ -54,8 +69,21 @@ set split_slew 305.0
 set default_repeater BUFx16f_ASAP7_75t_R
 # The markers of the route this stage mends
 set markers_report $build/reports/10_eco_7_drc.rpt
-# Router iterations
-set drt_iterations 12
+# Route mode, incremental or full (see the header)
+set route_mode full
+if {[info exists ::env(ECO_9_ROUTE)]} {
+  set route_mode $::env(ECO_9_ROUTE)
+}
+if {$route_mode ni {incremental full}} {
+  error "10_eco_9: route mode $route_mode is not incremental or full"
+}
+# Router iterations: 12 for the incremental route; the full route takes
+# 20, as 10_eco_5 and 10_eco_7
+set drt_iterations [expr {$route_mode eq "full" ? 20 : 12}]
+# Reach in um, x and y, of the keep-out round a marker against a tile: it
+# reaches further in y, so that a cell beside the tile's edge is pushed
+# away from the edge, not along it
+set marker_reach {1.0 3.0}
 
 set ::clock_tree_built 1
 open_top_corners $input {slow fast}
@@ -134,6 +162,65 @@ proc wire_middle {net driver load} {
   return $best
 }
 
+# Windows (dbu) round the route's markers whose sources include an
+# obstruction, reach {x y} um further on each side
+proc marker_windows {report_file reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mx [expr {int(round([lindex $reach 0] * $dbu))}]
+  set my [expr {int(round([lindex $reach 1] * $dbu))}]
+  set windows {}
+  set obstruction 0
+  set report [open $report_file]
+  while {[gets $report line] >= 0} {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      set obstruction 0
+    } elseif {[string match "srcs:*" $line]} {
+      set obstruction [string match "*obstruction:*" $line]
+    } elseif {$obstruction && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend windows [list [expr {int(round($x1 * $dbu)) - $mx}] [expr {int(round($y1 * $dbu)) - $my}] \
+                         [expr {int(round($x2 * $dbu)) + $mx}] [expr {int(round($y2 * $dbu)) + $my}]]
+    }
+  }
+  close $report
+  return $windows
+}
+
+# The cells inside those windows are legalized out of them, every other
+# cell locked, as eco_mouths_clear does for the west mouths; the keep-outs
+# go once the cells stand outside
+proc eco_clear_marker_windows {report_file reach} {
+  set block [ord::get_db_block]
+  set windows [marker_windows $report_file $reach]
+  set locked {}
+  set inside {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[eco_mouths_inside $inst $windows]} {
+      lappend inside $inst
+    } else {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set blockages {}
+  foreach window $windows {
+    lappend blockages [odb::dbBlockage_create $block {*}$window]
+  }
+  detailed_placement -max_displacement {20 20}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  eco_mouths_release $blockages
+  foreach inst $inside {
+    if {[eco_mouths_inside $inst $windows]} {
+      error "10_eco_9: [$inst getName] is still inside a marker's keep-out"
+    }
+  }
+  puts "10_eco_9: [llength $windows] markers against an obstruction, [llength $inside] cells moved out of their keep-outs: [lmap inst $inside {$inst getName}]"
+}
+
 set instances_before [instance_state]
 set pins_before [net_pins]
 global_route -start_incremental
@@ -194,19 +281,31 @@ puts "10_eco_9: $split nets split"
 set_max_transition 1e6 [current_design]
 
 eco_legalize_changed $instances_before {20 20}
+if {$route_mode eq "full"} {
+  eco_clear_marker_windows $markers_report $marker_reach
+}
 check_placement -verbose
 set changed [eco_open_changed_nets $instances_before $pins_before]
 eco_open_marker_nets 10_eco_9 $markers_report
 puts [format "10_eco_9: %d cells new or moved, %d nets without wires" $changed [dict size $::eco_opened]]
-if {$changed != $split} {
+if {$changed < $split} {
   error "10_eco_9: $changed cells new, resized or moved, against $split repeaters"
 }
 global_route -end_incremental -congestion_report_file $build/reports/10_eco_9_congestion.rpt
 
 # -----------------------------------------------------------------------------
-# Detailed route of the nets without wires, around the kept ones
+# Detailed route: of every net on the kept guides (full), or of the nets
+# without wires around the kept ones (incremental)
 # -----------------------------------------------------------------------------
 
+if {$route_mode eq "full"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      open_net $net
+    }
+  }
+  puts "10_eco_9: wires of [dict size $::eco_opened] nets removed"
+}
 detailed_route \
   -droute_end_iter $drt_iterations \
   -output_drc $build/reports/10_eco_9_drc.rpt \

@@ -420,8 +420,13 @@ still open and where it is listed.
        swaps cells to another threshold voltage of the same size and pin
        shapes (3 for setup, 7 scan flops for hold), after which its final
        stage reads +11.9 ps and +5.1 ps (``runs/top_route.rst``, section
-       "Threshold voltage swaps"). Open for the incremental route of
-       changes that need new wires.
+       "Threshold voltage swaps"). The sixth round's last step
+       (``10_eco_9``, first version, commit 12c311d) kept the global
+       route's guides of every untouched net and opened only 19 nets;
+       its detailed route still read 1,584 markers after the first
+       iteration, about 15 to 18 minutes an iteration, and was stopped in
+       the second (``runs/top_route.rst``, section "Sixth ECO round").
+       Open for the incremental route of changes that need new wires.
    * - F7
      - Route markers at the mouth between tiles 1 and 2 (45 after the ECO
        stage, 11 LVS shorts).

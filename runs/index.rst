@@ -84,6 +84,8 @@ top run 12 (12)   1ebb0bb  eco, route   -1.0      -1.0       +0.9 (FF)   0      
 top vt swaps (13) 0da42f3  eco          +11.9     0          +5.1 (FF)   --        0      --          top_route.rst
 ci trial          71fc975  ci           --        --         --          --        --     --          ci.rst
 top sign-off 8    0da42f3  sign-off     +11.9     0          +5.1 (FF)   --        0      9,953       top_signoff.rst
+top run 13 (14)   583b118  eco, route   +11.5     0          +5.5 (FF)   --        1      --          top_route.rst
+eco 9 incr. (15)  12c311d  eco, route   --        --         --          --        1,339  --          top_route.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional
@@ -136,3 +138,13 @@ corners loaded.
 
 (13) Threshold voltage swaps on run 12's route (``10_eco_6``, no wire
 changed): eleven cells in its fifth attempt; figures of its final stage.
+
+(14) The sixth ECO round (``10_eco_7``) on run 12's swapped route: the
+north row's test_mode chain as band repeaters, a new route on the kept
+guides with 1 marker left after twenty iterations; figures of the
+stage's own report on its extraction, two corners loaded. ``10_eco_8``
+swapped no cell. Not taken (the marker, and ``wire15971/A`` at 323.6
+ps).
+
+(15) ``10_eco_9``'s incremental route on run 13: 1,584 markers after the
+first iteration, 1,339 at 60% of the second when it was stopped.

@@ -45,6 +45,24 @@ pin slew, routing, LVS, DRC, IR drop and power pass. Of the own checks
 only the routed clock tree check fails (registers 57.4 ps from their mean
 at SS, 34.4 ps at FF).
 
+### After sign-off 8: the sixth ECO round (run 13), not taken
+
+The three slew pins lie on the north row's test_mode repeater chain,
+whose far wires run down the channels on M2 and M3. The sixth round
+(`10_eco_7`, commit 583b118, `runs/top_route.rst`, section "Sixth ECO
+round") rebuilt that chain as three repeaters in the north band over the
+channel mouths, kept every other net's global route guides and routed
+the top anew: those pins now read 142.9 ps at most, setup +11.5 ps at SS
+and hold +5.5 ps at FF on the stage's extraction. But the route left one
+marker (M4 spacing to `u_tile_1`'s north-east corner) and one new slew
+pin (`wire15971/A`, 323.6 ps), so run 13 is not taken and no sign-off
+ran on it; the default chain still builds run 12. `10_eco_9` (commit
+542db14) splits the long two-pin nets over 305 ps, moves the cells
+beside the marker off the tile's edge and routes anew on the kept
+guides; it was running when this session ended, and has no recorded
+result. Its first, incremental version was stopped (1,584 markers after
+its first iteration).
+
 The targets against sign-off 8's figures:
 
 | Target | Requirement | Sign-off 8 | Run, commit |
@@ -248,6 +266,11 @@ Open after sign-off 8, each with its figure and attempts in
   buffer can stand and only M7 crosses the tiles. Pin placement or a
   routing layer over the tiles would shorten it; neither is in this
   floorplan.
+- **Tile scan inputs without a slew limit**: the tile's Liberty gives
+  its inputs no slew limit, so no check judges them; on run 13 four
+  scan inputs of `u_tile_4` and `u_tile_5` read 538 to 701 ps at SS.
+  Run 12 (sign-off 8) reads them at 527 to 716 ps on its own
+  extraction. `10_eco_9` splits their nets.
 - **The top's routed clock tree** in the own check: registers 57.4 ps
   from their mean at SS and 34.4 ps at FF, one tile lead 51.0 ps off.
   The gated branches come early by more at FF than delay buffers can

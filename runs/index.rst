@@ -86,6 +86,7 @@ ci trial          71fc975  ci           --        --         --          --     
 top sign-off 8    0da42f3  sign-off     +11.9     0          +5.1 (FF)   --        0      9,953       top_signoff.rst
 top run 13 (14)   583b118  eco, route   +11.5     0          +5.5 (FF)   --        1      --          top_route.rst
 eco 9 incr. (15)  12c311d  eco, route   --        --         --          --        1,339  --          top_route.rst
+release 1.1 (16)  12c311d  release      --        --         --          --        --     --          top_signoff.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional
@@ -148,3 +149,7 @@ ps).
 
 (15) ``10_eco_9``'s incremental route on run 13: 1,584 markers after the
 first iteration, 1,339 at 60% of the second when it was stopped.
+
+(16) ``make release`` on run 12 from a fresh clone, stopped in the top's
+run for memory beside ``10_eco_9``'s route; the tile's run had ended
+FAIL on ``rtl`` (the tool row), ``lock`` not applicable in that clone.

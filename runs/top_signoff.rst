@@ -774,3 +774,22 @@ The register files read 38.1 ps off their lead at SS (2 of 32 over 30
 ps) and 29.4 ps at FF (none over). One tile pin is over at each corner
 (51.0 and 42.8 ps). The top's fanout check passes.
 
+
+Release 1.1 attempt (stopped)
+=============================
+
+``make release`` on run 12 (the layout of sign-off 8) from a fresh clone
+of commit 12c311d in ``/var/cache/acanthus/rel11``, whose build folder
+was the machine's build cache, started at 10:35 UTC on 27 December 2026.
+Every stage was up to date by its inputs' content. The tile's run ended::
+
+    SIGNOFF FAIL srs_tile (not signed off): 26 passed; failed: rtl; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+``lock`` was not applicable because that clone's parent folder holds no
+lock to compare with; release 1.0's clone stood where it could, and a
+release clone must again. The own checks had passed the floorplan,
+SLVT share and fanout checks when the run was stopped at 10:49 UTC, in
+the top's run, so that ``10_eco_9``'s route (about 28 GB at its peak)
+would not run out of memory beside it (36 GB were in use, 10 GB
+available). No release record was written; ``doc/release.rst`` and
+``doc/integration.rst`` stay release 1.0's.

@@ -290,7 +290,12 @@ Open after sign-off 8, each with its figure and attempts in
   40% margin that covers its bias.
 - **The west edge channel's mouth keep-outs** stand in an ECO step
   (`eco_mouths.tcl`), not in the floorplan.
-- **Release 1.1**: no release run has been made on run 12, so the
+- **Release 1.1**: the release run on run 12 (`make release` on a fresh
+  clone of commit 12c311d, 10:35 UTC on 27 December 2026) was stopped in
+  the top's sign-off run, to leave memory to `10_eco_9`'s route. Its
+  tile run had ended `SIGNOFF FAIL srs_tile: 26 passed; failed: rtl`,
+  with `lock` not applicable because that clone stood where the lock
+  cannot be compared; a release clone must stand beside it. So the
   hand-off record (`doc/release.rst`) and the integration datasheet's
   figures are still release 1.0's (run 10).
 

@@ -208,3 +208,14 @@ check's new cloned-gate fault, passed in 13 minutes 56 seconds with an
 empty HOME, beside the final stage and the record run of run 12 on the
 same machine: ``8 passed, 0 failed``. The commits after it change only
 the README, records and the pending list, which CI does not run.
+
+Twenty-third trial
+==================
+
+The same command on a fresh clone of commit d676c30, with the sixth ECO
+round's stages (``10_eco_7``, ``10_eco_8`` through ``10_eco_6.tcl``,
+``10_eco_9``), the threshold voltage steps in ``eco_vt.tcl`` and the
+mended ``scripts/db_digest.tcl``, passed in 16 minutes 23 seconds with
+an empty HOME, beside ``10_eco_9``'s detailed route on fourteen threads:
+``8 passed, 0 failed``. The commits after it change only the README,
+records and the pending list, which CI does not run.

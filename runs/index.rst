@@ -87,6 +87,7 @@ top sign-off 8    0da42f3  sign-off     +11.9     0          +5.1 (FF)   --     
 top run 13 (14)   583b118  eco, route   +11.5     0          +5.5 (FF)   --        1      --          top_route.rst
 eco 9 incr. (15)  12c311d  eco, route   --        --         --          --        1,339  --          top_route.rst
 release 1.1 (16)  12c311d  release      --        --         --          --        --     --          top_signoff.rst
+ci trial          d676c30  ci           --        --         --          --        --     --          ci.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional

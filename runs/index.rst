@@ -88,6 +88,7 @@ top run 13 (14)   583b118  eco, route   +11.5     0          +5.5 (FF)   --     
 eco 9 incr. (15)  12c311d  eco, route   --        --         --          --        1,339  --          top_route.rst
 release 1.1 (16)  12c311d  release      --        --         --          --        --     --          top_signoff.rst
 ci trial          d676c30  ci           --        --         --          --        --     --          ci.rst
+eco 9 full (17)   542db14  eco, route   --        --         --          --        48     --          top_route.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional
@@ -154,3 +155,6 @@ first iteration, 1,339 at 60% of the second when it was stopped.
 (16) ``make release`` on run 12 from a fresh clone, stopped in the top's
 run for memory beside ``10_eco_9``'s route; the tile's run had ended
 FAIL on ``rtl`` (the tool row), ``lock`` not applicable in that clone.
+
+(17) ``10_eco_9``'s full route on the kept guides, stopped by the
+session's end after nine of its twenty iterations; no database.

@@ -59,9 +59,10 @@ pin (`wire15971/A`, 323.6 ps), so run 13 is not taken and no sign-off
 ran on it; the default chain still builds run 12. `10_eco_9` (commit
 542db14) splits the long two-pin nets over 305 ps, moves the cells
 beside the marker off the tile's edge and routes anew on the kept
-guides; it was running when this session ended, and has no recorded
-result. Its first, incremental version was stopped (1,584 markers after
-its first iteration).
+guides. It had run nine of its twenty route iterations (34,246 down to
+48 markers; run 13 had 38 at that point) when it was stopped for the
+landing at 12:35 UTC, so it has no result. Its first, incremental
+version was stopped too (1,584 markers after its first iteration).
 
 The targets against sign-off 8's figures:
 

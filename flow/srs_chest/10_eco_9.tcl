@@ -42,7 +42,9 @@
 #     obstruction are first legalized out of a keep-out around it (the
 #     marker of run 13 stands 61 nm from u_tile_1's north-east corner, at
 #     the via up from u_argmax/wire20256, which stands 0.3 um from the
-#     tile), so that the route meets that corner with room. Not run yet.
+#     tile), so that the route meets that corner with room. Its first
+#     run (commit 542db14) was stopped by a session's end after nine of
+#     its twenty iterations, at 48 markers, and wrote no database.
 # The final stage takes this database with TOP_ROUTED=10_eco_9.
 
 source flow/srs_chest/stage.tcl

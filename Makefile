@@ -193,7 +193,7 @@ ROUTED_TILE    := $(TILE_VIEWS)/srs_tile.lef $(TILE_VIEWS)/srs_tile_slow.lib $(T
 TOP_KIT_LEFS   := $(TILE_KIT_LEFS) $(TILE_KIT)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/srs_tile.lef
 TOP_OUTPUT     := $(TOP_BUILD)/views
 
-.PHONY: top-cts top-route top-eco top-eco-2 top-eco-3 top-eco-4 top-eco-5 top-eco-6 top-eco-7 top-final top-views top-image
+.PHONY: top-cts top-route top-eco top-eco-2 top-eco-3 top-eco-4 top-eco-5 top-eco-6 top-eco-7 top-eco-8 top-final top-views top-image
 
 top-cts:   $(TOP_BUILD)/8_cts.odb
 top-route: $(TOP_BUILD)/10_drt.odb
@@ -299,6 +299,20 @@ $(TOP_BUILD)/10_eco_9.odb: private TOP_STAGE = ECO_9_ROUTE=$(ECO_9_ROUTE) $(TOP_
 $(TOP_BUILD)/10_eco_9.odb: $(TOP_BUILD)/10_eco_8.odb $(TOP_BUILD)/reports/10_eco_7_drc.rpt flow/common/clone.tcl \
                            flow/srs_chest/scan_ports.tcl flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl \
                            flow/srs_chest/eco_state.tcl flow/srs_chest/eco_round.tcl flow/srs_chest/eco_mouths.tcl
+
+# A seventh round on that route (run 14): slew repaired on its extraction
+# and again on a new global route, the top routed anew, then the threshold
+# voltage swaps of 10_eco_6.tcl on the result
+top-eco-8: $(TOP_BUILD)/10_eco_11.odb
+$(TOP_BUILD)/10_eco_10.odb: private TOP_STAGE = $(TOP_ROUTE_BACKEND)
+$(TOP_BUILD)/10_eco_10.odb: $(TOP_BUILD)/10_eco_9.odb flow/common/clone.tcl flow/srs_chest/scan_ports.tcl \
+                            flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl \
+                            flow/srs_chest/eco_estimates.tcl flow/srs_chest/eco_round.tcl flow/srs_chest/eco_mouths.tcl
+$(TOP_BUILD)/10_eco_11.odb: private TOP_STAGE = ECO_VT_STAGE=10_eco_11 ECO_VT_INPUT=10_eco_10 $(TOP_BACKEND)
+$(TOP_BUILD)/10_eco_11.odb: flow/srs_chest/10_eco_6.tcl $(TOP_SETTINGS) $(TOP_BUILD)/10_eco_10.odb \
+                            flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_round.tcl \
+                            flow/srs_chest/scan_ports.tcl flow/srs_chest/eco_vt.tcl
+	STAGE_LOG=$(TOP_BUILD)/logs/10_eco_11.log scripts/stage.sh $@ $^ -- env $(TOP_STAGE) $<
 
 # Fill, final database, DEF, netlist and parasitics, from the threshold
 # voltage swaps on the fifth ECO round's route (run 12). TOP_ROUTED=10_eco_5,

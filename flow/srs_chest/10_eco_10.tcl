@@ -23,7 +23,11 @@
 #      20% margin did not do it: in the first start of this stage (stopped
 #      before its detailed route) it found 28 nets, inserted 6 buffers and
 #      left 123 of the 202 pins over 256 ps that the extraction read,
-#      since it times the nets it works on from their placement;
+#      since it times the nets it works on from their placement. A second
+#      start split 43 nets, but took one driver's own output pin (over the
+#      limit itself) onto its repeater's net, and stopped in the repair on
+#      the new global route (RSZ-0074); drivers' outputs stay on their nets
+#      since;
 #   2. on a new global route of every net, at grt_slew_margin percent, as
 #      10_eco_5 did for run 12 (0 markers after 12 iterations).
 # Timing is not repaired here; a threshold voltage stage (10_eco_11, the
@@ -164,6 +168,12 @@ proc split_far_pins {limit master_name} {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "10_eco_10: pin $name is not on a net in the database"
+    }
+    # A driver's own output over the limit stays on its net (the repeater
+    # takes the net's far loads, and repair_design sizes the driver)
+    if {[$iterm isOutputSignal]} {
+      puts [format "10_eco_10: %s at %.1f ps is a driver's output; left on its net" $name $slew]
+      continue
     }
     dict lappend by_net [[$iterm getNet] getName] [list $iterm $slew]
   }

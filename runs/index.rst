@@ -89,6 +89,9 @@ eco 9 incr. (15)  12c311d  eco, route   --        --         --          --     
 release 1.1 (16)  12c311d  release      --        --         --          --        --     --          top_signoff.rst
 ci trial          d676c30  ci           --        --         --          --        --     --          ci.rst
 eco 9 full (17)   542db14  eco, route   --        --         --          --        48     --          top_route.rst
+top run 14 (18)   350d344  eco, route   +7.2      0          +5.6 (FF)   --        1      --          top_route.rst
+eco 10 starts     7ad9b80  eco          --        --         --          --        --     --          top_route.rst
+top run 15 (19)   01dc69a  eco, route   --        --         --          --        --     --          top_route.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional
@@ -158,3 +161,11 @@ FAIL on ``rtl`` (the tool row), ``lock`` not applicable in that clone.
 
 (17) ``10_eco_9``'s full route on the kept guides, stopped by the
 session's end after nine of its twenty iterations; no database.
+
+(18) ``10_eco_9``'s full route again, to its end: 1 marker (M4 spacing
+to a VDD via stack in the north band) and 14 scan enable pins of
+``net32617`` over 320 ps (worst 336.2 ps); figures of the stage's own
+report on its extraction, two corners loaded. Not taken.
+
+(19) The seventh ECO round (``10_eco_10``): 43 nets split on run 14's
+extraction, repair on a new global route, new detailed route; started 15:40 UTC on 27 December 2026, no result yet.

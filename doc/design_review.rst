@@ -426,6 +426,10 @@ still open and where it is listed.
        its detailed route still read 1,584 markers after the first
        iteration, about 15 to 18 minutes an iteration, and was stopped in
        the second (``runs/top_route.rst``, section "Sixth ECO round").
+       Its full version (run 14) and run 13 each ended their new route
+       with one marker and a few slew pins on nets that the previous
+       route had left with margin, which is the cost of the full route
+       that this finding names.
        Open for the incremental route of changes that need new wires.
    * - F7
      - Route markers at the mouth between tiles 1 and 2 (45 after the ECO

@@ -45,24 +45,29 @@ pin slew, routing, LVS, DRC, IR drop and power pass. Of the own checks
 only the routed clock tree check fails (registers 57.4 ps from their mean
 at SS, 34.4 ps at FF).
 
-### After sign-off 8: the sixth ECO round (run 13), not taken
+### After sign-off 8: ECO rounds six and seven (runs 13 to 15), not taken yet
 
 The three slew pins lie on the north row's test_mode repeater chain,
 whose far wires run down the channels on M2 and M3. The sixth round
 (`10_eco_7`, commit 583b118, `runs/top_route.rst`, section "Sixth ECO
 round") rebuilt that chain as three repeaters in the north band over the
 channel mouths, kept every other net's global route guides and routed
-the top anew: those pins now read 142.9 ps at most, setup +11.5 ps at SS
-and hold +5.5 ps at FF on the stage's extraction. But the route left one
-marker (M4 spacing to `u_tile_1`'s north-east corner) and one new slew
-pin (`wire15971/A`, 323.6 ps), so run 13 is not taken and no sign-off
-ran on it; the default chain still builds run 12. `10_eco_9` (commit
-542db14) splits the long two-pin nets over 305 ps, moves the cells
-beside the marker off the tile's edge and routes anew on the kept
-guides. It had run nine of its twenty route iterations (34,246 down to
-48 markers; run 13 had 38 at that point) when it was stopped for the
-landing at 12:35 UTC, so it has no result. Its first, incremental
-version was stopped too (1,584 markers after its first iteration).
+the top anew: those pins now read 142.9 ps at most. But each new route
+since has left a marker and a few slew pins of its own, on other nets:
+
+| Run | Stage, commit | Markers | Pins over 320 ps at SS | Setup / hold (FF) |
+|---|---|---|---|---|
+| 13 | `10_eco_7`, 583b118 | 1 (M4 spacing to `u_tile_1`'s corner) | 1, `wire15971/A` 323.6 ps | +11.5 / +5.5 ps |
+| 14 | `10_eco_9`, 350d344 | 1 (M4 spacing to a VDD via stack) | 14 scan enable pins of `net32617`, worst 336.2 ps | +7.2 / +5.6 ps |
+| 15 | `10_eco_10`, 01dc69a | running | running | running |
+
+Figures of each stage's own report on its extraction, two corners
+loaded; no sign-off ran on runs 13 and 14, and the default chain still
+builds run 12. The seventh round (`10_eco_10`, `make top-eco-8`) splits
+every net with a pin over 256 ps on run 14's extraction (43 nets), then
+repairs again on a new global route at 10_eco_5's margins and routes the
+top anew; its threshold voltage stage is `10_eco_11`. Its route started
+at 15:40 UTC on 27 December 2026 and had no result at this commit.
 
 The targets against sign-off 8's figures:
 
@@ -261,12 +266,11 @@ Open after sign-off 8, each with its figure and attempts in
 `signoff/pending` (release 1.0's open items and figures are in
 `doc/release.rst`):
 
-- **The top's slew**: 3 pins over 320 ps at every corner (151 on release
-  1.0), worst `wire20409/A` at 498.7 ps at SS, on a net from the west
-  edge channel across `u_tile_0` and `u_tile_1` at y 212 um, where no
-  buffer can stand and only M7 crosses the tiles. Pin placement or a
-  routing layer over the tiles would shorten it; neither is in this
-  floorplan.
+- **The top's slew**: 3 pins over 320 ps at every corner on sign-off 8
+  (151 on release 1.0), worst `wire20409/A` at 498.7 ps at SS, the far
+  ends of the north row's test_mode chain down the channels. Mended in
+  run 13 (142.9 ps), but each new route since left a marker and a few
+  pins of its own (runs 13 and 14 above); the seventh round is running.
 - **Tile scan inputs without a slew limit**: the tile's Liberty gives
   its inputs no slew limit, so no check judges them; on run 13 four
   scan inputs of `u_tile_4` and `u_tile_5` read 538 to 701 ps at SS.
@@ -278,8 +282,9 @@ Open after sign-off 8, each with its figure and attempts in
   mend, so the tree itself must change (review row C1).
 - **The tile's `rtl` check**, whose random runs appear to start each
   register clone apart from its original (a `tool:` row, tried again at
-  7dbed80 and in sign-off 8). `scripts/check_clones.tcl` stands in and
-  passes on both levels. The top's `levels` follows it.
+  7dbed80, in sign-off 8, at 1d4d09a and at 350d344, always the same 179
+  differences). `scripts/check_clones.tcl` stands in and passes on both
+  levels. The top's `levels` follows it.
 - **The incremental ECO route** (finding F6) still stops on DRT-1231, so
   each ECO round that needs new wires routes the whole top anew; the last
   setup and hold misses are now mended without a route

@@ -219,3 +219,13 @@ mended ``scripts/db_digest.tcl``, passed in 16 minutes 23 seconds with
 an empty HOME, beside ``10_eco_9``'s detailed route on fourteen threads:
 ``8 passed, 0 failed``. The commits after it change only the README,
 records and the pending list, which CI does not run.
+
+Twenty-fourth trial
+===================
+
+The same command on a fresh clone of commit 7086f8b, with the seventh
+ECO round's stages (``10_eco_10``, ``10_eco_11`` through
+``10_eco_6.tcl``) and ``make top-eco-8``, passed in 13 minutes 3 seconds
+with an empty HOME, beside ``10_eco_10``'s detailed route on fourteen
+threads: ``8 passed, 0 failed``. The commits after it change only the
+README, records and the review table, which CI does not run.

@@ -91,6 +91,7 @@ ci trial          d676c30  ci           --        --         --          --     
 eco 9 full (17)   542db14  eco, route   --        --         --          --        48     --          top_route.rst
 top run 14 (18)   350d344  eco, route   +7.2      0          +5.6 (FF)   --        1      --          top_route.rst
 eco 10 starts     7ad9b80  eco          --        --         --          --        --     --          top_route.rst
+ci trial          7086f8b  ci           --        --         --          --        --     --          ci.rst
 top run 15 (19)   01dc69a  eco, route   --        --         --          --        --     --          top_route.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 

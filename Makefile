@@ -315,11 +315,11 @@ $(TOP_BUILD)/10_eco_11.odb: flow/srs_chest/10_eco_6.tcl $(TOP_SETTINGS) $(TOP_BU
 	STAGE_LOG=$(TOP_BUILD)/logs/10_eco_11.log scripts/stage.sh $@ $^ -- env $(TOP_STAGE) $<
 
 # Fill, final database, DEF, netlist and parasitics, from the threshold
-# voltage swaps on the fifth ECO round's route (run 12). TOP_ROUTED=10_eco_5,
-# 10_eco_4, 10_eco_3, 10_eco_2, 10_eco or 10_drt takes an earlier stage's
-# database instead, for a run whose record says which (release 1.0 is on
-# 10_eco_3).
-TOP_ROUTED     ?= 10_eco_6
+# voltage swaps on the seventh ECO round's route (run 15). TOP_ROUTED=10_eco_6
+# (run 12, sign-off 8), 10_eco_5, 10_eco_4, 10_eco_3, 10_eco_2, 10_eco or
+# 10_drt takes an earlier stage's database instead, for a run whose record
+# says which (release 1.0 is on 10_eco_3).
+TOP_ROUTED     ?= 10_eco_11
 $(TOP_BUILD)/final.odb: flow/srs_chest/11_final.tcl $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_SETTINGS) flow/srs_chest/eco_names.tcl
 	STAGE_LOG=$(TOP_BUILD)/logs/11_final.log scripts/stage.sh $@ $^ -- env TOP_ROUTED=$(TOP_ROUTED) $(TOP_BACKEND) $<
 

@@ -92,7 +92,7 @@ eco 9 full (17)   542db14  eco, route   --        --         --          --     
 top run 14 (18)   350d344  eco, route   +7.2      0          +5.6 (FF)   --        1      --          top_route.rst
 eco 10 starts     7ad9b80  eco          --        --         --          --        --     --          top_route.rst
 ci trial          7086f8b  ci           --        --         --          --        --     --          ci.rst
-top run 15 (19)   01dc69a  eco, route   --        --         --          --        --     --          top_route.rst
+top run 15 (19)   01dc69a  eco, route   +22.0     0          +5.9 (SS)   0         0      --          top_route.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional
@@ -169,4 +169,7 @@ to a VDD via stack in the north band) and 14 scan enable pins of
 report on its extraction, two corners loaded. Not taken.
 
 (19) The seventh ECO round (``10_eco_10``): 43 nets split on run 14's
-extraction, repair on a new global route, new detailed route; started 15:40 UTC on 27 December 2026, no result yet.
+extraction, repair on a new global route, new detailed route, 0 markers after ten iterations; then ``10_eco_11``
+(two threshold voltage swaps). Figures of ``10_eco_11``'s report on the
+extraction, two corners loaded. The default chain's final stage takes
+it.

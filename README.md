@@ -11,7 +11,7 @@ holds sixteen `fakeregfile_128x64` residual SRAMs, the basis generator, the
 cross-tile argmax, the solver, the sequencer, both AXI4-Stream ports and the
 register port.
 
-![The top of sign-off 8 (run 12: run 11's route through the fifth ECO round of commit 1ebb0bb and the threshold voltage swaps of commit 0da42f3), drawn from its GDS by `flow/srs_chest/image.py`: two rows of four tiles with the M7 grid over them, each register file pair in the channel west of its tile, the north band with the solver and the south band with the sequencer](doc/images/srs_chest.png)
+![The top of run 15 (the seventh ECO round's route of commit 01dc69a and its threshold voltage swaps, the layout the default chain now builds; not yet judged by a whole sign-off run), drawn from its GDS by `flow/srs_chest/image.py`: two rows of four tiles with the M7 grid over them, each register file pair in the channel west of its tile, the north band with the solver and the south band with the sequencer](doc/images/srs_chest.png)
 
 ![The routed tile (run tile route 3, f640b9a; rebuilt unchanged since), drawn from its GDS by `flow/srs_tile/image.py`](doc/images/srs_tile.png)
 
@@ -45,7 +45,7 @@ pin slew, routing, LVS, DRC, IR drop and power pass. Of the own checks
 only the routed clock tree check fails (registers 57.4 ps from their mean
 at SS, 34.4 ps at FF).
 
-### After sign-off 8: ECO rounds six and seven (runs 13 to 15), not taken yet
+### After sign-off 8: ECO rounds six and seven (runs 13 to 15)
 
 The three slew pins lie on the north row's test_mode repeater chain,
 whose far wires run down the channels on M2 and M3. The sixth round
@@ -59,15 +59,18 @@ since has left a marker and a few slew pins of its own, on other nets:
 |---|---|---|---|---|
 | 13 | `10_eco_7`, 583b118 | 1 (M4 spacing to `u_tile_1`'s corner) | 1, `wire15971/A` 323.6 ps | +11.5 / +5.5 ps |
 | 14 | `10_eco_9`, 350d344 | 1 (M4 spacing to a VDD via stack) | 14 scan enable pins of `net32617`, worst 336.2 ps | +7.2 / +5.6 ps |
-| 15 | `10_eco_10`, 01dc69a | running | running | running |
+| 15 | `10_eco_10` and `10_eco_11`, 01dc69a | **0** (after ten iterations) | **none** with a Liberty limit; tile scan input `u_tile_0/scan_in[3]` 333.6 ps (no limit) | **+22.0 / +6.4 ps** (SS hold +5.9) |
 
 Figures of each stage's own report on its extraction, two corners
-loaded; no sign-off ran on runs 13 and 14, and the default chain still
-builds run 12. The seventh round (`10_eco_10`, `make top-eco-8`) splits
-every net with a pin over 256 ps on run 14's extraction (43 nets), then
-repairs again on a new global route at 10_eco_5's margins and routes the
-top anew; its threshold voltage stage is `10_eco_11`. Its route started
-at 15:40 UTC on 27 December 2026 and had no result at this commit.
+loaded (`runs/top_route.rst`, section "Seventh ECO round"). The seventh
+round (`10_eco_10`, `make top-eco-8`) splits every net with a pin over
+256 ps on run 14's extraction (43 nets), repairs again on a new global
+route at 10_eco_5's margins (91 buffers), and routes the top anew;
+`10_eco_11` then swaps two cells for setup. **The default chain's final
+stage now takes run 15** (`TOP_ROUTED ?= 10_eco_11`;
+`TOP_ROUTED=10_eco_6` builds run 12). No whole sign-off run has judged
+run 15 yet, so sign-off 8 (run 12) stays the record, and its figures
+below are run 12's. RUN15_SIGNOFF
 
 The targets against sign-off 8's figures:
 
@@ -269,8 +272,9 @@ Open after sign-off 8, each with its figure and attempts in
 - **The top's slew**: 3 pins over 320 ps at every corner on sign-off 8
   (151 on release 1.0), worst `wire20409/A` at 498.7 ps at SS, the far
   ends of the north row's test_mode chain down the channels. Mended in
-  run 13 (142.9 ps), but each new route since left a marker and a few
-  pins of its own (runs 13 and 14 above); the seventh round is running.
+  run 13 (142.9 ps); runs 13 and 14 each left a marker and a few pins
+  of their own; run 15 reads no pin over a Liberty limit and no marker
+  on its stage's extraction, but no whole sign-off run has judged it.
 - **Tile scan inputs without a slew limit**: the tile's Liberty gives
   its inputs no slew limit, so no check judges them; on run 13 four
   scan inputs of `u_tile_4` and `u_tile_5` read 538 to 701 ps at SS.

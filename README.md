@@ -70,7 +70,7 @@ route at 10_eco_5's margins (91 buffers), and routes the top anew;
 stage now takes run 15** (`TOP_ROUTED ?= 10_eco_11`;
 `TOP_ROUTED=10_eco_6` builds run 12). No whole sign-off run has judged
 run 15 yet, so sign-off 8 (run 12) stays the record, and its figures
-below are run 12's. RUN15_SIGNOFF
+below are run 12's. A partial sign-off run on run 15 (`--only timing,routing,lvs`) was running at this commit.
 
 The targets against sign-off 8's figures:
 

@@ -793,3 +793,36 @@ the top's run, so that ``10_eco_9``'s route (about 28 GB at its peak)
 would not run out of memory beside it (36 GB were in use, 10 GB
 available). No release record was written; ``doc/release.rst`` and
 ``doc/integration.rst`` stay release 1.0's.
+
+Partial runs on run 15
+======================
+
+Run 15 (``runs/top_route.rst``, section "Seventh ECO round") through the
+default chain's final stage (``TOP_ROUTED ?= 10_eco_11``, commit
+56d5bd5's flow), then ``signoff run signoff/srs_chest.toml --only
+timing,routing,lvs -j 8`` with its own output folder, 17:36 to 17:46 UTC
+on 27 December 2026. Its lines, cut to their first items::
+
+    FAIL  electrical   13 of 14 items passed, 284 s
+            fail pending/slew/*: nothing fails under the pending row srs_chest:electrical:slew/*: remove the row
+    PASS  parasitics   3 of 3 items passed, 285 s
+    PASS  slack        45 of 45 items passed, 285 s
+    PASS  corners      11 of 11 items passed, 285 s
+    PASS  lvs          7 of 7 items passed, 341 s
+    PASS  routing      6 of 6 items passed, 542 s
+    PASS  clocks       16 of 16 items passed, 585 s
+    PASS  constrained  19 of 19 items passed, 585 s
+    PASS  sdc          21 of 21 items passed, 585 s
+    PASS  exceptions   3 of 3 items passed, 585 s
+    figures: wire_length_um=9.1724e+05 period_ns=0.904 setup_slack_ns=0.022049 hold_slack_ns=0.00588 timed_endpoints=45956 exceptions=12 excepted_endpoints=1008 max_delays_ns=16.104
+    SIGNOFF FAIL srs_chest (not signed off): 9 passed; failed: electrical; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, antenna, power, ir, drc, rebuilt, levels, goals, faults, record
+
+``electrical`` failed only because its pending row had nothing left to
+cover: no pin of run 15 is over the slew or capacitance limit at any
+corner. The row is taken out of ``signoff/pending``. Setup is +22.0 ps
+and hold +5.9 ps over every corner and mode, as the final stage's report
+reads; routing (no marker), LVS and the clocks check (clock pin slew at
+every corner) pass. The other groups were not run in this run; the
+layout checks ran next (below). This is no sign-off: only a whole run
+can give SIGNOFF PASS, and none has run on run 15.
+LAYOUT_RUN

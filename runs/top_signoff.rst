@@ -799,7 +799,7 @@ Partial runs on run 15
 
 Run 15 (``runs/top_route.rst``, section "Seventh ECO round") through the
 default chain's final stage (``TOP_ROUTED ?= 10_eco_11``, commit
-56d5bd5's flow), then ``signoff run signoff/srs_chest.toml --only
+82ac377's flow), then ``signoff run signoff/srs_chest.toml --only
 timing,routing,lvs -j 8`` with its own output folder, 17:36 to 17:46 UTC
 on 27 December 2026. Its lines, cut to their first items::
 
@@ -825,4 +825,5 @@ reads; routing (no marker), LVS and the clocks check (clock pin slew at
 every corner) pass. The other groups were not run in this run; the
 layout checks ran next (below). This is no sign-off: only a whole run
 can give SIGNOFF PASS, and none has run on run 15.
-LAYOUT_RUN
+The layout checks (drc, ir, power, placement, grid, macros, antenna) were
+running at this commit.

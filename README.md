@@ -20,9 +20,11 @@ The specification is `doc/plan.rst`, the ports and registers are in
 the release record is `doc/release.rst`, and the design review table is
 `doc/design_review.rst`.
 
-## Sign-off 8 (run 12), the layout the default chain builds
+## Sign-off 8 (run 12), the record
 
-The default chain's final stage now takes run 12: run 11's route through
+Sign-off 8 is the last whole sign-off run and the project's record. The
+default chain's final stage now takes run 15 instead (next section);
+`make TOP_ROUTED=10_eco_6` builds run 12 again. Run 12 is run 11's route through
 the fifth ECO round (commit 1ebb0bb: clock leaf repeaters, repair on the
 extraction, a new route whose slew is repaired on its global route at a
 40% margin, no marker after twelve iterations) and the threshold voltage
@@ -70,7 +72,18 @@ route at 10_eco_5's margins (91 buffers), and routes the top anew;
 stage now takes run 15** (`TOP_ROUTED ?= 10_eco_11`;
 `TOP_ROUTED=10_eco_6` builds run 12). No whole sign-off run has judged
 run 15 yet, so sign-off 8 (run 12) stays the record, and its figures
-below are run 12's. A partial sign-off run on run 15 (`--only timing,routing,lvs`) was running at this commit.
+below are run 12's.
+
+A partial sign-off run on run 15 (`signoff run signoff/srs_chest.toml
+--only timing,routing,lvs`, `runs/top_signoff.rst`, section "Partial
+runs on run 15") passed `slack` (setup +22.0 ps, hold +5.9 ps over every
+corner and mode), `corners`, `parasitics`, `clocks`, `routing`, `lvs`,
+`sdc`, `constrained` and `exceptions`. `electrical` failed only on its
+pending slew row, which had nothing left to cover: no pin of run 15 is
+over the slew or capacitance limit. The row is gone from
+`signoff/pending`. The layout checks (drc, ir, power and the rest) were running at this commit. This is no sign-off; the next whole
+run (`make signoff SIGNOFF_FLAGS=--record`, about 75 minutes) judges run
+15, and only its verdict counts.
 
 The targets against sign-off 8's figures:
 

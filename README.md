@@ -286,8 +286,9 @@ Open after sign-off 8, each with its figure and attempts in
   (151 on release 1.0), worst `wire20409/A` at 498.7 ps at SS, the far
   ends of the north row's test_mode chain down the channels. Mended in
   run 13 (142.9 ps); runs 13 and 14 each left a marker and a few pins
-  of their own; run 15 reads no pin over a Liberty limit and no marker
-  on its stage's extraction, but no whole sign-off run has judged it.
+  of their own; run 15 passes `electrical` and `routing` in a partial
+  sign-off run (its pending row is gone), but no whole sign-off run has
+  judged it.
 - **Tile scan inputs without a slew limit**: the tile's Liberty gives
   its inputs no slew limit, so no check judges them; on run 13 four
   scan inputs of `u_tile_4` and `u_tile_5` read 538 to 701 ps at SS.

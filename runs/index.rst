@@ -93,7 +93,7 @@ top run 14 (18)   350d344  eco, route   +7.2      0          +5.6 (FF)   --     
 eco 10 starts     7ad9b80  eco          --        --         --          --        --     --          top_route.rst
 ci trial          7086f8b  ci           --        --         --          --        --     --          ci.rst
 top run 15 (19)   01dc69a  eco, route   +22.0     0          +5.9 (SS)   0         0      --          top_route.rst
-top run 15 part.  82ac377  sign-off     +22.0     0          +5.9        --        0      --          top_signoff.rst
+top run 15 part.  82ac377  sign-off     +22.0     0          +5.9        --        0      9,992       top_signoff.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional

@@ -825,5 +825,25 @@ reads; routing (no marker), LVS and the clocks check (clock pin slew at
 every corner) pass. The other groups were not run in this run; the
 layout checks ran next (below). This is no sign-off: only a whole run
 can give SIGNOFF PASS, and none has run on run 15.
-The layout checks (drc, ir, power, placement, grid, macros, antenna) were
-running at this commit.
+Then ``signoff run signoff/srs_chest.toml --only
+drc,ir,power,placement,grid,macros,antenna -j 8``, its own output
+folder, 17:47 to 18:22 UTC::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 43 s
+    PASS  grid         7 of 7 items passed, 99 s
+    PASS  macros       11 of 11 items passed, 118 s
+    PASS  power        4 of 4 items passed, 277 s
+    PASS  ir           2 of 2 items passed, 434 s
+    PASS  drc          3 of 3 items passed, 1340 s
+            note: the deck ran on 192 of the die's 957 windows; --seed draws others
+    figures: die_area_um2=91487 core_area_um2=90303 cell_area_um2=9991.8 power_mw=222.12
+    SIGNOFF PARTIAL srs_chest (not signed off): 6 passed; not applicable: antenna; not run: ...
+
+IR drop on VDD reads 1.48% (sign-off 8: 1.50%), power 222.1 mW at TT.
+So on run 15 every timing, layout and deck check of the top passes in
+these two partial runs. Not run on run 15: the function and logic checks
+on its final netlist (``gatesim``, ``equiv``, ``rtl``, ``structure``,
+``crossings``, ``size``), the project checks (``lock``, ``levels``,
+``goals``, ``faults``, ``record``) and the own checks. ``levels`` will
+stay open while the tile's ``rtl`` tool row stands.

@@ -24,8 +24,8 @@ the release record is `doc/release.rst`, and the design review table is
 
 Sign-off 8 is the last whole sign-off run and the project's record. The
 default chain's final stage now takes run 15 instead (next section);
-`make TOP_ROUTED=10_eco_6` builds run 12 again. Run 12 is run 11's route through
-the fifth ECO round (commit 1ebb0bb: clock leaf repeaters, repair on the
+`make TOP_ROUTED=10_eco_6` builds run 12 again. Run 12 is run 11's
+route through the fifth ECO round (commit 1ebb0bb: clock leaf repeaters, repair on the
 extraction, a new route whose slew is repaired on its global route at a
 40% margin, no marker after twelve iterations) and the threshold voltage
 swaps (commit 0da42f3: eleven cells swapped to another threshold voltage
@@ -41,8 +41,8 @@ on 27 December 2026, `runs/top_signoff.rst`, section "Sign-off 8"):
 a fault of the command's random runs (a `tool:` row), and the top's
 `levels` follows the tile. The top's only other open group is
 `electrical`: 3 pins over the slew limit (151 on release 1.0), the worst
-`wire20409/A` at 498.7 ps at SS on a net that crosses two tiles where
-no buffer can stand. Setup, hold in both modes at every corner, clock
+`wire20409/A` at 498.7 ps at SS, on the north row's test_mode chain
+(its cause and mend in the next section). Setup, hold in both modes at every corner, clock
 pin slew, routing, LVS, DRC, IR drop and power pass. Of the own checks
 only the routed clock tree check fails (registers 57.4 ps from their mean
 at SS, 34.4 ps at FF).
@@ -81,7 +81,12 @@ corner and mode), `corners`, `parasitics`, `clocks`, `routing`, `lvs`,
 `sdc`, `constrained` and `exceptions`. `electrical` failed only on its
 pending slew row, which had nothing left to cover: no pin of run 15 is
 over the slew or capacitance limit. The row is gone from
-`signoff/pending`. A second partial run (`--only drc,ir,power,placement,grid,macros,antenna`) passed `drc`, `ir` (1.48% on VDD), `power` (222.1 mW), `placement`, `grid` and `macros`. So every timing, layout and deck check of the top passes on run 15. This is no sign-off; the next whole
+`signoff/pending`. A second partial run (`--only
+drc,ir,power,placement,grid,macros,antenna`) passed `drc`, `ir` (1.48%
+on VDD), `power` (222.1 mW), `placement`, `grid` and `macros`. So every
+timing, layout and deck check of the top passes on run 15. Not run on
+it: the function and logic checks on its final netlist, the project
+checks and the own checks. This is no sign-off; the next whole
 run (`make signoff SIGNOFF_FLAGS=--record`, about 75 minutes) judges run
 15, and only its verdict counts.
 

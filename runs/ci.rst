@@ -229,3 +229,12 @@ ECO round's stages (``10_eco_10``, ``10_eco_11`` through
 with an empty HOME, beside ``10_eco_10``'s detailed route on fourteen
 threads: ``8 passed, 0 failed``. The commits after it change only the
 README, records and the review table, which CI does not run.
+
+Twenty-fifth trial
+==================
+
+The same command on a fresh clone of commit 4c02ab8, with the final
+stage's default on run 15 (``TOP_ROUTED ?= 10_eco_11``) and the top's
+pending slew row removed, passed in 9 minutes 6 seconds with an empty
+HOME, nothing else running: ``8 passed, 0 failed``. The commits after it
+change only records.

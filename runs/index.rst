@@ -94,6 +94,7 @@ eco 10 starts     7ad9b80  eco          --        --         --          --     
 ci trial          7086f8b  ci           --        --         --          --        --     --          ci.rst
 top run 15 (19)   01dc69a  eco, route   +22.0     0          +5.9 (SS)   0         0      --          top_route.rst
 top run 15 part.  82ac377  sign-off     +22.0     0          +5.9        --        0      9,992       top_signoff.rst
+ci trial          4c02ab8  ci           --        --         --          --        --     --          ci.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional

@@ -328,8 +328,8 @@ Reset             Minimum low time            Effect alone
                                               returned low
 ================  ==========================  ==============================================================
 
-The first access in the first cycle after a reset ends is served
-normally. In ``shift``, ``test_mode`` at 1 bypasses every reset
+When each port resumes after a reset is specified in the Acanthus-CE
+Interface Specification, section 5. In ``shift``, ``test_mode`` at 1 bypasses every reset
 synchronizer, so the reset pins act directly.
 
 Scan
@@ -377,8 +377,8 @@ stream in section 2, the estimate stream in section 3, the register port
 and its register map in section 4, and the conflict outcomes in section
 6. In short, the spectra stream takes 512 beats of 128 bits a port, the
 estimate stream gives 97 beats of 64 bits a port, and the register port
-is a four-phase level handshake on ``clk_cfg`` of about 6 cycles an
-access.
+is a four-phase level handshake on ``clk_cfg``, whose latency section 4,
+subsection Protocol, gives.
 
 Open and estimated figures
 ==========================

@@ -156,8 +156,11 @@ The register port is a four-phase handshake on ``clk_cfg``.
 The block captures ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` in registers
 on ``clk_cfg`` in the cycle it accepts the request. Those registers have no
 reset and do not reload until the core's request and acknowledge have both
-returned low, so the core never samples a changing bus. An access takes
-about 6 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``. For a write,
+returned low, so the core never samples a changing bus. At the rated
+clocks, ``cfg_ack`` rises at the fifth rising edge of ``clk_cfg`` after
+``cfg_req`` rises. A request raised less than two ``clk_cfg`` cycles after
+``cfg_ack`` falls takes up to two cycles more, because it waits for the
+previous acknowledge to cross back from the core. For a write,
 ``cfg_rdata`` carries the register's value before the write.
 
 Register map
@@ -178,15 +181,15 @@ The STATUS fields are listed below. Writing 1 to a W1C bit clears it,
 except that an event in the same cycle as the clearing write wins and
 leaves the bit set. Other bits ignore writes.
 
-=========  ============  ======  ==============================================
+=========  ============  ======  ========================================================================================
 Bits       Field         Access  Content
-=========  ============  ======  ==============================================
+=========  ============  ======  ========================================================================================
 [7:0]      LOOP_COUNT    RO      decision loop of the last best strobe, cycles
 [8]        LOOP_ERROR    W1C     sticky, an acknowledge arrived off schedule
-[9]        FRAME_ERROR   W1C     sticky, the fill discarded a port
+[9]        FRAME_ERROR   W1C     sticky, set by the beat that discards a port (an early tlast, or beat 511 without tlast)
 [15:10]    0             RO
 [31:16]    PORT_SEQ      RO      sequence number of the next port to start
-=========  ============  ======  ==============================================
+=========  ============  ======  ========================================================================================
 
 Configuration timing
 --------------------
@@ -220,7 +223,8 @@ The minimum low time of ``rst_core_n`` is 16 ``clk_core`` cycles
 (14.5 ns), long enough for the core's synchronizer, the tile's registered
 reset and three ``clk_cfg`` cycles of the third synchronizer. The minimum
 low time of ``rst_cfg_n`` is 3 ``clk_cfg`` cycles (12 ns). Both clocks
-must run during a reset.
+must run during a reset. ``clk_cfg`` may stop while ``cfg_req`` and
+``cfg_ack`` are low; the core does not use it.
 
 An access counts as acknowledged when ``cfg_ack`` rises. The register
 port takes the core's acknowledge up to and including the first rising
@@ -236,7 +240,15 @@ No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready``, ``m_axis_tvalid`` and ``cfg_ack`` are gated by the
 asynchronously asserted reset state, so none of them is high in the cycle
 in which its reset falls. The first access in the first cycle after a
-reset ends is served normally.
+reset ends is served normally:
+
+- ``s_axis_tready`` rises at the fourth ``clk_core`` edge after
+  ``rst_core_n`` rises, or one edge later when the release meets a clock
+  edge. A beat offered earlier waits.
+- The register port accepts a request from the fourth ``clk_cfg`` edge
+  after ``rst_cfg_n`` rises, so a request raised at the release is
+  acknowledged two cycles later than usual.
+- A request raised at the release of ``rst_core_n`` has the usual latency.
 
 Conflict outcomes
 =================

@@ -227,8 +227,8 @@ G is badly conditioned for closely spaced delays (condition number near
 2,200 for six adjacent delays). How small D(j) becomes depends on the order
 in which the taps are found. In the ill-conditioned test case (delays 10 to
 15) the smallest D(j) is 87 correlation units, so R(j) is about 2^25 and L
-stays far inside its Q16 range of 128. R(j) saturates only for D(j) below
-1 correlation unit (256 in Q8).
+stays far inside its Q16 range of 128. R(j) saturates only for D(j) at or
+below 1 correlation unit (256 in Q8).
 
 Schedule
 ========
@@ -296,7 +296,7 @@ R + 20        first update read (U = R + 20)
 U + 63        last update read (U + 127 with two lanes)
 U + 9         first write-back write
 U + 72        last write-back write (U + 136 with two lanes)
-U + 73        first read of the next tap's search
+U + 73        first read of the next tap's search (U + 137 with two lanes)
 ============  =================================================================
 
 The threshold test uses P(d*) as final at R + 14. When the tap is not
@@ -507,7 +507,11 @@ The register port crosses between the clocks by a four-phase level
 handshake. Each level passes through a two-stage synchronizer, and the
 address, write enable and data cross as held buses that are stable while the
 levels are high. The crossings are bounded in the constraints by
-``set_max_delay`` of one ``clk_core`` period without clock latency.
+``set_max_delay`` without clock latency: 1,200 ps from ``clk_cfg`` to
+``clk_core`` and 4,000 ps from ``clk_core`` to ``clk_cfg``. The core
+samples the held bus two ``clk_core`` periods after its request reaches
+the first synchronizer stage, and the port takes the read data three
+``clk_cfg`` periods after the acknowledge reaches its first stage.
 
 Resets
 ------

@@ -88,6 +88,7 @@ $(TILE_BUILD)/final.odb: flow/srs_tile/11_final.tcl $(TILE_BUILD)/10_drt.odb $(T
 # The technology file names its LEFs from the DEF's folder, or the GDS
 # loses its vias with only a warning.
 $(TILE_BUILD)/klayout.lyt: $(TILE_KIT)/KLayout/asap7.lyt
+	mkdir -p $(dir $@)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< \
 	  --output $@ --reference-dir $(TILE_BUILD) --lef-files $(TILE_KIT_LEFS)
 
@@ -326,6 +327,7 @@ $(TOP_BUILD)/final.odb: flow/srs_chest/11_final.tcl $(TOP_BUILD)/$(TOP_ROUTED).o
 # The technology file names its LEFs from the DEF's folder, or the GDS
 # loses its vias with only a warning.
 $(TOP_BUILD)/klayout.lyt: $(TILE_KIT)/KLayout/asap7.lyt $(TILE_VIEWS)/srs_tile.lef
+	mkdir -p $(dir $@)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< \
 	  --output $@ --reference-dir $(TOP_BUILD) --lef-files $(TOP_KIT_LEFS)
 

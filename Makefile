@@ -101,7 +101,8 @@ $(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.odb $(TILE_BUILD)/klayout.lyt
 # Views of the routed tile, one corner a session
 $(TILE_VIEWS)/srs_tile.lef: $(TILE_VIEWS)/srs_tile_slow.lib
 define TILE_VIEW_RULE
-$(TILE_VIEWS)/srs_tile_$(2).lib: $(TILE_BUILD)/final.odb flow/srs_tile/views.tcl $(TILE_SETTINGS)
+$(TILE_VIEWS)/srs_tile_$(2).lib: $(TILE_BUILD)/final.odb flow/srs_tile/views.tcl $(TILE_SETTINGS) \
+                                  scripts/views_derate.tcl scripts/liberty_derate.py
 	STAGE_LOG=$(TILE_BUILD)/logs/views_$(1).log scripts/stage.sh $$@ $$^ -- \
 	  env VIEW_CORNER=$(1) $(TILE_BACKEND) flow/srs_tile/views.tcl
 endef
@@ -147,12 +148,13 @@ top-synth-steps:
 	perl -0pe 's/\bsrs_tile #\((?:[^()]|\([^()]*\))*\)\s*/srs_tile /g' $(TOP_RESULTS)/1_2_yosys.v > $(TOP_BUILD)/synth.v
 
 # Tile abstract and timing models from the placed tile, one corner a session
-$(TILE_LEF) $(TOP_VIEWS)/srs_tile_slow.lib: $(TILE_BUILD)/7_dpl.odb flow/srs_chest/tile_views.tcl
+TILE_VIEW_INPUTS := flow/srs_chest/tile_views.tcl flow/srs_tile/srs_tile.sdc scripts/views_derate.tcl scripts/liberty_derate.py
+$(TILE_LEF) $(TOP_VIEWS)/srs_tile_slow.lib: $(TILE_BUILD)/7_dpl.odb $(TILE_VIEW_INPUTS)
 	mkdir -p $(TOP_BUILD)/logs
 	TILE_DB=$< VIEW_CORNER=SS $(TOP_STAGE) flow/srs_chest/tile_views.tcl 2>&1 | tee $(TOP_BUILD)/logs/tile_views_SS.log
-$(TOP_VIEWS)/srs_tile_typical.lib: $(TILE_BUILD)/7_dpl.odb flow/srs_chest/tile_views.tcl
+$(TOP_VIEWS)/srs_tile_typical.lib: $(TILE_BUILD)/7_dpl.odb $(TILE_VIEW_INPUTS)
 	TILE_DB=$< VIEW_CORNER=TT $(TOP_STAGE) flow/srs_chest/tile_views.tcl 2>&1 | tee $(TOP_BUILD)/logs/tile_views_TT.log
-$(TOP_VIEWS)/srs_tile_fast.lib: $(TILE_BUILD)/7_dpl.odb flow/srs_chest/tile_views.tcl
+$(TOP_VIEWS)/srs_tile_fast.lib: $(TILE_BUILD)/7_dpl.odb $(TILE_VIEW_INPUTS)
 	TILE_DB=$< VIEW_CORNER=FF $(TOP_STAGE) flow/srs_chest/tile_views.tcl 2>&1 | tee $(TOP_BUILD)/logs/tile_views_FF.log
 
 # Own stages, each from the previous database, redone only when the content
@@ -315,12 +317,38 @@ $(TOP_BUILD)/10_eco_11.odb: flow/srs_chest/10_eco_6.tcl $(TOP_SETTINGS) $(TOP_BU
                             flow/srs_chest/scan_ports.tcl flow/srs_chest/eco_vt.tcl
 	STAGE_LOG=$(TOP_BUILD)/logs/10_eco_11.log scripts/stage.sh $@ $^ -- env $(TOP_STAGE) $<
 
+# The back end after the first detailed route: every repair of the ECO
+# rounds in one pass on its extraction (10_repair), the top routed anew
+# with slew repaired on its global route (10_reroute, the steps of
+# 10_eco_5.tcl), and threshold voltage swaps (10_vt, the steps of
+# 10_eco_6.tcl)
+.PHONY: top-repair top-reroute top-vt
+top-repair:  $(TOP_BUILD)/10_repair.odb
+top-reroute: $(TOP_BUILD)/10_reroute.odb
+top-vt:      $(TOP_BUILD)/10_vt.odb
+$(TOP_BUILD)/10_repair.odb: private TOP_STAGE = $(TOP_BACKEND)
+$(TOP_BUILD)/10_repair.odb: $(TOP_BUILD)/10_drt.odb $(TILE_INSERTION) flow/common/clone.tcl flow/common/scan.tcl \
+                            flow/srs_chest/scan_hold.tcl flow/srs_chest/scan_ports.tcl flow/srs_chest/eco_names.tcl \
+                            flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl flow/srs_chest/eco_clock.tcl \
+                            flow/srs_chest/eco_boundary.tcl flow/srs_chest/eco_estimates.tcl flow/srs_chest/eco_round.tcl \
+                            flow/srs_chest/eco_cones.tcl flow/srs_chest/eco_mouths.tcl flow/srs_chest/eco_fanout.tcl \
+                            flow/srs_chest/eco_clock_leaf.tcl flow/srs_chest/eco_clock_nets.tcl flow/srs_chest/eco_split.tcl
+$(TOP_BUILD)/10_reroute.odb: private TOP_STAGE = ECO_ROUTE_STAGE=10_reroute ECO_ROUTE_INPUT=10_repair $(TOP_ROUTE_BACKEND)
+$(TOP_BUILD)/10_reroute.odb: flow/srs_chest/10_eco_5.tcl $(TOP_SETTINGS) $(TOP_BUILD)/10_repair.odb \
+                             flow/srs_chest/scan_ports.tcl flow/srs_chest/eco_state.tcl flow/srs_chest/eco_round.tcl \
+                             flow/srs_chest/eco_mouths.tcl
+	STAGE_LOG=$(TOP_BUILD)/logs/10_reroute.log scripts/stage.sh $@ $^ -- env $(TOP_STAGE) $<
+$(TOP_BUILD)/10_vt.odb: private TOP_STAGE = ECO_VT_STAGE=10_vt ECO_VT_INPUT=10_reroute $(TOP_BACKEND)
+$(TOP_BUILD)/10_vt.odb: flow/srs_chest/10_eco_6.tcl $(TOP_SETTINGS) $(TOP_BUILD)/10_reroute.odb \
+                        flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_round.tcl \
+                        flow/srs_chest/scan_ports.tcl flow/srs_chest/eco_vt.tcl
+	STAGE_LOG=$(TOP_BUILD)/logs/10_vt.log scripts/stage.sh $@ $^ -- env $(TOP_STAGE) $<
+
 # Fill, final database, DEF, netlist and parasitics, from the threshold
-# voltage swaps on the seventh ECO round's route (run 15). TOP_ROUTED=10_eco_6
-# (run 12, sign-off 8), 10_eco_5, 10_eco_4, 10_eco_3, 10_eco_2, 10_eco or
-# 10_drt takes an earlier stage's database instead, for a run whose record
-# says which (release 1.0 is on 10_eco_3).
-TOP_ROUTED     ?= 10_eco_11
+# voltage swaps (10_vt). TOP_ROUTED names another routed stage's database
+# instead (10_reroute, 10_repair's input 10_drt, or a database of the ECO
+# rounds' chain below), for a run whose record says which.
+TOP_ROUTED     ?= 10_vt
 $(TOP_BUILD)/final.odb: flow/srs_chest/11_final.tcl $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_SETTINGS) flow/srs_chest/eco_names.tcl
 	STAGE_LOG=$(TOP_BUILD)/logs/11_final.log scripts/stage.sh $@ $^ -- env TOP_ROUTED=$(TOP_ROUTED) $(TOP_BACKEND) $<
 
@@ -343,7 +371,8 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/klayout.lyt $(TILE_B
 # Views of the routed top, one corner a session
 $(TOP_OUTPUT)/srs_chest.lef: $(TOP_OUTPUT)/srs_chest_slow.lib
 define TOP_VIEW_RULE
-$(TOP_OUTPUT)/srs_chest_$(2).lib: $(TOP_BUILD)/final.odb flow/srs_chest/views.tcl $(ROUTED_TILE) $(TOP_SETTINGS)
+$(TOP_OUTPUT)/srs_chest_$(2).lib: $(TOP_BUILD)/final.odb flow/srs_chest/views.tcl $(ROUTED_TILE) $(TOP_SETTINGS) \
+                                   scripts/views_derate.tcl scripts/liberty_derate.py
 	STAGE_LOG=$(TOP_BUILD)/logs/views_$(1).log scripts/stage.sh $$@ $$^ -- \
 	  env VIEW_CORNER=$(1) $(TOP_BACKEND) flow/srs_chest/views.tcl
 endef

@@ -16,6 +16,10 @@
 # extraction (review finding F5), so setup and hold stay as the first stage
 # left them, and the buffers added here only cut long wires.
 # The final stage takes this database with TOP_ROUTED=10_eco_5.
+#
+# The same route runs as a stage of its own: ECO_ROUTE_STAGE names the
+# stage and its database, ECO_ROUTE_INPUT the repaired database it starts
+# from (10_reroute on 10_repair, in the top's default back end).
 
 source flow/srs_chest/stage.tcl
 source flow/common/reports.tcl
@@ -25,7 +29,13 @@ source flow/srs_chest/eco_round.tcl
 source flow/srs_chest/eco_mouths.tcl
 
 set build $::env(BUILD_DIR)
-set input $build/10_eco_5_repair.odb
+set stage 10_eco_5
+set input 10_eco_5_repair
+if {[info exists ::env(ECO_ROUTE_STAGE)]} {
+  set stage $::env(ECO_ROUTE_STAGE)
+  set input $::env(ECO_ROUTE_INPUT)
+}
+set input $build/$input.odb
 
 # Slew and capacitance margins on the global route's parasitics, in
 # percent. On run 11's netlist routed globally anew, the pins that run 11's
@@ -59,23 +69,23 @@ foreach net [$block getNets] {
     open_net $net
   }
 }
-puts "10_eco_5: full route, wires of [dict size $::eco_opened] nets removed"
+puts "$stage: full route, wires of [dict size $::eco_opened] nets removed"
 
 pin_access
-global_route -congestion_report_file $build/reports/10_eco_5_congestion.rpt -verbose -allow_congestion
+global_route -congestion_report_file $build/reports/${stage}_congestion.rpt -verbose -allow_congestion
 estimate_parasitics -global_routing
-report_routed $build/reports/10_eco_5_global
+report_routed $build/reports/${stage}_global
 
 set instances_before [instance_state]
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 global_route -start_incremental
 set mouth_blockages [eco_mouths_clear {30 30}]
 eco_legalize_changed $instances_before {60 60}
-global_route -end_incremental -congestion_report_file $build/reports/10_eco_5_congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file $build/reports/${stage}_congestion_repaired.rpt
 eco_mouths_release $mouth_blockages
 check_placement -verbose
 estimate_parasitics -global_routing
-report_routed $build/reports/10_eco_5_global_repaired
+report_routed $build/reports/${stage}_global_repaired
 
 # -----------------------------------------------------------------------------
 # Detailed route
@@ -83,19 +93,19 @@ report_routed $build/reports/10_eco_5_global_repaired
 
 detailed_route \
   -droute_end_iter $drt_iterations \
-  -output_drc $build/reports/10_eco_5_drc.rpt \
+  -output_drc $build/reports/${stage}_drc.rpt \
   -drc_report_iter_step 4 \
   -verbose 1
 
 set markers 0
-set report [open $build/reports/10_eco_5_drc.rpt]
+set report [open $build/reports/${stage}_drc.rpt]
 while {[gets $report line] >= 0} {
   if {[string match "violation type:*" [string trim $line]]} {
     incr markers
   }
 }
 close $report
-puts "10_eco_5: $markers router markers after the full route"
+puts "$stage: $markers router markers after the full route"
 
-check_antennas -report_file $build/reports/10_eco_5_antennas.txt
-save_stage $build/10_eco_5.odb
+check_antennas -report_file $build/reports/${stage}_antennas.txt
+save_stage $build/$stage.odb

@@ -44,6 +44,15 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
+# The tile's Liberty views carry the tile's own derate: each arc reads as
+# the tile's sign-off times it at the late side (scripts/views_derate.tcl).
+# Its delay arcs therefore take no late derate here, and an early derate of
+# 0.95 / 1.05, which turns the tile's late delay into its early one, since
+# the tile's sign-off derates every cell and net inside it alike. Its check
+# arcs take none here, as no -cell_check derate is set.
+set_timing_derate -early [expr {0.95 / 1.05}] -cell_delay [get_lib_cells */srs_tile]
+set_timing_derate -late  1.00                 -cell_delay [get_lib_cells */srs_tile]
+
 # -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
@@ -135,10 +144,12 @@ if {$mode eq "func"} {
 # -----------------------------------------------------------------------------
 
 # Request and acknowledge cross as levels into two-stage synchronizers, and
-# the held bus and read data change with them. The core writes the held bus
-# two core periods after its request reaches the first stage, and the port
-# takes the read data two clk_cfg periods after the acknowledge does. The
-# bounds use two thirds and one half of those margins, and leave the rest
+# the held bus and read data change with them. The core samples the held
+# bus two core periods (1,808 ps in func) after its request reaches the
+# first stage. The port takes the read data three clk_cfg periods (12,000
+# ps in func) after the acknowledge reaches its first stage: two
+# synchronizer stages and the core_ack register (rtl/srs_cfg_port.sv). The
+# bounds use two thirds and one third of those margins, and leave the rest
 # for the skew between the clock trees, which -ignore_clock_latency drops.
 set_max_delay 1200 -ignore_clock_latency -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
 set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]

@@ -16,13 +16,20 @@ foreach file [kit_liberty $corner] {
 source $platform_dir/liberty_suppressions.tcl
 source $platform_dir/setRC.tcl
 
-# The model takes the clock alone. A driving cell on the clock port would
-# enter every arc, and port delays and derates belong to the top.
-create_clock -name clk_core -period 904 [get_ports clk_core]
+# The tile's constraints with ideal clocks, without their driving cells: a
+# driving cell on the clock port would enter every arc, and the top's
+# drivers are not the tile's sign-off's. write_timing_model sets port
+# delays, loads and derates aside itself; the derates are then added to
+# its arcs (scripts/views_derate.tcl), as in the routed tile's views.
+rename ::sta::set_drive_cell_cmd ::sta::sdc_drive_cell_cmd
+proc ::sta::set_drive_cell_cmd {args} {}
+read_sdc flow/srs_tile/srs_tile.sdc
 estimate_parasitics -placement
 
 set role [dict get $roles $corner]
 write_timing_model -library_name srs_tile_$role -cell_name srs_tile $views/srs_tile_$role.lib
+source scripts/views_derate.tcl
+views_derate_model $views/srs_tile_$role.lib $views/derate
 puts "tile_views: wrote $views/srs_tile_$role.lib"
 
 if {$corner eq "SS"} {

@@ -25,7 +25,8 @@ read_liberty $tile_routed_views/srs_tile_$role.lib
 # The SDC's driving cells are left out, because a driving cell on a clock
 # port enters every arc of the model, and the integrator's drivers are not
 # the sign-off's. write_timing_model sets port delays, loads and derates
-# aside itself.
+# aside itself; the derates are then added to its arcs
+# (scripts/views_derate.tcl).
 rename ::sta::set_drive_cell_cmd ::sta::sdc_drive_cell_cmd
 proc ::sta::set_drive_cell_cmd {args} {}
 set ::clock_tree_built 1
@@ -34,6 +35,8 @@ read_spef $build/final.spef
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name srs_chest_$role -cell_name srs_chest $views/srs_chest_$role.lib
+source scripts/views_derate.tcl
+views_derate_model $views/srs_chest_$role.lib $build/views_derate
 puts "views: wrote $views/srs_chest_$role.lib"
 
 # Corner-free views once

@@ -149,7 +149,8 @@ top-synth-steps:
 
 # Tile abstract and timing models from the placed tile, one corner a session
 TILE_VIEW_INPUTS := flow/srs_chest/tile_views.tcl flow/srs_tile/srs_tile.sdc scripts/views_derate.tcl scripts/liberty_derate.py
-$(TILE_LEF) $(TOP_VIEWS)/srs_tile_slow.lib: $(TILE_BUILD)/7_dpl.odb $(TILE_VIEW_INPUTS)
+# One session writes both files (a grouped target, so that make -j runs it once)
+$(TILE_LEF) $(TOP_VIEWS)/srs_tile_slow.lib &: $(TILE_BUILD)/7_dpl.odb $(TILE_VIEW_INPUTS)
 	mkdir -p $(TOP_BUILD)/logs
 	TILE_DB=$< VIEW_CORNER=SS $(TOP_STAGE) flow/srs_chest/tile_views.tcl 2>&1 | tee $(TOP_BUILD)/logs/tile_views_SS.log
 $(TOP_VIEWS)/srs_tile_typical.lib: $(TILE_BUILD)/7_dpl.odb $(TILE_VIEW_INPUTS)

@@ -132,9 +132,15 @@ def add_to_numbers(line, amount, decimals):
     return re.sub(r'"[^"]*"', quoted, line)
 
 
+HEADER = ("/* Timing arcs with sign-off's derate added by scripts/liberty_derate.py from the offsets "
+          "that scripts/views_derate.tcl measured; generated, do not edit. */")
+
+
 def apply(path, offsets_path):
     with open(path) as file:
         text = file.read()
+    if text.startswith(HEADER):
+        raise LibertyError(f"{path} has taken the derate once already")
     unit = time_unit_ps(text)
     lines = text.split("\n")
     offsets = read_offsets(offsets_path)
@@ -169,10 +175,8 @@ def apply(path, offsets_path):
         problems.append(f"{offsets_path}: offset for {key[2]} {key[1]} -> {key[0]} ({key[3]}) taken by no table")
     if problems:
         raise LibertyError("\n".join(problems))
-    header = ("/* Timing arcs with sign-off's derate added by scripts/liberty_derate.py from the offsets "
-              "that scripts/views_derate.tcl measured; generated, do not edit. */")
     with open(path, "w") as file:
-        file.write(header + "\n" + "\n".join(out))
+        file.write(HEADER + "\n" + "\n".join(out))
     return len(used)
 
 

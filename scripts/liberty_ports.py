@@ -4,8 +4,11 @@
 # =============================================================================
 
 """Compare port arcs of a level's Liberty views with the timing that its
-sign-off run read at the same ports. Exits 1 on a missing file or an arc
-or figure that could not be read."""
+sign-off run read at the same ports. Fails (exit 1) on an arc that reads
+short of sign-off by more than SHORT_TOLERANCE_PS, on a missing file, and
+on an arc or figure that could not be read. An arc for which sign-off
+lists no path is a failure too, unless EXPLAINED names it with the reason
+why no path can be listed."""
 
 import argparse
 import os
@@ -33,6 +36,21 @@ PORTS = {
 
 # Output arcs are read at the SDC's load
 LOAD_FF = 5.0
+
+# An arc reads short when sign-off's timing implies more than the view
+# gives by over this many ps. The views write their values rounded up at
+# 0.001 ps, so the tolerance covers the reports' own rounding.
+SHORT_TOLERANCE_PS = 0.5
+
+# Arcs for which sign-off lists no path, by level, port and arc, with the
+# reason (runs/liberty_ports.rst). Each is printed, not compared.
+EXPLAINED = {
+    ("srs_chest", "cfg_we", "setup"): "held data of the register port, timed for hold alone",
+    ("srs_chest", "cfg_addr[0]", "setup"): "held data of the register port, timed for hold alone",
+    ("srs_chest", "cfg_wdata[31]", "setup"): "held data of the register port, timed for hold alone",
+    ("srs_chest", "s_axis_tlast", "hold"): "its endpoints' worst hold paths start at s_axis_tvalid at SS",
+    ("srs_chest", "cfg_wdata[31]", "hold"): "its endpoint's worst hold path starts at the register itself at SS",
+}
 
 problems = []
 
@@ -169,6 +187,9 @@ def worst(slacks, side, port, output):
 # Comparison
 # -----------------------------------------------------------------------------
 
+explained = []
+
+
 def compare(level, views, run, mode):
     rows = []
     for corner, role in CORNERS:
@@ -207,7 +228,11 @@ def compare(level, views, run, mode):
                             problem(f"{corner} {port} {kind}: {error} not in {constraints}")
                             continue
                         except ValueError as error:
-                            problem(f"{corner} {port} {kind}: {error}")
+                            if str(error).startswith("no ") and (level, port, kind) in EXPLAINED:
+                                explained.append(f"{corner} {port} {kind}: {error} "
+                                                 f"({EXPLAINED[(level, port, kind)]})")
+                            else:
+                                problem(f"{corner} {port} {kind}: {error}")
                             continue
                         # What the Liberty arc should read for sign-off's slack
                         if kind == "setup":
@@ -234,15 +259,28 @@ def main():
     rows = compare(arguments.level, views, run, arguments.mode)
     print(f"Liberty {views}, sign-off {run}, mode {arguments.mode}, outputs at {LOAD_FF:g} fF")
     print("Implied: the arc that sign-off's slack gives, from the period, uncertainty, port delay and the")
-    print("reference pin's clock arrival. Sign-off derates by 5%, the Liberty views do not.")
+    print("reference pin's clock arrival. Diff is implied less Liberty: above "
+          f"{SHORT_TOLERANCE_PS:g} ps the view reads short.")
     print(f"{'Corner':<7}{'Interface':<11}{'Port':<20}{'Arc':<8}{'Liberty':>10}{'Implied':>10}{'Diff':>9}{'Slack':>10}")
+    short = 0
     for corner, interface, port, kind, model, implied, slack in rows:
+        flag = ""
+        if implied - model > SHORT_TOLERANCE_PS:
+            short += 1
+            flag = "  SHORT"
         print(f"{corner:<7}{interface:<11}{port:<20}{kind:<8}{model:>10.1f}{implied:>10.1f}"
-              f"{implied - model:>9.1f}{slack:>10.1f}")
-    if problems or not rows:
-        print(f"LIBERTY_PORTS FAIL ({len(problems)} problems, {len(rows)} arcs compared)")
+              f"{implied - model:>9.1f}{slack:>10.1f}{flag}")
+    for line in explained:
+        print(f"NOT COMPARED  {line}")
+    if rows:
+        worst = max(implied - model for _, _, _, _, model, implied, _ in rows)
+        print(f"Largest shortfall {worst:.1f} ps")
+    if problems or short or not rows:
+        print(f"LIBERTY_PORTS FAIL ({short} arcs short, {len(problems)} problems, {len(rows)} arcs compared, "
+              f"{len(explained)} not compared)")
         sys.exit(1)
-    print(f"LIBERTY_PORTS DONE ({len(rows)} arcs compared, differences reported, not judged)")
+    print(f"LIBERTY_PORTS PASS ({len(rows)} arcs compared, none short by over {SHORT_TOLERANCE_PS:g} ps, "
+          f"{len(explained)} not compared)")
 
 
 if __name__ == "__main__":

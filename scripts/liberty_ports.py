@@ -13,9 +13,11 @@ why no path can be listed."""
 import argparse
 import os
 import re
+import subprocess
 import sys
 
 CORNERS = [("SS", "slow"), ("TT", "typical"), ("FF", "fast")]
+REFERENCE_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "liberty_ports_ref.tcl")
 
 # A few bits of each interface
 PORTS = {
@@ -45,6 +47,9 @@ SHORT_TOLERANCE_PS = 0.5
 # Arcs for which sign-off lists no path, by level, port and arc, with the
 # reason (runs/liberty_ports.rst). Each is printed, not compared.
 EXPLAINED = {
+    ("srs_tile", "rd_data[0]", "setup"): "its endpoint's worst setup path starts at the sample select register",
+    ("srs_tile", "rd_data[127]", "setup"): "its endpoint's worst setup path starts at the sample select register",
+    ("srs_tile", "rd_data[127]", "hold"): "its endpoint's worst hold path starts at another pin at SS, TT and FF",
     ("srs_chest", "cfg_we", "setup"): "held data of the register port, timed for hold alone",
     ("srs_chest", "cfg_addr[0]", "setup"): "held data of the register port, timed for hold alone",
     ("srs_chest", "cfg_wdata[31]", "setup"): "held data of the register port, timed for hold alone",
@@ -183,6 +188,35 @@ def worst(slacks, side, port, output):
     return min(found)
 
 
+def read_arrivals(folder, ports):
+    """Arrivals in ps from scripts/liberty_ports_ref.tcl on the run's own
+    timing set-up: {"reference": {clock: (early, late)}, "clock": {clock:
+    (early, late)}, "port": {port: (early, late)}}."""
+    command = ["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", REFERENCE_SCRIPT]
+    environment = dict(os.environ, RUN_FOLDER=folder, PORTS=" ".join(ports))
+    try:
+        result = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=3600)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise ValueError(f"arrival session did not run: {error}")
+    if result.returncode != 0:
+        tail = (result.stdout + result.stderr).strip().splitlines()[-3:]
+        raise ValueError(f"arrival session failed in {folder}: {' / '.join(tail)}")
+    arrivals = {"reference": {}, "clock": {}, "port": {}}
+    for line in result.stdout.splitlines():
+        fields = line.split()
+        if not fields or fields[0] not in ("REFERENCE", "CLOCKPIN", "PORT"):
+            continue
+        kind = {"REFERENCE": "reference", "CLOCKPIN": "clock", "PORT": "port"}[fields[0]]
+        if len(fields) != (4 if kind == "port" else 5):
+            raise ValueError(f"unparsed arrival line: {line}")
+        early, late = float(fields[-2]) * 1000, float(fields[-1]) * 1000
+        arrivals[kind][fields[1]] = (early, late)
+    missing = [port for port in ports if port not in arrivals["port"]]
+    if missing or not arrivals["reference"] or not arrivals["clock"]:
+        raise ValueError(f"arrival session left out {missing or 'the clocks'} in {folder}")
+    return arrivals
+
+
 # -----------------------------------------------------------------------------
 # Comparison
 # -----------------------------------------------------------------------------
@@ -202,10 +236,12 @@ def compare(level, views, run, mode):
             for path in missing:
                 problem(f"check could not run: {path} does not exist")
             continue
+        inputs = [port for groups in PORTS[level].values() for port in groups["inputs"]]
         try:
             pins = read_liberty(liberty)
             clocks, uncertainty, delays = read_constraints(constraints)
             slacks, references = read_facts(facts)
+            arrivals = read_arrivals(folder, inputs)
         except (ValueError, OSError) as error:
             problem(f"unparsed: {error}")
             continue
@@ -219,9 +255,10 @@ def compare(level, views, run, mode):
                             clock, budget = delays[(port, side)]
                             period = clocks[clock]
                             margin = uncertainty[(clock, "hold" if kind == "hold" else "setup")]
-                            if clock not in references:
+                            if clock not in references or clock not in arrivals["reference"]:
                                 raise ValueError(f"no reference arrival of {clock} in {facts}")
-                            mean = references[clock]
+                            reference_late = arrivals["reference"][clock][1]
+                            clock_early, clock_late = arrivals["clock"][clock]
                             slack = worst(slacks, side, port, output)
                             model = liberty_arc(pins, port, kind, clock)
                         except KeyError as error:
@@ -234,13 +271,15 @@ def compare(level, views, run, mode):
                             else:
                                 problem(f"{corner} {port} {kind}: {error}")
                             continue
-                        # What the Liberty arc should read for sign-off's slack
+                        # What the Liberty arc should read for sign-off's slack, the
+                        # arc counted from the clock's arrival at the level's clock
+                        # pin; an input's arrival is the run's own at its loads
                         if kind == "setup":
-                            implied = period - margin - budget - slack - mean
+                            implied = period - margin - slack - arrivals["port"][port][1] + clock_early
                         elif kind == "hold":
-                            implied = budget + mean - margin - slack
+                            implied = arrivals["port"][port][0] - clock_late - margin - slack
                         else:
-                            implied = period - margin - budget + mean - slack
+                            implied = period - margin - budget + reference_late - clock_late - slack
                         rows.append((corner, interface, port, kind, model, implied, slack))
     return rows
 
@@ -258,9 +297,10 @@ def main():
 
     rows = compare(arguments.level, views, run, arguments.mode)
     print(f"Liberty {views}, sign-off {run}, mode {arguments.mode}, outputs at {LOAD_FF:g} fF")
-    print("Implied: the arc that sign-off's slack gives, from the period, uncertainty, port delay and the")
-    print("reference pin's clock arrival. Diff is implied less Liberty: above "
-          f"{SHORT_TOLERANCE_PS:g} ps the view reads short.")
+    print("Implied: the arc that sign-off's slack gives, counted from the clock's arrival at the level's")
+    print("clock pin, with the run's own early and late arrivals at the inputs' loads and at the reference")
+    print(f"pin (scripts/liberty_ports_ref.tcl). Diff is implied less Liberty: above {SHORT_TOLERANCE_PS:g} ps "
+          "the view reads short.")
     print(f"{'Corner':<7}{'Interface':<11}{'Port':<20}{'Arc':<8}{'Liberty':>10}{'Implied':>10}{'Diff':>9}{'Slack':>10}")
     short = 0
     for corner, interface, port, kind, model, implied, slack in rows:

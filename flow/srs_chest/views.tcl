@@ -22,20 +22,32 @@ foreach file [kit_liberty $corner] {
 read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
 read_liberty $tile_routed_views/srs_tile_$role.lib
 
-# The SDC's driving cells are left out, because a driving cell on a clock
-# port enters every arc of the model, and the integrator's drivers are not
-# the sign-off's. write_timing_model sets port delays, loads and derates
-# aside itself; the derates are then added to its arcs
-# (scripts/views_derate.tcl).
-rename ::sta::set_drive_cell_cmd ::sta::sdc_drive_cell_cmd
-proc ::sta::set_drive_cell_cmd {args} {}
+# The SDC's driving cells are left out, because a driving cell's delay would
+# enter every arc of the model, and the chip times its own drivers. Their
+# transitions are set on the ports instead, and write_timing_model sets
+# port delays, loads and derates aside itself; the derates are then added
+# to its arcs (scripts/views_derate.tcl). With VIEWS_PORT_SLEWS=1 the
+# session keeps the driving cells and prints the ports' transitions.
+if {![info exists ::env(VIEWS_PORT_SLEWS)]} {
+  rename ::sta::set_drive_cell_cmd ::sta::sdc_drive_cell_cmd
+  proc ::sta::set_drive_cell_cmd {args} {}
+}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 read_spef $build/final.spef
 set_propagated_clock [all_clocks]
+source scripts/views_derate.tcl
+if {[info exists ::env(VIEWS_PORT_SLEWS)]} {
+  views_port_slews_print
+  exit
+}
+views_port_slews [info script]
 
 write_timing_model -library_name srs_chest_$role -cell_name srs_chest $views/srs_chest_$role.lib
-source scripts/views_derate.tcl
+# write_timing_model leaves the port nets without their parasitics (an
+# output's wire read 0.00 ps after it against 0.58 ps before); they are
+# read again for the derated timing
+read_spef $build/final.spef
 views_derate_model $views/srs_chest_$role.lib $build/views_derate
 puts "views: wrote $views/srs_chest_$role.lib"
 

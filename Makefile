@@ -164,11 +164,13 @@ $(TOP_BUILD)/%.odb: flow/srs_chest/%.tcl $(TOP_SETTINGS)
 	STAGE_LOG=$(TOP_BUILD)/logs/$*.log scripts/stage.sh $@ $^ -- env $(TOP_STAGE) $<
 
 $(TOP_BUILD)/2_floorplan.odb:   $(TOP_BUILD)/synth.v $(TILE_LEF) $(TILE_LIBS)
-$(TOP_BUILD)/3_pdn.odb:         $(TOP_BUILD)/2_floorplan.odb
-$(TOP_BUILD)/4_scan_swap.odb:   $(TOP_BUILD)/3_pdn.odb
-$(TOP_BUILD)/5_gpl.odb:         $(TOP_BUILD)/4_scan_swap.odb
-$(TOP_BUILD)/6_scan_stitch.odb: $(TOP_BUILD)/5_gpl.odb
-$(TOP_BUILD)/7_dpl.odb:         $(TOP_BUILD)/6_scan_stitch.odb
+# Each stage reads the tile's views (flow/srs_chest/stage.tcl), and the
+# placement stages time with them, so they are inputs of every stage
+$(TOP_BUILD)/3_pdn.odb:         $(TOP_BUILD)/2_floorplan.odb $(TILE_LEF) $(TILE_LIBS)
+$(TOP_BUILD)/4_scan_swap.odb:   $(TOP_BUILD)/3_pdn.odb $(TILE_LEF) $(TILE_LIBS)
+$(TOP_BUILD)/5_gpl.odb:         $(TOP_BUILD)/4_scan_swap.odb $(TILE_LEF) $(TILE_LIBS)
+$(TOP_BUILD)/6_scan_stitch.odb: $(TOP_BUILD)/5_gpl.odb $(TILE_LEF) $(TILE_LIBS)
+$(TOP_BUILD)/7_dpl.odb:         $(TOP_BUILD)/6_scan_stitch.odb $(TILE_LEF) $(TILE_LIBS)
 
 top-check: $(TOP_BUILD)/2_floorplan.odb
 	mkdir -p $(TOP_BUILD)/reports
@@ -218,8 +220,8 @@ $(TOP_BUILD)/10_eco.odb: private TOP_STAGE = ECO_ROUTE=$(ECO_ROUTE) $(TOP_ROUTE_
 $(TOP_BUILD)/8_cts.odb:  $(TOP_BUILD)/7_dpl.odb $(ROUTED_TILE) flow/srs_chest/clock_balance.tcl flow/srs_chest/clock_trunk.tcl \
                          $(TILE_INSERTION)
 
-$(TOP_BUILD)/9_grt.odb:  $(TOP_BUILD)/8_cts.odb flow/srs_chest/scan_hold.tcl
-$(TOP_BUILD)/10_drt.odb: $(TOP_BUILD)/9_grt.odb
+$(TOP_BUILD)/9_grt.odb:  $(TOP_BUILD)/8_cts.odb flow/srs_chest/scan_hold.tcl $(ROUTED_TILE)
+$(TOP_BUILD)/10_drt.odb: $(TOP_BUILD)/9_grt.odb $(ROUTED_TILE)
 # Repair on the routed top with extracted parasitics, and routing again
 $(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/10_drt.odb flow/srs_chest/scan_hold.tcl flow/srs_chest/scan_ports.tcl \
                          flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl \
@@ -328,19 +330,19 @@ top-repair:  $(TOP_BUILD)/10_repair.odb
 top-reroute: $(TOP_BUILD)/10_reroute.odb
 top-vt:      $(TOP_BUILD)/10_vt.odb
 $(TOP_BUILD)/10_repair.odb: private TOP_STAGE = $(TOP_BACKEND)
-$(TOP_BUILD)/10_repair.odb: $(TOP_BUILD)/10_drt.odb $(TILE_INSERTION) flow/common/clone.tcl flow/common/scan.tcl \
+$(TOP_BUILD)/10_repair.odb: $(TOP_BUILD)/10_drt.odb $(ROUTED_TILE) $(TILE_INSERTION) flow/common/clone.tcl flow/common/scan.tcl \
                             flow/srs_chest/scan_hold.tcl flow/srs_chest/scan_ports.tcl flow/srs_chest/eco_names.tcl \
                             flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl flow/srs_chest/eco_clock.tcl \
                             flow/srs_chest/eco_boundary.tcl flow/srs_chest/eco_estimates.tcl flow/srs_chest/eco_round.tcl \
                             flow/srs_chest/eco_cones.tcl flow/srs_chest/eco_mouths.tcl flow/srs_chest/eco_fanout.tcl \
                             flow/srs_chest/eco_clock_leaf.tcl flow/srs_chest/eco_clock_nets.tcl flow/srs_chest/eco_split.tcl
 $(TOP_BUILD)/10_reroute.odb: private TOP_STAGE = ECO_ROUTE_STAGE=10_reroute ECO_ROUTE_INPUT=10_repair $(TOP_ROUTE_BACKEND)
-$(TOP_BUILD)/10_reroute.odb: flow/srs_chest/10_eco_5.tcl $(TOP_SETTINGS) $(TOP_BUILD)/10_repair.odb \
+$(TOP_BUILD)/10_reroute.odb: flow/srs_chest/10_eco_5.tcl $(TOP_SETTINGS) $(TOP_BUILD)/10_repair.odb $(ROUTED_TILE) \
                              flow/srs_chest/scan_ports.tcl flow/srs_chest/eco_state.tcl flow/srs_chest/eco_round.tcl \
                              flow/srs_chest/eco_mouths.tcl
 	STAGE_LOG=$(TOP_BUILD)/logs/10_reroute.log scripts/stage.sh $@ $^ -- env $(TOP_STAGE) $<
 $(TOP_BUILD)/10_vt.odb: private TOP_STAGE = ECO_VT_STAGE=10_vt ECO_VT_INPUT=10_reroute $(TOP_BACKEND)
-$(TOP_BUILD)/10_vt.odb: flow/srs_chest/10_eco_6.tcl $(TOP_SETTINGS) $(TOP_BUILD)/10_reroute.odb \
+$(TOP_BUILD)/10_vt.odb: flow/srs_chest/10_eco_6.tcl $(TOP_SETTINGS) $(TOP_BUILD)/10_reroute.odb $(ROUTED_TILE) \
                         flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_round.tcl \
                         flow/srs_chest/scan_ports.tcl flow/srs_chest/eco_vt.tcl
 	STAGE_LOG=$(TOP_BUILD)/logs/10_vt.log scripts/stage.sh $@ $^ -- env $(TOP_STAGE) $<

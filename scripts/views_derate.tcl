@@ -182,8 +182,17 @@ proc views_port_slews {script} {
 }
 
 # Add sign-off's derate to the arcs of the model in lib_file. work is a
-# folder for the arc list and the offsets.
-proc views_derate_model {lib_file work} {
+# folder for the arc list and the offsets. outputs: target (the clock to
+# output tables moved to the derated arrival at the constraints' load,
+# where the session's parasitics after the model are the routed level's
+# SPEF read again), or offset (the slack that the derate takes, as for the
+# checks, where they are placement estimates, which do not bring back the
+# port nets' load: on the tile's placement the arrivals after the model
+# read 1.4 to 8.4 ps under the model's own tables at SS).
+proc views_derate_model {lib_file work {outputs target}} {
+  if {$outputs ni {target offset}} {
+    error "views_derate: outputs is $outputs, not target or offset"
+  }
   file mkdir $work
   set stem [file rootname [file tail $lib_file]]
   set arcs {}
@@ -205,7 +214,7 @@ proc views_derate_model {lib_file work} {
     lassign $arc pin related kind
     foreach transition {rise fall} {
       set ends [views_derate::ends $pin $related $kind $transition]
-      if {$kind in {rising_edge falling_edge}} {
+      if {$kind in {rising_edge falling_edge} && $outputs eq "target"} {
         set latest ""
         foreach path_end $ends {
           set arrival [expr {[$path_end data_arrival_time] * 1e12}]
@@ -233,7 +242,7 @@ proc views_derate_model {lib_file work} {
   set smallest ""
   foreach arc $arcs {
     lassign $arc pin related kind
-    if {$kind in {rising_edge falling_edge}} continue
+    if {$kind in {rising_edge falling_edge} && $outputs eq "target"} continue
     foreach transition {rise fall} {
       set with [dict get $derated [list $pin $related $kind $transition]]
       set nominal [views_derate::worst [views_derate::ends $pin $related $kind $transition]]

@@ -38,11 +38,11 @@ views_port_slews [info script]
 
 set role [dict get $roles $corner]
 write_timing_model -library_name srs_tile_$role -cell_name srs_tile $views/srs_tile_$role.lib
-# write_timing_model leaves the port nets without their parasitics (an
-# output's wire read 0.00 ps after it against 0.58 ps before); they are
-# read again for the derated timing
+# write_timing_model leaves the port nets without their parasitics; they
+# are estimated again, and the clock to output arcs take the derate as an
+# offset (scripts/views_derate.tcl)
 estimate_parasitics -placement
-views_derate_model $views/srs_tile_$role.lib $views/derate
+views_derate_model $views/srs_tile_$role.lib $views/derate offset
 puts "tile_views: wrote $views/srs_tile_$role.lib"
 
 if {$corner eq "SS"} {

@@ -252,7 +252,8 @@ at TT and 366.0 ps at FF in release 1.0, 40c4509, on run 10). The macro
 treats its tiles in the same way. The Liberty views time every arc from
 the ``clk_core`` and ``clk_cfg`` pins, with that insertion delay inside
 the arc, so a chip timed with them needs no latency setting for the
-macro.
+macro; the derate that they carry, and what it asks of the chip, are given
+in section 13 (Hand-off files).
 
 The release run's ``clocks`` check found every port register within its
 window of the mean at every corner, as given in the following table
@@ -443,22 +444,6 @@ setup from the tiles into the top +46.9 ps at SS.
 The register files have no layout in the kit, so their cells in the top's
 GDS are empty, and the chip's layout checks see no shapes there.
 
-The Liberty views are written from the constraints without any driving
-cell (commit 886c608). Before that change, the data inputs kept the SDC's
-driving cell, and on the tile rebuilt at commit 16601be views written with
-and without it differed as given in the following table, for all 190 tile
-inputs with arcs.
-
-======  ================================  ================================  ==================
-Corner  Setup arcs with the driving cell  Hold arcs with the driving cell   Clock to output
-======  ================================  ================================  ==================
-SS      4.9 to 7.8 ps larger              4.2 to 6.2 ps smaller             unchanged
-FF      2.2 to 3.3 ps larger              1.9 to 3.1 ps smaller             unchanged
-======  ================================  ================================  ==================
-
-Sign-off 4 and the later sign-off runs, the release run among them, timed
-the tiles by the views without driving cells.
-
 Hand-off files
 ==============
 
@@ -499,7 +484,54 @@ mean arrival, so each corner has a file of its own. ASAP7 has one set of
 extraction rules, and on the tile's timing run (rebuild of 16601be) the
 three parasitics files were identical.
 
-Each Liberty view is written in a session with one corner loaded, with
-none of the SDC's driving cells, because a driving cell on a clock port
-would enter every arc of the model and the chip's drivers are not those
-of sign-off (section 12).
+Each Liberty view is written in a session with one corner loaded. The
+constraints' driving cells are left out, so that no cell's delay enters an
+arc, since the chip times its own drivers up to the macro's pins; the
+ports switch with the transitions that those cells give them. From commit
+feff11e on, the views stage adds sign-off's derate (5% on cells and nets,
+10% on the register files) to every arc (``scripts/views_derate.tcl``):
+each setup and hold arc reads as sign-off's timing of the same layout
+implies, and each clock to output arc holds the latest derated delay at
+the 5 fF load. A Liberty arc holds one delay for the latest and the
+earliest path alike, so a chip timed with these views sets no late derate
+on the macro's cell and an early derate of 0.95 / 1.05, which turns the
+latest delay into sign-off's earliest, as the macro's own constraints do
+for its tiles::
+
+    set_timing_derate -late  1.00                 -cell_delay [get_lib_cells */srs_chest]
+    set_timing_derate -early [expr {0.95 / 1.05}] -cell_delay [get_lib_cells */srs_chest]
+
+A clock to output arc holds the output's latest path; hold at the chip's
+registers that the outputs reach is met by the minimum budgets of section
+8, which sign-off holds.
+
+The tile's views of commit feff11e, set against the tile's sign-off run of
+the same layout by ``scripts/liberty_ports.py``, read every compared arc
+within 0.3 ps of sign-off at SS, TT and FF (``runs/liberty_ports.rst``,
+section 4). The top's views with the derate come with the top's next
+layout, which this datasheet's figures do not yet describe.
+
+Release 1.0's views (commit 40c4509) were written before, without the
+derate. Set against the release run's timing by the comparison of that
+time, they read short of sign-off by the amounts in the following table,
+in ps. A chip timed with release 1.0's views adds these amounts as margin
+to the checks and delays of the arcs named (the hold figures to its hold
+checks at the macro's inputs, the setup figures to its setup checks there,
+the output figures to the macro's clock to output delays). That comparison
+counted each arc from the midway of the reference pin's early and late
+clock arrivals and took the driving cells' delays into the arc, so these
+amounts are high: by 26.7 ps on the tile's SS hold arcs, where the present
+comparison reads the same kind of views 16.9 to 18.4 ps short.
+
+=========  ===================  ===============  ===============  ===============
+Level      Arcs                 SS               TT               FF
+=========  ===================  ===============  ===============  ===============
+tile       input setup          25.8 to 27.8     19.2 to 20.9     15.3 to 16.9
+tile       input hold           43.6 to 45.1     31.2 to 32.5     24.3 to 25.5
+tile       output               15.0 to 18.2     9.7 to 11.9      7.1 to 8.7
+top        spectra setup        69.1 to 78.5     25.1 to 62.3     up to 48.7
+top        spectra hold         88.0 to 91.4     65.0 to 68.9     51.1 to 53.6
+top        estimate hold        92.9             70.2             54.8
+top        register port hold   34.0 to 40.9     25.5 to 26.2     17.7 to 18.2
+top        outputs              9.3 to 34.6      5.5 to 21.9      4.8 to 15.2
+=========  ===================  ===============  ===============  ===============

@@ -4,11 +4,11 @@ Run record: Liberty views against sign-off's port timing
 
 ``scripts/liberty_ports.py`` reads a few port arcs of each interface from a
 level's Liberty views and sets them against the arcs that the level's own
-sign-off run implies at the same ports (the period, uncertainty and port
-delay less the slack, from the reference pin's clock arrival). It fails
-on a missing file and on an arc or figure that it cannot read; with a
-views folder that does not exist it reads ``LIBERTY_PORTS FAIL (3
-problems, 0 arcs compared)`` and exits 1.
+sign-off run implies at the same ports. Sections 1 to 3 ran on views
+written without the derate, with the comparison of that time, which
+counted the arcs from the midway of the reference pin's clock arrivals and
+judged nothing; section 4 gives the views that carry the derate and the
+comparison as it stands now.
 
 1. The tile
 -----------
@@ -131,3 +131,86 @@ A few lines of the top's table::
 The views still carry no OCV derate, and the differences equal those of
 sign-off 5's views within 2 ps. The port budgets of the integration
 datasheet, which sign-off holds, stay the ones to meet.
+
+4. Views with sign-off's derate (tile)
+--------------------------------------
+
+The views stage of both levels now writes the model as before and then
+corrects each arc (``scripts/views_derate.tcl``, ``scripts/liberty_derate.py``,
+commits 55ffa6e to feff11e):
+
+- the ports switch with the transitions that the constraints' driving
+  cells give them (``set_input_transition``, read in a session that keeps
+  the cells), without the cells' delay, which the chip times itself;
+- each setup and hold arc takes the slack that the constraints' derates
+  take from its worst path, with every port timed from its clock's ideal
+  edge, so that the reference pin's own derated arrival stays out;
+- each clock to output table is moved to the latest derated arrival at the
+  constraints' load, after the SPEF is read again (write_timing_model leaves
+  the port nets without parasitics).
+
+The comparison now counts each arc from the clock's arrival at the level's
+clock pin, with the run's own early and late arrivals at the inputs' loads
+and at the reference pin (``scripts/liberty_ports_ref.tcl`` loads the run's
+timing set-up for them); it fails on an arc short by over 0.5 ps, and lists
+the arcs without a sign-off path that it names with their reason. Read on
+the tile at SS, the timer launches an input's hold path from the reference
+pin's early arrival (207.8 ps on ``lane[1].u_lane/gain_select_1[0]`` clone
+2, against the midway of 226.8 ps that the run's facts give), its setup path
+from the late one (245.7 ps), and captures an output's setup path at the
+late one; and the driving cell adds 9.2 ps at the clock port and 1.5 ps at
+``cand_last``. The midway and the cells' delays had entered the old
+comparison's figures: of ``cand_last``'s 44 ps at SS hold, 26.7 ps (19.0
+ps from the midway to the early arrival and 9.2 ps at the clock port, less
+1.5 ps at the data port).
+
+The tile was rebuilt from synthesis on the replaced machine (commit
+a123df4's flow; its layout equals tile route 3: 31,149 cells, setup +27.9 ps
+at SS, hold +7.8 ps at FF) and its sign-off run made
+(``signoff run signoff/srs_tile.toml``, six jobs)::
+
+    SIGNOFF OPEN srs_tile (not signed off): 27 passed; open: rtl; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Both comparisons ran against that run, from the project's root. The views
+of the views stage as it stood before (``flow/srs_tile/views.tcl`` of commit
+18911e0, written into ``build/views_underated/srs_tile``)::
+
+    python3 scripts/liberty_ports.py --level srs_tile --views build/views_underated/srs_tile
+
+read ``LIBERTY_PORTS FAIL (44 arcs short, 0 problems, 44 arcs compared, 7
+not compared)``, largest shortfall 28.0 ps; with the comparison as it stood
+before, the same views read 44 arcs short, up to 45.1 ps, as in section 3.
+The views of the stage as it stands (``make tile-views``, commit feff11e)::
+
+    python3 scripts/liberty_ports.py --level srs_tile --views build/srs_tile/views
+
+read ``LIBERTY_PORTS PASS (44 arcs compared, none short by over 0.5 ps, 7
+not compared)``. Implied less Liberty, in ps:
+
+=========  ===============  ===============  ===============
+Views      Arcs             SS               FF
+=========  ===============  ===============  ===============
+before     input setup      10.6 to 12.6     6.7 to 8.3
+before     input hold       16.9 to 18.4     9.4 to 10.7
+before     clock to output  24.7 to 28.0     13.0 to 14.6
+now        every arc        -0.2 to 0.1      -0.3 to 0.1
+=========  ===============  ===============  ===============
+
+At TT the views before read 8.1 to 19.3 ps short, and now -0.3 to 0.1 ps.
+The seven arcs not compared are the ``rd_data`` arcs of section 1: the
+endpoint of ``rd_data[0]`` lists its worst setup path from the sample
+select register (``valid_1``, +284.4 ps at SS), and the facts list one path
+an endpoint. A few lines of the present views at SS::
+
+    Corner Interface  Port                Arc        Liberty   Implied     Diff     Slack
+    SS     controls   cand_last           setup       -112.9    -112.8      0.1     597.8
+    SS     controls   cand_last           hold         195.7     195.6     -0.2      21.6
+    SS     returns    tile_sum[0]         output       429.1     428.9     -0.2     334.6
+    SS     read data  rd_data[0]          hold         190.4     190.3     -0.1     147.8
+
+A clock to output arc is one delay that the chip takes for the latest and
+the earliest path alike. It now holds the latest derated delay; the top
+therefore times the tile's delay arcs with no late derate and an early
+derate of 0.95 / 1.05 (``flow/srs_chest/srs_chest.sdc``), and the
+integration datasheet asks the same of a chip.
+

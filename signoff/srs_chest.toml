@@ -45,6 +45,13 @@ lib  = { slow = "build/srs_tile/views/srs_tile_slow.lib", fast = "build/srs_tile
 report = "build/signoff_run/srs_tile/report.json"
 
 # ------------------------------------------------------------------------------
+# The tile's derate, carried by its views
+# ------------------------------------------------------------------------------
+
+[timing]
+depth_derates = "the tile's Liberty views carry the tile's own sign-off derate (5% on cells and nets): each check arc reads as the tile's sign-off implies and each delay arc holds the latest derated delay (scripts/views_derate.tcl; scripts/liberty_ports.py reads every compared arc within 0.5 ps of the tile's sign-off run), so the top's constraints give the srs_tile cell no further late derate (1.00) and an early derate of 0.95 / 1.05, which turns that latest delay into the tile's earliest"
+
+# ------------------------------------------------------------------------------
 # Drivers and loads of the ports that the locked budgets leave out
 # ------------------------------------------------------------------------------
 

@@ -97,9 +97,10 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 # No gate clones, because each adds a leaf sink to the register that feeds
 # it, against the limit of 16
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
-# The routed tile's Liberty views carry no OCV derate, so their hold checks
-# at the tile's inputs read 24 ps (FF) to 45 ps (SS) less than sign-off's
-# own timing of the tile implies (runs/liberty_ports.rst), and flat timing
+# The routed tile's Liberty views of this round carried no OCV derate (they
+# do from commit 55ffa6e on), so their hold checks at the tile's inputs
+# read 24 ps (FF) to 45 ps (SS) less than sign-off's own timing of the
+# tile implies (runs/liberty_ports.rst, sections 1 to 3), and flat timing
 # read -20.9 ps at FF from top to tile on sign-off 4. Hold into the tiles
 # is repaired with 40 ps more than the constraints' 8 ps of uncertainty at
 # their clock pins.

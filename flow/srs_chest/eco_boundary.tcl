@@ -3,14 +3,20 @@
 # =============================================================================
 #
 # The top times its paths into and out of the tiles with the routed tile's
-# Liberty views, which carry no OCV derate (runs/liberty_ports.rst): their
-# input hold arcs read 24 ps (FF) to 45 ps (SS) short of what sign-off's
-# timing of the tile implies, and flat timing of sign-off 5 read -4.1 ps at
-# SS and -2.3 ps at FF from tile outputs into top registers, where the
-# repair had seen 10 ps of margin or more. The repair therefore sees more
-# hold uncertainty at both sides of the boundary:
-#   - at the tiles' clock pins (paths into the tiles), as in the ECO stage;
-#   - at the clock pins of the top registers that tile outputs reach.
+# Liberty views. The repair can see more hold uncertainty at both sides of
+# the boundary:
+#   - at the tiles' clock pins (paths into the tiles). The ECO rounds one to
+#     seven gave them 40 ps more than the constraints' 8 ps, because the
+#     views of that time carried no OCV derate and read their input hold
+#     arcs 24 ps (FF) to 45 ps (SS) short of the tile's sign-off
+#     (runs/liberty_ports.rst, sections 1 to 3). The views now carry the
+#     derate (section 4), and 10_repair.tcl gives these pins the
+#     constraints' 8 ps alone;
+#   - at the clock pins of the top registers that tile outputs reach. A
+#     view's clock to output arc holds one delay, its latest path's, which
+#     the top also takes as the earliest: flat timing of sign-off 5 read
+#     -4.1 ps at SS and -2.3 ps at FF from tile outputs into top registers,
+#     where the repair had seen 10 ps of margin or more.
 # Setting uncertainty on a clock pin applies to every hold check captured
 # there, so the second margin also covers the registers' other inputs.
 

@@ -199,11 +199,10 @@ ROUTED_TILE    := $(TILE_VIEWS)/srs_tile.lef $(TILE_VIEWS)/srs_tile_slow.lib $(T
 TOP_KIT_LEFS   := $(TILE_KIT_LEFS) $(TILE_KIT)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/srs_tile.lef
 TOP_OUTPUT     := $(TOP_BUILD)/views
 
-.PHONY: top-cts top-route top-eco top-eco-2 top-eco-3 top-eco-4 top-eco-5 top-eco-6 top-eco-7 top-eco-8 top-final top-views top-image
+.PHONY: top-cts top-route top-final top-views top-image
 
 top-cts:   $(TOP_BUILD)/8_cts.odb
 top-route: $(TOP_BUILD)/10_drt.odb
-top-eco:   $(TOP_BUILD)/10_eco.odb
 top-final: $(TOP_BUILD)/final.gds
 top-views: $(TOP_OUTPUT)/srs_chest.lef $(foreach role,$(TILE_ROLES),$(TOP_OUTPUT)/srs_chest_$(lastword $(subst :, ,$(role))).lib)
 top-image: doc/images/srs_chest.png
@@ -211,114 +210,16 @@ top-image: doc/images/srs_chest.png
 $(TOP_BUILD)/8_cts.odb $(TOP_BUILD)/9_grt.odb: private TOP_STAGE = $(TOP_BACKEND)
 # The top's detailed routes run on fourteen threads, nothing else running
 $(TOP_BUILD)/10_drt.odb: private TOP_STAGE = $(TOP_ROUTE_BACKEND)
-# The ECO stage routes the whole top again after its repair. On run 7's
-# routed top the incremental route (ECO_ROUTE=incremental) ended its first
-# iteration with 54,554 markers against the full route's 29,772, after
-# 70 minutes on six threads (runs/top_route.rst, section "Run 8").
-ECO_ROUTE      ?= full
-$(TOP_BUILD)/10_eco.odb: private TOP_STAGE = ECO_ROUTE=$(ECO_ROUTE) $(TOP_ROUTE_BACKEND)
 $(TOP_BUILD)/8_cts.odb:  $(TOP_BUILD)/7_dpl.odb $(ROUTED_TILE) flow/srs_chest/clock_balance.tcl flow/srs_chest/clock_trunk.tcl \
                          $(TILE_INSERTION)
 
 $(TOP_BUILD)/9_grt.odb:  $(TOP_BUILD)/8_cts.odb flow/srs_chest/scan_hold.tcl $(ROUTED_TILE)
 $(TOP_BUILD)/10_drt.odb: $(TOP_BUILD)/9_grt.odb $(ROUTED_TILE)
-# Repair on the routed top with extracted parasitics, and routing again
-$(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/10_drt.odb flow/srs_chest/scan_hold.tcl flow/srs_chest/scan_ports.tcl \
-                         flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl \
-                         flow/srs_chest/eco_clock.tcl
-
-# A second ECO round on the ECO stage's route; the final stage takes it with
-# TOP_ROUTED=10_eco_2 (its header and runs/top_route.rst say what has run)
-top-eco-2: $(TOP_BUILD)/10_eco_2.odb
-# Its route is full by default: the incremental route stopped on DRT-1231 in
-# its third iteration in each attempt on sign-off 5's route
-ECO_2_ROUTE    ?= full
-$(TOP_BUILD)/10_eco_2.odb: private TOP_STAGE = ECO_2_ROUTE=$(ECO_2_ROUTE) $(TOP_ROUTE_BACKEND)
-$(TOP_BUILD)/10_eco_2.odb: $(TOP_BUILD)/10_eco.odb flow/srs_chest/scan_hold.tcl flow/srs_chest/scan_ports.tcl \
-                           flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl \
-                           flow/srs_chest/eco_clock_nets.tcl flow/srs_chest/eco_boundary.tcl \
-                           flow/srs_chest/eco_estimates.tcl flow/srs_chest/eco_round.tcl
-
-# A third ECO round on the second round's route: the far clones' cones,
-# the west edge channel's mouths, and the hold of the input ports
-top-eco-3: $(TOP_BUILD)/10_eco_3.odb
-ECO_3_ROUTE    ?= full
-$(TOP_BUILD)/10_eco_3.odb: private TOP_STAGE = ECO_3_ROUTE=$(ECO_3_ROUTE) $(TOP_ROUTE_BACKEND)
-$(TOP_BUILD)/10_eco_3.odb: $(TOP_BUILD)/10_eco_2.odb flow/srs_chest/scan_hold.tcl flow/srs_chest/scan_ports.tcl \
-                           flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl \
-                           flow/srs_chest/eco_clock_nets.tcl flow/srs_chest/eco_boundary.tcl \
-                           flow/srs_chest/eco_estimates.tcl flow/srs_chest/eco_round.tcl \
-                           flow/srs_chest/eco_cones.tcl flow/srs_chest/eco_mouths.tcl
-
-# A fourth ECO round on the third round's route: register fanout, clock
-# leaf drivers and slew with a margin for the next route
-top-eco-4: $(TOP_BUILD)/10_eco_4.odb
-ECO_4_ROUTE    ?= full
-$(TOP_BUILD)/10_eco_4.odb: private TOP_STAGE = ECO_4_ROUTE=$(ECO_4_ROUTE) $(TOP_ROUTE_BACKEND)
-$(TOP_BUILD)/10_eco_4.odb: $(TOP_BUILD)/10_eco_3.odb flow/srs_chest/scan_hold.tcl flow/srs_chest/scan_ports.tcl \
-                           flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl \
-                           flow/srs_chest/eco_clock_nets.tcl flow/srs_chest/eco_boundary.tcl \
-                           flow/srs_chest/eco_estimates.tcl flow/srs_chest/eco_round.tcl \
-                           flow/srs_chest/eco_cones.tcl flow/srs_chest/eco_mouths.tcl flow/srs_chest/eco_fanout.tcl
-
-# A fifth ECO round on the fourth round's route, in two stages: clock leaf
-# repeaters and repair on run 11's extraction, then a new route whose slew
-# is repaired on its global route before the detailed route
-top-eco-5: $(TOP_BUILD)/10_eco_5.odb
-$(TOP_BUILD)/10_eco_5_repair.odb: private TOP_STAGE = $(TOP_ROUTE_BACKEND)
-$(TOP_BUILD)/10_eco_5_repair.odb: $(TOP_BUILD)/10_eco_4.odb flow/srs_chest/scan_hold.tcl flow/srs_chest/scan_ports.tcl \
-                           flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl \
-                           flow/srs_chest/eco_clock_nets.tcl flow/srs_chest/eco_boundary.tcl \
-                           flow/srs_chest/eco_estimates.tcl flow/srs_chest/eco_round.tcl \
-                           flow/srs_chest/eco_cones.tcl flow/srs_chest/eco_mouths.tcl flow/srs_chest/eco_fanout.tcl \
-                           flow/srs_chest/eco_clock_leaf.tcl
-$(TOP_BUILD)/10_eco_5.odb: private TOP_STAGE = $(TOP_ROUTE_BACKEND)
-$(TOP_BUILD)/10_eco_5.odb: $(TOP_BUILD)/10_eco_5_repair.odb flow/srs_chest/scan_ports.tcl flow/srs_chest/eco_state.tcl \
-                           flow/srs_chest/eco_round.tcl flow/srs_chest/eco_mouths.tcl
-
-# Setup on the fifth round's route by threshold voltage swaps that keep
-# every wire (cells of the same size and pin shapes)
-top-eco-6: $(TOP_BUILD)/10_eco_6.odb
-$(TOP_BUILD)/10_eco_6.odb: private TOP_STAGE = $(TOP_BACKEND)
-$(TOP_BUILD)/10_eco_6.odb: $(TOP_BUILD)/10_eco_5.odb flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl \
-                           flow/srs_chest/eco_round.tcl flow/srs_chest/scan_ports.tcl flow/srs_chest/eco_vt.tcl
-
-# A sixth round on the swapped route (run 13): the north row's test_mode
-# distribution rebuilt as repeaters over the channel mouths, a new detailed
-# route on the kept guides, then the same threshold voltage swaps
-top-eco-7: $(TOP_BUILD)/10_eco_9.odb
-$(TOP_BUILD)/10_eco_7.odb: private TOP_STAGE = $(TOP_ROUTE_BACKEND)
-$(TOP_BUILD)/10_eco_7.odb: $(TOP_BUILD)/10_eco_6.odb flow/common/clone.tcl flow/srs_chest/scan_ports.tcl \
-                           flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl \
-                           flow/srs_chest/eco_round.tcl
-$(TOP_BUILD)/10_eco_8.odb: private TOP_STAGE = ECO_VT_STAGE=10_eco_8 ECO_VT_INPUT=10_eco_7 $(TOP_BACKEND)
-$(TOP_BUILD)/10_eco_8.odb: flow/srs_chest/10_eco_6.tcl $(TOP_SETTINGS) $(TOP_BUILD)/10_eco_7.odb \
-                           flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_round.tcl \
-                           flow/srs_chest/scan_ports.tcl flow/srs_chest/eco_vt.tcl
-	STAGE_LOG=$(TOP_BUILD)/logs/10_eco_8.log scripts/stage.sh $@ $^ -- env $(TOP_STAGE) $<
-# The last slew pin and router marker of that route: repeaters on the
-# long two-pin nets, the cells beside the marker moved off the tile's
-# edge, and a new detailed route on the kept guides (ECO_9_ROUTE=full; the
-# incremental route around the kept wires was stopped, see the script)
-ECO_9_ROUTE    ?= full
-$(TOP_BUILD)/10_eco_9.odb: private TOP_STAGE = ECO_9_ROUTE=$(ECO_9_ROUTE) $(TOP_ROUTE_BACKEND)
-$(TOP_BUILD)/10_eco_9.odb: $(TOP_BUILD)/10_eco_8.odb $(TOP_BUILD)/reports/10_eco_7_drc.rpt flow/common/clone.tcl \
-                           flow/srs_chest/scan_ports.tcl flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl \
-                           flow/srs_chest/eco_state.tcl flow/srs_chest/eco_round.tcl flow/srs_chest/eco_mouths.tcl
-
-# A seventh round on that route (run 14): slew repaired on its extraction
-# and again on a new global route, the top routed anew, then the threshold
-# voltage swaps of 10_eco_6.tcl on the result
-top-eco-8: $(TOP_BUILD)/10_eco_11.odb
-$(TOP_BUILD)/10_eco_10.odb: private TOP_STAGE = $(TOP_ROUTE_BACKEND)
-$(TOP_BUILD)/10_eco_10.odb: $(TOP_BUILD)/10_eco_9.odb flow/common/clone.tcl flow/srs_chest/scan_ports.tcl \
-                            flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl \
-                            flow/srs_chest/eco_estimates.tcl flow/srs_chest/eco_round.tcl flow/srs_chest/eco_mouths.tcl
-$(TOP_BUILD)/10_eco_11.odb: private TOP_STAGE = ECO_VT_STAGE=10_eco_11 ECO_VT_INPUT=10_eco_10 $(TOP_BACKEND)
-$(TOP_BUILD)/10_eco_11.odb: flow/srs_chest/10_eco_6.tcl $(TOP_SETTINGS) $(TOP_BUILD)/10_eco_10.odb \
-                            flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_round.tcl \
-                            flow/srs_chest/scan_ports.tcl flow/srs_chest/eco_vt.tcl
-	STAGE_LOG=$(TOP_BUILD)/logs/10_eco_11.log scripts/stage.sh $@ $^ -- env $(TOP_STAGE) $<
+# The ECO rounds' stages (10_eco to 10_eco_11, flow/srs_chest/10_eco*.tcl)
+# built runs 8 to 15 on the layouts of their time; their rules are those of
+# commit 0ae3ea4 (make top-eco-8 there builds run 15, TOP_ROUTED=10_eco_6
+# run 12), and the back end below no longer runs them. 10_eco_5.tcl and
+# 10_eco_6.tcl serve it as 10_reroute and 10_vt.
 
 # The back end after the first detailed route: every repair of the ECO
 # rounds in one pass on its extraction (10_repair), the top routed anew

@@ -489,7 +489,13 @@ still open and where it is listed.
        (``flow/srs_chest/eco_boundary.tcl``). Sign-off 6's
        ``check-flat`` passes at every boundary: tile to top +18.9 ps at
        SS and +18.7 ps at FF, top to tile +83.2 and +36.7 ps. Closed by
-       margin; derated views would fix it at the source and are not made.
+       margin then. The views now carry sign-off's derate
+       (``scripts/views_derate.tcl``, commits 55ffa6e to feff11e): on the
+       tile rebuilt at a123df4, ``scripts/liberty_ports.py`` reads every
+       compared arc within 0.3 ps of the tile's sign-off run at SS, TT and
+       FF (``runs/liberty_ports.rst``, section 4), and the new back end
+       (``10_repair``) repairs hold into the tiles with the constraints'
+       8 ps alone. Flat timing has not yet run on a top with those views.
        Sign-off 7 (run 10): tile to top +16.5 ps at SS and +13.2 ps at
        FF, top to tile +95.7 and +43.3 ps. The input ports' hold, which
        sign-off 6 read at -5.4 ps at FF while the ECO session read

@@ -238,3 +238,16 @@ stage's default on run 15 (``TOP_ROUTED ?= 10_eco_11``) and the top's
 pending slew row removed, passed in 9 minutes 6 seconds with an empty
 HOME, nothing else running: ``8 passed, 0 failed``. The commits after it
 change only records.
+
+Twenty-sixth trial
+==================
+
+The same command on a fresh clone of commit feff11e, on a replaced
+machine beside the top's placement, with an empty HOME, failed after 11
+minutes 5 seconds on the top's early sign-off run (``chest_early``):
+``sdc`` read ``derate/func: srs_tile -late: under 5% (depth-based derates
+need timing.depth_derates)``, and the same in ``shift``. The top's
+constraints had just given the srs_tile cell a late derate of 1.00, since
+its views carry the tile's own; the sign-off configuration names the
+reason from the next commit on (``timing.depth_derates``), and an early
+run on a placed top then passed ``sdc``. The other seven checks passed.

@@ -32,8 +32,8 @@
 #     of the paths from I to O;
 #   - a clock to output arc of output O, for O rising or falling: its table
 #     is moved by the amount that its own interpolation at the constraints'
-#     load on O misses the latest derated arrival at O from a clocked start
-#     by (the model's tables stand at 1.44 to 92.16 fF, and at the 5 fF of
+#     load on O misses the latest derated arrival at O from the clock's
+#     registers (O's own arrivals, as the model takes them) by (the model's tables stand at 1.44 to 92.16 fF, and at the 5 fF of
 #     the tile's constraints the interpolation read 0.95 ps under the
 #     arrival on tile_sum[0] at SS).
 # Each correction is added at every value of its table. Run after write_timing_model, in a
@@ -96,6 +96,34 @@ proc views_derate::ends {pin related kind transition} {
     return $ends
   }
   error "views_derate: timing type $kind of $pin is not known"
+}
+
+# Latest arrival in ps at output pin of a transition launched by the
+# clock of port related at its active edge, from the output's own
+# arrivals as write_timing_model takes them (exceptions do not remove an
+# arrival, so an output that the constraints false-path keeps its arc);
+# "" when there is none
+proc views_derate::latest_arrival {pin related kind transition} {
+  set clock [port_clock $related]
+  set name [get_name $clock]
+  set mark [expr {$kind eq "rising_edge" ? "^" : "v"}]
+  set edge_time [$clock time [expr {$kind eq "rising_edge" ? "rise" : "fall"}]]
+  set vertex [lindex [[sta::get_port_pin [get_ports $pin]] vertices] 0]
+  # The full search, whatever filtered search ran before
+  sta::worst_slack_cmd max
+  set latest ""
+  set paths [$vertex path_iterator $transition max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    set tag [split [$path tag]]
+    if {[lindex $tag 3] ne $name || [lindex $tag 4] ne $mark || "input" in $tag} continue
+    set arrival [expr {([$path arrival] - $edge_time) * 1e12}]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  $paths finish
+  return $latest
 }
 
 # Clock of a clock port, by the port's name
@@ -213,15 +241,8 @@ proc views_derate_model {lib_file work {outputs target}} {
   foreach arc $arcs {
     lassign $arc pin related kind
     foreach transition {rise fall} {
-      set ends [views_derate::ends $pin $related $kind $transition]
       if {$kind in {rising_edge falling_edge} && $outputs eq "target"} {
-        set latest ""
-        foreach path_end $ends {
-          set arrival [expr {[$path_end data_arrival_time] * 1e12}]
-          if {$latest eq "" || $arrival > $latest} {
-            set latest $arrival
-          }
-        }
+        set latest [views_derate::latest_arrival $pin $related $kind $transition]
         if {$latest eq ""} {
           dict set derated [list $pin $related $kind $transition] none
           continue
@@ -230,7 +251,7 @@ proc views_derate_model {lib_file work {outputs target}} {
         lappend lines [format "%s\t%s\t%s\t%s\ttarget\t%.4f\t%.4f" $pin $related $kind $transition $latest $load]
         dict set derated [list $pin $related $kind $transition] done
       } else {
-        set slack [views_derate::worst $ends]
+        set slack [views_derate::worst [views_derate::ends $pin $related $kind $transition]]
         dict set derated [list $pin $related $kind $transition] [expr {$slack eq "" ? "none" : $slack}]
       }
     }

@@ -215,9 +215,13 @@ def apply(path, lines_path):
         if depth:
             raise LibertyError(f"{key[2]} {key[1]} -> {key[0]}: both transitions are like the other")
         return amount((key[0], key[1], key[2], value), 1)
+    arc_keys = {(pin, related, kind) for pin, related, kind, line in arcs(lines)}
     for key in wanted:
         if key not in tables:
-            problems.append(f"{lines_path}: line for {key[2]} {key[1]} -> {key[0]} ({key[3]}) taken by no table")
+            # An arc may hold one transition's table alone (a reset's
+            # recovery check has its rise_constraint only)
+            if key[:3] not in arc_keys or wanted[key][0] == "like":
+                problems.append(f"{lines_path}: line for {key[2]} {key[1]} -> {key[0]} ({key[3]}) taken by no arc")
             continue
         try:
             amounts[key] = amount(key)

@@ -220,7 +220,7 @@ def apply(path, lines_path):
         if key not in tables:
             # An arc may hold one transition's table alone (a reset's
             # recovery check has its rise_constraint only)
-            if key[:3] not in arc_keys or wanted[key][0] == "like":
+            if key[:3] not in arc_keys:
                 problems.append(f"{lines_path}: line for {key[2]} {key[1]} -> {key[0]} ({key[3]}) taken by no arc")
             continue
         try:

@@ -509,7 +509,14 @@ The tile's views of commit feff11e, set against the tile's sign-off run of
 the same layout by ``scripts/liberty_ports.py``, read every compared arc
 within 0.3 ps of sign-off at SS, TT and FF (``runs/liberty_ports.rst``,
 section 4). The top's views with the derate come with the top's next
-layout, which this datasheet's figures do not yet describe.
+layout, which this datasheet's figures do not yet describe. On an interim
+layout of it (its first detailed route), the views stage of commit
+c9425c1 read the stream and estimate interfaces within 0.7 ps of sign-off's
+timing of the same layout at every corner, and the register port's arcs
+2.1 to 2.8 ps off, all in one direction: its hold arcs and outputs longer
+than sign-off, and ``cfg_req``'s setup arc 2.1 to 2.3 ps short
+(``runs/liberty_ports.rst``, section 5). A chip timed with views made
+this way adds 2.3 ps to its setup checks at the register port's inputs.
 
 Release 1.0's views (commit 40c4509) were written before, without the
 derate. Set against the release run's timing by the comparison of that

@@ -95,6 +95,12 @@ ci trial          7086f8b  ci           --        --         --          --     
 top run 15 (19)   01dc69a  eco, route   +22.0     0          +5.9 (SS)   0         0      --          top_route.rst
 top run 15 part.  82ac377  sign-off     +22.0     0          +5.9        --        0      9,992       top_signoff.rst
 ci trial          4c02ab8  ci           --        --         --          --        --     --          ci.rst
+tile rebuild 3    a123df4  sign-off     +27.9     0          +7.8 (FF)   0         0      4,390       liberty_ports.rst
+liberty tile      feff11e  views        --        --         --          --        --     --          liberty_ports.rst
+top early sdc     4f5592f  sign-off     --        --         --          --        --     --          ci.rst
+ci trial          feff11e  ci           --        --         --          --        --     --          ci.rst
+top run 16 (20)   ebfb206  route        -88.8     -5,581     -29.4 (FF)  0         9      --          top_route.rst
+top 10_repair     ebfb206  eco          +40.8     0          met         --        --     --          top_route.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional
@@ -175,3 +181,10 @@ extraction, repair on a new global route, new detailed route, 0 markers after te
 (two threshold voltage swaps). Figures of ``10_eco_11``'s report on the
 extraction, two corners loaded. The default chain's final stage takes
 it.
+
+(20) Run 16: the top laid out anew with the tile's derated views and
+the new back end (``runs/top_route.rst``, section "Run 16"); figures of
+the final stage on ``10_drt`` (``TOP_ROUTED=10_drt``), extracted, two
+corners loaded, and the 9 markers of its route. ``10_repair``'s figures
+are its repair's own, with the changed nets on placement estimates.
+

@@ -214,3 +214,62 @@ therefore times the tile's delay arcs with no late derate and an early
 derate of 0.95 / 1.05 (``flow/srs_chest/srs_chest.sdc``), and the
 integration datasheet asks the same of a chip.
 
+5. Views with sign-off's derate (top, interim layout)
+-----------------------------------------------------
+
+Run 16 has not reached its final stage, so the method was run on an
+interim layout of it: the final stage on ``10_drt`` (``make
+TOP_ROUTED=10_drt``, setup -88.8 ps at SS, hold -29.4 ps at FF, 9 router
+markers), whose views were written by ``flow/srs_chest/views.tcl`` of
+commit c9425c1 (the top's model has 466 arcs; the stage stopped twice on
+the way, on a false-pathed output's arc and on the reset ports' rise-only
+recovery arcs, both mended in ``scripts/views_derate.tcl`` and
+``scripts/liberty_derate.py``) and by the views stage of commit 18911e0
+(``build/views_underated/srs_chest``). Sign-off's timing of that layout
+is ``signoff run signoff/srs_chest.toml --only timing`` (four jobs):
+``slack``, ``clocks`` and ``electrical`` fail, as on any first route;
+``sdc``, ``constrained``, ``exceptions``, ``corners`` and ``parasitics``
+pass. A first start of that run read the tile's views while a views
+stage was writing them again and was stopped; the run used here started
+after. The comparisons::
+
+    python3 scripts/liberty_ports.py --level srs_chest --views build/views_underated/srs_chest --signoff <run>
+    python3 scripts/liberty_ports.py --level srs_chest --views build/srs_chest/views --signoff <run>
+
+read ``LIBERTY_PORTS FAIL (65 arcs short, 0 problems, 69 arcs compared, 9
+not compared)``, largest shortfall 59.2 ps, and ``LIBERTY_PORTS FAIL (3
+arcs short, 0 problems, 69 arcs compared, 9 not compared)``, largest 2.3
+ps. Implied less Liberty, in ps (a negative figure reads longer than
+sign-off):
+
+=========  ====================  ===============  ===============  ===============
+Views      Arcs                  SS               TT               FF
+=========  ====================  ===============  ===============  ===============
+before     spectra hold          36.8 to 37.9     27.6 to 29.0     22.4 to 23.1
+before     estimate hold         37.8             28.0             22.6
+before     register port hold    13.5 to 14.2     7.7 to 8.1       4.6 to 5.0
+before     setup                 up to 38.3       up to 29.3       up to 24.8
+before     outputs               20.0 to 59.2     12.0 to 43.1     7.8 to 34.0
+now        clk_core interfaces   -0.5 to -0.1     -0.7 to 0.1      -0.3 to 0.1
+now        register port hold,   -2.7 to -2.6     -2.8 to -2.7     -2.5 to -2.4
+           outputs
+now        ``cfg_req`` setup     2.2              2.3              2.1
+=========  ====================  ===============  ===============  ===============
+
+The setup arcs of ``s_axis_tvalid`` and ``s_axis_tlast`` read about 100
+ps longer than sign-off's listed path implies, because the facts list one
+path an endpoint and their endpoints' worst setup paths start elsewhere;
+they are not short. On the stream and estimate interfaces (``clk_core``)
+the views now read as sign-off within 0.7 ps. On the register port
+(``clk_cfg``) every arc is off by the same 2.1 to 2.8 ps: the hold arcs
+and outputs read longer than sign-off, and ``cfg_req``'s setup arc 2.1 to
+2.3 ps short. One shift of the same sign on every ``clk_cfg`` arc points at
+the clock's own arrival, counted into the chip's side by the comparison
+(the arrival at the pins that the ``clk_cfg`` port drives, with the
+driving cell's delay and the wire to them) and into the view's side by
+the model; which part of it the wire from the port holds was not read.
+The three setup arcs stay short: the comparison fails on them, and the
+datasheet gives 2.3 ps as the margin a chip adds to setup at the register
+port's inputs with views made this way. Their slack in sign-off is 1,764
+ps or more.
+

@@ -11,7 +11,7 @@ holds sixteen `fakeregfile_128x64` residual SRAMs, the basis generator, the
 cross-tile argmax, the solver, the sequencer, both AXI4-Stream ports and the
 register port.
 
-![The top of run 15 (the seventh ECO round's route of commit 01dc69a and its threshold voltage swaps, the layout the default chain now builds; not yet judged by a whole sign-off run), drawn from its GDS by `flow/srs_chest/image.py`: two rows of four tiles with the M7 grid over them, each register file pair in the channel west of its tile, the north band with the solver and the south band with the sequencer](doc/images/srs_chest.png)
+![The top of run 15 (the seventh ECO round's route of commit 01dc69a and its threshold voltage swaps, built by the ECO rounds' chain at commit 0ae3ea4; not judged by a whole sign-off run; run 16 has no final layout yet), drawn from its GDS by `flow/srs_chest/image.py`: two rows of four tiles with the M7 grid over them, each register file pair in the channel west of its tile, the north band with the solver and the south band with the sequencer](doc/images/srs_chest.png)
 
 ![The routed tile (run tile route 3, f640b9a; rebuilt unchanged since), drawn from its GDS by `flow/srs_tile/image.py`](doc/images/srs_tile.png)
 
@@ -20,11 +20,70 @@ The specification is `doc/plan.rst`, the ports and registers are in
 the release record is `doc/release.rst`, and the design review table is
 `doc/design_review.rst`.
 
-## Sign-off 8 (run 12), the record
+## Now: views with sign-off's derate, and the top laid out anew (run 16)
 
-Sign-off 8 is the last whole sign-off run and the project's record. The
-default chain's final stage now takes run 15 instead (next section);
-`make TOP_ROUTED=10_eco_6` builds run 12 again. Run 12 is run 11's
+**The design is not signed off.** The last whole sign-off run is still
+sign-off 8 (run 12, next section); its layout is built by the ECO
+rounds' chain, which stands at commit 0ae3ea4 (`make top-eco-8` there
+builds run 15, `TOP_ROUTED=10_eco_6` run 12) and is no longer in the
+build. This commit's flow changes the views of both levels and the top's
+back end, so it lays the top out anew (run 16). Run 16 has reached
+`10_repair`; its new route (`10_reroute`) was in its detailed route when
+this was written, and no final stage, views or sign-off run has judged
+it.
+
+**Views.** `write_timing_model` moves the derates aside, so the views of
+both levels read short of sign-off. The views stage now corrects each
+arc of the model it writes (`scripts/views_derate.tcl`,
+`scripts/liberty_derate.py`): the ports switch with the transitions of
+the constraints' driving cells, each setup and hold arc takes the slack
+that the constraints' derates take from its worst path, timed from the
+clock's ideal edge, and each clock to output table is moved to the
+latest derated arrival at the constraints' load. `scripts/liberty_ports.py`
+now counts each arc from the clock's arrival at the level's clock pin,
+with the run's own early and late arrivals (`scripts/liberty_ports_ref.tcl`),
+and fails on an arc short by over 0.5 ps. On the tile, rebuilt from
+synthesis at commit a123df4's flow (the layout of tile route 3: setup
++27.9 ps at SS, hold +7.8 ps at FF), against its sign-off run
+(`SIGNOFF OPEN srs_tile (not signed off): 27 passed; open: rtl`):
+
+| Tile views | Result | Input setup (SS / FF) | Input hold (SS / FF) | Clock to output (SS / FF) |
+|---|---|---|---|---|
+| before (`views.tcl` of 18911e0) | `LIBERTY_PORTS FAIL`, 44 of 44 arcs short | 10.6 to 12.6 / 6.7 to 8.3 ps short | 16.9 to 18.4 / 9.4 to 10.7 ps short | 24.7 to 28.0 / 13.0 to 14.6 ps short |
+| now (feff11e) | `LIBERTY_PORTS PASS`, 44 arcs | within -0.2 to 0.1 / -0.3 to 0.1 ps | within -0.2 to 0.1 / -0.3 to 0.1 ps | within -0.2 / -0.3 ps |
+
+(`runs/liberty_ports.rst`, section 4; seven `rd_data` arcs have no path
+of their own in sign-off's facts and are listed, not compared.) A
+Liberty arc holds one delay for the latest and the earliest path, so the
+top's constraints give the srs_tile cell no late derate and an early one
+of 0.95 / 1.05, which turns the tile's latest delay into its earliest;
+the sign-off configuration gives the reason that its `sdc` check asks
+for (`timing.depth_derates`). The datasheet asks the same of a chip for
+the macro's cell, and gives release 1.0's views' shortfalls as the
+margins that a chip timed with them must add (`doc/integration.rst`,
+section 13). The top's views with the derate wait for run 16's final
+layout. On an interim layout of run 16 (the final stage on its first
+detailed route, `TOP_ROUTED=10_drt`), against sign-off's timing of that
+layout, the top's views read the stream and estimate interfaces within
+0.7 ps of sign-off at every corner, and the register port's arcs 2.1 to
+2.8 ps off in one direction: `cfg_req`'s setup arc reads 2.1 to 2.3 ps
+short, so the comparison fails on three arcs (`runs/liberty_ports.rst`,
+section 5); the views before the change read 65 of 69 arcs short there,
+by up to 59.2 ps.
+
+**The top's back end** after its first detailed route is now three
+stages instead of the ECO rounds' eleven: `10_repair` (every repair that
+rounds one to seven made, in one pass on `10_drt`'s extraction, with the
+tile inputs' hold margin at the constraints' 8 ps since the views carry
+the derate), `10_reroute` (a new route with slew repaired on its global
+route, the steps of `10_eco_5.tcl`) and `10_vt` (the threshold voltage
+swaps of `10_eco_6.tcl`); `runs/top_route.rst`, section "Run 16".
+
+## Sign-off 8 (run 12), the last whole sign-off run
+
+Sign-off 8 is the last whole sign-off run. Its layout and run 15's are
+built at commit 0ae3ea4 (`make TOP_ROUTED=10_eco_6` there builds run
+12). Its views carry no derate. Run 12 is run 11's
 route through the fifth ECO round (commit 1ebb0bb: clock leaf repeaters, repair on the
 extraction, a new route whose slew is repaired on its global route at a
 40% margin, no marker after twelve iterations) and the threshold voltage
@@ -68,11 +127,11 @@ loaded (`runs/top_route.rst`, section "Seventh ECO round"). The seventh
 round (`10_eco_10`, `make top-eco-8`) splits every net with a pin over
 256 ps on run 14's extraction (43 nets), repairs again on a new global
 route at 10_eco_5's margins (91 buffers), and routes the top anew;
-`10_eco_11` then swaps two cells for setup. **The default chain's final
-stage now takes run 15** (`TOP_ROUTED ?= 10_eco_11`;
+`10_eco_11` then swaps two cells for setup. At commit 0ae3ea4 the
+default chain's final stage takes run 15 (`TOP_ROUTED ?= 10_eco_11`;
 `TOP_ROUTED=10_eco_6` builds run 12). No whole sign-off run has judged
-run 15 yet, so sign-off 8 (run 12) stays the record, and its figures
-below are run 12's.
+run 15, so sign-off 8 (run 12) stays the last whole run, and its
+figures below are run 12's.
 
 A partial sign-off run on run 15 (`signoff run signoff/srs_chest.toml
 --only timing,routing,lvs`, `runs/top_signoff.rst`, section "Partial
@@ -282,6 +341,23 @@ the top's port budgets, the boundary in flat timing, IR drop and power,
 the goals of the lock (port time and both outlines), repeatable stages,
 `make signoff` and `make release` as one command each with the
 project's own checks, and release 1.0.
+
+Open now:
+
+- **The top's new layout (run 16)** stands at `10_repair`: its back end
+  has not routed anew, swapped threshold voltages, or reached a final
+  stage, views or a sign-off run (`runs/top_route.rst`, section "Run
+  16").
+- **The top's hand-off views with the derate** come with run 16's final
+  layout. On the interim layout the register port's arcs read 2.1 to
+  2.8 ps off in one direction, and `cfg_req`'s setup arc 2.3 ps short,
+  a miss that the comparison lists; the shift lies in the `clk_cfg`
+  clock's own arrival, whose wire share was not read. The datasheet gives
+  2.3 ps as the chip's margin there.
+- **Release 1.0's views** carry no derate and read short of sign-off; the
+  datasheet gives the margins that a chip timed with them must add
+  (`doc/integration.rst`, section 13).
+- **Flat timing** has not run on a top that reads the derated tile views.
 
 Open after sign-off 8, each with its figure and attempts in
 `signoff/pending` (release 1.0's open items and figures are in

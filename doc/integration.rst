@@ -513,10 +513,10 @@ layout, which this datasheet's figures do not yet describe. On an interim
 layout of it (its first detailed route), the views stage of commit
 c9425c1 read the stream and estimate interfaces within 0.7 ps of sign-off's
 timing of the same layout at every corner, and the register port's arcs
-2.1 to 2.8 ps off, all in one direction: its hold arcs and outputs longer
-than sign-off, and ``cfg_req``'s setup arc 2.1 to 2.3 ps short
+0.7 to 1.1 ps off, all in one direction: its hold arcs and outputs longer
+than sign-off, and ``cfg_req``'s setup arc 0.7 to 0.9 ps short
 (``runs/liberty_ports.rst``, section 5). A chip timed with views made
-this way adds 2.3 ps to its setup checks at the register port's inputs.
+this way adds 1 ps to its setup checks at the register port's inputs.
 
 Release 1.0's views (commit 40c4509) were written before, without the
 derate. Set against the release run's timing by the comparison of that
@@ -528,7 +528,7 @@ the output figures to the macro's clock to output delays). That comparison
 counted each arc from the midway of the reference pin's early and late
 clock arrivals and took the driving cells' delays into the arc, so these
 amounts are high: by 26.7 ps on the tile's SS hold arcs, where the present
-comparison reads the same kind of views 16.9 to 18.4 ps short.
+comparison reads the same kind of views 17.1 to 18.5 ps short.
 
 =========  ===================  ===============  ===============  ===============
 Level      Arcs                 SS               TT               FF

@@ -251,3 +251,13 @@ constraints had just given the srs_tile cell a late derate of 1.00, since
 its views carry the tile's own; the sign-off configuration names the
 reason from the next commit on (``timing.depth_derates``), and an early
 run on a placed top then passed ``sdc``. The other seven checks passed.
+
+Twenty-seventh trial
+====================
+
+The same command on a fresh clone of commit c9425c1, with an empty HOME,
+beside run 16's new route on fourteen threads and the views comparisons,
+passed in 18 minutes 24 seconds: ``8 passed, 0 failed``. The commits
+after it change the comparison's scripts (``scripts/liberty_ports.py``,
+``scripts/liberty_ports_ref.tcl``), records, the README, the datasheet
+and the pending list, none of which CI runs.

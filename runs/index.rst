@@ -101,6 +101,8 @@ top early sdc     4f5592f  sign-off     --        --         --          --     
 ci trial          feff11e  ci           --        --         --          --        --     --          ci.rst
 top run 16 (20)   ebfb206  route        -88.8     -5,581     -29.4 (FF)  0         9      --          top_route.rst
 top 10_repair     ebfb206  eco          +40.8     0          met         --        --     --          top_route.rst
+liberty top (21)  c9425c1  views        --        --         --          --        --     --          liberty_ports.rst
+ci trial          c9425c1  ci           --        --         --          --        --     --          ci.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional
@@ -187,4 +189,8 @@ the new back end (``runs/top_route.rst``, section "Run 16"); figures of
 the final stage on ``10_drt`` (``TOP_ROUTED=10_drt``), extracted, two
 corners loaded, and the 9 markers of its route. ``10_repair``'s figures
 are its repair's own, with the changed nets on placement estimates.
+
+(21) The top's views, before and after the change, on an interim
+layout of run 16 (the final stage on ``10_drt``) against ``signoff run
+--only timing`` on it; the comparison as of the next commits.
 

@@ -152,8 +152,11 @@ commits 55ffa6e to feff11e):
 The comparison now counts each arc from the clock's arrival at the level's
 clock pin, with the run's own early and late arrivals at the inputs' loads
 and at the reference pin (``scripts/liberty_ports_ref.tcl`` loads the run's
-timing set-up for them); it fails on an arc short by over 0.5 ps, and lists
-the arcs without a sign-off path that it names with their reason. Read on
+timing set-up for them), less each port's own wire delay, which a second
+session without the driving cells (the ports at their transitions, as in
+the views stage) reads and which the views hold; it fails on an arc short
+by over 0.5 ps, and lists the arcs without a sign-off path that it names
+with their reason. Read on
 the tile at SS, the timer launches an input's hold path from the reference
 pin's early arrival (207.8 ps on ``lane[1].u_lane/gain_select_1[0]`` clone
 2, against the midway of 226.8 ps that the run's facts give), its setup path
@@ -178,7 +181,7 @@ of the views stage as it stood before (``flow/srs_tile/views.tcl`` of commit
     python3 scripts/liberty_ports.py --level srs_tile --views build/views_underated/srs_tile
 
 read ``LIBERTY_PORTS FAIL (44 arcs short, 0 problems, 44 arcs compared, 7
-not compared)``, largest shortfall 28.0 ps; with the comparison as it stood
+not compared)``, largest shortfall 28.1 ps; with the comparison as it stood
 before, the same views read 44 arcs short, up to 45.1 ps, as in section 3.
 The views of the stage as it stands (``make tile-views``, commit feff11e)::
 
@@ -190,13 +193,13 @@ not compared)``. Implied less Liberty, in ps:
 =========  ===============  ===============  ===============
 Views      Arcs             SS               FF
 =========  ===============  ===============  ===============
-before     input setup      10.6 to 12.6     6.7 to 8.3
-before     input hold       16.9 to 18.4     9.4 to 10.7
-before     clock to output  24.7 to 28.0     13.0 to 14.6
+before     input setup      10.5 to 12.5     6.6 to 8.2
+before     input hold       17.1 to 18.5     9.5 to 10.8
+before     clock to output  24.9 to 28.1     13.2 to 14.8
 now        every arc        -0.2 to 0.1      -0.3 to 0.1
 =========  ===============  ===============  ===============
 
-At TT the views before read 8.1 to 19.3 ps short, and now -0.3 to 0.1 ps.
+At TT the views before read 8.1 to 19.5 ps short, and now -0.3 to 0.1 ps.
 The seven arcs not compared are the ``rd_data`` arcs of section 1: the
 endpoint of ``rd_data[0]`` lists its worst setup path from the sample
 select register (``valid_1``, +284.4 ps at SS), and the facts list one path
@@ -237,23 +240,23 @@ after. The comparisons::
     python3 scripts/liberty_ports.py --level srs_chest --views build/srs_chest/views --signoff <run>
 
 read ``LIBERTY_PORTS FAIL (65 arcs short, 0 problems, 69 arcs compared, 9
-not compared)``, largest shortfall 59.2 ps, and ``LIBERTY_PORTS FAIL (3
-arcs short, 0 problems, 69 arcs compared, 9 not compared)``, largest 2.3
-ps. Implied less Liberty, in ps (a negative figure reads longer than
-sign-off):
+not compared)``, largest shortfall 59.4 ps, and ``LIBERTY_PORTS
+FAIL (3 arcs short, 0 problems, 69 arcs compared, 9 not compared)``,
+largest 0.9 ps. Implied less Liberty, in ps (a negative figure reads
+longer than sign-off):
 
 =========  ====================  ===============  ===============  ===============
 Views      Arcs                  SS               TT               FF
 =========  ====================  ===============  ===============  ===============
-before     spectra hold          36.8 to 37.9     27.6 to 29.0     22.4 to 23.1
-before     estimate hold         37.8             28.0             22.6
-before     register port hold    13.5 to 14.2     7.7 to 8.1       4.6 to 5.0
-before     setup                 up to 38.3       up to 29.3       up to 24.8
-before     outputs               20.0 to 59.2     12.0 to 43.1     7.8 to 34.0
-now        clk_core interfaces   -0.5 to -0.1     -0.7 to 0.1      -0.3 to 0.1
-now        register port hold,   -2.7 to -2.6     -2.8 to -2.7     -2.5 to -2.4
+before     spectra hold          36.9 to 38.0     27.6 to 29.1     22.6 to 23.2
+before     estimate hold         37.9             28.1             22.7
+before     register port hold    15.1 to 15.8     9.3 to 9.7       6.3 to 6.7
+before     setup                 up to 38.3       up to 29.2       up to 24.7
+before     outputs               21.6 to 59.4     13.7 to 43.3     9.5 to 34.2
+now        clk_core interfaces   -0.3 to 0.0      -0.7 to 0.0      -0.1 to 0.0
+now        register port hold,   -1.0             -1.1 to -1.0     -0.8
            outputs
-now        ``cfg_req`` setup     2.2              2.3              2.1
+now        ``cfg_req`` setup     0.8              0.9              0.7
 =========  ====================  ===============  ===============  ===============
 
 The setup arcs of ``s_axis_tvalid`` and ``s_axis_tlast`` read about 100
@@ -261,15 +264,19 @@ ps longer than sign-off's listed path implies, because the facts list one
 path an endpoint and their endpoints' worst setup paths start elsewhere;
 they are not short. On the stream and estimate interfaces (``clk_core``)
 the views now read as sign-off within 0.7 ps. On the register port
-(``clk_cfg``) every arc is off by the same 2.1 to 2.8 ps: the hold arcs
-and outputs read longer than sign-off, and ``cfg_req``'s setup arc 2.1 to
-2.3 ps short. One shift of the same sign on every ``clk_cfg`` arc points at
-the clock's own arrival, counted into the chip's side by the comparison
-(the arrival at the pins that the ``clk_cfg`` port drives, with the
-driving cell's delay and the wire to them) and into the view's side by
-the model; which part of it the wire from the port holds was not read.
+(``clk_cfg``) every arc is off by the same 0.7 to 1.1 ps: the hold arcs
+and outputs read longer than sign-off, and ``cfg_req``'s setup arc 0.7 to
+0.9 ps short. One shift of the same sign on every ``clk_cfg`` arc points at
+the clock's own arrival at the pins that its port drives (16.4 ps early
+and 18.9 ps late at SS in sign-off, against 6.1 and 9.1 ps for
+``clk_core``). The comparison as first written counted all of it to the
+chip, and read the register port 2.1 to 2.8 ps off; it now takes out the
+port's own wire delay, read in a session without the driving cells, which
+the views hold, and reads 0.7 to 1.1 ps. Giving that session the cells'
+transitions moved nothing; what the rest is (the wire's delay behind a
+driving cell against behind an ideal ramp is one candidate) was not read.
 The three setup arcs stay short: the comparison fails on them, and the
-datasheet gives 2.3 ps as the margin a chip adds to setup at the register
+datasheet gives 1 ps as the margin a chip adds to setup at the register
 port's inputs with views made this way. Their slack in sign-off is 1,764
 ps or more.
 

@@ -188,12 +188,10 @@ def worst(slacks, side, port, output):
     return min(found)
 
 
-def read_arrivals(folder, ports):
-    """Arrivals in ps from scripts/liberty_ports_ref.tcl on the run's own
-    timing set-up: {"reference": {clock: (early, late)}, "clock": {clock:
-    (early, late)}, "port": {port: (early, late)}}."""
+def run_reference(folder, ports, ideal, slews=""):
     command = ["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", REFERENCE_SCRIPT]
-    environment = dict(os.environ, RUN_FOLDER=folder, PORTS=" ".join(ports))
+    environment = dict(os.environ, RUN_FOLDER=folder, PORTS=" ".join(ports),
+                       LIBERTY_REF_IDEAL="1" if ideal else "0", PORT_SLEWS=slews)
     try:
         result = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=3600)
     except (OSError, subprocess.TimeoutExpired) as error:
@@ -201,19 +199,49 @@ def read_arrivals(folder, ports):
     if result.returncode != 0:
         tail = (result.stdout + result.stderr).strip().splitlines()[-3:]
         raise ValueError(f"arrival session failed in {folder}: {' / '.join(tail)}")
+    return result.stdout.splitlines()
+
+
+def read_arrivals(folder, ports):
+    """Arrivals in ps from scripts/liberty_ports_ref.tcl on the run's own
+    timing set-up, each port's own wire delay (which the views hold) taken
+    out of its arrival: {"reference": {clock: (early, late)}, "clock":
+    {clock: (early, late)}, "port": {port: (early, late)}}."""
     arrivals = {"reference": {}, "clock": {}, "port": {}}
-    for line in result.stdout.splitlines():
+    sources = {}
+    slews = []
+    for line in run_reference(folder, ports, False):
         fields = line.split()
+        if fields and fields[0] == "SLEW":
+            if len(fields) != 6:
+                raise ValueError(f"unparsed slew line: {line}")
+            slews.append(",".join(fields[1:]))
+            continue
         if not fields or fields[0] not in ("REFERENCE", "CLOCKPIN", "PORT"):
             continue
         kind = {"REFERENCE": "reference", "CLOCKPIN": "clock", "PORT": "port"}[fields[0]]
         if len(fields) != (4 if kind == "port" else 5):
             raise ValueError(f"unparsed arrival line: {line}")
-        early, late = float(fields[-2]) * 1000, float(fields[-1]) * 1000
-        arrivals[kind][fields[1]] = (early, late)
-    missing = [port for port in ports if port not in arrivals["port"]]
+        arrivals[kind][fields[1]] = (float(fields[-2]) * 1000, float(fields[-1]) * 1000)
+        if kind == "clock":
+            sources[fields[1]] = fields[2]
+    wires = {}
+    for line in run_reference(folder, ports, True, ";".join(slews)):
+        fields = line.split()
+        if fields and fields[0] == "WIRE":
+            if len(fields) != 4:
+                raise ValueError(f"unparsed wire line: {line}")
+            wires[fields[1]] = (float(fields[2]) * 1000, float(fields[3]) * 1000)
+    missing = [port for port in ports if port not in arrivals["port"] or port not in wires]
+    missing += [port for port in sources.values() if port not in wires]
     if missing or not arrivals["reference"] or not arrivals["clock"]:
-        raise ValueError(f"arrival session left out {missing or 'the clocks'} in {folder}")
+        raise ValueError(f"arrival sessions left out {missing or 'the clocks'} in {folder}")
+    for clock, port in sources.items():
+        early, late = arrivals["clock"][clock]
+        arrivals["clock"][clock] = (early - wires[port][0], late - wires[port][1])
+    for port in ports:
+        early, late = arrivals["port"][port]
+        arrivals["port"][port] = (early - wires[port][0], late - wires[port][1])
     return arrivals
 
 
@@ -298,9 +326,9 @@ def main():
     rows = compare(arguments.level, views, run, arguments.mode)
     print(f"Liberty {views}, sign-off {run}, mode {arguments.mode}, outputs at {LOAD_FF:g} fF")
     print("Implied: the arc that sign-off's slack gives, counted from the clock's arrival at the level's")
-    print("clock pin, with the run's own early and late arrivals at the inputs' loads and at the reference")
-    print(f"pin (scripts/liberty_ports_ref.tcl). Diff is implied less Liberty: above {SHORT_TOLERANCE_PS:g} ps "
-          "the view reads short.")
+    print("clock pin, with the run's own early and late arrivals at the inputs and at the reference pin, each")
+    print("port's own wire left in the arc (scripts/liberty_ports_ref.tcl). Diff is implied less Liberty: above")
+    print(f"{SHORT_TOLERANCE_PS:g} ps the view reads short.")
     print(f"{'Corner':<7}{'Interface':<11}{'Port':<20}{'Arc':<8}{'Liberty':>10}{'Implied':>10}{'Diff':>9}{'Slack':>10}")
     short = 0
     for corner, interface, port, kind, model, implied, slack in rows:

@@ -20,6 +20,12 @@
 #   PORT name early late             an input's data arrival at the pins
 #                                    that it drives, for each input named
 #                                    in PORTS
+#   SLEW port max_rise max_fall min_rise min_fall   its transitions, in ps
+# With LIBERTY_REF_IDEAL=1 the constraints' driving cells are left out and
+# the ports take the transitions in PORT_SLEWS, as in the views stage, and
+# each of those ports prints its own wire delay instead, the part of the
+# arrival at its loads that the views hold:
+#   WIRE port early late
 # Run in openroad with RUN_FOLDER set to the run's timing/MODE/CORNER.
 
 set folder $::env(RUN_FOLDER)
@@ -54,8 +60,29 @@ dict for {name value} $::so::vars {
   set ::$name $value
   set ::env($name) $value
 }
+# LIBERTY_REF_IDEAL=1: the constraints without their driving cells, as the
+# views stage reads them, to print each named port's own wire delay
+set ideal [expr {[info exists ::env(LIBERTY_REF_IDEAL)] && $::env(LIBERTY_REF_IDEAL) eq "1"}]
+if {$ideal} {
+  rename ::sta::set_drive_cell_cmd ::sta::sdc_drive_cell_cmd
+  proc ::sta::set_drive_cell_cmd {args} {}
+}
 foreach file $::so::sdc {
   read_sdc $file
+}
+# In the ideal session the ports switch with the driving cells'
+# transitions, as in the views stage: PORT_SLEWS holds them, from the
+# other session's SLEW lines (port max_rise max_fall min_rise min_fall)
+if {$ideal && [info exists ::env(PORT_SLEWS)]} {
+  foreach entry [split $::env(PORT_SLEWS) ";"] {
+    if {$entry eq ""} continue
+    lassign [split $entry ","] name max_rise max_fall min_rise min_fall
+    set port [get_ports $name]
+    set_input_transition -rise -max $max_rise $port
+    set_input_transition -fall -max $max_fall $port
+    set_input_transition -rise -min $min_rise $port
+    set_input_transition -fall -min $min_fall $port
+  }
 }
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} { set_propagated_clock $clock }
@@ -98,21 +125,12 @@ foreach {clock name} $references {
 }
 
 # Early and late arrival (seconds) of a rising or falling edge, or both, at
-# the input pins that the net of a port drives, where the driving cell's
-# delay has come in; clock_only keeps the clock's own paths
-proc port_load_arrivals {name edges clock_only} {
-  set net [get_nets -quiet $name]
-  if {$net eq ""} {
-    error "liberty_ports_ref: no net named after port $name"
-  }
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  if {![llength $loads]} {
-    error "liberty_ports_ref: port $name drives no input pin"
-  }
+# pins; clock_only keeps the clock's own paths
+proc arrivals_at {pins edges clock_only} {
   set early ""
   set late ""
-  foreach load $loads {
-    set vertex [lindex [$load vertices] 0]
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
     foreach side {min max} {
       foreach edge $edges {
         set paths [$vertex path_iterator $edge $side]
@@ -130,24 +148,57 @@ proc port_load_arrivals {name edges clock_only} {
       }
     }
   }
+  return [list $early $late]
+}
+
+# The input pins that the net of a port drives, where the driving cell's
+# delay has come in
+proc port_loads {name} {
+  set net [get_nets -quiet $name]
+  if {$net eq ""} {
+    error "liberty_ports_ref: no net named after port $name"
+  }
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {![llength $loads]} {
+    error "liberty_ports_ref: port $name drives no input pin"
+  }
+  return $loads
+}
+
+# A port's arrivals at its loads, or in the ideal session its own wire
+# delay (the loads' arrivals less the port's), in ns
+proc report_port {kind label name edges clock_only} {
+  lassign [arrivals_at [port_loads $name] $edges $clock_only] early late
   if {$early eq "" || $late eq ""} {
     error "liberty_ports_ref: no arrival at the loads of $name"
   }
-  return [list $early $late]
+  if {!$::ideal} {
+    set values {}
+    foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+      lappend values [get_property [get_ports $name] $property]
+    }
+    puts "SLEW $name [join $values { }]"
+  }
+  if {$::ideal} {
+    lassign [arrivals_at [list [sta::get_port_pin [get_ports $name]]] $edges $clock_only] port_early port_late
+    if {$port_early eq "" || $port_late eq ""} {
+      error "liberty_ports_ref: no arrival at port $name"
+    }
+    puts [format "WIRE %s %.6f %.6f" $name [expr {($early - $port_early) * 1e9}] [expr {($late - $port_late) * 1e9}]]
+  } else {
+    puts [format "%s %s %.6f %.6f" $kind $label [expr {$early * 1e9}] [expr {$late * 1e9}]]
+  }
 }
 
 # The clocks at their ports' loads
 foreach clock [all_clocks] {
   if {[$clock is_virtual]} continue
   foreach source [get_property $clock sources] {
-    lassign [port_load_arrivals [get_full_name $source] rise 1] early late
-    puts [format "CLOCKPIN %s %s %.6f %.6f" [get_name $clock] [get_full_name $source] \
-            [expr {$early * 1e9}] [expr {$late * 1e9}]]
+    report_port CLOCKPIN "[get_name $clock] [get_full_name $source]" [get_full_name $source] rise 1
   }
 }
 
 # Data arrivals at the named inputs' loads
 foreach name [split [string trim $::env(PORTS)]] {
-  lassign [port_load_arrivals $name {rise fall} 0] early late
-  puts [format "PORT %s %.6f %.6f" $name [expr {$early * 1e9}] [expr {$late * 1e9}]]
+  report_port PORT $name $name {rise fall} 0
 }

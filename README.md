@@ -41,15 +41,16 @@ that the constraints' derates take from its worst path, timed from the
 clock's ideal edge, and each clock to output table is moved to the
 latest derated arrival at the constraints' load. `scripts/liberty_ports.py`
 now counts each arc from the clock's arrival at the level's clock pin,
-with the run's own early and late arrivals (`scripts/liberty_ports_ref.tcl`),
-and fails on an arc short by over 0.5 ps. On the tile, rebuilt from
+with the run's own early and late arrivals less each port's own wire
+(`scripts/liberty_ports_ref.tcl`), and fails on an arc short by over
+0.5 ps. On the tile, rebuilt from
 synthesis at commit a123df4's flow (the layout of tile route 3: setup
 +27.9 ps at SS, hold +7.8 ps at FF), against its sign-off run
 (`SIGNOFF OPEN srs_tile (not signed off): 27 passed; open: rtl`):
 
 | Tile views | Result | Input setup (SS / FF) | Input hold (SS / FF) | Clock to output (SS / FF) |
 |---|---|---|---|---|
-| before (`views.tcl` of 18911e0) | `LIBERTY_PORTS FAIL`, 44 of 44 arcs short | 10.6 to 12.6 / 6.7 to 8.3 ps short | 16.9 to 18.4 / 9.4 to 10.7 ps short | 24.7 to 28.0 / 13.0 to 14.6 ps short |
+| before (`views.tcl` of 18911e0) | `LIBERTY_PORTS FAIL`, 44 of 44 arcs short | 10.5 to 12.5 / 6.6 to 8.2 ps short | 17.1 to 18.5 / 9.5 to 10.8 ps short | 24.9 to 28.1 / 13.2 to 14.8 ps short |
 | now (feff11e) | `LIBERTY_PORTS PASS`, 44 arcs | within -0.2 to 0.1 / -0.3 to 0.1 ps | within -0.2 to 0.1 / -0.3 to 0.1 ps | within -0.2 / -0.3 ps |
 
 (`runs/liberty_ports.rst`, section 4; seven `rd_data` arcs have no path
@@ -65,11 +66,11 @@ section 13). The top's views with the derate wait for run 16's final
 layout. On an interim layout of run 16 (the final stage on its first
 detailed route, `TOP_ROUTED=10_drt`), against sign-off's timing of that
 layout, the top's views read the stream and estimate interfaces within
-0.7 ps of sign-off at every corner, and the register port's arcs 2.1 to
-2.8 ps off in one direction: `cfg_req`'s setup arc reads 2.1 to 2.3 ps
+0.7 ps of sign-off at every corner, and the register port's arcs 0.7 to
+1.1 ps off in one direction: `cfg_req`'s setup arc reads 0.7 to 0.9 ps
 short, so the comparison fails on three arcs (`runs/liberty_ports.rst`,
 section 5); the views before the change read 65 of 69 arcs short there,
-by up to 59.2 ps.
+by up to 59.4 ps.
 
 **The top's back end** after its first detailed route is now three
 stages instead of the ECO rounds' eleven: `10_repair` (every repair that
@@ -349,11 +350,12 @@ Open now:
   stage, views or a sign-off run (`runs/top_route.rst`, section "Run
   16").
 - **The top's hand-off views with the derate** come with run 16's final
-  layout. On the interim layout the register port's arcs read 2.1 to
-  2.8 ps off in one direction, and `cfg_req`'s setup arc 2.3 ps short,
-  a miss that the comparison lists; the shift lies in the `clk_cfg`
-  clock's own arrival, whose wire share was not read. The datasheet gives
-  2.3 ps as the chip's margin there.
+  layout. On the interim layout the register port's arcs read 0.7 to
+  1.1 ps off in one direction, and `cfg_req`'s setup arc up to 0.9 ps
+  short, a miss that the comparison lists; the shift lies in the
+  `clk_cfg` clock's own arrival at the pins its port drives, and its
+  cause was not read to the end. The datasheet gives 1 ps as the chip's
+  margin there.
 - **Release 1.0's views** carry no derate and read short of sign-off; the
   datasheet gives the margins that a chip timed with them must add
   (`doc/integration.rst`, section 13).

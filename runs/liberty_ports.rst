@@ -273,10 +273,36 @@ and 18.9 ps late at SS in sign-off, against 6.1 and 9.1 ps for
 chip, and read the register port 2.1 to 2.8 ps off; it now takes out the
 port's own wire delay, read in a session without the driving cells, which
 the views hold, and reads 0.7 to 1.1 ps. Giving that session the cells'
-transitions moved nothing; what the rest is (the wire's delay behind a
-driving cell against behind an ideal ramp is one candidate) was not read.
+transitions moved nothing; the rest is read below.
 The three setup arcs stay short: the comparison fails on them, and the
 datasheet gives 1 ps as the margin a chip adds to setup at the register
 port's inputs with views made this way. Their slack in sign-off is 1,764
 ps or more.
 
+
+The cause of that shift was read at SS on the same run, in the two
+sessions of ``scripts/liberty_ports_ref.tcl`` with the arrivals at the
+clock ports' first buffers printed as well (ps, early and late, counted
+from the port):
+
+================================  ===============  ===============
+Pin                               sign-off         views' set-up
+================================  ===============  ===============
+``clkbuf_0_clk_cfg/A``            16.4, 18.9       1.4, 1.6
+``clkbuf_0_clk_cfg/Y``            55.0, 63.9       40.8, 47.6
+buffer delay                      38.6, 44.9       39.4, 45.9
+slew at ``/A``                    41.9             46.4
+``clock_root20554/A``             6.1, 9.1         0.1, 0.2
+``clock_root20554/Y``             27.8, 34.4       21.9, 25.5
+buffer delay                      21.7, 25.3       21.8, 25.4
+================================  ===============  ===============
+
+``clk_cfg``'s root buffer stands 34 um from its port, where the tree
+builder put it at its sinks' centre; ``clk_core``'s stands at its pin
+(``flow/srs_chest/8_cts.tcl``). With the constraints' driving cell the
+slew at the buffer's input is 41.9 ps; with the same transition set at
+the port as an ideal ramp, as the views stage times it, the wire
+degrades it to 46.4 ps, and the buffer takes 0.9 ps (early) and 1.0 ps
+(late) longer. That is the register port's whole shift. ``10_repair``
+now moves the buffer beside the port before its repairs (run 16 from
+``10_repair`` on), so that the views and sign-off time the same ramp.

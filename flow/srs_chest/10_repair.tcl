@@ -8,8 +8,9 @@
 #   10_reroute  the top routed anew, with slew repaired on its new global
 #               route before the detailed route (10_eco_5.tcl's steps);
 #   10_vt       threshold voltage swaps on the result (10_eco_6.tcl's).
-# Each step below is the one a round introduced for a fault that the route
-# before it left (runs/top_route.rst, one section a round):
+# The register port's clock root buffer first moves beside its port (see
+# below). Each later step is the one a round introduced for a fault that
+# the route before it left (runs/top_route.rst, one section a round):
 #   - the clock tree balanced on the extracted parasitics at SS and FF, and
 #     each tile and register file lead set again (first round,
 #     flow/srs_chest/eco_clock.tcl);
@@ -121,6 +122,39 @@ puts [format "%s: %d pins over 320 ps at SS on the first route's extraction" $st
 
 set instances_before [instance_state]
 set pins_before [net_pins]
+
+# -----------------------------------------------------------------------------
+# The register port's clock root at its pin
+# -----------------------------------------------------------------------------
+
+# The tree builder puts clk_cfg's root buffer at its sinks' centre, 34 um
+# from the port on run 16's first route. A view times that wire with the
+# pin's transition as an ideal ramp, and sign-off with the constraints'
+# driving cell: the root buffer's input slew then differs by 4.5 ps and its
+# delay by 0.9 ps at SS, so every register port arc of the top's views read
+# 0.7 to 1.1 ps off sign-off (runs/liberty_ports.rst, section 5). clk_core's
+# root stands at its pin (flow/srs_chest/8_cts.tcl). The buffer moves beside
+# the port here, with every other cell locked while it is legalized. The
+# first route's parasitics of its two nets are then stale by that wire
+# (about 1.5 ps of delay at the root, common to every clk_cfg register) for
+# this stage's repairs; 10_reroute routes them anew.
+set block [ord::get_db_block]
+set cfg_port [$block findBTerm clk_cfg]
+set cfg_loads [[$cfg_port getNet] getITerms]
+if {[llength $cfg_loads] != 1} {
+  error "$stage: clk_cfg drives [llength $cfg_loads] pins, not one root buffer"
+}
+set cfg_root [[lindex $cfg_loads 0] getInst]
+set port_box [$cfg_port getBBox]
+set dbu [$block getDbUnitsPerMicron]
+lassign [$cfg_root getLocation] root_x root_y
+$cfg_root setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {[$port_box yMax] + $dbu}]
+set others [instance_state]
+dict unset others [$cfg_root getName]
+eco_legalize_changed $others {60 60}
+lassign [$cfg_root getLocation] x y
+puts [format "%s: clk_cfg root %s moved from (%.1f, %.1f) to (%.1f, %.1f) um" $stage [$cfg_root getName] \
+        [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 
 # -----------------------------------------------------------------------------
 # Clock tree, cones, fanout, clock leaves and drivers, far pins

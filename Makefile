@@ -247,6 +247,14 @@ $(TOP_BUILD)/10_vt.odb: flow/srs_chest/10_eco_6.tcl $(TOP_SETTINGS) $(TOP_BUILD)
                         flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_round.tcl \
                         flow/srs_chest/scan_ports.tcl flow/srs_chest/eco_vt.tcl
 	STAGE_LOG=$(TOP_BUILD)/logs/10_vt.log scripts/stage.sh $@ $^ -- env $(TOP_STAGE) $<
+# Hold buffers for what the swaps leave, routed on the kept wires (10_hold)
+.PHONY: top-hold
+top-hold: $(TOP_BUILD)/10_hold.odb
+$(TOP_BUILD)/10_hold.odb: private TOP_STAGE = $(TOP_BACKEND)
+$(TOP_BUILD)/10_hold.odb: flow/srs_chest/10_hold.tcl $(TOP_SETTINGS) $(TOP_BUILD)/10_vt.odb $(ROUTED_TILE) \
+                          flow/srs_chest/scan_ports.tcl flow/srs_chest/scan_hold.tcl flow/srs_chest/eco_names.tcl \
+                          flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl flow/srs_chest/eco_round.tcl
+	STAGE_LOG=$(TOP_BUILD)/logs/10_hold.log scripts/stage.sh $@ $^ -- env $(TOP_STAGE) $<
 
 # Fill, final database, DEF, netlist and parasitics, from the threshold
 # voltage swaps (10_vt). TOP_ROUTED names another routed stage's database

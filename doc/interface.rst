@@ -246,9 +246,11 @@ reset ends is served normally:
   ``rst_core_n`` rises, or one edge later when the release meets a clock
   edge. A beat offered earlier waits.
 - The register port accepts a request from the fourth ``clk_cfg`` edge
-  after ``rst_cfg_n`` rises, so a request raised at the release is
-  acknowledged two cycles later than usual.
-- A request raised at the release of ``rst_core_n`` has the usual latency.
+  after ``rst_cfg_n`` rises, so a request raised before that edge is
+  acknowledged at the eighth edge after the release, or the ninth when the
+  release meets a clock edge.
+- A request raised at the release of ``rst_core_n`` is acknowledged at the
+  fifth or sixth ``clk_cfg`` edge after it.
 
 Conflict outcomes
 =================

@@ -247,20 +247,20 @@ $(TOP_BUILD)/10_vt.odb: flow/srs_chest/10_eco_6.tcl $(TOP_SETTINGS) $(TOP_BUILD)
                         flow/srs_chest/eco_names.tcl flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_round.tcl \
                         flow/srs_chest/scan_ports.tcl flow/srs_chest/eco_vt.tcl
 	STAGE_LOG=$(TOP_BUILD)/logs/10_vt.log scripts/stage.sh $@ $^ -- env $(TOP_STAGE) $<
-# Hold buffers for what the swaps leave, routed on the kept wires (10_hold)
+# Capture-side threshold voltage swaps for the hold misses that 10_vt leaves (10_hold)
 .PHONY: top-hold
 top-hold: $(TOP_BUILD)/10_hold.odb
 $(TOP_BUILD)/10_hold.odb: private TOP_STAGE = $(TOP_BACKEND)
 $(TOP_BUILD)/10_hold.odb: flow/srs_chest/10_hold.tcl $(TOP_SETTINGS) $(TOP_BUILD)/10_vt.odb $(ROUTED_TILE) \
-                          flow/srs_chest/scan_ports.tcl flow/srs_chest/scan_hold.tcl flow/srs_chest/eco_names.tcl \
-                          flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_state.tcl flow/srs_chest/eco_round.tcl
+                          flow/srs_chest/scan_ports.tcl flow/srs_chest/eco_names.tcl \
+                          flow/srs_chest/eco_extract.tcl flow/srs_chest/eco_round.tcl flow/srs_chest/eco_vt.tcl
 	STAGE_LOG=$(TOP_BUILD)/logs/10_hold.log scripts/stage.sh $@ $^ -- env $(TOP_STAGE) $<
 
-# Fill, final database, DEF, netlist and parasitics, from the threshold
-# voltage swaps (10_vt). TOP_ROUTED names another routed stage's database
+# Fill, final database, DEF, netlist and parasitics, from the capture-side
+# hold swaps (10_hold). TOP_ROUTED names another routed stage's database
 # instead (10_reroute, 10_repair's input 10_drt, or a database of the ECO
 # rounds' chain below), for a run whose record says which.
-TOP_ROUTED     ?= 10_vt
+TOP_ROUTED     ?= 10_hold
 $(TOP_BUILD)/final.odb: flow/srs_chest/11_final.tcl $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_SETTINGS) flow/srs_chest/eco_names.tcl
 	STAGE_LOG=$(TOP_BUILD)/logs/11_final.log scripts/stage.sh $@ $^ -- env TOP_ROUTED=$(TOP_ROUTED) $(TOP_BACKEND) $<
 

@@ -847,3 +847,36 @@ on its final netlist (``gatesim``, ``equiv``, ``rtl``, ``structure``,
 ``crossings``, ``size``), the project checks (``lock``, ``levels``,
 ``goals``, ``faults``, ``record``) and the own checks. ``levels`` will
 stay open while the tile's ``rtl`` tool row stands.
+
+Run 16: the first final netlist
+===============================
+
+``signoff run signoff/srs_chest.toml -j 6`` with its own output folder,
+on the final stage of run 16's ``10_vt`` (``runs/top_route.rst``,
+section "Run 16"), commit 0bb73b6's flow, from about 10:19 UTC on 28
+December 2026 (about 65 minutes). Its verdict::
+
+    SIGNOFF FAIL srs_chest (not signed off): 19 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, slack, electrical, record; open: levels; not applicable: frozen, antenna, rebuilt, faults
+
+``structure`` named the cause: four inputs unread (``rst_core_n``,
+``s_axis_tlast``, ``s_axis_tvalid``, ``test_mode``) and their first
+buffers' inputs undriven. ``10_repair`` renames each net whose pins it
+changes (``_eco`` appended) so that the route's parasitics leave it to the
+estimate, and port nets were among them; the netlist writer names a
+port's net after the net and writes no assignment to the port. So in the
+final netlist those four ports drove nothing: ``rtl`` and ``equiv``
+failed on ``cfg_ack``, ``s_axis_tready``, the reset synchronizers and the
+tiles' ``test_mode`` pins, every gate simulation stopped at 452 ns with
+``m_axis_tvalid`` high in reset, ``power`` and ``ir`` could not run the
+workload, and ``crossings`` found no crossing for ``rst_core_n``. The
+layout itself was whole: ``lvs``, ``routing``, ``drc``, ``placement`` and
+``grid`` passed. The final stage now gives each port's net its port's
+name before it writes anything (``flow/srs_chest/11_final.tcl``).
+
+Two findings of this run stand on the layout. ``slack`` failed on hold:
+-10.9 ps at FF and -3.9 ps at TT (func and shift) at
+``u_wport_7/write_mask_b[16]``'s SI, the figure of ``10_vt``'s own report,
+which ``10_hold`` now mends by swaps. ``electrical`` failed on 8 pins over
+the slew limit at SS (6 at TT and FF), all on the ``test_mode`` port's
+net, the worst 500.2 ps at SS: its cause is in ``runs/top_route.rst``,
+section "Run 16", row ``11_final``.

@@ -1,29 +1,38 @@
 # =============================================================================
-# 10_hold.tcl    Hold buffers on the routed top, routed incrementally
+# 10_hold.tcl    Hold by threshold voltage swaps on the capture side of the
+#                routed top, with no wire changed
 # =============================================================================
 #
-# 10_vt's threshold voltage swaps left two hold misses at FF on the
-# extraction of 10_reroute's route, which no swap mends (runs/top_route.rst,
-# section "Run 16"):
-#   - a scan shift path into u_wport_7/write_mask_b[16] (SI), -10.9 ps: the
-#     new route made the capture register's clock branch 16 ps later than
-#     10_repair's estimate;
-#   - u_feeder_0/tile_gain_sel[1] into u_tile_0's gain_sel[1], -5.5 ps: the
-#     tile's views now carry its derate (a hold arc of 127.9 ps), and the
-#     new route's clock link to u_tile_0 arrives later than on 10_drt.
-# This stage repairs hold on that extraction to vt_hold_target, as 10_vt
-# aimed its swaps, with delay buffers placed beside their loads; only the
-# changed cells move, only the changed nets lose their wires, and the
-# router runs on the kept wires (eco_route, incremental mode). The final
-# stage takes this database (TOP_ROUTED=10_hold, the default).
+# 10_vt's swaps (10_eco_6.tcl) slow the launching register and the logic of
+# a hold path. On the extraction of 10_reroute's route they left three
+# endpoints under zero at FF (runs/top_route.rst, section "Run 16"), whose
+# cells on the data side are already at the slowest threshold voltage:
+#   - u_wport_7/write_mask_b[16] (SI, scan shift), -10.9 ps: the launching
+#     register, write_mask_a[48], is on tap_south_3's branch and the
+#     capturing register on tap_south_2's, whose leaf comes 66 ps later
+#     through three clock delay buffers that 10_repair inserted
+#     (eco_clock_balance25507, 25794, 25795);
+#   - u_tile_0's gain_sel[1] and basis_i[17], -5.5 and -4.6 ps: the tile's
+#     derated hold arcs (127.9 ps) against its clock link, whose first
+#     delay buffer (u_tile_0_clock_delay25962) takes a 138 ps ramp from
+#     the 46 ps wire behind wire20863.
+# The swaps below move those capturing clocks earlier and make the
+# capturing register slower, each to a master of the same size and pin
+# shapes, so every wire still lands on its pin. A trial on the final
+# stage's extraction of 10_vt read hold +2.2 ps at FF and +6.5 ps at SS,
+# and setup +10.0 ps at SS, unchanged. The final stage takes this database
+# (TOP_ROUTED=10_hold, the default).
+#
+# A first version of this stage placed 16 hold buffers and routed their
+# 32 nets on the kept wires; its detailed route read 1,429 to 2,782
+# markers over three attempts and was not used (runs/top_route.rst).
 
 source flow/srs_chest/stage.tcl
 source flow/common/reports.tcl
 source flow/srs_chest/scan_ports.tcl
-source flow/srs_chest/scan_hold.tcl
 source flow/srs_chest/eco_names.tcl
-source flow/srs_chest/eco_state.tcl
 source flow/srs_chest/eco_round.tcl
+source flow/srs_chest/eco_vt.tcl
 
 set stage 10_hold
 set build $::env(BUILD_DIR)
@@ -31,42 +40,46 @@ set input $build/10_vt.odb
 set work  $build/hold
 file mkdir $work
 
-# Hold target in ps on the extraction, as 10_vt's swaps (vt_hold_target)
-set hold_target 5.0
-# Setup that a hold buffer may not take below, in ps at SS
-set hold_setup_floor 10.0
-# Scan inputs that the hold repair leaves get a delay buffer of their own
-# (flow/srs_chest/scan_hold.tcl), as in 10_repair
-set scan_hold_buffer BUFx2_ASAP7_75t_R
-set scan_hold_rounds 8
-set scan_hold_setup_room 100
+# Cell, direction and number of threshold voltage steps, with the reason
+set hold_swaps {
+  {{u_wport_7/write_mask_b\[16\]$_DFF_P_} slower 1}
+  {eco_clock_balance25507 faster 2}
+  {eco_clock_balance25794 faster 2}
+  {eco_clock_balance25795 faster 2}
+  {u_tile_0_clock_delay25962 faster 1}
+}
+# The capturing register of the scan path: its SI hold time is 1.9 ps
+# shorter at FF on regular threshold voltage (trial above). The three delay
+# buffers: tap_south_2's leaf 13 clock, 30 registers, each buffer 2 to 3 ps
+# earlier at FF on super-low threshold voltage. The tile's delay buffer:
+# u_tile_0's clock pin 9.5 ps earlier at FF on low threshold voltage.
 
 set ::clock_tree_built 1
 open_top_corners $input {slow fast}
 scan_port_hold_paths
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
-
 set spef [eco_read_route_parasitics $input $work]
 report_routed $build/reports/${stage}_before
+puts [format "%s: before, hold %.1f ps, setup %.1f ps at SS" $stage [worst_hold] [worst_setup]]
 
-# Endpoints under the target at each corner, listed before the repair
-foreach corner {slow fast} {
-  report_checks -path_delay min -corner $corner -group_path_count 100 -endpoint_path_count 1 \
-    -slack_max [expr {$hold_target}] -format end
+set block [ord::get_db_block]
+foreach swap $hold_swaps {
+  lassign $swap name step count
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "$stage: cell $name is not in the database"
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set old [$inst getMaster]
+    set new [vt_faster $old $step]
+    if {$new eq "NULL" || ![same_footprint $old $new]} {
+      error "$stage: $name has no $step master of the same footprint as [$old getName]"
+    }
+    $inst swapMaster $new
+    puts "$stage: swapped $name [$old getName] [$new getName]"
+  }
 }
+puts [format "%s: after, hold %.1f ps, setup %.1f ps at SS" $stage [worst_hold] [worst_setup]]
 
-set instances_before [instance_state]
-set pins_before [net_pins]
-repair_timing -hold -hold_margin $hold_target -setup_margin $hold_setup_floor
-scan_hold_repair $scan_hold_buffer $hold_target $scan_hold_setup_room $scan_hold_rounds $stage
-eco_legalize_changed $instances_before {20 20}
-check_placement -verbose
-set changed [eco_open_changed_nets $instances_before $pins_before]
-puts [format "%s: %d cells new, resized or moved, %d nets opened" $stage $changed [dict size $::eco_opened]]
-
-set markers [eco_route $stage $build incremental]
-check_antennas -report_file $build/reports/${stage}_antennas.txt
-save_stage $build/${stage}.odb
+report_routed $build/reports/${stage}_swapped
+save_stage $build/$stage.odb

@@ -27,6 +27,37 @@ check_placement -verbose
 separate_net_names
 set block [ord::get_db_block]
 
+# The repair stage renames each net whose pins it changed (_eco appended,
+# eco_cones.tcl), so that the route's parasitics leave it to the estimate.
+# Port nets are among them when a buffer goes in at a port. The netlist
+# writer names a port's net after the net, not the port, and writes no
+# assignment between them, so the port would be left unconnected in the
+# netlist: run 16's first final netlist had rst_core_n, s_axis_tlast,
+# s_axis_tvalid and test_mode unread and their buffers undriven. Each
+# port's net takes its port's name again here, before anything is written.
+proc restore_port_net_names {block} {
+  set restored 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set port [$bterm getName]
+    set name [$net getName]
+    if {$name eq $port} continue
+    if {[llength [$net getBTerms]] != 1} {
+      error "11_final: net $name holds [llength [$net getBTerms]] ports, cannot take the name $port"
+    }
+    if {[$block findNet $port] ne "NULL"} {
+      error "11_final: cannot rename net $name to its port's name, net $port exists"
+    }
+    $net rename $port
+    puts "11_final: net $name renamed $port, after its port"
+    incr restored
+  }
+  puts "11_final: $restored port nets took their ports' names again"
+  return $restored
+}
+restore_port_net_names $block
+
 # -----------------------------------------------------------------------------
 # Database, DEF and netlist
 # -----------------------------------------------------------------------------

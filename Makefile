@@ -224,8 +224,9 @@ $(TOP_BUILD)/10_drt.odb: $(TOP_BUILD)/9_grt.odb $(ROUTED_TILE)
 # The back end after the first detailed route: every repair of the ECO
 # rounds in one pass on its extraction (10_repair), the top routed anew
 # with slew repaired on its global route (10_reroute, the steps of
-# 10_eco_5.tcl), and threshold voltage swaps (10_vt, the steps of
-# 10_eco_6.tcl)
+# 10_eco_5.tcl), threshold voltage swaps (10_vt, the steps of
+# 10_eco_6.tcl), and capture-side swaps for the hold misses that remain
+# (10_hold, below)
 .PHONY: top-repair top-reroute top-vt
 top-repair:  $(TOP_BUILD)/10_repair.odb
 top-reroute: $(TOP_BUILD)/10_reroute.odb

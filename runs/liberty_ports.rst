@@ -306,3 +306,54 @@ degrades it to 46.4 ps, and the buffer takes 0.9 ps (early) and 1.0 ps
 (late) longer. That is the register port's whole shift. ``10_repair``
 now moves the buffer beside the port before its repairs (run 16 from
 ``10_repair`` on), so that the views and sign-off time the same ramp.
+
+6. Views with sign-off's derate (top, run 16's final layout)
+------------------------------------------------------------
+
+Run on the top's views of run 16's final layout (``10_hold``, the flow
+of commit 7536285; ``runs/top_route.rst``, section "Run 16"), written by
+``make top-views`` with ``flow/srs_chest/views.tcl``, against the top's
+run in ``make signoff SIGNOFF_FLAGS=--record`` on the same layout
+(``runs/top_signoff.rst``, section "Sign-off 9")::
+
+    python3 scripts/liberty_ports.py --level srs_chest --views build/srs_chest/views --signoff build/signoff_run/srs_chest
+
+The first run read ``LIBERTY_PORTS FAIL (0 arcs short, 2 problems, 65
+arcs compared, 11 not compared)``, largest shortfall 0.4 ps. The two
+problems were arcs for which sign-off's facts list no path: hold from
+``s_axis_tvalid`` and from ``cfg_we`` at SS. The facts list one path an
+endpoint; a session on the run's own SS timing set-up (that of
+``scripts/liberty_ports_ref.tcl``) read the endpoints' worst hold paths:
+``u_spectra_fill/fill_valid``'s starts at ``u_spectra_fill/dropping``
+(+109.4 ps, against +113.4 ps from ``s_axis_tvalid``), and
+``u_cfg_port/we_held``'s at the register itself (+101.3 ps, against
++105.2 ps from ``cfg_we``). At TT, ``s_axis_tlast``'s endpoint
+``fill_full`` reads its worst hold path from ``u_spectra_fill/beat[8]``.
+These reasons are in the comparison's list of arcs that cannot be
+compared, and the second run read::
+
+    LIBERTY_PORTS PASS (65 arcs compared, none short by over 0.5 ps, 13 not compared)
+    Largest shortfall 0.4 ps
+
+Implied less Liberty, in ps (a negative figure reads longer than
+sign-off):
+
+=====================  ===============  ===============  ===============
+Arcs                   SS               TT               FF
+=====================  ===============  ===============  ===============
+spectra setup          -4.5 to -0.5     -22.2 to -0.3    -46.9 to -0.1
+spectra hold           -20.9 to -0.4    -0.1 to 0.4      -0.2 to 0.3
+estimate setup, hold,  -0.1 to 0.1      -0.1 to 0.1      -0.1 to 0.1
+outputs
+register port hold     -3.8 to 0.0      0.0              0.0
+register port setup,   -0.1             -0.1 to 0.0      -0.1
+outputs
+=====================  ===============  ===============  ===============
+
+The register port now reads as sign-off, like the other interfaces:
+with ``clk_cfg``'s root buffer beside its port (section 5), its 0.7 to
+1.1 ps shift is gone. The arcs that read longer than sign-off by more
+than 1 ps (``s_axis_tlast`` and ``s_axis_tvalid`` setup, ``s_axis_tlast``
+hold at SS, ``cfg_req`` hold at SS) are those whose listed path is not
+their endpoint's worst, as in section 5. The largest shortfall, 0.4 ps,
+is under the comparison's 0.5 ps tolerance.

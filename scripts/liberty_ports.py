@@ -53,7 +53,12 @@ EXPLAINED = {
     ("srs_chest", "cfg_we", "setup"): "held data of the register port, timed for hold alone",
     ("srs_chest", "cfg_addr[0]", "setup"): "held data of the register port, timed for hold alone",
     ("srs_chest", "cfg_wdata[31]", "setup"): "held data of the register port, timed for hold alone",
-    ("srs_chest", "s_axis_tlast", "hold"): "its endpoints' worst hold paths start at s_axis_tvalid at SS",
+    ("srs_chest", "s_axis_tlast", "hold"): "its endpoints' worst hold paths start elsewhere at some corners: "
+                                           "at s_axis_tvalid, or at u_spectra_fill/beat[8] into fill_full",
+    ("srs_chest", "s_axis_tvalid", "hold"): "its endpoint fill_valid's worst hold path starts at "
+                                            "u_spectra_fill/dropping at some corners",
+    ("srs_chest", "cfg_we", "hold"): "its endpoint's worst hold path starts at the register itself (we_held) "
+                                     "at some corners",
     ("srs_chest", "cfg_wdata[31]", "hold"): "its endpoint's worst hold path starts at the register itself at SS",
 }
 

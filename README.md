@@ -451,27 +451,24 @@ configurations in one lane and every own check, each with its bad input
 beside it, into `build/signoff_run/summary.txt`. `make signoff-top
 SIGNOFF_FLAGS=--record` renews the top's figures in `runs/signoff.csv`
 (the command takes `--record` and `--release` only in separate runs).
-The top's final chain runs these stages between the detailed route and
-the final stage, each on the previous one's routed database: the ECO
-stage (`make top-eco`: clock balance, slew, setup and hold repair on
-extracted parasitics, a new route of every net), the second round (`make
-top-eco-2`: placement estimates on the nets the repair changes, hold
-margins at the tiles' boundary, a new route), the third round (`make
-top-eco-3`: far clones' logic copied beside them, the west edge
-channel's mouths cleared, input hold margin, a new route), the fourth
-round (`make top-eco-4`: register fanout handed to clones, clock leaf
-drivers sized, slew at a 25% margin, a new route), the fifth round
-(`make top-eco-5`, two stages: clock leaf repeaters and repair on the
-extraction, then a new route whose slew is repaired on its global route
-at a 40% margin before the detailed route) and the threshold voltage
-swaps (`make top-eco-6`: setup and hold mended by swapping cells to
-another threshold voltage of the same size and pin shapes, no wire
-changed). The final stage takes `10_eco_6` by default; `TOP_ROUTED=10_eco_5`
-(or `10_eco_4`, `10_eco_3`, `10_eco_2`, `10_eco`, `10_drt`) makes it
-take another database (release 1.0 is on `10_eco_3`); in a
-checkout whose final stage already stands, make's date test keeps it,
-so `make -W build/srs_chest/TOP_ROUTED.odb top-final` is needed there
-(a clean checkout redoes it by the stage's content stamp). `make
+The top's back end runs these stages between the first detailed route
+(`10_drt`) and the final stage, each on the previous one's database:
+`10_repair` (`make top-repair`: every repair of the earlier ECO rounds
+in one pass on the first route's extraction), `10_reroute` (`make
+top-reroute`: the top routed anew, slew repaired on its global route at
+a 40% margin), `10_vt` (`make top-vt`: setup and hold mended by swapping
+cells to another threshold voltage of the same size and pin shapes, no
+wire changed) and `10_hold` (`make top-hold`: five capture-side swaps
+for the hold misses that `10_vt` leaves, no wire changed). The final
+stage takes `10_hold` by default; `TOP_ROUTED=10_vt` (or `10_reroute`,
+`10_drt`) makes it take another database (where the final stage already
+stands, make's date test keeps it, so `make TOP_ROUTED=10_vt -W
+build/srs_chest/10_vt.odb top-final` is needed there; a clean checkout
+redoes it by the stage's content stamp). The ECO rounds' stages
+(`flow/srs_chest/10_eco*.tcl`) stay in the tree; their rules are those
+of commit 0ae3ea4, where `make top-eco-8` builds run 15 and
+`TOP_ROUTED=10_eco_6` run 12 (the layout of sign-off 8), and release 1.0
+is on `10_eco_3` at commit 40c4509. `make
 release` is `make signoff` with the release bars (`signoff run
 --release` on both levels) into `build/release_run`. `make views`
 collects the hand-off views of both levels after `make signoff` (after

@@ -354,6 +354,7 @@ The register port now reads as sign-off, like the other interfaces:
 with ``clk_cfg``'s root buffer beside its port (section 5), its 0.7 to
 1.1 ps shift is gone. The arcs that read longer than sign-off by more
 than 1 ps (``s_axis_tlast`` and ``s_axis_tvalid`` setup, ``s_axis_tlast``
-hold at SS, ``cfg_req`` hold at SS) are those whose listed path is not
-their endpoint's worst, as in section 5. The largest shortfall, 0.4 ps,
-is under the comparison's 0.5 ps tolerance.
+hold at SS, ``cfg_req`` hold at SS) err on the chip's safe side. For the
+two setup arcs the listed path is not their endpoint's worst, as in
+section 5; the cause of the other two was not read. The largest
+shortfall, 0.4 ps, is under the comparison's 0.5 ps tolerance.

@@ -429,8 +429,14 @@ still open and where it is listed.
        Its full version (run 14) and run 13 each ended their new route
        with one marker and a few slew pins on nets that the previous
        route had left with margin, which is the cost of the full route
-       that this finding names.
-       Open for the incremental route of changes that need new wires.
+       that this finding names. On run 16, ``10_hold``'s first version
+       routed 16 hold buffers' 32 nets on the kept wires: 1,429 to 2,782
+       markers over three attempts, most of them M1 to M3 spacing at clock
+       balance buffers and the rails (``runs/top_route.rst``, section
+       "Run 16"); its second version mends the same hold misses by five
+       threshold voltage swaps, and sign-off 9's hold passes (+2.2 ps at
+       FF). Open for the incremental route of changes that need new wires:
+       run 16's slew miss on the ``test_mode`` port's net waits on one.
    * - F7
      - Route markers at the mouth between tiles 1 and 2 (45 after the ECO
        stage, 11 LVS shorts).
@@ -495,7 +501,9 @@ still open and where it is listed.
        compared arc within 0.3 ps of the tile's sign-off run at SS, TT and
        FF (``runs/liberty_ports.rst``, section 4), and the new back end
        (``10_repair``) repairs hold into the tiles with the constraints'
-       8 ps alone. Flat timing has not yet run on a top with those views.
+       8 ps alone. Sign-off 9 (run 16, the first top laid out on those
+       views): ``check-flat`` passes, hold top to tile +64.5 ps at SS and
+       +8.0 ps at FF, tile to top +20.7 and +9.6 ps.
        Sign-off 7 (run 10): tile to top +16.5 ps at SS and +13.2 ps at
        FF, top to tile +95.7 and +43.3 ps. The input ports' hold, which
        sign-off 6 read at -5.4 ps at FF while the ECO session read

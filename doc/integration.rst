@@ -487,9 +487,9 @@ three parasitics files were identical.
 Each Liberty view is written in a session with one corner loaded. The
 constraints' driving cells are left out, so that no cell's delay enters an
 arc, since the chip times its own drivers up to the macro's pins; the
-ports switch with the transitions that those cells give them. From commit
-feff11e on, the views stage adds sign-off's derate (5% on cells and nets,
-10% on the register files) to every arc (``scripts/views_derate.tcl``):
+ports switch with the transitions that those cells give them. The views
+stage adds sign-off's derate (5% on cells and nets, 10% on the register
+files) to every arc (``scripts/views_derate.tcl``):
 each setup and hold arc reads as sign-off's timing of the same layout
 implies, and each clock to output arc holds the latest derated delay at
 the 5 fF load. A Liberty arc holds one delay for the latest and the
@@ -505,21 +505,20 @@ A clock to output arc holds the output's latest path; hold at the chip's
 registers that the outputs reach is met by the minimum budgets of section
 8, which sign-off holds.
 
-The tile's views of commit feff11e, set against the tile's sign-off run of
-the same layout by ``scripts/liberty_ports.py``, read every compared arc
-within 0.3 ps of sign-off at SS, TT and FF (``runs/liberty_ports.rst``,
-section 4). The top's views with the derate come with the top's next
-layout, which this datasheet's figures do not yet describe. On an interim
-layout of it (its first detailed route), the views stage of commit
-c9425c1 read the stream and estimate interfaces within 0.7 ps of sign-off's
-timing of the same layout at every corner, and the register port's arcs
-0.7 to 1.1 ps off, all in one direction: its hold arcs and outputs longer
-than sign-off, and ``cfg_req``'s setup arc 0.7 to 0.9 ps short
-(``runs/liberty_ports.rst``, section 5). A chip timed with views made
-this way adds 1 ps to its setup checks at the register port's inputs.
+Each level's views, set against that level's sign-off run of the same
+layout by ``scripts/liberty_ports.py``, read no arc short of sign-off by
+over the comparison's 0.5 ps tolerance at SS, TT and FF: the tile's
+(tile route 3's layout, rebuilt at commit a123df4) within 0.3 ps
+(``runs/liberty_ports.rst``, section 4), and the top's (run 16, the
+layout of sign-off 9) at most 0.4 ps short, on 65 compared arcs
+(section 6). Arcs for which sign-off lists no path of their own are
+named there and not compared. A chip timed with these views and the
+derate settings above reads each compared arc within 0.5 ps of the
+macro's sign-off; a chip that wants no residue adds 0.5 ps to its checks
+at the macro's pins.
 
-Release 1.0's views (commit 40c4509) were written before, without the
-derate. Set against the release run's timing by the comparison of that
+Release 1.0's views (commit 40c4509), the views of the last release,
+carry no derate. Set against the release run's timing by the comparison of that
 time, they read short of sign-off by the amounts in the following table,
 in ps. A chip timed with release 1.0's views adds these amounts as margin
 to the checks and delays of the arcs named (the hold figures to its hold

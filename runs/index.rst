@@ -103,6 +103,12 @@ top run 16 (20)   ebfb206  route        -88.8     -5,581     -29.4 (FF)  0      
 top 10_repair     ebfb206  eco          +40.8     0          met         --        --     --          top_route.rst
 liberty top (21)  c9425c1  views        --        --         --          --        --     --          liberty_ports.rst
 ci trial          c9425c1  ci           --        --         --          --        --     --          ci.rst
+top 10_reroute    0bb73b6  route        -95.2     --         -23.6       0         0      --          top_route.rst
+top 10_vt         0bb73b6  eco          +10.0     0          -10.9 (FF)  --        0      --          top_route.rst
+top sign-off (22) 0bb73b6  sign-off     +10.0     0          -10.9 (FF)  --        0      9,909       top_signoff.rst
+top 10_hold       7536285  eco          +10.0     0          +2.2 (FF)   --        0      --          top_route.rst
+top sign-off 9    7536285  sign-off     +10.0     0          +2.2 (FF)   --        0      9,909       top_signoff.rst
+liberty top 2     65bfbfa  views        --        --         --          --        --     --          liberty_ports.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional
@@ -194,3 +200,6 @@ are its repair's own, with the changed nets on placement estimates.
 layout of run 16 (the final stage on ``10_drt``) against ``signoff run
 --only timing`` on it; the comparison as of the next commits.
 
+(22) The first whole sign-off run on run 16 (the final stage on
+``10_vt``), whose netlist left four input ports unconnected
+(``runs/top_signoff.rst``, section "Run 16: the first final netlist").

@@ -11,7 +11,7 @@ holds sixteen `fakeregfile_128x64` residual SRAMs, the basis generator, the
 cross-tile argmax, the solver, the sequencer, both AXI4-Stream ports and the
 register port.
 
-![The top of run 15 (the seventh ECO round's route of commit 01dc69a and its threshold voltage swaps, built by the ECO rounds' chain at commit 0ae3ea4; not judged by a whole sign-off run; run 16 has no final layout yet), drawn from its GDS by `flow/srs_chest/image.py`: two rows of four tiles with the M7 grid over them, each register file pair in the channel west of its tile, the north band with the solver and the south band with the sequencer](doc/images/srs_chest.png)
+![The top of run 16 (the layout of sign-off 9, commit 7536285's flow), drawn from its GDS by `flow/srs_chest/image.py`: two rows of four tiles with the M7 grid over them, each register file pair in the channel west of its tile, the north band with the solver and the south band with the sequencer](doc/images/srs_chest.png)
 
 ![The routed tile (run tile route 3, f640b9a; rebuilt unchanged since), drawn from its GDS by `flow/srs_tile/image.py`](doc/images/srs_tile.png)
 
@@ -20,163 +20,151 @@ The specification is `doc/plan.rst`, the ports and registers are in
 the release record is `doc/release.rst`, and the design review table is
 `doc/design_review.rst`.
 
-## Now: views with sign-off's derate, and the top laid out anew (run 16)
+## Now: sign-off 9 (run 16)
 
-**The design is not signed off.** The last whole sign-off run is still
-sign-off 8 (run 12, next section); its layout is built by the ECO
-rounds' chain, which stands at commit 0ae3ea4 (`make top-eco-8` there
-builds run 15, `TOP_ROUTED=10_eco_6` run 12) and is no longer in the
-build. This commit's flow changes the views of both levels and the top's
-back end, so it lays the top out anew (run 16). Run 16 has reached
-`10_repair`; its new route (`10_reroute`) was in its detailed route when
-this was written, and no final stage, views or sign-off run has judged
-it.
-
-**Views.** `write_timing_model` moves the derates aside, so the views of
-both levels read short of sign-off. The views stage now corrects each
-arc of the model it writes (`scripts/views_derate.tcl`,
-`scripts/liberty_derate.py`): the ports switch with the transitions of
-the constraints' driving cells, each setup and hold arc takes the slack
-that the constraints' derates take from its worst path, timed from the
-clock's ideal edge, and each clock to output table is moved to the
-latest derated arrival at the constraints' load. `scripts/liberty_ports.py`
-now counts each arc from the clock's arrival at the level's clock pin,
-with the run's own early and late arrivals less each port's own wire
-(`scripts/liberty_ports_ref.tcl`), and fails on an arc short by over
-0.5 ps. On the tile, rebuilt from
-synthesis at commit a123df4's flow (the layout of tile route 3: setup
-+27.9 ps at SS, hold +7.8 ps at FF), against its sign-off run
-(`SIGNOFF OPEN srs_tile (not signed off): 27 passed; open: rtl`):
-
-| Tile views | Result | Input setup (SS / FF) | Input hold (SS / FF) | Clock to output (SS / FF) |
-|---|---|---|---|---|
-| before (`views.tcl` of 18911e0) | `LIBERTY_PORTS FAIL`, 44 of 44 arcs short | 10.5 to 12.5 / 6.6 to 8.2 ps short | 17.1 to 18.5 / 9.5 to 10.8 ps short | 24.9 to 28.1 / 13.2 to 14.8 ps short |
-| now (feff11e) | `LIBERTY_PORTS PASS`, 44 arcs | within -0.2 to 0.1 / -0.3 to 0.1 ps | within -0.2 to 0.1 / -0.3 to 0.1 ps | within -0.2 / -0.3 ps |
-
-(`runs/liberty_ports.rst`, section 4; seven `rd_data` arcs have no path
-of their own in sign-off's facts and are listed, not compared.) A
-Liberty arc holds one delay for the latest and the earliest path, so the
-top's constraints give the srs_tile cell no late derate and an early one
-of 0.95 / 1.05, which turns the tile's latest delay into its earliest;
-the sign-off configuration gives the reason that its `sdc` check asks
-for (`timing.depth_derates`). The datasheet asks the same of a chip for
-the macro's cell, and gives release 1.0's views' shortfalls as the
-margins that a chip timed with them must add (`doc/integration.rst`,
-section 13). The top's views with the derate wait for run 16's final
-layout. On an interim layout of run 16 (the final stage on its first
-detailed route, `TOP_ROUTED=10_drt`), against sign-off's timing of that
-layout, the top's views read the stream and estimate interfaces within
-0.7 ps of sign-off at every corner, and the register port's arcs 0.7 to
-1.1 ps off in one direction: `cfg_req`'s setup arc reads 0.7 to 0.9 ps
-short, so the comparison fails on three arcs (`runs/liberty_ports.rst`,
-section 5); the views before the change read 65 of 69 arcs short there,
-by up to 59.4 ps.
-
-**The top's back end** after its first detailed route is now three
-stages instead of the ECO rounds' eleven: `10_repair` (every repair that
-rounds one to seven made, in one pass on `10_drt`'s extraction, with the
-tile inputs' hold margin at the constraints' 8 ps since the views carry
-the derate), `10_reroute` (a new route with slew repaired on its global
-route, the steps of `10_eco_5.tcl`) and `10_vt` (the threshold voltage
-swaps of `10_eco_6.tcl`); `runs/top_route.rst`, section "Run 16".
-
-## Sign-off 8 (run 12), the last whole sign-off run
-
-Sign-off 8 is the last whole sign-off run. Its layout and run 15's are
-built at commit 0ae3ea4 (`make TOP_ROUTED=10_eco_6` there builds run
-12). Its views carry no derate. Run 12 is run 11's
-route through the fifth ECO round (commit 1ebb0bb: clock leaf repeaters, repair on the
-extraction, a new route whose slew is repaired on its global route at a
-40% margin, no marker after twelve iterations) and the threshold voltage
-swaps (commit 0da42f3: eleven cells swapped to another threshold voltage
-of the same size and pin shapes, no wire changed), `runs/top_route.rst`,
-section "Fifth ECO round". Sign-off 8 is the record run `make signoff
-SIGNOFF_FLAGS=--record` on it (commit 0da42f3's flow, 05:34 to 06:47 UTC
-on 27 December 2026, `runs/top_signoff.rst`, section "Sign-off 8"):
+**The design is not signed off.** These figures are sign-off 9's: the
+record run `make signoff SIGNOFF_FLAGS=--record` on run 16 at commit
+7536285's flow (15:54 to 16:38 UTC on 28 December 2026;
+`runs/top_signoff.rst`, section "Sign-off 9"):
 
     SIGNOFF OPEN srs_tile (not signed off): 26 passed; open: rtl; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF OPEN srs_chest (not signed off): 27 passed; open: electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL srs_chest (not signed off): 27 passed; failed: electrical; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
 
-**The design is not signed off.** The tile's run is open only on `rtl`,
-a fault of the command's random runs (a `tool:` row), and the top's
-`levels` follows the tile. The top's only other open group is
-`electrical`: 3 pins over the slew limit (151 on release 1.0), the worst
-`wire20409/A` at 498.7 ps at SS, on the north row's test_mode chain
-(its cause and mend in the next section). Setup, hold in both modes at every corner, clock
-pin slew, routing, LVS, DRC, IR drop and power pass. Of the own checks
-only the routed clock tree check fails (registers 57.4 ps from their mean
-at SS, 34.4 ps at FF).
+The tile is open only on `rtl`, a fault of the command's random runs (a
+`tool:` row in `signoff/pending`, tried again in this run with the same
+179 differences), and the top's `levels` follows it. The top fails only
+on `electrical`: 8 pins over the 320 ps slew limit at SS (6 at TT and
+FF), all on the `test_mode` port's net, the worst at 500.2 ps. Setup
+and hold in both modes at every corner, clock pin slew, routing, LVS,
+DRC, IR drop, power, gate simulation, equivalence and the netlist's
+proof against the RTL pass. The slew item is listed in
+`signoff/pending` now, after the run. Of the own checks only the
+routed clock tree check fails.
 
-### After sign-off 8: ECO rounds six and seven (runs 13 to 15)
+**Run 16** is the top laid out anew on the tile's derated views, with a
+back end of four stages after the first detailed route (`10_drt`):
+`10_repair` (every repair of the earlier ECO rounds in one pass on the
+first route's extraction), `10_reroute` (a new route: no overflow, 0
+markers after twelve iterations), `10_vt` (163 threshold voltage swaps,
+no wire changed) and `10_hold` (five capture-side swaps, no wire changed,
+for the three hold endpoints that `10_vt` left at FF); record in
+`runs/top_route.rst`, section "Run 16". The final stage gives each port's
+net its port's name before it writes the netlist: `10_repair` renames
+the nets it changes, and the first final netlist of run 16 left four
+input ports unconnected, which a sign-off run on it showed
+(`runs/top_signoff.rst`, section "Run 16: the first final netlist").
 
-The three slew pins lie on the north row's test_mode repeater chain,
-whose far wires run down the channels on M2 and M3. The sixth round
-(`10_eco_7`, commit 583b118, `runs/top_route.rst`, section "Sixth ECO
-round") rebuilt that chain as three repeaters in the north band over the
-channel mouths, kept every other net's global route guides and routed
-the top anew: those pins now read 142.9 ps at most. But each new route
-since has left a marker and a few slew pins of its own, on other nets:
+**The slew miss.** `10_repair` copies a far register clone's next-state
+logic beside it (`flow/srs_chest/eco_cones.tcl`) and connects each
+copy's inputs to the source net behind any buffers. For `test_mode` that
+is the port's own net, so the port drives a wire from the south edge to
+the middle of the die. The mend (stop at the last buffer, or a
+repeater) changes wires, so it needs a new route; it is not made.
 
-| Run | Stage, commit | Markers | Pins over 320 ps at SS | Setup / hold (FF) |
-|---|---|---|---|---|
-| 13 | `10_eco_7`, 583b118 | 1 (M4 spacing to `u_tile_1`'s corner) | 1, `wire15971/A` 323.6 ps | +11.5 / +5.5 ps |
-| 14 | `10_eco_9`, 350d344 | 1 (M4 spacing to a VDD via stack) | 14 scan enable pins of `net32617`, worst 336.2 ps | +7.2 / +5.6 ps |
-| 15 | `10_eco_10` and `10_eco_11`, 01dc69a | **0** (after ten iterations) | **none** with a Liberty limit; tile scan input `u_tile_0/scan_in[3]` 333.6 ps (no limit) | **+22.0 / +6.4 ps** (SS hold +5.9) |
+**Views.** The views stage of both levels adds sign-off's derate to
+every arc of the model that `write_timing_model` writes
+(`scripts/views_derate.tcl`, `scripts/liberty_derate.py`): the ports
+switch with the transitions of the constraints' driving cells, each
+setup and hold arc takes the slack that the constraints' derates take
+from its worst path, and each clock to output table moves to the latest
+derated arrival at the constraints' load. `scripts/liberty_ports.py`
+sets each level's views against its sign-off run and fails on an arc
+short by over 0.5 ps:
 
-Figures of each stage's own report on its extraction, two corners
-loaded (`runs/top_route.rst`, section "Seventh ECO round"). The seventh
-round (`10_eco_10`, `make top-eco-8`) splits every net with a pin over
-256 ps on run 14's extraction (43 nets), repairs again on a new global
-route at 10_eco_5's margins (91 buffers), and routes the top anew;
-`10_eco_11` then swaps two cells for setup. At commit 0ae3ea4 the
-default chain's final stage takes run 15 (`TOP_ROUTED ?= 10_eco_11`;
-`TOP_ROUTED=10_eco_6` builds run 12). No whole sign-off run has judged
-run 15, so sign-off 8 (run 12) stays the last whole run, and its
-figures below are run 12's.
+| Views | Result | Record |
+|---|---|---|
+| tile (tile route 3's layout, rebuilt at a123df4) | `LIBERTY_PORTS PASS`, 44 arcs, each within 0.3 ps | `runs/liberty_ports.rst`, section 4 |
+| top (run 16, against sign-off 9) | `LIBERTY_PORTS PASS`, 65 arcs, none short by over 0.5 ps (largest 0.4 ps), 13 not compared | `runs/liberty_ports.rst`, section 6 |
 
-A partial sign-off run on run 15 (`signoff run signoff/srs_chest.toml
---only timing,routing,lvs`, `runs/top_signoff.rst`, section "Partial
-runs on run 15") passed `slack` (setup +22.0 ps, hold +5.9 ps over every
-corner and mode), `corners`, `parasitics`, `clocks`, `routing`, `lvs`,
-`sdc`, `constrained` and `exceptions`. `electrical` failed only on its
-pending slew row, which had nothing left to cover: no pin of run 15 is
-over the slew or capacitance limit. The row is gone from
-`signoff/pending`. A second partial run (`--only
-drc,ir,power,placement,grid,macros,antenna`) passed `drc`, `ir` (1.48%
-on VDD), `power` (222.1 mW), `placement`, `grid` and `macros`. So every
-timing, layout and deck check of the top passes on run 15. Not run on
-it: the function and logic checks on its final netlist, the project
-checks and the own checks. This is no sign-off; the next whole
-run (`make signoff SIGNOFF_FLAGS=--record`, about 75 minutes) judges run
-15, and only its verdict counts.
+Arcs for which sign-off lists no path of their own are named there, with
+the reason, and not compared. A Liberty arc holds one delay for the
+latest and the earliest path, so the top's constraints give the srs_tile
+cell no late derate and an early one of 0.95 / 1.05, and the datasheet
+asks the same of a chip for the macro's cell (`doc/integration.rst`,
+section "Hand-off files"). The earlier ECO rounds repaired hold into
+the tiles with 40 ps more uncertainty at their clock pins, for views
+without the derate (`flow/srs_chest/eco_boundary.tcl`); `10_repair`
+gives those pins the constraints' 8 ps alone. Release 1.0's views,
+the hand-off of the last release, carry no derate; the datasheet gives
+the margins a chip adds with them.
 
-The targets against sign-off 8's figures:
+The targets against sign-off 9's figures:
 
-| Target | Requirement | Sign-off 8 | Run, commit |
+| Target | Requirement | Sign-off 9 | Run, commit |
 |---|---|---|---|
-| Tile, setup at SS, routed and extracted | 904 ps, slack >= 0 | +27.9 ps | sign-off 8 (tile route 3, f640b9a) |
-| Tile, hold at SS / FF | slack >= 0 | +21.2 / +7.8 ps | sign-off 8 |
-| Tile, whole sign-off run | SIGNOFF PASS | OPEN: 26 checks pass, `rtl` open (tool row) | sign-off 8 |
-| Tile outline | at most 7,000 um2 | 6,995.6 um2 | sign-off 8 |
-| Top, setup at SS, routed and extracted | 904 ps, slack >= 0 | +11.9 ps (TT +162.6, FF +210.6) | sign-off 8 (run 12, 0da42f3) |
-| Top, hold at SS / FF | slack >= 0 | func +9.5 / +5.1 ps; shift +7.8 / +5.1 ps | sign-off 8 |
-| Top, whole sign-off run | SIGNOFF PASS | OPEN: 27 checks pass; `electrical` and `levels` open | sign-off 8 |
-| Top outline | at most 91,500 um2 | 91,486.6 um2 | sign-off 8 |
-| Top, detailed route | no markers | 0 markers (run 12's 12 iterations); `routing`, `lvs` and `drc` pass | run 12, 1ebb0bb; sign-off 8 |
-| Top, global route | no overflow | 0 overflow on M2 to M7 (27.4%) | run 12, 1ebb0bb |
-| Top slew | at most 320 ps | 3 pins over at every corner, worst `wire20409/A` 498.7 ps at SS | sign-off 8 (`electrical`) |
-| Clock pin slew | at most 60 ps at every corner | passes (49.0 ps widest) | sign-off 8 (`clocks`) |
-| Top clock tree, registers | within 30 ps of their mean (own check) | SS furthest 57.4 ps (skew 94.9 ps); FF 34.4 ps (57.1 ps) | clock tree check, sign-off 8 |
-| Top clock tree, tile clock pins | early by the tile's insertion delay, within 30 ps | SS worst 51.0 ps off (1 of 8 over); FF 42.8 ps (1 over) | clock tree check, sign-off 8 |
-| Top clock tree, register file clock pins | 50 ps early, within 30 ps | SS worst 38.1 ps off (2 of 32 over); FF 29.4 ps (none over) | clock tree check, sign-off 8 |
-| Port time, six taps | 27,000 cycles with two lanes | 25,515 cycles (`bench_port_cycles`) | sign-off 8 |
-| Top, IR drop / power on the workload | at most 3% per rail; reported | 1.50%; 222.1 mW at TT | sign-off 8 (`ir`, `power`) |
-| Fanout of registers | at most 16 leaf sinks after route | both levels pass | fanout check, sign-off 8 |
-| Scan shift, routed netlists | every chain shifts | 4 tile chains and 17 top chains pass | scan shift check, sign-off 8 |
-| Flat timing at the tiles' boundary | slack >= 0 | passes | flat timing check, sign-off 8 |
-| Cells | about 226,000 placed | 8 x 31,149 (tile) + top 69,139 (routed, no fill) = 318,331 | tile route 3, sign-off 8 (`placed_cells`) |
+| Tile, setup at SS, routed and extracted | 904 ps, slack >= 0 | +27.9 ps | sign-off 9 (tile route 3, f640b9a; rebuilt at a123df4) |
+| Tile, hold at SS / FF | slack >= 0 | +21.2 / +7.8 ps | sign-off 9 |
+| Tile, whole sign-off run | SIGNOFF PASS | OPEN: 26 checks pass, `rtl` open (tool row) | sign-off 9 |
+| Tile outline | at most 7,000 um2 | 6,995.6 um2 | sign-off 9 |
+| Top, setup at SS, routed and extracted | 904 ps, slack >= 0 | +10.0 ps (TT +138.6, FF +188.5) | sign-off 9 (run 16, 7536285) |
+| Top, hold at SS / TT / FF | slack >= 0 | func and shift +6.5 / +5.6 / +2.2 ps | sign-off 9 |
+| Top, whole sign-off run | SIGNOFF PASS | FAIL: 27 checks pass; `electrical` fails, `levels` open | sign-off 9 |
+| Top outline | at most 91,500 um2 | 91,486.6 um2 | sign-off 9 |
+| Top, detailed route | no markers | 0 markers (`10_reroute`'s 12 iterations); `routing`, `lvs` and `drc` pass | run 16; sign-off 9 |
+| Top, global route | no overflow | 0 overflow on M2 to M7 (27.5%) | run 16 (`10_reroute`) |
+| Top slew | at most 320 ps | 8 pins over at SS, 6 at TT and FF, worst 500.2 ps at SS, all on `test_mode`'s port net | sign-off 9 (`electrical`) |
+| Clock pin slew | at most 60 ps at every corner | passes (54.3 ps widest, TT) | sign-off 9 (`clocks`) |
+| Top clock tree, registers | within 30 ps of their mean (own check) | SS furthest 61.5 ps (skew 88.5 ps); FF 41.2 ps (62.8 ps) | clock tree check, sign-off 9 |
+| Top clock tree, tile clock pins | early by the tile's insertion delay, within 30 ps | SS worst 42.5 ps off (1 of 8 over); FF 39.1 ps (2 over) | clock tree check, sign-off 9 |
+| Top clock tree, register file clock pins | 50 ps early, within 30 ps | SS worst 29.4 ps off (none over); FF 31.6 ps (6 of 32 over) | clock tree check, sign-off 9 |
+| Port time, six taps | 27,000 cycles with two lanes | 25,515 cycles (`bench_port_cycles`) | sign-off 9 |
+| Top, IR drop / power on the workload | at most 3% per rail; reported | 1.48% on VDD, 1.08% on VSS; 222.0 mW at TT | sign-off 9 (`ir`, `power`) |
+| Fanout of registers | at most 16 leaf sinks after route | both levels pass | fanout check, sign-off 9 |
+| Scan shift, routed netlists | every chain shifts | passes on both levels | scan shift check, sign-off 9 |
+| Flat timing at the tiles' boundary | slack >= 0 | passes | flat timing check, sign-off 9 |
+| Liberty views against sign-off | no arc short | both levels pass (0.5 ps tolerance) | `scripts/liberty_ports.py` on sign-off 9 and on the tile's rebuild |
+| Cells | about 226,000 placed | 8 x 31,149 (tile) + top 67,398 (routed, no fill) = 316,590 | tile route 3, sign-off 9 (`placed_cells`) |
 
-Rows release 1.0 judged and sign-off 8 did not move (residual path, decision loop, estimates against the model, SLVT share, channels, coverage, synthesized cells) stand in the release table below.
+Rows that release 1.0 judged and sign-off 9 did not move (residual
+path, decision loop, estimates against the model, SLVT share, channels,
+coverage, synthesized cells) stand in the release table below.
+
+Closed: the specification and the RTL with its changes after the
+freeze, the reference model and its vectors, both benches with the
+latency checks and every review case, mutants and coverage on both
+levels, the constraints of both levels in both modes, the crossings of
+the top, the top under its size limit, scan stitched and shifted at both
+levels on the routed netlists, both levels through routing, GDS and
+views, views that carry sign-off's derate on both levels, the tile's
+whole sign-off run but its tool row, the top's setup and hold in both
+modes at every corner, its detailed route, LVS and DRC, clock pin slew,
+the top's port budgets, the boundary in flat timing, IR drop and power,
+the goals of the lock (port time and both outlines), repeatable stages,
+`make signoff` and `make release` as one command each with the
+project's own checks, and release 1.0.
+
+Open (the first four with their rows in `signoff/pending`):
+
+- **The top's slew**: 8 pins over 320 ps on the `test_mode` port's net
+  (above). Needs a change of `eco_cones.tcl` and a new route.
+- **The top's routed clock tree** in the own check: registers 61.5 ps
+  from their mean at SS and 41.2 ps at FF, tile and register file leads
+  up to 42.5 ps off. The gated branches come early by more at FF than
+  delay buffers can mend, so the tree itself must change (review row
+  C1).
+- **The tile's `rtl` check**, whose random runs appear to start each
+  register clone apart from its original (a `tool:` row, tried again in
+  sign-off 9, always the same 179 differences).
+  `scripts/check_clones.tcl` stands in and passes on both levels. The
+  top's `levels` follows it.
+- **Release 1.0's views** carry no derate and read short of sign-off
+  until a release carries the new views; the datasheet gives the margins
+  a chip adds with them.
+- **Tile scan inputs without a slew limit**: the tile's Liberty gives its
+  inputs no slew limit, so no check judges them (run 13 read four of
+  them at 538 to 701 ps at SS); not read on run 16.
+- **The incremental ECO route** (finding F6) still fails on this top:
+  `10_hold`'s first version routed 16 hold buffers on the kept wires and
+  ended with 2,578 markers, so the last hold misses were mended by
+  swaps, and a wire change needs a new route of the whole top.
+- **Estimates against extraction** (finding F5): the fit is not in the
+  flow; the new route's slew is repaired on the global route estimate
+  with a 40% margin that covers its bias.
+- **The west edge channel's mouth keep-outs** stand in an ECO step
+  (`eco_mouths.tcl`), not in the floorplan.
+- **Release 1.1**: no release run has judged run 16, so the hand-off
+  record (`doc/release.rst`) and the integration datasheet's figures are
+  still release 1.0's (run 10).
 
 ## Release 1.0
 
@@ -329,87 +317,6 @@ run).
 | Top synthesized cells | at most 54,000 (1.5 x 36,000) | 50,886 | release 1.0 (`size`) |
 | Cells | about 226,000 placed | 8 x 31,149 (tile) + top 67,741 (routed, no fill) = 316,933; by unit in the plan, section "Units and sizes" (sign-off 5's counts) | tile route 3, run 10 final stage |
 | Branch and line coverage | 90% | tile 100% / 100%; top 99.5% lines, 98.9% branches | release 1.0 (`coverage`) |
-
-Closed: the specification and the RTL with its changes after the
-freeze, the reference model and its vectors, both benches with the
-latency checks and every review case, mutants and coverage on both
-levels, the constraints of both levels in both modes, the crossings of
-the top, the top under its size limit, scan stitched and shifted at both
-levels on the routed netlists, both levels through routing, GDS and
-views, the tile's whole sign-off run but its tool row, the top's setup
-and hold in both modes at every corner, its detailed route, LVS and DRC,
-the top's port budgets, the boundary in flat timing, IR drop and power,
-the goals of the lock (port time and both outlines), repeatable stages,
-`make signoff` and `make release` as one command each with the
-project's own checks, and release 1.0.
-
-Open now:
-
-- **The top's new layout (run 16)** stands at `10_repair`: its back end
-  has not routed anew, swapped threshold voltages, or reached a final
-  stage, views or a sign-off run (`runs/top_route.rst`, section "Run
-  16").
-- **The top's hand-off views with the derate** come with run 16's final
-  layout. On the interim layout the register port's arcs read 0.7 to
-  1.1 ps off in one direction, and `cfg_req`'s setup arc up to 0.9 ps
-  short, a miss that the comparison lists; the shift lies in the
-  `clk_cfg` clock's own arrival at the pins its port drives, and its
-  cause was not read to the end. The datasheet gives 1 ps as the chip's
-  margin there.
-- **Release 1.0's views** carry no derate and read short of sign-off; the
-  datasheet gives the margins that a chip timed with them must add
-  (`doc/integration.rst`, section 13).
-- **Flat timing** has not run on a top that reads the derated tile views.
-
-Open after sign-off 8, each with its figure and attempts in
-`signoff/pending` (release 1.0's open items and figures are in
-`doc/release.rst`):
-
-- **The top's slew**: 3 pins over 320 ps at every corner on sign-off 8
-  (151 on release 1.0), worst `wire20409/A` at 498.7 ps at SS, the far
-  ends of the north row's test_mode chain down the channels. Mended in
-  run 13 (142.9 ps); runs 13 and 14 each left a marker and a few pins
-  of their own; run 15 passes `electrical` and `routing` in a partial
-  sign-off run (its pending row is gone), but no whole sign-off run has
-  judged it.
-- **Tile scan inputs without a slew limit**: the tile's Liberty gives
-  its inputs no slew limit, so no check judges them; on run 13 four
-  scan inputs of `u_tile_4` and `u_tile_5` read 538 to 701 ps at SS.
-  Run 12 (sign-off 8) reads them at 527 to 716 ps on its own
-  extraction. `10_eco_9` splits their nets.
-- **The top's routed clock tree** in the own check: registers 57.4 ps
-  from their mean at SS and 34.4 ps at FF, one tile lead 51.0 ps off.
-  The gated branches come early by more at FF than delay buffers can
-  mend, so the tree itself must change (review row C1).
-- **The tile's `rtl` check**, whose random runs appear to start each
-  register clone apart from its original (a `tool:` row, tried again at
-  7dbed80, in sign-off 8, at 1d4d09a and at 350d344, always the same 179
-  differences). `scripts/check_clones.tcl` stands in and passes on both
-  levels. The top's `levels` follows it.
-- **The incremental ECO route** (finding F6) still stops on DRT-1231, so
-  each ECO round that needs new wires routes the whole top anew; the last
-  setup and hold misses are now mended without a route
-  (`10_eco_6`).
-- **The ECO stage's own repair** (`10_eco.tcl`) still times the nets it
-  changes without wire; the later rounds repair its output again.
-- **Estimates against extraction** (finding F5): the fit is not in the
-  flow; the fifth round repairs slew on the global route estimate with a
-  40% margin that covers its bias.
-- **The west edge channel's mouth keep-outs** stand in an ECO step
-  (`eco_mouths.tcl`), not in the floorplan.
-- **Release 1.1**: the release run on run 12 (`make release` on a fresh
-  clone of commit 12c311d, 10:35 UTC on 27 December 2026) was stopped in
-  the top's sign-off run, to leave memory to `10_eco_9`'s route. Its
-  tile run had ended `SIGNOFF FAIL srs_tile: 26 passed; failed: rtl`,
-  with `lock` not applicable because that clone stood where the lock
-  cannot be compared; a release clone must stand beside it. So the
-  hand-off record (`doc/release.rst`) and the integration datasheet's
-  figures are still release 1.0's (run 10).
-
-Closed since release 1.0: register clock pin slew (sign-off's `clocks`
-passes), the top's register fanout, the own check's cloned-gate fault
-(it now makes its own copied gate), and setup and hold at every corner
-on the new route.
 
 ## Layout of the repository
 

@@ -261,3 +261,16 @@ passed in 18 minutes 24 seconds: ``8 passed, 0 failed``. The commits
 after it change the comparison's scripts (``scripts/liberty_ports.py``,
 ``scripts/liberty_ports_ref.tcl``), records, the README, the datasheet
 and the pending list, none of which CI runs.
+
+Twenty-eighth trial
+===================
+
+The same command on a fresh clone of commit 0bb73b6, with an empty HOME,
+passed in 15 minutes 10 seconds: ``8 passed, 0 failed``.
+
+Twenty-ninth trial
+==================
+
+The same command on a fresh clone of commit a135b02 (sign-off 9's
+records), with an empty HOME, passed in 10 minutes 37 seconds: ``8
+passed, 0 failed``. The commits after it change records only.

@@ -109,6 +109,8 @@ top sign-off (22) 0bb73b6  sign-off     +10.0     0          -10.9 (FF)  --     
 top 10_hold       7536285  eco          +10.0     0          +2.2 (FF)   --        0      --          top_route.rst
 top sign-off 9    7536285  sign-off     +10.0     0          +2.2 (FF)   --        0      9,909       top_signoff.rst
 liberty top 2     65bfbfa  views        --        --         --          --        --     --          liberty_ports.rst
+ci trial          0bb73b6  ci           --        --         --          --        --     --          ci.rst
+ci trial          a135b02  ci           --        --         --          --        --     --          ci.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional

@@ -136,7 +136,10 @@ project's own checks, and release 1.0.
 Open (the first four with their rows in `signoff/pending`):
 
 - **The top's slew**: 8 pins over 320 ps on the `test_mode` port's net
-  (above). Needs a change of `eco_cones.tcl` and a new route.
+  (above). Needs a change of `eco_cones.tcl` and a new route; a trial of
+  both routed to 0 markers but left setup at -89.8 ps at SS on a repair
+  buffer's wire, so it was not taken (`runs/top_route.rst`, section
+  "Trial after sign-off 9").
 - **The top's routed clock tree** in the own check: registers 61.5 ps
   from their mean at SS and 41.2 ps at FF, tile and register file leads
   up to 42.5 ps off. The gated branches come early by more at FF than

@@ -274,3 +274,10 @@ Twenty-ninth trial
 The same command on a fresh clone of commit a135b02 (sign-off 9's
 records), with an empty HOME, passed in 10 minutes 37 seconds: ``8
 passed, 0 failed``. The commits after it change records only.
+
+Thirtieth trial
+===============
+
+The same command on a fresh clone of commit df0746c, with an empty HOME,
+passed in 10 minutes 53 seconds: ``8 passed, 0 failed``. The commit
+after it records this trial.

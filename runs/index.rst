@@ -111,6 +111,7 @@ top sign-off 9    7536285  sign-off     +10.0     0          +2.2 (FF)   --     
 liberty top 2     65bfbfa  views        --        --         --          --        --     --          liberty_ports.rst
 ci trial          0bb73b6  ci           --        --         --          --        --     --          ci.rst
 ci trial          a135b02  ci           --        --         --          --        --     --          ci.rst
+ci trial          df0746c  ci           --        --         --          --        --     --          ci.rst
 ================  =======  ===========  ========  =========  ==========  ========  =====  ==========  ====================
 
 (1) Shift mode at SS, a scan input port to its first flop; functional
